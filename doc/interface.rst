@@ -1,0 +1,521 @@
+Ceduna-HAI interface
+====================
+
+Ceduna-HAI sits between the I/O agent of one I/O stack and its mesh stop. It
+takes requests of one to four 64-byte lines on the north edge, issues each
+line into the mesh on the south edge, and returns read data to the I/O agent.
+Every port is sampled and driven on the rising edge of ``clk``. Bit 0 is the
+least significant bit of every field.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 8 56
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - clock, 800 MHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - reset, active low, asynchronous at the port
+   * - ``ioa_req_valid``
+     - in
+     - 1
+     - request beat offered
+   * - ``ioa_req_ready``
+     - out
+     - 1
+     - request beat taken in a cycle with ``ioa_req_valid`` high
+   * - ``ioa_req_hdr``
+     - in
+     - 64
+     - request header, repeated on every beat
+   * - ``ioa_req_data``
+     - in
+     - 512
+     - write data of the line named by the beat index
+   * - ``ioa_rsp_valid``
+     - out
+     - 1
+     - response beat offered
+   * - ``ioa_rsp_ready``
+     - in
+     - 1
+     - response beat taken in a cycle with ``ioa_rsp_valid`` high
+   * - ``ioa_rsp_hdr``
+     - out
+     - 64
+     - response header
+   * - ``ioa_rsp_data``
+     - out
+     - 512
+     - read data of one line
+   * - ``mesh_req_valid``
+     - out
+     - 1
+     - line or configuration response into the mesh (no ready)
+   * - ``mesh_req_hdr``
+     - out
+     - 64
+     - mesh request header
+   * - ``mesh_req_data``
+     - out
+     - 512
+     - write data, or configuration read data in bits 63:0
+   * - ``mesh_slc_crd_valid``
+     - in
+     - 1
+     - one slice credit returned
+   * - ``mesh_slc_crd_id``
+     - in
+     - 6
+     - slice of the returned credit (0 to 39)
+   * - ``mesh_chn_crd_valid``
+     - in
+     - 1
+     - one channel credit returned
+   * - ``mesh_chn_crd_id``
+     - in
+     - 3
+     - channel of the returned credit
+   * - ``mesh_cpl_valid``
+     - in
+     - 1
+     - completion or configuration packet (no ready, sent under credit)
+   * - ``mesh_cpl_hdr``
+     - in
+     - 64
+     - completion header
+   * - ``mesh_cpl_data``
+     - in
+     - 512
+     - read data, or configuration write data in bits 63:0
+   * - ``mesh_cpl_crd_rtn``
+     - out
+     - 1
+     - one data completion credit returned
+   * - ``mesh_cfg_crd_rtn``
+     - out
+     - 1
+     - one configuration credit returned
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs (low until the chains are stitched)
+
+``ioa_req_ready`` comes straight from a flip-flop, so the I/O agent can use it
+early in the cycle. ``ioa_rsp_ready`` must not depend on ``ioa_req_ready``.
+``mesh_req_valid`` has no ready. The mesh stop must take every beat.
+
+Request header
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``write``
+     - 0 read, 1 write
+   * - 1
+     - ``relaxed``
+     - relaxed-ordering bit, kept per entry
+   * - 3:2
+     - ``length``
+     - number of lines minus one (1 to 4 lines)
+   * - 5:4
+     - ``beat``
+     - beat index, 0 for a read and for the first beat of a write
+   * - 17:6
+     - ``tag``
+     - request tag, returned on every response beat
+   * - 63:18
+     - ``address``
+     - physical address bits 45:0, aligned to 256 bytes (bits 7:0 are
+       ignored and read as zero)
+
+A request covers lines 0 to ``length`` of the 256-byte block at ``address``.
+A read is one beat with ``beat`` 0. A write is ``length`` + 1 beats, one per
+line in line order, each repeating the header with its own ``beat`` and
+carrying that line's 512 bits on ``ioa_req_data``. Beats of one write are
+back to back as far as ``ioa_req_ready`` allows, and no other request may be
+interleaved with them. Writes are posted: no response is returned for them.
+
+While no write is open, a beat with ``beat`` 0 starts a request and any other
+beat is dropped. While a write is open, only a beat with the next beat index
+continues it, and any other beat is dropped. A dropped beat is still accepted
+(``ioa_req_ready`` does not depend on it) and counts in ``dropped_beats``.
+
+Mesh request header
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``kind``
+     - 0 read line, 1 write line, 2 configuration read response, 3 never sent
+   * - 7:2
+     - ``slice``
+     - home slice (0 to 39)
+   * - 10:8
+     - ``channel``
+     - DDR5 channel (0 to 7)
+   * - 16:11
+     - ``entry``
+     - tracker entry of the request
+   * - 18:17
+     - ``line``
+     - line within the request (0 to 3)
+   * - 58:19
+     - ``line_address``
+     - physical address bits 45:6 of the line
+   * - 63:59
+     - reserved
+     - zero
+
+A configuration read response has ``kind`` 2, the register address in bits
+9:2, the configuration tag of the read in bits 17:10, zero in bits 63:18, and
+the register value in ``mesh_req_data[63:0]`` with the rest of the data zero.
+Write lines carry their data on ``mesh_req_data``; read lines drive it to
+zero.
+
+The completion for a line names the same ``entry`` and ``line``.
+
+Completion header
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 1:0
+     - ``kind``
+     - 0 read data, 1 write acknowledge, 2 configuration write,
+       3 configuration read
+   * - 7:2
+     - ``entry``
+     - tracker entry (kinds 0 and 1)
+   * - 9:8
+     - ``line``
+     - line within the request (kinds 0 and 1)
+   * - 10
+     - ``poison``
+     - the line's data is poisoned (kind 0)
+   * - 25:11
+     - ``status``
+     - the line's 15-bit completion status (kinds 0 and 1)
+   * - 63:26
+     - reserved
+     - ignored
+
+A configuration packet (kinds 2 and 3) uses bits 9:2 as the register address
+and bits 17:10 as its configuration tag. A configuration write carries its
+value in ``mesh_cpl_data[63:0]``.
+
+Kinds 0 and 1 are the data class and use data credits. Kinds 2 and 3 are the
+configuration class and use the configuration credit.
+
+Response header
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - bits
+     - field
+     - meaning
+   * - 11:0
+     - ``tag``
+     - tag of the read
+   * - 13:12
+     - ``line``
+     - line within the read (0 to ``length``)
+   * - 14
+     - ``last``
+     - last beat of the read
+   * - 15
+     - ``poison``
+     - this line's completion was poisoned
+   * - 30:16
+     - ``status``
+     - this line's completion status
+   * - 31
+     - ``error``
+     - on the last beat, the entry's error bit (any line poisoned); zero on
+       other beats
+   * - 63:32
+     - reserved
+     - zero
+
+A read returns ``length`` + 1 beats, in line order, back to back while
+``ioa_rsp_ready`` is high. Beats of different reads are never interleaved.
+
+Credits
+-------
+
+Slice and channel credits
+   The block counts the lines issued to each of the 40 slices and 8 channels
+   that are not yet returned (used), against a limit for each. A line issues
+   only while its slice and its channel both have used below limit. Each cycle
+   with ``mesh_slc_crd_valid`` high returns one credit of slice
+   ``mesh_slc_crd_id``, and likewise for channels. A return that finds used
+   at zero, or names a slice above 39, is dropped and sets a status bit.
+   Lowering a limit below used only blocks issue until returns bring used
+   below it. Limits reset to zero, so no line issues until configuration sets
+   them.
+
+Completion credits
+   The mesh stop starts with 8 data credits and 1 configuration credit after
+   its own reset, and sends a packet of a class only while it holds a credit
+   of that class. Every packet that arrives with ``mesh_cpl_valid`` high
+   returns its credit exactly two cycles later, as a one-cycle pulse on
+   ``mesh_cpl_crd_rtn`` or ``mesh_cfg_crd_rtn``, whether the packet was used,
+   dropped as unexpected, or dropped because the block was in reset. The
+   return pipe is not reset.
+
+Why 8 data credits
+   A credit is away from the mesh stop for the two cycles of the return pipe
+   here, up to three cycles inside the mesh stop, and one cycle on each of the
+   two wires between them, which is 7 cycles at most. One completion a cycle
+   needs one credit for each of those cycles. Eight gives one cycle of margin
+   above the longest loop and three above the shortest.
+
+Latency
+-------
+
+Without contention (credits available, no hazard, no earlier request waiting),
+the first line of a request is on ``mesh_req_*`` 4 cycles after the cycle in
+which its first beat was accepted, and never more than 5. The first response
+beat of a read is offered at most 6 cycles after the cycle in which the last of
+its completions arrived, while ``ioa_rsp_ready`` is high and no earlier read's
+beats are still leaving. Lines of one request issue in order, one per cycle.
+
+Hashing
+-------
+
+Each line address ``A`` (bits 45:6, 40 bits) is hashed with parity folds
+``p(M) = ^(A & M)`` against configured 40-bit masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - value
+     - rule
+   * - slice hash ``h``
+     - 8 bits, bit i is ``p(slice_mask[i])``
+   * - cluster ``k``
+     - 2 bits, bit i is ``p(cluster_mask[i])``, then bits above the mode's
+       width are cleared (one cluster: 0 bits, two: 1 bit, four: 2 bits)
+   * - slice in cluster
+     - ``(h * S) >> 8`` with S = 40, 20 or 10 slices per cluster
+   * - channel in cluster
+     - 3 bits, bit i is ``p(channel_mask[i])``, of which the low log2(C) bits
+       are kept, with C = 8, 4 or 2 channels per cluster
+   * - slice
+     - ``k * S + slice in cluster``
+   * - channel
+     - ``k * C + channel in cluster``
+
+Cluster mode 0 is one cluster, 1 is two clusters and 2 is four clusters. Mode
+3 is taken as mode 2.
+
+Configuration registers
+-----------------------
+
+Registers are 64 bits wide and addressed by 8-bit word addresses. A read of an
+address not listed returns zero, and a write to it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - address
+     - register
+     - access
+     - contents
+   * - 0x00 to 0x07
+     - ``slice_mask[i]``
+     - shadowed
+     - bits 39:0, mask of slice hash bit i; reset value selects address bits
+       6+i, 14+i, 22+i and 30+i
+   * - 0x08 to 0x0a
+     - ``channel_mask[i]``
+     - shadowed
+     - bits 39:0, mask of channel bit i; reset value selects address bits
+       8+i, 16+i, 24+i and 32+i
+   * - 0x0b to 0x0c
+     - ``cluster_mask[i]``
+     - shadowed
+     - bits 39:0, mask of cluster bit i; reset value selects address bits
+       12+i, 20+i, 28+i and 36+i
+   * - 0x0d
+     - ``cluster_mode``
+     - shadowed
+     - bits 1:0, reset value 0
+   * - 0x10 to 0x13
+     - ``slice_limit``
+     - at once
+     - ten 6-bit limits a register, slice 10n+j in bits 6j+5:6j; reset 0
+   * - 0x14
+     - ``channel_limit``
+     - at once
+     - eight 6-bit limits, channel j in bits 6j+5:6j; reset 0
+   * - 0x20
+     - ``status``
+     - see below
+     - sticky error bits, dropped-beat count, pending bit
+   * - 0x21
+     - ``entry_valid``
+     - read only
+     - bit e is entry e's valid bit
+   * - 0x22
+     - ``entry_write``
+     - read only
+     - bit e is entry e's write bit
+   * - 0x23
+     - ``entry_relaxed``
+     - read only
+     - bit e is entry e's relaxed-ordering bit
+   * - 0x24
+     - ``entry_error``
+     - read only
+     - bit e is entry e's error bit
+
+Entries at or above ``TRACKER_ENTRIES`` read as zero in the entry vectors.
+A read of a shadowed register returns the value in use, not the shadow.
+
+.. list-table:: ``status`` (0x20)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``unexpected_cpl``
+     - sticky: a data completion named no live transaction, its kind did
+       not match the entry, or its line was already done
+   * - 1
+     - ``slice_return_error``
+     - sticky: a slice credit return found used at zero or named a slice
+       above 39
+   * - 2
+     - ``channel_return_error``
+     - sticky: a channel credit return found used at zero
+   * - 15:8
+     - ``dropped_beats``
+     - saturating count of request beats dropped because they did not start
+       or continue a request
+   * - 16
+     - ``pending``
+     - read only: a shadowed write waits to be loaded
+   * - 63:17
+     - reserved
+     - zero
+
+A write to ``status`` clears each sticky bit whose data bit is 1, and clears
+``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
+
+Configuration packets take effect in arrival order. A write to a limit takes
+effect in the cycle after it arrives. A write to a shadowed register updates
+the shadow and sets ``pending``. While ``pending`` is set the ingress accepts
+no new request (a write already started completes), and once the hash and
+issue stages are empty and no entry is valid, all shadows load together and
+``pending`` clears. Traffic that was accepted before the write is therefore
+hashed with the old values, and traffic accepted after the load with the new
+ones. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
+of any line waiting to issue and needs no slice or channel credit.
+
+Ordering and hazards
+--------------------
+
+The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
+256-byte block always share line 0, so hazards are tracked per block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - read after write, same block
+     - the read waits until the write has retired (every line acknowledged),
+       so it returns the written data
+   * - write after read, same block
+     - the write waits until the read has retired (its last response beat
+       taken), so the read never returns the later data
+   * - write after write, same block
+     - the second waits until the first has retired, so lines reach the mesh
+       in request order
+   * - read after read, same block
+     - no hazard, the order is free
+   * - different blocks
+     - no hazard, the order of completions and responses is free
+   * - issue order
+     - requests issue in acceptance order; a request that waits holds every
+       request behind it
+   * - response order
+     - reads respond in the order in which their last line completed, not in
+       request order; the tag tells them apart
+   * - bank clash in the read buffer
+     - never visible at the ports; a held bank write delays a response by at
+       most the two cycles allowed in the latency limit
+   * - configuration against traffic
+     - limits apply to the next issue decision; masks and cluster mode apply
+       only to requests accepted after ``pending`` clears
+   * - reset against traffic
+     - see Reset
+
+A write retires when its last line is acknowledged. A read retires when its
+last response beat is taken.
+
+Completions that name an entry that is not valid, whose kind does not match
+the entry's write bit, whose line is above the entry's length, or whose line
+is already done, are dropped and set ``unexpected_cpl``. Their credit is still
+returned.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer. The internal reset is used
+synchronously, so ``clk`` must run during reset. While the internal reset is
+asserted, and in the cycle it ends, ``ioa_req_ready``, ``ioa_rsp_valid`` and
+``mesh_req_valid`` are low. Every tracked transaction is lost, limits return to
+zero and the masks to their reset values.
+
+After reset the ingress drops beats until it sees one with ``beat`` 0, so a
+write cut by the reset is never taken as a new request. Each dropped beat
+counts in ``dropped_beats``. A completion that arrives while the block is in
+reset is dropped, and its credit is returned two cycles later. After a reset
+of this block alone the configuration agent must wait for the mesh to drain
+before it sets the limits again, since completions of lost transactions are
+still in flight and would be taken as unexpected.
