@@ -30,7 +30,10 @@ module hai #(
   output logic         mesh_cfg_crd_rtn,
 
   input  logic         scan_en,
+  // scan inputs reach the chains only when they are stitched
+  // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [15:0]  scan_out
 );
 
@@ -111,7 +114,6 @@ module hai #(
   logic dropped_beat;
   logic ingress_idle;
   logic hash_idle;
-  logic issue_idle;
   logic tracker_idle;
   logic pipeline_idle;
 
@@ -148,7 +150,7 @@ module hai #(
   // chains are stitched after synthesis
   assign scan_out = '0;
 
-  assign pipeline_idle = ingress_idle & hash_idle & issue_idle & tracker_idle;
+  assign pipeline_idle = ingress_idle & hash_idle & tracker_idle;
 
   hai_sync u_sync (
     .clk   (clk),
@@ -218,8 +220,7 @@ module hai #(
     .line_header     (line_header),
     .hdr_rf_wen      (hdr_rf_wen),
     .hdr_rf_waddr    (hdr_rf_waddr),
-    .hdr_rf_wdata    (hdr_rf_wdata),
-    .issue_idle      (issue_idle)
+    .hdr_rf_wdata    (hdr_rf_wdata)
   );
 
   hai_tracker #(

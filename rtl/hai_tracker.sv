@@ -33,4 +33,116 @@ module hai_tracker #(
   output logic                tracker_idle
 );
 
+  logic [63:0] match;
+  logic [63:0] free;
+  logic [63:0] free_below;
+  logic [63:0] free_first;
+  logic [63:0] alloc;
+
+  // free entry, find-first beside the compares
+  always_comb begin
+    free_below = free << 1;
+    for (int step = 1; step < 64; step = step * 2) begin
+      free_below = free_below | (free_below << step);
+    end
+  end
+
+  assign free_first = free & ~free_below;
+  assign free_any = |free;
+
+  always_comb begin
+    free_entry = '0;
+    for (int e = 0; e < 64; e++) begin
+      if (free_first[e]) begin
+        free_entry = free_entry | 6'(e);
+      end
+    end
+  end
+
+  assign hazard = |match;
+  assign tracker_idle = ~|entry_valid;
+
+  for (genvar e = 0; e < 64; e++) begin : g_entry
+    if (e < TRACKER_ENTRIES) begin : g_live
+      logic        entry_clk;
+      logic [37:0] block_q;
+      logic        write_q;
+      logic        relaxed_q;
+      logic [1:0]  length_q;
+      logic        valid_q;
+      logic [3:0]  done_q;
+      logic        error_q;
+      logic        done_hit;
+      logic        retire;
+
+      assign alloc[e] = allocate & free_first[e];
+      assign free[e] = ~valid_q;
+
+      // block compare
+      assign match[e] = valid_q & (block_q == request_block) & (write_q | request_write);
+
+      // request fields, loaded at allocation
+      hai_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (alloc[e] | rst),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        block_q <= request_block;
+        length_q <= request_length;
+        write_q <= request_write & ~rst;
+        relaxed_q <= request_relaxed & ~rst;
+      end
+
+      // completion and retire
+      assign done_hit = cpl_done_valid & (cpl_done_entry == 6'(e));
+      assign retire = (done_hit & cpl_done_last & write_q) | (rsp_retire_valid & (rsp_retire_entry == 6'(e)));
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid_q <= 1'b0;
+        end else if (alloc[e]) begin
+          valid_q <= 1'b1;
+        end else if (retire) begin
+          valid_q <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (alloc[e]) begin
+          done_q <= '0;
+        end else if (done_hit) begin
+          done_q[cpl_done_line] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst | alloc[e]) begin
+          error_q <= 1'b0;
+        end else if (done_hit) begin
+          error_q <= error_q | cpl_done_poison;
+        end
+      end
+
+      assign entry_valid[e] = valid_q;
+      assign entry_write[e] = write_q;
+      assign entry_relaxed[e] = relaxed_q;
+      assign entry_length[e] = length_q;
+      assign entry_done[e] = done_q;
+      assign entry_error[e] = error_q;
+    end else begin : g_absent
+      assign alloc[e] = 1'b0;
+      assign free[e] = 1'b0;
+      assign match[e] = 1'b0;
+      assign entry_valid[e] = 1'b0;
+      assign entry_write[e] = 1'b0;
+      assign entry_relaxed[e] = 1'b0;
+      assign entry_length[e] = '0;
+      assign entry_done[e] = '0;
+      assign entry_error[e] = 1'b0;
+    end
+  end
+
 endmodule
