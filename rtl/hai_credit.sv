@@ -20,4 +20,87 @@ module hai_credit (
   output logic                channel_return_error
 );
 
+  logic       slice_return_q;
+  logic [5:0] slice_return_id_q;
+  logic       channel_return_q;
+  logic [2:0] channel_return_id_q;
+  logic [39:0] slice_taken;
+  logic [7:0]  channel_taken;
+  logic [47:0][5:0] limit;
+  logic [47:0][5:0] used_q;
+  logic [47:0] room_q;
+  logic [47:0] issue;
+  logic [47:0] give;
+  logic [47:0] taken;
+
+  // returns registered at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slice_return_q <= 1'b0;
+      channel_return_q <= 1'b0;
+    end else begin
+      slice_return_q <= mesh_slc_crd_valid;
+      channel_return_q <= mesh_chn_crd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slice_return_id_q <= mesh_slc_crd_id;
+    channel_return_id_q <= mesh_chn_crd_id;
+  end
+
+  // a return that no counter takes found used at zero or named no slice
+  assign slice_return_error = slice_return_q & ~|slice_taken;
+  assign channel_return_error = channel_return_q & ~|channel_taken;
+
+  // slices 0 to 39 then channels 0 to 7
+  assign limit = {channel_limit, slice_limit};
+  assign slice_room = room_q[39:0];
+  assign channel_room = room_q[47:40];
+  assign slice_taken = taken[39:0];
+  assign channel_taken = taken[47:40];
+
+  for (genvar s = 0; s < 40; s++) begin : g_slice
+    assign issue[s] = issue_fire & (issue_slice == 6'(s));
+    assign give[s] = slice_return_q & (slice_return_id_q == 6'(s));
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_channel
+    assign issue[40 + c] = issue_fire & (issue_channel == 3'(c));
+    assign give[40 + c] = channel_return_q & (channel_return_id_q == 3'(c));
+  end
+
+  for (genvar n = 0; n < 48; n++) begin : g_counter
+    logic [6:0] used_below;
+    logic [6:0] used_above;
+    logic       room_below;
+    logic       room_at;
+    logic       room_above;
+
+    assign taken[n] = give[n] & (used_q[n] != 6'd0);
+
+    // room at used - 1, used and used + 1, ready before the issue decision
+    assign used_below = {1'b0, used_q[n]} - 7'd1;
+    assign used_above = {1'b0, used_q[n]} + 7'd1;
+    assign room_below = used_below < {1'b0, limit[n]};
+    assign room_at = used_q[n] < limit[n];
+    assign room_above = used_above < {1'b0, limit[n]};
+
+    // issue and return only select
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        used_q[n] <= 6'd0;
+        room_q[n] <= 1'b0;
+      end else if (issue[n] & ~taken[n]) begin
+        used_q[n] <= used_above[5:0];
+        room_q[n] <= room_above;
+      end else if (taken[n] & ~issue[n]) begin
+        used_q[n] <= used_below[5:0];
+        room_q[n] <= room_below;
+      end else begin
+        room_q[n] <= room_at;
+      end
+    end
+  end
+
 endmodule
