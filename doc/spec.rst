@@ -1,0 +1,654 @@
+Ceduna-HAI specification
+========================
+
+Ceduna-HAI is the I/O home-agent interleaver of one I/O stack in a 40-tile
+mesh server processor. It takes read and write requests of one to four 64-byte
+lines from the I/O agent and hashes every line to its home slice, which holds
+the line's last-level cache and snoop-filter set, and to its DDR5 channel. The
+lines are issued into the mesh under slice and channel credits, and read data
+is returned to the I/O agent. The chip has six such blocks, one per I/O stack.
+
+The block carries one line per cycle in each direction at 800 MHz, which is
+51.2 GB/s each way. The number of requests it tracks is set by the parameter
+``TRACKER_ENTRIES``, planned at 64 and allowed from 40 to 64. With 64 entries
+full rate holds up to an average read round trip of 250 cycles, and with 40
+entries up to 160 cycles. The block is one flat level, top module ``hai``, in
+ASAP7. It has one clock, ``clk``, timed in two modes: ``func`` at 1.25 ns and
+``shift`` (scan shift) at 10 ns.
+
+The ports, packet formats, registers and ordering rules are defined in
+Ceduna-HAI interface, and this document refers to its sections by name rather
+than repeating them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - unit
+     - file
+     - work
+   * - ingress
+     - ``rtl/hai_ingress.sv``
+     - handshake, two header slots, write-data FIFO, beat drop rule
+   * - hash
+     - ``rtl/hai_hash.sv``
+     - slice, channel and cluster of four lines in parallel, two stages
+   * - issue
+     - ``rtl/hai_issue.sv``
+     - line sequencer, hazard reduce, credit select, allocation
+   * - tracker
+     - ``rtl/hai_tracker.sv``
+     - entries in flops, block compare, line-done masks, retire
+   * - credits
+     - ``rtl/hai_credit.sv``
+     - 40 slice and 8 channel used-counters against their limits
+   * - egress
+     - ``rtl/hai_egress.sv``
+     - mesh request register, configuration read responses
+   * - completion
+     - ``rtl/hai_cpl.sv``
+     - completion decode and check, bank write, entry update, credit return
+   * - read buffer
+     - ``rtl/hai_rdbuf.sv``
+     - eight 64x256 macros as four banks, write holding registers
+   * - response
+     - ``rtl/hai_rsp.sv``
+     - ready queue, bank read sequence, four-way bank mux, output skid
+   * - configuration
+     - ``rtl/hai_cfg.sv``
+     - hash masks, cluster mode, limits, status, shadows and quiesce
+   * - wrappers
+     - ``rtl/hai_sram_64x256.sv``, ``rtl/hai_rf_64x64.sv``,
+       ``rtl/hai_clock_gate.sv``, ``rtl/hai_sync.sv``
+     - macros, clock gate, reset synchronizer
+
+The memories are kit macros, instantiated only inside their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 8 18 18
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - wrapper
+   * - read buffer, four banks of two
+     - ``fakeram7_64x256`` (1RW)
+     - 8
+     - 33.25 x 46.80
+     - ``hai_sram_64x256``
+   * - request headers, line status
+     - ``fakeregfile_64x64`` (1R1W)
+     - 2
+     - 8.36 x 28.00
+     - ``hai_rf_64x64``
+
+The kit ships no usable simulation model of either macro. The project
+supplies behavioural models under the macros' own names. Their Liberty is a
+single typical view. Timing through them carries a 10% derate, and every
+figure in this document that rests on that view is marked as an estimate.
+
+Request pipeline
+----------------
+
+A request beat accepted in cycle 0 moves through the following stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - ingress
+     - header registered in a header slot, write data pushed into the FIFO
+   * - 1
+     - hash 1
+     - each line address ANDed with the masks and reduced by parity
+   * - 2
+     - hash 2
+     - slice and channel within the cluster, cluster offset
+   * - 3
+     - issue
+     - hazard, credits and allocation in the one-cycle issue loop
+   * - 4
+     - egress
+     - first line on ``mesh_req_*``
+
+The first line therefore leaves one cycle inside the five-cycle limit of
+Ceduna-HAI interface, Latency. The remaining lines of a request issue in order,
+one per cycle, and the request takes its tracker entry with its first line.
+
+The hash rules are those of Ceduna-HAI interface, Hashing. All four lines of a
+request are hashed at once, and a request of any length spends two cycles in
+the hash. The scaling ``(h * S) >> 8`` needs no multiplier, since each of 40,
+20 and 10 is the sum of two powers of two and the product is the sum of two
+shifted copies of ``h``.
+
+The ingress has two header slots. ``ioa_req_ready`` is a flip-flop that is set
+when at most one slot will be full in the next cycle. The issue decision of a
+cycle is known only about 875 ps into it, too late to reach the port within its
+budget, so the ready for cycle t + 1 is computed at the end of cycle t with
+that decision included. Since ready promises a free slot whatever issue
+decides in the cycle of acceptance, one-beat requests are accepted every cycle
+while issue keeps up.
+
+Write data waits in the write-data FIFO until its line leaves on
+``mesh_req_data``. The FIFO depth is the least at which writes at full rate
+never see ``ioa_req_ready`` low while issue is not stalled.
+
+Tracker and issue loop
+----------------------
+
+Each tracker entry holds in flip-flops its valid, write, relaxed-ordering and
+error bits, the block address (bits 45:8), the length, the line-done mask and
+the response state. Two 64x64 register files sit beside the tracker. The
+header register file keeps each entry's request header as received and is
+written at allocation. The status register file keeps 16 bits for each line
+(the poison bit and the 15-bit completion status) and is written through the
+bit mask when that line completes. The response path reads both.
+
+Every request starts at the first line of its 256-byte block, so two requests
+to one block always share a line. A new request therefore hazards with entry i
+when the entry is valid, the block addresses match and either request is a
+write. A hazard holds the request, and every request behind it, until the
+entry retires. A write retires when its last line is acknowledged, and a read
+when its last response beat is taken.
+
+The issue loop is registered at both ends and closes in one cycle, so that an
+entry allocated in cycle t is compared in cycle t + 1 and back-to-back requests
+to one block see each other. The path runs from the entry flops through the 64
+block compares, an OR reduce, an AND with the credit flags of the line's slice
+and channel, the free flag and the egress-free flag, and ends at the enable of
+the chosen entry's clock gate. The free entry is a find-first over the
+registered valid vector, computed beside the compares. Header fields reach the
+entry flops from the issue register and are not part of the loop.
+
+A configuration read response takes the egress register for one cycle. The
+egress-free flag that tells issue about it is registered and adds no depth to
+the loop.
+
+Each slice and channel counter keeps three registered flags: room at used − 1,
+room at used and room at used + 1, each against the counter's limit. A line
+issued in cycle t must already be counted in the flag tested in cycle t + 1,
+which would otherwise put an increment and a compare after the issue decision.
+Instead the next values of the flags are formed from the registered count and
+limit before the decision arrives, and the decision and the registered credit
+return of the cycle only steer a multiplexer in front of each flag. The credit
+flags are thus the loop's second endpoint and do no arithmetic after the
+decision.
+
+Read buffer
+-----------
+
+The read buffer has four banks, each made of two 64x256 macros side by side
+that hold bits 255:0 and 511:256 of a line. A completion's tag names its entry
+and line, and no lookup is needed. Read data of line k of entry e is written to
+bank (k + e) mod 4 at address e. Every entry owns one address in each bank,
+and the rotation by entry spreads a stream of one-line reads over all four
+banks, where a fixed mapping by line would put both the write and the read of
+every such line on bank 0.
+
+Completions write a bank while the response path reads lines of one entry in
+order, one per cycle. A bank can therefore be asked for a write and a read in
+the same cycle. Each bank has a one-line write holding register, and a clash is settled
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - holding register
+     - outcome of a clash
+   * - empty
+     - the read wins and the write goes into the holding register
+   * - full
+     - the held write is done and the read waits one cycle
+
+The completion path never stalls. A read of a line that is still in a holding
+register waits until that line is written. A read entry joins the response
+ready queue only once the data of its last line is in its bank or in the
+bank's holding register. The testbench measures how often a read waits, and a
+second holding slot is added only if the throughput figures call for it.
+
+Response path
+-------------
+
+When the last line of a read entry completes, the entry joins the ready queue,
+which holds up to 64 entries in completion order. The scheduler starts the
+next entry in the cycle after the previous entry's last read, so the beats of
+successive responses leave back to back. For each line it reads the line's
+bank and both register files, and the line then passes the four-way bank mux
+into the output register. A three-entry skid buffer takes the beats already in
+the read pipeline when ``ioa_rsp_ready`` goes low. When the last beat of a read
+is taken, the response path retires the entry.
+
+.. list-table:: Latency from the cycle in which the last completion arrives
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - work
+   * - 1
+     - completion registered
+   * - 2
+     - bank write, entry pushed into the ready queue
+   * - 3
+     - scheduler, reads of the bank and both register files
+   * - 4
+     - bank mux, output register, first beat offered
+
+The six-cycle limit of Ceduna-HAI interface, Latency, leaves two cycles for a
+write held in a holding register. The beat header is laid out as in Ceduna-HAI
+interface, Response header.
+
+Configuration
+-------------
+
+Configuration packets arrive on ``mesh_cpl_*`` with their own kinds and their
+own credit, and the credit of every configuration packet is returned two
+cycles after it arrives. A write to a credit limit takes effect at once, as
+defined in Ceduna-HAI interface, Configuration registers.
+
+A write to a hash mask or the cluster mode goes to a shadow copy and sets the
+pending bit. The ingress then stops at the next request boundary, and the
+shadow copies are loaded together once the hash and issue stages are empty
+and no entry is valid. Completions and limit writes keep arriving meanwhile,
+because neither class of credit is held by a pending write. Requests waiting
+at issue can therefore always drain, and the load always happens. The pending
+bit can be read in ``status``.
+
+A configuration read returns one beat on ``mesh_req_*`` ahead of any waiting
+line and needs no slice or channel credit. The per-entry valid, write,
+relaxed-ordering and error bits can be read as 64-bit vectors, and the last
+beat of each read carries its entry's error bit. These readers also keep the
+relaxed-ordering and error flops in the base netlist, where both late changes
+need them.
+
+Credits
+-------
+
+Slice and channel credits are counted as used against a configured limit for
+each of the 40 slices and 8 channels. Issue adds one, and a return on
+``mesh_slc_crd_*`` or ``mesh_chn_crd_*`` removes one. The rules for returns at
+zero and for lowered limits are in Ceduna-HAI interface, Credits.
+
+Completions use two credit classes, data and configuration, so that a
+configuration packet never waits behind read data. The block keeps no count of
+these credits. Every packet that arrives, used or dropped, returns its credit
+through a fixed two-flop pipe, and the mesh stop alone counts what it holds.
+The completion path takes a packet in every cycle, so a data credit is away
+from the mesh stop only for the credit loop, and the mesh stop needs as many
+data credits as the loop has cycles to send one completion per cycle. That
+count, 8 data credits and 1 configuration credit, is derived in Ceduna-HAI
+interface, Credits.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer (``hai_sync``), and the synchronized
+reset is used synchronously everywhere, because no ASAP7 scan flip-flop has an
+asynchronous reset. The clock must therefore run during reset, and the internal
+reset follows ``rst_n`` two clock edges later on both its fall and its rise.
+The port behaviour during and after reset is given in Ceduna-HAI interface,
+Reset. A reset of this block alone has the following effect on its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - state
+     - after reset
+   * - tracker entries, header slots, FIFO, holding registers, ready queue,
+       skid buffer
+     - lost, all marked empty
+   * - slice and channel used-counters
+     - zero
+   * - slice and channel limits
+     - zero, and no line issues until they are written
+   * - hash masks, cluster mode, shadow copies
+     - reset values, pending clear
+   * - ``status``
+     - clear
+   * - completion and configuration credit-return pipes
+     - kept, not reset
+   * - macro contents
+     - kept but unreachable, since no entry is valid
+
+After reset the ingress drops beats until it sees a beat with beat index 0,
+so a write cut by the reset is never taken as a new request. Each dropped
+beat is counted in ``status``. A packet on ``mesh_cpl_*`` that arrives while
+the internal reset is asserted is dropped, and its credit is still returned
+two cycles later. Since the return pipes are not reset, the mesh stop keeps
+every credit across a reset of this block alone.
+
+In the first cycle after the reset ends ``ioa_req_ready`` is high, and a beat
+with beat index 0 is accepted as a new request. A read accepted then waits at
+issue until the limits are written. A completion in that cycle finds no valid
+entry and is dropped as unexpected with its credit returned, and a
+configuration packet is handled normally.
+
+Completions and credit returns of transactions lost in the reset are still in
+the mesh. Once the limits are set, such a completion could meet a new
+transaction in the same entry, and such a credit return would free a credit
+that a new line holds. The configuration agent must therefore wait for the
+mesh to drain before it writes the limits again. Until then these arrivals
+find no entry and a used count of zero, and they are dropped and flagged in
+``status``.
+
+Scan and clock gating
+---------------------
+
+Registers that load rarely are clock-gated in groups through
+``hai_clock_gate``, an ICGx1 whose test enable is ``scan_en``. There is one
+clock gate for each tracker entry, each write-data FIFO slot, each read-buffer
+holding register and each configuration register group. While ``scan_en`` is
+high every gated clock runs.
+
+Flip-flops are synthesized as DFFHQN, and DFFHQx4 is not used. After
+floorplan they are swapped for SDFH, which like DFFHQN has only a QN output,
+so the swap keeps the logic polarity. After global placement they are
+stitched by location into 16 chains, between ``scan_in[15:0]`` and
+``scan_out[15:0]``, by the project's own odb script. Each stage of a chain
+inverts, and the inversions of every chain are counted. No chain ends on the
+first stage of the reset synchronizer, so that no output port is driven by a
+flip-flop that samples ``rst_n`` directly.
+
+The ``shift`` mode is timed at 10 ns with ``scan_en`` high, and hold is
+repaired in both modes. Cells are LVT first, with RVT and SLVT allowed in
+timing repair, and SLVT must stay at or under 25% of the cells.
+
+Floorplan
+---------
+
+Outline
+^^^^^^^
+
+The die is a 1.6:1 rectangle, wider than tall, sized for 46% starting
+utilization of standard cells and macros over the core. The core lies 2 um
+inside the die. The outline is recomputed from the frozen netlist and fixed at
+RTL freeze. Its size is derived under Sizes and margins.
+
+Macros
+^^^^^^
+
+The datapath is split into two bit slices. The west macro group holds bits
+255:0 of all four banks, and the east group bits 511:256. Each group is two
+columns of two abutted 64x256 macros, 93.6 um tall, with the lower row at
+about y = 40 um. The macro's pins all lie on one edge (on M4). In each group
+the west column is mirrored about the vertical axis and the east column is
+not, and both columns face a 30 um channel between them with their pin edges.
+The outer columns sit flush with the core's west and east edges.
+
+The channel carries that half's completion data up from the south, the write
+holding registers and bank write multiplexers, and the first stages of the
+bank mux. The last mux stage and the response output registers sit in the
+north band above the group. Each half's completion data pins lie under its
+group on the south edge and its response data pins above it on the north
+edge, so the four 512-bit buses run straight and never cross.
+
+The space between the groups holds the request path, from the ingress under
+the north edge down through hash, issue and the write-data FIFO to the egress
+at the south edge. The tracker and the credit counters sit beside issue, and
+the two register files and the configuration block near the tracker.
+
+Pins
+^^^^
+
+The I/O agent ports lie on the north edge and the mesh-stop ports on the
+south, which matches a mesh processor whose I/O agents reach the mesh through
+mesh stops on their inner side ("ISSCC 2018: Intel's Skylake-SP Mesh and
+Floorplan", section North Cap). Signal pins are on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 34 14
+
+   * - ports
+     - edge
+     - place
+     - pins
+   * - ``ioa_rsp_data[255:0]``, ``ioa_rsp_data[511:256]``
+     - north
+     - above the west and east group
+     - 512
+   * - other ``ioa_`` ports
+     - north
+     - middle 150 um
+     - 644
+   * - ``mesh_cpl_data[255:0]``, ``mesh_cpl_data[511:256]``
+     - south
+     - under the west and east group
+     - 512
+   * - other ``mesh_`` ports
+     - south
+     - middle 150 um
+     - 655
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - centre
+     - 35
+
+Routing and power grid
+^^^^^^^^^^^^^^^^^^^^^^
+
+Signals route on M1 to M7. A third of the M7 tracks over the block is kept
+free in vertical stripes by routing blockages, for the mesh's vertical ring
+links, which the chip routes over its tiles ("ISSCC 2018: Intel's Skylake-SP
+Mesh and Floorplan", section Mesh). Neither signals nor straps use these
+stripes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layers
+     - use in the grid
+   * - M1, M2
+     - cell rails
+   * - M5, M6
+     - straps over the whole core, M5 reaching the macros' M4 supply pins
+   * - M7
+     - straps outside the kept stripes
+   * - M8, M9
+     - mesh whose straps are the block's ``VDD`` and ``VSS`` pins
+
+Static drop must stay within 3% per rail, counting 6 mW for each 64x256 macro
+and 2 mW for each 64x64 macro.
+
+Clocking
+^^^^^^^^
+
+The clock enters at the middle of the south edge. The macros' clock pins are
+taken from a tree level ahead of the register leaves, so that the macros see
+the clock about 60 ps early at the fast corner. That covers their 50 ps input
+hold and the 10 ps hold uncertainty without delay chains, and returns the same
+time to the read paths out of the macros. The setup paths into the macros lose
+that time. The macro hold and early-clock figures rest on the typical-only
+macro view and are estimates.
+
+Sizes and margins
+-----------------
+
+Flip-flops and cells
+^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 54 16
+
+   * - group
+     - basis
+     - flip-flops
+   * - tracker
+     - 64 entries of about 52 bits
+     - 3,300
+   * - write-data FIFO
+     - five 512-bit slots and pointers
+     - 2,600
+   * - holding registers
+     - four lines with address and valid
+     - 2,100
+   * - response skid
+     - three beats of 512 data and 64 header bits with valid
+     - 1,730
+   * - egress and completion registers
+     - two 577-bit port registers and the return pipes
+     - 1,160
+   * - configuration
+     - 13 masks and the mode in use and in shadow, 48 limits, status
+     - 1,300
+   * - ready queue
+     - 64 entries of 6 bits
+     - 384
+   * - credit counters
+     - 48 counters of 6 bits with three flags
+     - 432
+   * - hash and ingress
+     - two header slots, two hash stage registers
+     - 330
+
+The groups add up to about 13,300 flip-flops. The plan's estimate is about
+14,000, and the difference is kept as margin for registers not listed. With
+about 38,000 other cells after placement the block has about 52,000
+instances. Each tracker entry costs about 150 cells. The cell count is taken
+at first synthesis, and ``TRACKER_ENTRIES`` is then set within 40 to 64 to
+come nearest 50,000 placed cells. At the plan's estimate this gives about 51
+entries. The macros stay 64 deep whatever the entry count.
+
+Area and outline
+^^^^^^^^^^^^^^^^
+
+Standard cells take about 9,500 um2 with scan. Of this, 14,000 SDFHx1 at
+0.36 um2 make 5,100 um2, and the other cells average about 0.12 um2. The
+macros take 8 x 33.25 x 46.80 + 2 x 8.36 x 28.00 = 12,917 um2. At 46%
+utilization the core is (9,500 + 12,917) / 0.46 = 48,700 um2.
+
+With the die W = 1.6 H and the core 2 um inside it, (W − 4)(H − 4) = 48,700
+gives a die of about 284.4 x 177.8 um and a core of 280.4 x 173.8 um. Each
+macro group with its channel is 33.25 + 30 + 33.25 = 96.5 um wide, which
+leaves 87 um between the groups. The macro columns take 93.6 um of the core height
+and leave bands of about 40 um to the north and south. Outside the macros the
+standard cells fill about 27% of the core, and this is the margin against the
+congestion expected in the macro channels.
+
+The north edge carries 1,156 signal pins and the south edge 1,202, one pin for
+about every five M5 tracks on average. The die width holds about 4,440 M7
+tracks, of which about 1,480 are kept for the ring links.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+All budgets are at SS, 0.63 V and 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - path
+     - budget
+     - arithmetic
+   * - period less setup uncertainty
+     - 1215 ps
+     - 1250 − 35
+   * - issue loop, flop to clock-gate enable and to the credit flags
+     - at most 1000 ps of cells and wires, 40 ps of it held for the
+       strict-ordering change
+     - the other 215 ps cover the clock-gate enable setup, skew and the 5%
+       derate
+   * - ``ioa_`` input to first flop, last flop to ``ioa_`` output
+     - 715 ps
+     - 1215 − 500 outside
+   * - ``mesh_`` input to first flop, last flop to ``mesh_`` output
+     - 590 ps
+     - 1215 − 625 outside
+   * - macro read to response register (estimate)
+     - 240 ps clock-to-output with derate, mux and wire within 700 ps
+     - 240 + 700 = 940 of 1215 ps, and the early macro clock adds to the
+       slack
+   * - flop to macro input, hold at FF (estimate)
+     - 50 ps plus 10 ps uncertainty
+     - met by the macro clock arriving 60 ps early
+
+Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty in,
+must come within about 5% of the period before routing begins. Long
+paths are fixed in the RTL.
+
+Throughput and latency margins
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A 256-byte read needs four response cycles, so at full rate a new read takes
+an entry every four cycles. N entries then sustain full rate while each entry
+is held for at most about 4N cycles, from its allocation three cycles after
+acceptance to its last response beat. The required round trips sit just under
+this bound, and at 40 entries the retire path has no cycle to spare. Reads of
+one and two lines take an entry every cycle and every two cycles, and they hold
+full rate up to a round trip of about N and 2N cycles. If the entry count
+falls below 64, the round trip of the sustained workload run moves with it.
+
+The completion credit loop is covered under Credits. The request path uses
+four of its five cycles and the response path four of its six, and the two
+spare response cycles are kept for a held bank write.
+
+Measured sizes
+--------------
+
+The integrator replaces each row with the measured figure and the command or
+run that measured it. Until then every row holds the plan's estimate or bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 26 30
+
+   * - figure
+     - value
+     - source
+   * - ``TRACKER_ENTRIES``
+     - 64
+     - plan's estimate
+   * - flip-flops
+     - 14,000
+     - plan's estimate
+   * - other cells after placement
+     - 38,000
+     - plan's estimate
+   * - instances after placement
+     - 52,000
+     - plan's estimate
+   * - standard-cell area with scan
+     - 9,500 um2
+     - plan's estimate
+   * - core area
+     - 48,700 um2
+     - plan's estimate
+   * - die
+     - 284.4 x 177.8 um
+     - plan's estimate
+   * - flip-flops per scan chain
+     - 875
+     - plan's estimate
+   * - placed setup slack in ``func`` at SS
+     - −62 ps or better
+     - plan's bound
+
+Late changes
+------------
+
+Two changes follow netlist freeze as scripts on the routed base database, each
+with an RTL patch that is applied to a copy. Each adds at most 150 cells and
+moves at most 400, and neither touches the clock tree or the macros.
+
+Strict ordering adds a hazard term for any valid write entry whose
+relaxed-ordering bit is clear when the new request is a read. It sits in the
+issue loop, which keeps 40 ps for it, and the tracker region keeps room for
+its cells.
+
+Poison reporting marks every beat of a read with its entry's error bit, and
+adds a sticky status bit and a four-bit saturating count in the reserved bits
+of ``status``. Its five flip-flops join the configuration block's clock-gate
+leaf and the scan chain through that block.
