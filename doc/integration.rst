@@ -1,0 +1,147 @@
+Ceduna-HAI integration notes
+============================
+
+Ceduna-HAI (module ``hai``) is a flat hard block placed between the I/O agent
+of one I/O stack, on its north edge, and that stack's mesh stop, on its south
+edge. The chip places six copies. The ports and their rules are given in
+Ceduna-HAI interface, and the outline, pin placement and sizes in Ceduna-HAI
+specification, Floorplan and Measured sizes. These notes list what the block
+needs from its neighbours and what the hand-off contains.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. It runs at 800 MHz in
+functional operation and at 100 MHz for scan shift, on the same port. The
+block uses its reset synchronously, and ``clk`` must keep running while
+``rst_n`` is low.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The chip's clock must therefore reach the I/O agent's and the mesh stop's port
+registers aligned with that arrival, taking the block's own insertion delay
+from its Liberty view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - interface
+     - outside the block
+     - inside the block
+     - least outside delay
+   * - I/O agent (``ioa_*``)
+     - 500 ps
+     - 715 ps
+     - 0 ps
+   * - mesh stop (``mesh_*``)
+     - 625 ps
+     - 590 ps
+     - 0 ps
+
+The outside figure is the time the neighbour may take from its clock edge to
+an input pin, and before its clock edge from an output pin. Both budgets apply
+at the slow corner in functional operation.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous at the port. It passes a two-flop
+synchronizer, so the block enters reset two clock edges after ``rst_n`` falls
+and leaves it two edges after ``rst_n`` rises. A low pulse must span at least
+two rising edges of ``clk`` to be seen. While the block is in reset, the mesh
+stop may keep sending completions under credit. They are dropped and their
+credits are returned.
+
+After a reset of this block alone, while the rest of the chip keeps running,
+the configuration agent brings the block back as follows.
+
+#. Wait until the mesh has drained, that is, until every line that the block
+   issued before the reset has completed and its slice and channel credits
+   have come back. The block cannot see this itself.
+#. Clear the sticky bits of ``status``, which the drain may have set.
+#. Write the hash masks and cluster mode where they differ from their reset
+   values, and read ``status`` until ``pending`` is clear.
+#. Write the slice and channel limits. Lines issue from then on.
+
+Requests that the I/O agent sends before the shadows load in step 3 are
+hashed with the reset values of the masks. Where the chip uses other masks, the I/O agent must be
+held back until the configuration agent has finished. After a reset of the
+whole chip there is nothing to drain, and the sequence starts at step 3.
+
+Credits
+-------
+
+The mesh stop starts with 8 data credits and 1 configuration credit after its
+own reset. How each credit is returned is defined in Ceduna-HAI interface,
+Credits. The block keeps no count of these credits, and its return pipe is
+not reset, so the mesh stop's count stays correct across a reset of this
+block alone.
+
+Slice and channel credits start from limits of zero. The configuration agent
+sets each limit to the number of lines that the slice or channel accepts from
+this I/O stack at once, at most 63. The slices and channels return one credit
+per completed line on ``mesh_slc_crd_*`` and ``mesh_chn_crd_*``, at most one
+of each kind per cycle.
+
+Scan
+----
+
+The block has 16 scan chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched by location. Shift runs at 100 MHz on ``clk`` with ``scan_en`` high,
+which also opens every clock gate. ``scan_en`` must be low in functional
+operation. Neither timed mode covers a change of ``scan_en``, so it is changed
+only while ``clk`` is stopped or running at the shift rate.
+
+Every scan flip-flop is an SDFH, which has only a QN output, and each stage of
+a chain inverts. The order of every chain and its inversion count are read
+from the hand-off netlist. A chain holds about 875 flip-flops by the plan's
+estimate, so one load takes about 8.8 us at 100 MHz.
+
+Routing and power
+-----------------
+
+The block routes its signals on M1 to M7 and places its signal pins on M5. A
+third of the M7 tracks over the block is kept free in vertical stripes for the
+mesh's vertical ring links. The LEF abstract leaves these stripes open, and
+the chip may route its ring links through them. The block uses M8 and M9 only
+for its supply mesh.
+
+The supply pins ``VDD`` and ``VSS`` are the straps of the M8 and M9 mesh, and
+the chip's grid connects to them. The block's static drop is held within 3%
+per rail from these pins, counting 6 mW for each of the eight 64x256 macros
+and 2 mW for each of the two 64x64 macros (52 mW in all). The drop of the
+chip's grid down to the straps adds to it and must be budgeted at the chip
+level.
+
+Hand-off
+--------
+
+Each revision ships its own set of views: the base design, the strict-ordering
+change and the poison-reporting change. The three revisions share the outline,
+the pins, the clock tree and the macro placement. The repository's Makefile
+builds the views from the routed database of each revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - view
+     - contents
+   * - GDS
+     - routed layout of ``hai`` with the kit's standard cells merged. The kit
+       has no layout for either macro, so each macro is an empty cell under
+       its own name and the chip's GDS must supply it.
+   * - LEF
+     - abstract with the outline, signal pins on M5, supply pins on M8 and M9,
+       and obstructions on M1 to M7 with the kept M7 stripes open
+   * - Liberty
+     - timing model of the block at the slow, typical and fast corners, each
+       port timed against ``clk``. The macros enter it through their
+       typical-only view, so the figures of paths through them are estimates.
+   * - netlist
+     - final Verilog netlist with scan flip-flops, chains, clock tree and
+       repair buffers
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes as signed off
