@@ -63,10 +63,11 @@ the configuration agent brings the block back as follows.
    values, and read ``status`` until ``pending`` is clear.
 #. Write the slice and channel limits. Lines issue from then on.
 
-Requests that the I/O agent sends before the shadows load in step 3 are
-hashed with the reset values of the masks. Where the chip uses other masks, the I/O agent must be
-held back until the configuration agent has finished. After a reset of the
-whole chip there is nothing to drain, and the sequence starts at step 3.
+Requests that the I/O agent sends before the shadows load in step 3 are hashed
+with the reset values of the masks. Where the chip uses other masks, the I/O
+agent must be held back until the configuration agent has finished. After a
+reset of the whole chip there is nothing to drain, and the sequence starts at
+step 3.
 
 Credits
 -------

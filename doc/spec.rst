@@ -138,16 +138,18 @@ that decision included. Since ready promises a free slot whatever issue
 decides in the cycle of acceptance, one-beat requests are accepted every cycle
 while issue keeps up.
 
-Write data waits in the write-data FIFO until its line leaves on
-``mesh_req_data``. The FIFO depth is the least at which writes at full rate
-never see ``ioa_req_ready`` low while issue is not stalled.
+Write data waits in the write-data FIFO until its line issues. The FIFO depth
+is the least at which writes at full rate never see ``ioa_req_ready`` low
+while issue is not stalled. A beat's data waits three cycles from its push to
+the issue of its line, and the pop of the current cycle is counted when ready
+is formed, so four slots are enough.
 
 Tracker and issue loop
 ----------------------
 
 Each tracker entry holds in flip-flops its valid, write, relaxed-ordering and
-error bits, the block address (bits 45:8), the length, the line-done mask and
-the response state. Two 64x64 register files sit beside the tracker. The
+error bits, the block address (bits 45:8), the length and the line-done mask,
+48 bits in all. Two 64x64 register files sit beside the tracker. The
 header register file keeps each entry's request header as received and is
 written at allocation. The status register file keeps 16 bits for each line
 (the poison bit and the 15-bit completion status) and is written through the
@@ -163,7 +165,7 @@ when its last response beat is taken.
 The issue loop is registered at both ends and closes in one cycle, so that an
 entry allocated in cycle t is compared in cycle t + 1 and back-to-back requests
 to one block see each other. The path runs from the entry flops through the 64
-block compares, an OR reduce, an AND with the credit flags of the line's slice
+block compares, an OR reduce, an AND with the room flags of the line's slice
 and channel, the free flag and the egress-free flag, and ends at the enable of
 the chosen entry's clock gate. The free entry is a find-first over the
 registered valid vector, computed beside the compares. Header fields reach the
@@ -173,15 +175,14 @@ A configuration read response takes the egress register for one cycle. The
 egress-free flag that tells issue about it is registered and adds no depth to
 the loop.
 
-Each slice and channel counter keeps three registered flags: room at used − 1,
-room at used and room at used + 1, each against the counter's limit. A line
-issued in cycle t must already be counted in the flag tested in cycle t + 1,
-which would otherwise put an increment and a compare after the issue decision.
-Instead the next values of the flags are formed from the registered count and
-limit before the decision arrives, and the decision and the registered credit
-return of the cycle only steer a multiplexer in front of each flag. The credit
-flags are thus the loop's second endpoint and do no arithmetic after the
-decision.
+A line issued in cycle t must already be counted in the room flag that issue
+tests in cycle t + 1, which would otherwise put an increment and a compare
+after the issue decision. Each slice and channel counter therefore forms three
+flags from its registered count and limit early in the cycle: room at
+used − 1, room at used and room at used + 1. The issue decision and the
+registered credit return of the cycle only select one of them into the room
+flip-flop. The room flags are the loop's second endpoint, and they do no
+arithmetic after the decision.
 
 Read buffer
 -----------
@@ -196,8 +197,8 @@ every such line on bank 0.
 
 Completions write a bank while the response path reads lines of one entry in
 order, one per cycle. A bank can therefore be asked for a write and a read in
-the same cycle. Each bank has a one-line write holding register, and a clash is settled
-as follows.
+the same cycle. Each bank has a one-line write holding register, and a clash
+is settled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -486,11 +487,11 @@ Flip-flops and cells
      - basis
      - flip-flops
    * - tracker
-     - 64 entries of about 52 bits
-     - 3,300
+     - 64 entries of 48 bits
+     - 3,070
    * - write-data FIFO
-     - five 512-bit slots and pointers
-     - 2,600
+     - four 512-bit slots and pointers
+     - 2,060
    * - holding registers
      - four lines with address and valid
      - 2,100
@@ -507,13 +508,13 @@ Flip-flops and cells
      - 64 entries of 6 bits
      - 384
    * - credit counters
-     - 48 counters of 6 bits with three flags
-     - 432
+     - 48 counters of 6 bits with a room flag
+     - 340
    * - hash and ingress
      - two header slots, two hash stage registers
      - 330
 
-The groups add up to about 13,300 flip-flops. The plan's estimate is about
+The groups add up to about 12,500 flip-flops. The plan's estimate is about
 14,000, and the difference is kept as margin for registers not listed. With
 about 38,000 other cells after placement the block has about 52,000
 instances. Each tracker entry costs about 150 cells. The cell count is taken
@@ -531,11 +532,11 @@ utilization the core is (9,500 + 12,917) / 0.46 = 48,700 um2.
 
 With the die W = 1.6 H and the core 2 um inside it, (W − 4)(H − 4) = 48,700
 gives a die of about 284.4 x 177.8 um and a core of 280.4 x 173.8 um. Each
-macro group with its channel is 33.25 + 30 + 33.25 = 96.5 um wide, which
-leaves 87 um between the groups. The macro columns take 93.6 um of the core height
-and leave bands of about 40 um to the north and south. Outside the macros the
-standard cells fill about 27% of the core, and this is the margin against the
-congestion expected in the macro channels.
+macro group with its channel is 33.25 + 30 + 33.25 = 96.5 um wide, which leaves
+87 um between the groups. The macro columns take 93.6 um of the core height and
+leave bands of about 40 um to the north and south. The standard cells fill
+about 27% of the core area outside the macros, and this is the margin against
+the congestion expected in the macro channels.
 
 The north edge carries 1,156 signal pins and the south edge 1,202, one pin for
 about every five M5 tracks on average. The die width holds about 4,440 M7
@@ -556,7 +557,7 @@ All budgets are at SS, 0.63 V and 100 C.
    * - period less setup uncertainty
      - 1215 ps
      - 1250 − 35
-   * - issue loop, flop to clock-gate enable and to the credit flags
+   * - issue loop, flop to clock-gate enable and to the room flags
      - at most 1000 ps of cells and wires, 40 ps of it held for the
        strict-ordering change
      - the other 215 ps cover the clock-gate enable setup, skew and the 5%
@@ -576,8 +577,8 @@ All budgets are at SS, 0.63 V and 100 C.
      - met by the macro clock arriving 60 ps early
 
 Placed timing at SS, with scan flops, clock gates, 5% OCV and uncertainty in,
-must come within about 5% of the period before routing begins. Long
-paths are fixed in the RTL.
+must come within about 5% of the period before routing begins. Long paths are
+fixed in the RTL.
 
 Throughput and latency margins
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -587,8 +588,8 @@ an entry every four cycles. N entries then sustain full rate while each entry
 is held for at most about 4N cycles, from its allocation three cycles after
 acceptance to its last response beat. The required round trips sit just under
 this bound, and at 40 entries the retire path has no cycle to spare. Reads of
-one and two lines take an entry every cycle and every two cycles, and they hold
-full rate up to a round trip of about N and 2N cycles. If the entry count
+one and two lines take an entry every cycle and every two cycles, and they
+hold full rate up to a round trip of about N and 2N cycles. If the entry count
 falls below 64, the round trip of the sustained workload run moves with it.
 
 The completion credit loop is covered under Credits. The request path uses
@@ -598,8 +599,9 @@ spare response cycles are kept for a held bank write.
 Measured sizes
 --------------
 
-The integrator replaces each row with the measured figure and the command or
-run that measured it. Until then every row holds the plan's estimate or bound.
+Each row is replaced by the measured figure, with the command or run that
+measured it, once that run exists. Until then the rows hold the plan's
+estimate or bound.
 
 .. list-table::
    :header-rows: 1
