@@ -22,11 +22,24 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "hai_tb",
-    "files": ["tb/hai_ref.sv", "tb/hai_tb.sv"],
+    "files": ["tb/hai_tb_pkg.sv", "tb/hai_ref.sv", "tb/hai_mesh.sv", "tb/hai_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload +round_trip=250"]
+    "seconds": 2,
+    "plusargs": [
+      "+test=workload +round_trip=250",
+      "+test=short",
+      "+test=writes",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=hazards",
+      "+test=credits",
+      "+test=clusters",
+      "+test=reset",
+      "+test=backpressure",
+      "+test=errors",
+      "+test=config"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/hai_ref.sv",

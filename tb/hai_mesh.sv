@@ -1,0 +1,241 @@
+module hai_mesh
+  import hai_tb_pkg::*;
+(
+  input logic clk,
+  input logic mesh_req_valid,
+  input logic [63:0] mesh_req_hdr,
+  input logic [511:0] mesh_req_data,
+  output logic mesh_slc_crd_valid,
+  output logic [5:0] mesh_slc_crd_id,
+  output logic mesh_chn_crd_valid,
+  output logic [2:0] mesh_chn_crd_id,
+  output logic mesh_cpl_valid,
+  output logic [63:0] mesh_cpl_hdr,
+  output logic [511:0] mesh_cpl_data,
+  input logic mesh_cpl_crd_rtn,
+  input logic mesh_cfg_crd_rtn
+);
+
+  typedef struct {
+    logic [63:0] header;
+    logic [511:0] data;
+    longint due;
+    int bank;
+  } packet_t;
+
+  typedef struct {
+    longint due;
+    int id;
+  } credit_return_t;
+
+  hai_random random;
+  longint edge_count;
+  int errors;
+  bit enabled;
+
+  // behaviour set by the tests
+  int latency;
+  int latency_spread;
+  int return_delay;
+  int poison_percent;
+  bit hold;
+  int release_budget;
+  bit bank_order;
+  bit returns_held;
+  bit idle_noise;
+
+  logic [511:0] memory [longint];
+  packet_t waiting [$];
+  packet_t config_packets [$];
+  packet_t injected [$];
+  credit_return_t slice_returns [$];
+  credit_return_t channel_returns [$];
+  int extra_slice_returns [$];
+  int extra_channel_returns [$];
+  logic [63:0] config_response_headers [$];
+  logic [63:0] config_response_values [$];
+  int data_credits;
+  int config_credits;
+  packet_t last_completion;
+  longint lines_seen;
+  longint completions_sent;
+
+  initial begin
+    random = new(64'h6d657368);
+    edge_count = 0;
+    errors = 0;
+    enabled = 0;
+    latency = 20;
+    latency_spread = 0;
+    return_delay = 0;
+    poison_percent = 0;
+    hold = 0;
+    release_budget = 0;
+    bank_order = 0;
+    returns_held = 0;
+    idle_noise = 0;
+    data_credits = DATA_CREDITS;
+    config_credits = CONFIG_CREDITS;
+    lines_seen = 0;
+    completions_sent = 0;
+    mesh_slc_crd_valid = 0;
+    mesh_slc_crd_id = 0;
+    mesh_chn_crd_valid = 0;
+    mesh_chn_crd_id = 0;
+    mesh_cpl_valid = 0;
+    mesh_cpl_hdr = 0;
+    mesh_cpl_data = 0;
+  end
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR mesh edge %0d: %s", edge_count, message);
+  endtask
+
+  function automatic bit busy();
+    return waiting.size() != 0 || slice_returns.size() != 0 || channel_returns.size() != 0
+        || config_packets.size() != 0 || injected.size() != 0
+        || extra_slice_returns.size() != 0 || extra_channel_returns.size() != 0;
+  endfunction
+
+  task automatic insert_return(ref credit_return_t returns [$], input credit_return_t item);
+    int index;
+    index = returns.size();
+    while (index > 0 && returns[index - 1].due > item.due) index--;
+    returns.insert(index, item);
+  endtask
+
+  // a line arriving from the block
+  task automatic take_line();
+    packet_t packet;
+    logic [1:0] kind;
+    logic [39:0] line_address;
+    int entry;
+    int line;
+    int index;
+    bit poison;
+    kind = mesh_req_hdr[1:0];
+    if (kind == MESH_CONFIG_RESPONSE) begin
+      config_response_headers.push_back(mesh_req_hdr);
+      config_response_values.push_back(mesh_req_data[63:0]);
+      return;
+    end
+    if (kind == 2'd3) return;
+    line_address = mesh_req_hdr[58:19];
+    entry = int'(mesh_req_hdr[16:11]);
+    line = int'(mesh_req_hdr[18:17]);
+    poison = kind == MESH_READ && random.chance(poison_percent);
+    packet.header = completion_header(kind == MESH_READ ? COMPLETION_READ : COMPLETION_WRITE, entry, line,
+                                      poison, 15'(random.next()));
+    if (kind == MESH_READ) begin
+      packet.data = memory.exists(longint'(line_address)) ? memory[longint'(line_address)] : initial_line(line_address);
+    end else begin
+      memory[longint'(line_address)] = mesh_req_data;
+      packet.data = random.line();
+    end
+    packet.due = edge_count + latency + random.below(latency_spread + 1);
+    packet.bank = (line + entry) % 4;
+    index = waiting.size();
+    while (index > 0 && waiting[index - 1].due > packet.due) index--;
+    waiting.insert(index, packet);
+    insert_return(slice_returns, '{due: packet.due + return_delay, id: int'(mesh_req_hdr[7:2])});
+    insert_return(channel_returns, '{due: packet.due + return_delay, id: int'(mesh_req_hdr[10:8])});
+    lines_seen++;
+  endtask
+
+  function automatic int choose_completion(longint sample_edge);
+    int chosen;
+    chosen = -1;
+    foreach (waiting[i]) begin
+      if (waiting[i].due > sample_edge) break;
+      if (!bank_order) return i;
+      if (chosen < 0 || waiting[i].bank < waiting[chosen].bank) chosen = i;
+    end
+    return chosen;
+  endfunction
+
+  task automatic drive_packet(packet_t packet);
+    mesh_cpl_valid = 1;
+    mesh_cpl_hdr = packet.header;
+    mesh_cpl_data = packet.data;
+  endtask
+
+  // one packet a cycle, configuration first, and only under credit
+  task automatic drive_completion();
+    longint sample_edge;
+    int index;
+    sample_edge = edge_count + 1;
+    mesh_cpl_valid = 0;
+    if (idle_noise) begin
+      mesh_cpl_hdr = random.next();
+      mesh_cpl_data = random.line();
+    end
+    if (config_packets.size() != 0 && config_credits > 0) begin
+      drive_packet(config_packets.pop_front());
+      config_credits--;
+      return;
+    end
+    if (data_credits == 0) return;
+    if (injected.size() != 0) begin
+      drive_packet(injected.pop_front());
+      data_credits--;
+      return;
+    end
+    if (hold && release_budget == 0) return;
+    index = choose_completion(sample_edge);
+    if (index < 0) return;
+    last_completion = waiting[index];
+    drive_packet(waiting[index]);
+    waiting.delete(index);
+    data_credits--;
+    completions_sent++;
+    if (hold) release_budget--;
+  endtask
+
+  task automatic drive_returns();
+    longint sample_edge;
+    sample_edge = edge_count + 1;
+    mesh_slc_crd_valid = 0;
+    mesh_chn_crd_valid = 0;
+    if (extra_slice_returns.size() != 0) begin
+      mesh_slc_crd_valid = 1;
+      mesh_slc_crd_id = 6'(extra_slice_returns.pop_front());
+    end else if (!returns_held && slice_returns.size() != 0 && slice_returns[0].due <= sample_edge) begin
+      mesh_slc_crd_valid = 1;
+      mesh_slc_crd_id = 6'(slice_returns.pop_front().id);
+    end
+    if (extra_channel_returns.size() != 0) begin
+      mesh_chn_crd_valid = 1;
+      mesh_chn_crd_id = 3'(extra_channel_returns.pop_front());
+    end else if (!returns_held && channel_returns.size() != 0 && channel_returns[0].due <= sample_edge) begin
+      mesh_chn_crd_valid = 1;
+      mesh_chn_crd_id = 3'(channel_returns.pop_front().id);
+    end
+    if (idle_noise && !mesh_slc_crd_valid) mesh_slc_crd_id = 6'(random.next());
+    if (idle_noise && !mesh_chn_crd_valid) mesh_chn_crd_id = 3'(random.next());
+  endtask
+
+  // the return pipe is not reset, so it is trusted only once the bench has driven it for two cycles
+  always @(posedge clk) begin
+    edge_count++;
+    if (edge_count >= 3) begin
+      if (mesh_cpl_crd_rtn) data_credits++;
+      if (mesh_cfg_crd_rtn) config_credits++;
+      if (data_credits > DATA_CREDITS) begin
+        fail("more data credits returned than packets sent");
+        data_credits = DATA_CREDITS;
+      end
+      if (config_credits > CONFIG_CREDITS) begin
+        fail("more configuration credits returned than packets sent");
+        config_credits = CONFIG_CREDITS;
+      end
+    end
+    if (enabled && mesh_req_valid) take_line();
+  end
+
+  always @(negedge clk) begin
+    drive_completion();
+    drive_returns();
+  end
+
+endmodule

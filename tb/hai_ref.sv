@@ -1,0 +1,974 @@
+module hai_ref
+  import hai_tb_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic ioa_req_valid,
+  input logic ioa_req_ready,
+  input logic [63:0] ioa_req_hdr,
+  input logic [511:0] ioa_req_data,
+  input logic ioa_rsp_valid,
+  input logic ioa_rsp_ready,
+  input logic [63:0] ioa_rsp_hdr,
+  input logic [511:0] ioa_rsp_data,
+  input logic mesh_req_valid,
+  input logic [63:0] mesh_req_hdr,
+  input logic [511:0] mesh_req_data,
+  input logic mesh_slc_crd_valid,
+  input logic [5:0] mesh_slc_crd_id,
+  input logic mesh_chn_crd_valid,
+  input logic [2:0] mesh_chn_crd_id,
+  input logic mesh_cpl_valid,
+  input logic [63:0] mesh_cpl_hdr,
+  input logic [511:0] mesh_cpl_data,
+  input logic mesh_cpl_crd_rtn,
+  input logic mesh_cfg_crd_rtn
+);
+
+  localparam int ERROR_LIMIT = 12;
+  localparam int VERSION_LIMIT = 128;
+  localparam int TRACKER_MINIMUM = 40;
+  localparam int FIRST_LINE_LIMIT = 5;
+  localparam int FIRST_BEAT_LIMIT = 6;
+  localparam int STATUS_WINDOW = 6;
+
+  typedef struct {
+    logic [7:0] address;
+    logic [7:0] tag;
+    longint arrival;
+    logic [63:0] value;
+  } config_read_t;
+
+  typedef struct {
+    longint edge_number;
+    logic [15:0] value;
+  } status_change_t;
+
+  longint edge_count;
+  int errors;
+  bit started;
+  bit in_reset;
+  bit reset_seen;
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+  longint reset_end_edge;
+
+  // requests
+  hai_request issue_queue [$];
+  hai_request live [$];
+  hai_request responses [$];
+  hai_request entry_owner [ENTRY_SLOTS];
+  hai_request open_write;
+  int request_count;
+  int allocated_count;
+  int max_allocated;
+
+  // memory as seen by acceptance order, and as reached by the mesh
+  logic [511:0] memory [longint];
+  logic [511:0] mesh_memory [longint];
+
+  // hash configuration versions
+  hash_config_t versions [$];
+  longint version_edge [$];
+  int committed_version;
+
+  // credits
+  logic [5:0] slice_limit [SLICES];
+  logic [5:0] channel_limit [CHANNELS];
+  logic [5:0] slice_limit_recent [4][SLICES];
+  logic [5:0] channel_limit_recent [4][CHANNELS];
+  int slice_used [SLICES];
+  int channel_used [CHANNELS];
+  longint slice_short_edge [SLICES];
+  longint channel_short_edge [CHANNELS];
+  longint limit_write_edge;
+
+  // status and entry vectors
+  logic [15:0] status_value;
+  status_change_t status_history [$];
+  longint entry_change_edge [ENTRY_SLOTS];
+  bit entry_error [ENTRY_SLOTS];
+  config_read_t config_reads [$];
+
+  // issue and response timing
+  longint last_line_edge;
+  longint tracker_busy_edge;
+  longint pending_edge;
+  longint ready_low_edge;
+  longint last_retire_edge;
+  bit beat_continues;
+  int config_response_count;
+  bit [1:0] arrived_data;
+  bit [1:0] arrived_config;
+
+  // figures and exercised cases
+  longint lines_issued;
+  longint response_beats;
+  longint round_trip_sum;
+  longint round_trip_count;
+  int first_line_checks;
+  int first_line_worst;
+  int first_beat_checks;
+  int first_beat_worst;
+  int read_after_write;
+  int write_after_read;
+  int write_after_write;
+  int read_after_read;
+  int unexpected_completions;
+  int poisoned_lines;
+  int return_errors;
+  int dropped_beats_seen;
+  int config_reads_checked;
+  int pending_seen;
+  int version_loads;
+
+  initial begin
+    edge_count = 0;
+    errors = 0;
+    started = 0;
+    in_reset = 0;
+    reset_seen = 0;
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    reset_end_edge = 0;
+    lines_issued = 0;
+    response_beats = 0;
+    round_trip_sum = 0;
+    round_trip_count = 0;
+    first_line_checks = 0;
+    first_line_worst = 0;
+    first_beat_checks = 0;
+    first_beat_worst = 0;
+    read_after_write = 0;
+    write_after_read = 0;
+    write_after_write = 0;
+    read_after_read = 0;
+    unexpected_completions = 0;
+    poisoned_lines = 0;
+    return_errors = 0;
+    dropped_beats_seen = 0;
+    config_reads_checked = 0;
+    pending_seen = 0;
+    version_loads = 0;
+    config_response_count = 0;
+    arrived_data = 0;
+    arrived_config = 0;
+    wipe();
+  end
+
+  task automatic fail(string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) $display("ERROR edge %0d: %s", edge_count, message);
+    if (errors == ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, stopping", errors);
+      $finish;
+    end
+  endtask
+
+  // state after a reset of the block
+  task automatic wipe();
+    hash_config_t initial_config;
+    issue_queue.delete();
+    live.delete();
+    responses.delete();
+    config_reads.delete();
+    foreach (entry_owner[entry]) begin
+      entry_owner[entry] = null;
+      entry_change_edge[entry] = edge_count;
+      entry_error[entry] = 0;
+    end
+    open_write = null;
+    allocated_count = 0;
+    max_allocated = 0;
+    memory = mesh_memory;
+    initial_config = reset_config();
+    versions.delete();
+    version_edge.delete();
+    versions.push_back(initial_config);
+    version_edge.push_back(-1000);
+    committed_version = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_limit[slice] = 0;
+      slice_used[slice] = 0;
+      slice_short_edge[slice] = edge_count;
+      for (int age = 0; age < 4; age++) slice_limit_recent[age][slice] = 0;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_limit[channel] = 0;
+      channel_used[channel] = 0;
+      channel_short_edge[channel] = edge_count;
+      for (int age = 0; age < 4; age++) channel_limit_recent[age][channel] = 0;
+    end
+    limit_write_edge = edge_count;
+    status_value = 0;
+    status_history.delete();
+    status_history.push_back('{edge_number: edge_count, value: 0});
+    last_line_edge = edge_count;
+    tracker_busy_edge = -1000;
+    pending_edge = -1000;
+    ready_low_edge = edge_count;
+    last_retire_edge = edge_count;
+    beat_continues = 0;
+  endtask
+
+  // hash with cluster remap
+  function automatic void hash_line(hash_config_t configuration, logic [39:0] line_address,
+                                    output int slice, output int channel);
+    logic [7:0] slice_hash;
+    logic [2:0] channel_bits;
+    logic [1:0] cluster;
+    int slices_per_cluster;
+    int channels_per_cluster;
+    for (int i = 0; i < 8; i++) slice_hash[i] = ^(line_address & configuration.slice_mask[i]);
+    for (int i = 0; i < 3; i++) channel_bits[i] = ^(line_address & configuration.channel_mask[i]);
+    for (int i = 0; i < 2; i++) cluster[i] = ^(line_address & configuration.cluster_mask[i]);
+    case (configuration.mode)
+      2'd0: begin
+        slices_per_cluster = 40;
+        channels_per_cluster = 8;
+        cluster = 0;
+      end
+      2'd1: begin
+        slices_per_cluster = 20;
+        channels_per_cluster = 4;
+        cluster[1] = 0;
+      end
+      default: begin
+        slices_per_cluster = 10;
+        channels_per_cluster = 2;
+      end
+    endcase
+    slice = int'(cluster) * slices_per_cluster + ((int'(slice_hash) * slices_per_cluster) >> 8);
+    channel = int'(cluster) * channels_per_cluster + (int'(channel_bits) & (channels_per_cluster - 1));
+  endfunction
+
+  function automatic int latest_version(longint before_edge);
+    int version;
+    version = 0;
+    for (int v = 0; v < versions.size(); v++) begin
+      if (version_edge[v] <= before_edge) version = v;
+    end
+    return version;
+  endfunction
+
+  // newest version that could be in use: a load waits for every request accepted before the write
+  function automatic int loadable_version(longint now);
+    longint oldest;
+    int version;
+    oldest = now;
+    foreach (live[i]) begin
+      if (live[i].accept_edge < oldest) oldest = live[i].accept_edge;
+    end
+    version = latest_version(oldest);
+    if (version < committed_version) version = committed_version;
+    return version;
+  endfunction
+
+  function automatic int lowest_candidate(bit [VERSION_LIMIT-1:0] candidates);
+    for (int v = 0; v < VERSION_LIMIT; v++) begin
+      if (candidates[v]) return v;
+    end
+    return VERSION_LIMIT;
+  endfunction
+
+  function automatic int highest_candidate(bit [VERSION_LIMIT-1:0] candidates);
+    for (int v = VERSION_LIMIT - 1; v >= 0; v--) begin
+      if (candidates[v]) return v;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit [VERSION_LIMIT-1:0] version_range(int low, int high);
+    bit [VERSION_LIMIT-1:0] candidates;
+    candidates = 0;
+    for (int v = low; v <= high; v++) candidates[v] = 1;
+    return candidates;
+  endfunction
+
+  task automatic commit_version(int version);
+    if (version <= committed_version) return;
+    committed_version = version;
+    version_loads++;
+    foreach (issue_queue[i]) begin
+      if (issue_queue[i].lines_issued == 0 && issue_queue[i].version_low < version) begin
+        issue_queue[i].version_low = version;
+      end
+    end
+  endtask
+
+  task automatic set_status(logic [15:0] value);
+    if (value == status_value) return;
+    status_value = value;
+    status_history.push_back('{edge_number: edge_count, value: value});
+    if (status_history.size() > 64) void'(status_history.pop_front());
+  endtask
+
+  task automatic status_event(int bit_number);
+    logic [15:0] value;
+    value = status_value;
+    value[bit_number] = 1'b1;
+    set_status(value);
+  endtask
+
+  function automatic logic [63:0] limit_register(int index);
+    logic [63:0] value;
+    value = 0;
+    if (index < 4) begin
+      for (int j = 0; j < 10; j++) value[6*j +: 6] = slice_limit[10*index + j];
+    end else begin
+      for (int j = 0; j < 8; j++) value[6*j +: 6] = channel_limit[j];
+    end
+    return value;
+  endfunction
+
+  function automatic int recent_slice_limit(int slice, bit highest);
+    int value;
+    value = slice_limit_recent[0][slice];
+    for (int age = 1; age < 4; age++) begin
+      if (highest && slice_limit_recent[age][slice] > value) value = slice_limit_recent[age][slice];
+      if (!highest && slice_limit_recent[age][slice] < value) value = slice_limit_recent[age][slice];
+    end
+    return value;
+  endfunction
+
+  function automatic int recent_channel_limit(int channel, bit highest);
+    int value;
+    value = channel_limit_recent[0][channel];
+    for (int age = 1; age < 4; age++) begin
+      if (highest && channel_limit_recent[age][channel] > value) value = channel_limit_recent[age][channel];
+      if (!highest && channel_limit_recent[age][channel] < value) value = channel_limit_recent[age][channel];
+    end
+    return value;
+  endfunction
+
+  // reset window and outputs held low
+  task automatic track_reset();
+    check_reset_outputs();
+    if (!rst_n) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        reset_seen = 1;
+        reset_fall_edge = edge_count;
+      end
+    end else if (in_reset) begin
+      in_reset = 0;
+      reset_rise_edge = edge_count;
+      reset_end_edge = edge_count + 2;
+    end
+    if (reset_seen && !in_reset && edge_count == reset_end_edge) begin
+      wipe();
+      started = 1;
+    end
+  endtask
+
+  function automatic bit reset_window();
+    if (in_reset) return 1;
+    return reset_seen && edge_count <= reset_end_edge;
+  endfunction
+
+  task automatic check_reset_outputs();
+    bit held;
+    held = reset_seen && edge_count >= reset_fall_edge + 3 && (in_reset || edge_count <= reset_rise_edge + 2);
+    if (!held) return;
+    if (ioa_req_ready) fail("ioa_req_ready high during reset or the cycle it ends");
+    if (ioa_rsp_valid) fail("ioa_rsp_valid high during reset or the cycle it ends");
+    if (mesh_req_valid) fail("mesh_req_valid high during reset or the cycle it ends");
+  endtask
+
+  // completion credit returns, two cycles after each packet
+  task automatic check_credit_returns();
+    bit data_packet;
+    bit config_packet;
+    if (edge_count >= 3) begin
+      if (mesh_cpl_crd_rtn !== arrived_data[1]) begin
+        fail($sformatf("mesh_cpl_crd_rtn is %b, expected %b two cycles after the packet", mesh_cpl_crd_rtn, arrived_data[1]));
+      end
+      if (mesh_cfg_crd_rtn !== arrived_config[1]) begin
+        fail($sformatf("mesh_cfg_crd_rtn is %b, expected %b two cycles after the packet", mesh_cfg_crd_rtn, arrived_config[1]));
+      end
+    end
+    data_packet = mesh_cpl_valid && !mesh_cpl_hdr[1];
+    config_packet = mesh_cpl_valid && mesh_cpl_hdr[1];
+    arrived_data = {arrived_data[0], data_packet};
+    arrived_config = {arrived_config[0], config_packet};
+  endtask
+
+  // lines and configuration responses into the mesh
+  task automatic take_mesh_request();
+    logic [1:0] kind;
+    if (!mesh_req_valid) return;
+    kind = mesh_req_hdr[1:0];
+    if (kind == MESH_CONFIG_RESPONSE) begin
+      take_config_response();
+    end else if (kind == 2'd3) begin
+      fail("mesh request of kind 3");
+    end else begin
+      take_line();
+    end
+  endtask
+
+  task automatic take_line();
+    hai_request request;
+    int line;
+    int entry;
+    int slice;
+    int channel;
+    int expected_slice;
+    int expected_channel;
+    logic [39:0] line_address;
+    bit [VERSION_LIMIT-1:0] matching;
+    int version;
+    if (issue_queue.size() == 0) begin
+      fail($sformatf("line on mesh_req with no request waiting (header %h)", mesh_req_hdr));
+      return;
+    end
+    request = issue_queue[0];
+    line = request.lines_issued;
+    entry = int'(mesh_req_hdr[16:11]);
+    slice = int'(mesh_req_hdr[7:2]);
+    channel = int'(mesh_req_hdr[10:8]);
+    line_address = {request.block, 2'(line)};
+    if (mesh_req_hdr[0] != request.write || mesh_req_hdr[18:17] != 2'(line)) begin
+      fail($sformatf("line out of order: header %h, expected %s request %0d line %0d",
+                     mesh_req_hdr, request.write ? "write" : "read", request.number, line));
+    end
+    if (mesh_req_hdr[58:19] != line_address) begin
+      fail($sformatf("line address %h, expected %h", mesh_req_hdr[58:19], line_address));
+    end
+    if (mesh_req_hdr[63:59] != 0) fail("reserved bits of the mesh request header set");
+    if (request.write) begin
+      if (line >= request.beats) begin
+        fail($sformatf("write line %0d issued before its beat was accepted", line));
+      end else if (mesh_req_data !== request.write_data[line]) begin
+        fail($sformatf("write data of request %0d line %0d differs from its beat", request.number, line));
+      end
+      mesh_memory[longint'(line_address)] = mesh_req_data;
+    end else if (mesh_req_data != 0) begin
+      fail("read line carries nonzero data");
+    end
+
+    // allocation and ordering at the first line
+    if (line == 0) begin
+      if (entry_owner[entry] != null) begin
+        fail($sformatf("entry %0d allocated to request %0d while request %0d holds it",
+                       entry, request.number, entry_owner[entry].number));
+      end
+      foreach (live[i]) begin
+        if (live[i].number < request.number && live[i].block == request.block && (live[i].write || request.write)) begin
+          fail($sformatf("request %0d (%s) issued while request %0d (%s) to the same block has not retired",
+                         request.number, request.write ? "write" : "read",
+                         live[i].number, live[i].write ? "write" : "read"));
+        end
+      end
+      request.entry = entry;
+      request.first_line_edge = edge_count;
+      entry_owner[entry] = request;
+      entry_change_edge[entry] = edge_count;
+      entry_error[entry] = 0;
+      allocated_count++;
+      if (allocated_count > max_allocated) max_allocated = allocated_count;
+      check_first_line(request, slice, channel);
+    end else if (entry != request.entry) begin
+      fail($sformatf("line %0d of request %0d names entry %0d, its first line named %0d",
+                     line, request.number, entry, request.entry));
+    end
+
+    // hash against every configuration the request may have used
+    matching = 0;
+    for (int v = request.version_low; v <= request.version_high; v++) begin
+      if (v < VERSION_LIMIT) begin
+        hash_line(versions[v], line_address, expected_slice, expected_channel);
+        if (expected_slice == slice && expected_channel == channel) matching[v] = 1;
+      end
+    end
+    if (matching == 0) begin
+      hash_line(versions[request.version_high], line_address, expected_slice, expected_channel);
+      fail($sformatf("line %h hashed to slice %0d channel %0d, expected slice %0d channel %0d",
+                     line_address, slice, channel, expected_slice, expected_channel));
+    end else begin
+      request.version_low = lowest_candidate(matching);
+      request.version_high = highest_candidate(matching);
+      version = request.version_low;
+      if (version > committed_version) begin
+        foreach (live[i]) begin
+          if (live[i].number < request.number && live[i].version_high < version) begin
+            fail($sformatf("request %0d hashed with a configuration loaded while request %0d was live",
+                           request.number, live[i].number));
+          end
+        end
+        commit_version(version);
+      end
+    end
+
+    // slice and channel credits
+    if (slice >= SLICES) begin
+      fail($sformatf("slice %0d out of range", slice));
+    end else begin
+      if (slice_used[slice] >= recent_slice_limit(slice, 1)) begin
+        fail($sformatf("line issued to slice %0d with %0d used against limit %0d",
+                       slice, slice_used[slice], slice_limit[slice]));
+      end
+      slice_used[slice]++;
+    end
+    if (channel_used[channel] >= recent_channel_limit(channel, 1)) begin
+      fail($sformatf("line issued to channel %0d with %0d used against limit %0d",
+                     channel, channel_used[channel], channel_limit[channel]));
+    end
+    channel_used[channel]++;
+
+    lines_issued++;
+    last_line_edge = edge_count;
+    request.lines_issued++;
+    if (request.lines_issued > request.length) begin
+      request.last_line_edge = edge_count;
+      void'(issue_queue.pop_front());
+    end
+  endtask
+
+  // first line at most 5 cycles after acceptance when nothing contends
+  task automatic check_first_line(hai_request request, int slice, int channel);
+    longint accepted;
+    longint bound;
+    accepted = request.accept_edge;
+    if (request.hazard) return;
+    if (slice >= SLICES) return;
+    if (slice_short_edge[slice] + 4 >= accepted) return;
+    if (channel_short_edge[channel] + 4 >= accepted) return;
+    if (tracker_busy_edge + 2 >= accepted) return;
+    if (pending_edge + 3 >= accepted) return;
+    if (limit_write_edge + 4 >= accepted) return;
+    bound = accepted + FIRST_LINE_LIMIT;
+    if (last_line_edge + 2 > bound) bound = last_line_edge + 2;
+    bound = bound + (config_response_count - request.config_responses_before);
+    first_line_checks++;
+    if (bound == accepted + FIRST_LINE_LIMIT && edge_count - accepted > first_line_worst) begin
+      first_line_worst = int'(edge_count - accepted);
+    end
+    if (edge_count > bound) begin
+      fail($sformatf("first line of request %0d left %0d cycles after acceptance without contention",
+                     request.number, edge_count - accepted));
+    end
+  endtask
+
+  // request beats from the I/O agent
+  task automatic take_request_beat();
+    hai_request request;
+    logic [63:0] header;
+    int beat;
+    logic [39:0] line_address;
+    if (!(ioa_req_valid && ioa_req_ready)) return;
+    header = ioa_req_hdr;
+    beat = int'(header[5:4]);
+
+    // continuation of an open write
+    if (open_write != null) begin
+      if (beat != open_write.beats) begin
+        drop_beat();
+        return;
+      end
+      line_address = {open_write.block, 2'(beat)};
+      open_write.write_data[beat] = ioa_req_data;
+      memory[longint'(line_address)] = ioa_req_data;
+      open_write.beats++;
+      if (open_write.beats > open_write.length) open_write = null;
+      return;
+    end
+    if (beat != 0) begin
+      drop_beat();
+      return;
+    end
+
+    // a new request
+    request = new;
+    request.number = request_count++;
+    request.write = header[0];
+    request.relaxed = header[1];
+    request.length = int'(header[3:2]);
+    request.tag = header[17:6];
+    request.block = header[63:26];
+    request.accept_edge = edge_count;
+    request.beats = 0;
+    request.poison = 0;
+    request.done = 0;
+    request.hazard = 0;
+    request.entry = -1;
+    request.lines_issued = 0;
+    request.first_line_edge = 0;
+    request.last_line_edge = 0;
+    request.last_completion_edge = 0;
+    request.first_offer_edge = 0;
+    request.beats_taken = 0;
+    request.config_responses_before = config_response_count;
+    request.retired = 0;
+    request.retire_edge = 0;
+    request.version_high = latest_version(edge_count);
+    request.version_low = latest_version(edge_count - 3);
+    if (request.version_low < committed_version) request.version_low = committed_version;
+    if (request.version_high < request.version_low) request.version_high = request.version_low;
+    if (request.version_high >= VERSION_LIMIT) fail("too many configuration versions for the bench");
+    foreach (live[i]) begin
+      if (live[i].block == request.block) begin
+        if (live[i].write && !request.write) read_after_write++;
+        if (!live[i].write && request.write) write_after_read++;
+        if (live[i].write && request.write) write_after_write++;
+        if (!live[i].write && !request.write) read_after_read++;
+        if (live[i].write || request.write) request.hazard = 1;
+      end
+    end
+    if (request.write) begin
+      line_address = {request.block, 2'd0};
+      request.write_data[0] = ioa_req_data;
+      memory[longint'(line_address)] = ioa_req_data;
+      request.beats = 1;
+      if (request.length > 0) open_write = request;
+    end else begin
+      for (int line = 0; line <= request.length; line++) begin
+        line_address = {request.block, 2'(line)};
+        request.expected_data[line] = memory.exists(longint'(line_address)) ? memory[longint'(line_address)]
+                                                                            : initial_line(line_address);
+      end
+    end
+    issue_queue.push_back(request);
+    live.push_back(request);
+  endtask
+
+  task automatic drop_beat();
+    logic [15:0] value;
+    dropped_beats_seen++;
+    value = status_value;
+    if (value[15:8] != 8'hff) value[15:8] = value[15:8] + 1;
+    set_status(value);
+  endtask
+
+  // completions and configuration packets from the mesh stop
+  task automatic take_completion();
+    logic [1:0] kind;
+    if (!mesh_cpl_valid) return;
+    kind = mesh_cpl_hdr[1:0];
+    case (kind)
+      COMPLETION_CONFIG_WRITE: take_config_write();
+      COMPLETION_CONFIG_READ: begin
+        config_reads.push_back('{address: mesh_cpl_hdr[9:2], tag: mesh_cpl_hdr[17:10], arrival: edge_count,
+                                 value: fixed_register(mesh_cpl_hdr[9:2])});
+      end
+      default: take_data_completion();
+    endcase
+  endtask
+
+  task automatic take_data_completion();
+    hai_request request;
+    int entry;
+    int line;
+    bit unexpected;
+    entry = int'(mesh_cpl_hdr[7:2]);
+    line = int'(mesh_cpl_hdr[9:8]);
+    request = entry_owner[entry];
+    unexpected = 0;
+    if (request == null) unexpected = 1;
+    else if (request.write != mesh_cpl_hdr[0]) unexpected = 1;
+    else if (line > request.length) unexpected = 1;
+    else if (request.done[line]) unexpected = 1;
+    if (unexpected) begin
+      unexpected_completions++;
+      status_event(STATUS_UNEXPECTED);
+      return;
+    end
+    if (line >= request.lines_issued) begin
+      fail($sformatf("completion for entry %0d line %0d before the line issued", entry, line));
+    end
+    request.done[line] = 1;
+    if (!request.write) begin
+      request.completion_data[line] = mesh_cpl_data;
+      request.completion_status[line] = mesh_cpl_hdr[25:11];
+      request.poison[line] = mesh_cpl_hdr[10];
+      if (mesh_cpl_hdr[10]) begin
+        poisoned_lines++;
+        entry_error[entry] = 1;
+        entry_change_edge[entry] = edge_count;
+      end
+    end
+    if (request.done != 4'((1 << (request.length + 1)) - 1)) return;
+    request.last_completion_edge = edge_count;
+    if (request.write) retire(request);
+    else responses.push_back(request);
+  endtask
+
+  task automatic retire(hai_request request);
+    request.retired = 1;
+    request.retire_edge = edge_count;
+    foreach (live[i]) begin
+      if (live[i] == request) begin
+        live.delete(i);
+        break;
+      end
+    end
+    if (request.entry >= 0) begin
+      entry_owner[request.entry] = null;
+      entry_change_edge[request.entry] = edge_count;
+      allocated_count--;
+    end
+  endtask
+
+  task automatic take_config_write();
+    logic [7:0] address;
+    logic [63:0] value;
+    hash_config_t updated;
+    logic [15:0] status;
+    address = mesh_cpl_hdr[9:2];
+    value = mesh_cpl_data[63:0];
+    updated = versions[versions.size() - 1];
+    if (address <= REGISTER_CLUSTER_MODE) begin
+      if (address < REGISTER_CHANNEL_MASK) updated.slice_mask[address[2:0]] = value[39:0];
+      else if (address < REGISTER_CLUSTER_MASK) updated.channel_mask[address - REGISTER_CHANNEL_MASK] = value[39:0];
+      else if (address < REGISTER_CLUSTER_MODE) updated.cluster_mask[address - REGISTER_CLUSTER_MASK] = value[39:0];
+      else updated.mode = value[1:0];
+      versions.push_back(updated);
+      version_edge.push_back(edge_count);
+    end else if (address >= REGISTER_SLICE_LIMIT && address < REGISTER_CHANNEL_LIMIT) begin
+      for (int j = 0; j < 10; j++) slice_limit[10*(address - REGISTER_SLICE_LIMIT) + j] = value[6*j +: 6];
+      limit_write_edge = edge_count;
+    end else if (address == REGISTER_CHANNEL_LIMIT) begin
+      for (int j = 0; j < 8; j++) channel_limit[j] = value[6*j +: 6];
+      limit_write_edge = edge_count;
+    end else if (address == REGISTER_STATUS) begin
+      status = status_value;
+      for (int b = 0; b < 3; b++) begin
+        if (value[b]) status[b] = 0;
+      end
+      if (value[8]) status[15:8] = 0;
+      set_status(status);
+    end
+  endtask
+
+  // registers whose value is fixed when the read arrives
+  function automatic logic [63:0] fixed_register(logic [7:0] address);
+    if (address >= REGISTER_SLICE_LIMIT && address <= REGISTER_CHANNEL_LIMIT) begin
+      return limit_register(int'(address - REGISTER_SLICE_LIMIT));
+    end
+    return 0;
+  endfunction
+
+  task automatic take_config_response();
+    config_read_t read;
+    logic [63:0] value;
+    logic [7:0] address;
+    config_response_count++;
+    if (config_reads.size() == 0) begin
+      fail($sformatf("configuration response with no read waiting (header %h)", mesh_req_hdr));
+      return;
+    end
+    read = config_reads.pop_front();
+    address = read.address;
+    value = mesh_req_data[63:0];
+    config_reads_checked++;
+    if (mesh_req_hdr[9:2] != address || mesh_req_hdr[17:10] != read.tag) begin
+      fail($sformatf("configuration response header %h, expected address %h tag %h", mesh_req_hdr, address, read.tag));
+    end
+    if (mesh_req_hdr[63:18] != 0) fail("reserved bits of a configuration response set");
+    if (mesh_req_data[511:64] != 0) fail("configuration response data above bit 63 set");
+    if (address <= REGISTER_CLUSTER_MODE) check_shadowed(read, value);
+    else if (address == REGISTER_STATUS) check_status(read, value);
+    else if (address >= REGISTER_ENTRY_VALID && address <= REGISTER_ENTRY_ERROR) check_entries(read, value);
+    else if (value !== read.value) begin
+      fail($sformatf("register %h reads %h, expected %h", address, value, read.value));
+    end
+  endtask
+
+  function automatic logic [63:0] shadowed_field(hash_config_t configuration, logic [7:0] address);
+    if (address < REGISTER_CHANNEL_MASK) return {24'h0, configuration.slice_mask[address[2:0]]};
+    if (address < REGISTER_CLUSTER_MASK) return {24'h0, configuration.channel_mask[address - REGISTER_CHANNEL_MASK]};
+    if (address < REGISTER_CLUSTER_MODE) return {24'h0, configuration.cluster_mask[address - REGISTER_CLUSTER_MASK]};
+    return {62'h0, configuration.mode};
+  endfunction
+
+  // a shadowed register reads the value in use, which changes only at a load
+  task automatic check_shadowed(config_read_t read, logic [63:0] value);
+    int newest;
+    bit found;
+    newest = loadable_version(edge_count);
+    if (newest > latest_version(edge_count)) newest = latest_version(edge_count);
+    found = 0;
+    for (int v = committed_version; v <= newest; v++) begin
+      if (shadowed_field(versions[v], read.address) === value) found = 1;
+    end
+    if (!found) begin
+      fail($sformatf("register %h reads %h, expected %h (value in use)", read.address, value,
+                     shadowed_field(versions[committed_version], read.address)));
+    end
+  endtask
+
+  function automatic bit status_field_seen(longint from_edge, logic [15:0] mask, logic [15:0] value);
+    logic [15:0] current;
+    current = status_history[0].value;
+    foreach (status_history[i]) begin
+      if (status_history[i].edge_number <= from_edge) current = status_history[i].value;
+    end
+    if ((current & mask) == (value & mask)) return 1;
+    foreach (status_history[i]) begin
+      if (status_history[i].edge_number > from_edge && (status_history[i].value & mask) == (value & mask)) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_status(config_read_t read, logic [63:0] value);
+    longint from_edge;
+    bit must_pend;
+    bit may_pend;
+    from_edge = read.arrival - STATUS_WINDOW;
+    if (!status_field_seen(from_edge, 16'h0001, value[15:0])) fail($sformatf("status unexpected_cpl reads %b", value[0]));
+    if (!status_field_seen(from_edge, 16'h0002, value[15:0])) fail($sformatf("status slice_return_error reads %b", value[1]));
+    if (!status_field_seen(from_edge, 16'h0004, value[15:0])) fail($sformatf("status channel_return_error reads %b", value[2]));
+    if (!status_field_seen(from_edge, 16'hff00, value[15:0])) begin
+      fail($sformatf("status dropped_beats reads %0d, expected %0d", value[15:8], status_value[15:8]));
+    end
+    if (value[7:3] != 0 || value[63:17] != 0) fail($sformatf("status reserved bits set (%h)", value));
+    must_pend = loadable_version(edge_count) < latest_version(read.arrival - 4);
+    may_pend = latest_version(edge_count) > committed_version;
+    if (value[STATUS_PENDING]) pending_seen++;
+    if (must_pend && !value[STATUS_PENDING]) fail("pending clear while a shadowed write cannot have loaded");
+    if (!may_pend && value[STATUS_PENDING]) fail("pending set with no shadowed write waiting");
+    if (!value[STATUS_PENDING]) commit_version(latest_version(read.arrival - 4));
+  endtask
+
+  task automatic check_entries(config_read_t read, logic [63:0] value);
+    hai_request owner;
+    bit expected;
+    for (int entry = 0; entry < ENTRY_SLOTS; entry++) begin
+      if (entry_change_edge[entry] >= read.arrival - STATUS_WINDOW) continue;
+      owner = entry_owner[entry];
+      if (read.address == REGISTER_ENTRY_VALID) begin
+        expected = owner != null;
+      end else begin
+        if (owner == null) continue;
+        if (read.address == REGISTER_ENTRY_WRITE) expected = owner.write;
+        else if (read.address == REGISTER_ENTRY_RELAXED) expected = owner.relaxed;
+        else expected = entry_error[entry];
+      end
+      if (value[entry] != expected) begin
+        fail($sformatf("register %h bit %0d reads %b, expected %b", read.address, entry, value[entry], expected));
+      end
+    end
+  endtask
+
+  // response beats to the I/O agent
+  task automatic take_response();
+    hai_request request;
+    int line;
+    bit last;
+    logic [63:0] header;
+    if (!ioa_rsp_ready) ready_low_edge = edge_count;
+    if (beat_continues && ioa_rsp_ready && !ioa_rsp_valid && !reset_window()) fail("gap between beats of one response");
+    beat_continues = 0;
+    if (!ioa_rsp_valid) return;
+    if (responses.size() == 0) begin
+      fail($sformatf("response offered with no read complete (header %h)", ioa_rsp_hdr));
+      return;
+    end
+    request = responses[0];
+    if (request.beats_taken == 0 && request.first_offer_edge == 0) begin
+      request.first_offer_edge = edge_count;
+      check_first_beat(request);
+    end
+    if (!ioa_rsp_ready) return;
+
+    line = request.beats_taken;
+    last = line == request.length;
+    header = ioa_rsp_hdr;
+    if (header[11:0] != request.tag || header[13:12] != 2'(line) || header[14] != last) begin
+      fail($sformatf("response header %h, expected tag %h line %0d%s", header, request.tag, line, last ? " last" : ""));
+    end
+    if (header[15] != request.poison[line]) fail($sformatf("response poison bit %b, expected %b", header[15], request.poison[line]));
+    if (header[30:16] != request.completion_status[line]) begin
+      fail($sformatf("response status %h, expected %h", header[30:16], request.completion_status[line]));
+    end
+    if (header[31] != (last && request.poison != 0)) fail($sformatf("response error bit %b on line %0d", header[31], line));
+    if (header[63:32] != 0) fail("reserved bits of the response header set");
+    if (ioa_rsp_data !== request.completion_data[line]) begin
+      fail($sformatf("response data of tag %h line %0d differs from its completion", request.tag, line));
+    end else if (ioa_rsp_data !== request.expected_data[line]) begin
+      fail($sformatf("read of tag %h line %0d returned data other than the latest earlier write", request.tag, line));
+    end
+    response_beats++;
+    request.beats_taken++;
+    if (!last) begin
+      beat_continues = 1;
+      return;
+    end
+    void'(responses.pop_front());
+    round_trip_sum += edge_count - request.accept_edge;
+    round_trip_count++;
+    last_retire_edge = edge_count;
+    retire(request);
+  endtask
+
+  // first beat at most 6 cycles after the last completion
+  task automatic check_first_beat(hai_request request);
+    longint completed;
+    completed = request.last_completion_edge;
+    if (last_retire_edge >= completed) return;
+    if (ready_low_edge >= completed) return;
+    if (reset_seen && reset_end_edge >= completed) return;
+    first_beat_checks++;
+    if (edge_count - completed > first_beat_worst) first_beat_worst = int'(edge_count - completed);
+    if (edge_count - completed > FIRST_BEAT_LIMIT) begin
+      fail($sformatf("first beat of tag %h offered %0d cycles after its last completion",
+                     request.tag, edge_count - completed));
+    end
+  endtask
+
+  // slice and channel credit returns
+  task automatic take_credit_returns();
+    int slice;
+    int channel;
+    if (mesh_slc_crd_valid) begin
+      slice = int'(mesh_slc_crd_id);
+      if (slice >= SLICES || slice_used[slice] == 0) begin
+        return_errors++;
+        status_event(STATUS_SLICE_RETURN);
+      end else begin
+        slice_used[slice]--;
+      end
+    end
+    if (mesh_chn_crd_valid) begin
+      channel = int'(mesh_chn_crd_id);
+      if (channel_used[channel] == 0) begin
+        return_errors++;
+        status_event(STATUS_CHANNEL_RETURN);
+      end else begin
+        channel_used[channel]--;
+      end
+    end
+  endtask
+
+  task automatic end_edge();
+    for (int age = 3; age > 0; age--) begin
+      slice_limit_recent[age] = slice_limit_recent[age - 1];
+      channel_limit_recent[age] = channel_limit_recent[age - 1];
+    end
+    slice_limit_recent[0] = slice_limit;
+    channel_limit_recent[0] = channel_limit;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slice_used[slice] >= recent_slice_limit(slice, 0)) slice_short_edge[slice] = edge_count;
+    end
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      if (channel_used[channel] >= recent_channel_limit(channel, 0)) channel_short_edge[channel] = edge_count;
+    end
+    if (allocated_count >= TRACKER_MINIMUM) tracker_busy_edge = edge_count;
+    if (latest_version(edge_count) > committed_version) pending_edge = edge_count;
+  endtask
+
+  always @(posedge clk) begin
+    edge_count++;
+    track_reset();
+    check_credit_returns();
+    if (started) begin
+      take_mesh_request();
+      take_request_beat();
+      take_completion();
+      take_response();
+      take_credit_returns();
+      end_edge();
+    end
+  end
+
+endmodule

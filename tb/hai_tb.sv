@@ -1,0 +1,1147 @@
+module hai_tb;
+  import hai_tb_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  logic clk;
+  logic rst_n;
+  logic ioa_req_valid;
+  logic ioa_req_ready;
+  logic [63:0] ioa_req_hdr;
+  logic [511:0] ioa_req_data;
+  logic ioa_rsp_valid;
+  logic ioa_rsp_ready;
+  logic [63:0] ioa_rsp_hdr;
+  logic [511:0] ioa_rsp_data;
+  logic mesh_req_valid;
+  logic [63:0] mesh_req_hdr;
+  logic [511:0] mesh_req_data;
+  logic mesh_slc_crd_valid;
+  logic [5:0] mesh_slc_crd_id;
+  logic mesh_chn_crd_valid;
+  logic [2:0] mesh_chn_crd_id;
+  logic mesh_cpl_valid;
+  logic [63:0] mesh_cpl_hdr;
+  logic [511:0] mesh_cpl_data;
+  logic mesh_cpl_crd_rtn;
+  logic mesh_cfg_crd_rtn;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  hai dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ioa_req_valid(ioa_req_valid),
+    .ioa_req_ready(ioa_req_ready),
+    .ioa_req_hdr(ioa_req_hdr),
+    .ioa_req_data(ioa_req_data),
+    .ioa_rsp_valid(ioa_rsp_valid),
+    .ioa_rsp_ready(ioa_rsp_ready),
+    .ioa_rsp_hdr(ioa_rsp_hdr),
+    .ioa_rsp_data(ioa_rsp_data),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_hdr(mesh_req_hdr),
+    .mesh_req_data(mesh_req_data),
+    .mesh_slc_crd_valid(mesh_slc_crd_valid),
+    .mesh_slc_crd_id(mesh_slc_crd_id),
+    .mesh_chn_crd_valid(mesh_chn_crd_valid),
+    .mesh_chn_crd_id(mesh_chn_crd_id),
+    .mesh_cpl_valid(mesh_cpl_valid),
+    .mesh_cpl_hdr(mesh_cpl_hdr),
+    .mesh_cpl_data(mesh_cpl_data),
+    .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
+    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  hai_ref scoreboard (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ioa_req_valid(ioa_req_valid),
+    .ioa_req_ready(ioa_req_ready),
+    .ioa_req_hdr(ioa_req_hdr),
+    .ioa_req_data(ioa_req_data),
+    .ioa_rsp_valid(ioa_rsp_valid),
+    .ioa_rsp_ready(ioa_rsp_ready),
+    .ioa_rsp_hdr(ioa_rsp_hdr),
+    .ioa_rsp_data(ioa_rsp_data),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_hdr(mesh_req_hdr),
+    .mesh_req_data(mesh_req_data),
+    .mesh_slc_crd_valid(mesh_slc_crd_valid),
+    .mesh_slc_crd_id(mesh_slc_crd_id),
+    .mesh_chn_crd_valid(mesh_chn_crd_valid),
+    .mesh_chn_crd_id(mesh_chn_crd_id),
+    .mesh_cpl_valid(mesh_cpl_valid),
+    .mesh_cpl_hdr(mesh_cpl_hdr),
+    .mesh_cpl_data(mesh_cpl_data),
+    .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
+    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn)
+  );
+
+  hai_mesh mesh (
+    .clk(clk),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_hdr(mesh_req_hdr),
+    .mesh_req_data(mesh_req_data),
+    .mesh_slc_crd_valid(mesh_slc_crd_valid),
+    .mesh_slc_crd_id(mesh_slc_crd_id),
+    .mesh_chn_crd_valid(mesh_chn_crd_valid),
+    .mesh_chn_crd_id(mesh_chn_crd_id),
+    .mesh_cpl_valid(mesh_cpl_valid),
+    .mesh_cpl_hdr(mesh_cpl_hdr),
+    .mesh_cpl_data(mesh_cpl_data),
+    .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
+    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn)
+  );
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW = 2;
+  localparam int READY_TOGGLE = 3;
+
+  hai_random random;
+  real period_ns;
+  string test_name;
+  int seed;
+  int max_cycles;
+  longint cycle;
+  int errors;
+
+  // clock and watchdog
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 20000;
+    repeat (max_cycles) @(posedge clk);
+    $display("BENCH FAIL: watchdog after %0d cycles in test %s", max_cycles, test_name);
+    $finish;
+  end
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= 8) begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $finish;
+    end
+  endtask
+
+  // I/O agent: request beats in order, each after its idle gap
+  logic [63:0] beat_header [$];
+  logic [511:0] beat_data [$];
+  int beat_gap [$];
+  bit request_taken;
+  int ready_mode;
+  int ready_percent;
+  logic [11:0] next_tag;
+  longint last_accept_cycle;
+
+  always @(posedge clk) begin
+    cycle++;
+    request_taken = ioa_req_valid && ioa_req_ready;
+    if (request_taken) last_accept_cycle = cycle;
+  end
+
+  always @(negedge clk) begin
+    if (request_taken && beat_header.size() != 0) begin
+      void'(beat_header.pop_front());
+      void'(beat_data.pop_front());
+      void'(beat_gap.pop_front());
+    end
+    request_taken = 0;
+    if (beat_header.size() != 0 && beat_gap[0] > 0) begin
+      beat_gap[0]--;
+      ioa_req_valid = 0;
+    end else if (beat_header.size() != 0) begin
+      ioa_req_valid = 1;
+      ioa_req_hdr = beat_header[0];
+      ioa_req_data = beat_data[0];
+    end else begin
+      ioa_req_valid = 0;
+    end
+    case (ready_mode)
+      READY_HIGH: ioa_rsp_ready = 1;
+      READY_RANDOM: ioa_rsp_ready = random.chance(ready_percent);
+      READY_LOW: ioa_rsp_ready = 0;
+      default: ioa_rsp_ready = !ioa_rsp_ready;
+    endcase
+  end
+
+  function automatic logic [45:0] random_block();
+    logic [63:0] value;
+    value = random.next();
+    return {value[45:8], 8'h00};
+  endfunction
+
+  task automatic send_read(logic [45:0] address, int length, int gap = 0, bit relaxed = 0);
+    beat_header.push_back(request_header(0, relaxed, length, 0, next_tag, address));
+    beat_data.push_back(random.line());
+    beat_gap.push_back(gap);
+    next_tag++;
+  endtask
+
+  task automatic send_write(logic [45:0] address, int length, int gap = 0, bit relaxed = 0);
+    for (int beat = 0; beat <= length; beat++) begin
+      beat_header.push_back(request_header(1, relaxed, length, beat, next_tag, address));
+      beat_data.push_back(random.line());
+      beat_gap.push_back(beat == 0 ? gap : 0);
+    end
+    next_tag++;
+  endtask
+
+  task automatic send_beat(logic [63:0] header, int gap = 0);
+    beat_header.push_back(header);
+    beat_data.push_back(random.line());
+    beat_gap.push_back(gap);
+  endtask
+
+  task automatic send_random(logic [45:0] address, int write_percent);
+    int length;
+    bit relaxed;
+    length = random.below(4);
+    relaxed = random.chance(50);
+    if (random.chance(write_percent)) send_write(address, length, 0, relaxed);
+    else send_read(address, length, 0, relaxed);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_sent(int limit);
+    int waited;
+    waited = 0;
+    while (beat_header.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("request beats not accepted in time");
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit idle();
+    return beat_header.size() == 0 && scoreboard.live.size() == 0 && scoreboard.config_reads.size() == 0
+        && !mesh.busy();
+  endfunction
+
+  task automatic wait_idle(int limit);
+    int waited;
+    waited = 0;
+    while (!idle()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain: %0d requests live, %0d beats waiting, %0d completions waiting",
+                       scoreboard.live.size(), beat_header.size(), mesh.waiting.size()));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // configuration agent
+  logic [7:0] config_tag;
+
+  task automatic config_write(logic [7:0] address, logic [63:0] value);
+    mesh.config_packets.push_back('{header: config_header(COMPLETION_CONFIG_WRITE, address, config_tag),
+                                    data: {448'h0, value}, due: 0, bank: 0});
+    config_tag++;
+  endtask
+
+  task automatic config_sync(int limit = 200);
+    int waited;
+    waited = 0;
+    while (mesh.config_packets.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("configuration packets not sent in time (configuration credit not returned)");
+        return;
+      end
+    end
+    wait_cycles(3);
+  endtask
+
+  task automatic config_read(logic [7:0] address, output logic [63:0] value);
+    logic [7:0] tag;
+    int waited;
+    bit found;
+    tag = config_tag;
+    config_tag++;
+    mesh.config_packets.push_back('{header: config_header(COMPLETION_CONFIG_READ, address, tag),
+                                    data: random.line(), due: 0, bank: 0});
+    value = 0;
+    found = 0;
+    waited = 0;
+    while (!found) begin
+      @(negedge clk);
+      foreach (mesh.config_response_headers[i]) begin
+        if (!found && mesh.config_response_headers[i][17:10] == tag) begin
+          value = mesh.config_response_values[i];
+          mesh.config_response_headers.delete(i);
+          mesh.config_response_values.delete(i);
+          found = 1;
+        end
+      end
+      waited++;
+      if (!found && waited > 400) begin
+        fail($sformatf("no response to the configuration read of register %h", address));
+        return;
+      end
+    end
+  endtask
+
+  task automatic set_limits(int slice_value, int channel_value);
+    logic [63:0] value;
+    value = 0;
+    for (int j = 0; j < 10; j++) value[6*j +: 6] = 6'(slice_value);
+    for (int n = 0; n < 4; n++) config_write(REGISTER_SLICE_LIMIT + 8'(n), value);
+    value = 0;
+    for (int j = 0; j < 8; j++) value[6*j +: 6] = 6'(channel_value);
+    config_write(REGISTER_CHANNEL_LIMIT, value);
+    config_sync();
+  endtask
+
+  task automatic wait_pending_clear(int limit);
+    logic [63:0] status;
+    int tries;
+    tries = 0;
+    forever begin
+      config_read(REGISTER_STATUS, status);
+      if (!status[STATUS_PENDING]) return;
+      tries++;
+      if (tries > limit) begin
+        fail("pending did not clear");
+        return;
+      end
+      wait_cycles(10);
+    end
+  endtask
+
+  task automatic clear_status();
+    config_write(REGISTER_STATUS, 64'h107);
+    config_sync();
+  endtask
+
+  task automatic reset_block(int cycles);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(cycles);
+    rst_n = 1;
+  endtask
+
+  // background traffic
+  bit feeding;
+  int feed_length;
+  int feed_write_percent;
+  int feed_depth;
+  logic [45:0] block_pool [$];
+  int pool_percent;
+
+  always @(negedge clk) begin
+    if (feeding && beat_header.size() < feed_depth) begin
+      if (feed_write_percent == 0) begin
+        send_read(random_block(), feed_length);
+      end else if (feed_length < 0) begin
+        if (block_pool.size() != 0 && random.chance(pool_percent)) begin
+          send_random(block_pool[random.below(block_pool.size())], feed_write_percent);
+        end else begin
+          send_random(random_block(), feed_write_percent);
+        end
+      end else begin
+        send_write(random_block(), feed_length);
+      end
+    end
+  end
+
+  task automatic start_feed(int length, int write_percent, int depth = 4);
+    feed_length = length;
+    feed_write_percent = write_percent;
+    feed_depth = depth;
+    feeding = 1;
+  endtask
+
+  task automatic stop_feed();
+    feeding = 0;
+  endtask
+
+  // mesh latency raised until the measured average round trip meets the target
+  // Lowering it at full rate would leave a standing queue of completions that never drains, so the
+  // tuning starts below the target and only raises the latency.
+  task automatic tune_round_trip(int target, int settle);
+    real average;
+    int step;
+    for (int pass = 0; pass < 3; pass++) begin
+      scoreboard.round_trip_sum = 0;
+      scoreboard.round_trip_count = 0;
+      wait_cycles(settle);
+      if (scoreboard.round_trip_count == 0) begin
+        fail("no reads completed while tuning the round trip");
+        return;
+      end
+      average = real'(scoreboard.round_trip_sum) / real'(scoreboard.round_trip_count);
+      step = int'(real'(target) - average);
+      if (step <= 0) return;
+      mesh.latency = mesh.latency + step;
+      wait_cycles(target + 20);
+    end
+  endtask
+
+  task automatic measure_window(string prefix, int cycles, int target);
+    longint lines_start;
+    longint beats_start;
+    longint start_cycle;
+    real start_ns;
+    real average;
+    scoreboard.round_trip_sum = 0;
+    scoreboard.round_trip_count = 0;
+    lines_start = scoreboard.lines_issued;
+    beats_start = scoreboard.response_beats;
+    start_cycle = cycle;
+    start_ns = $realtime;
+    wait_cycles(cycles);
+    average = scoreboard.round_trip_count == 0 ? 0.0
+            : real'(scoreboard.round_trip_sum) / real'(scoreboard.round_trip_count);
+    $display("FIGURE %sreq_lines_per_kcycle %0d", prefix,
+             int'(real'(scoreboard.lines_issued - lines_start) * 1000.0 / real'(cycle - start_cycle)));
+    $display("FIGURE %srsp_lines_per_kcycle %0d", prefix,
+             int'(real'(scoreboard.response_beats - beats_start) * 1000.0 / real'(cycle - start_cycle)));
+    $display("FIGURE %sround_trip_cycles %0.1f", prefix, average);
+    $display("NOTE %swindow of %0d cycles from %0.1f ns to %0.1f ns, target round trip %0d, mesh latency %0d",
+             prefix, cycle - start_cycle, start_ns, $realtime, target, mesh.latency);
+    if (prefix == "") begin
+      $display("FIGURE window_start_ns %0.1f", start_ns);
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+    end
+  endtask
+
+  // sustained 256-byte reads at the limiting round trip
+  task automatic test_workload();
+    int round_trip;
+    if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 250;
+    set_limits(63, 63);
+    mesh.latency = round_trip - 40;
+    start_feed(3, 0);
+    wait_cycles(round_trip + 40);
+    tune_round_trip(round_trip, 200);
+    measure_window("", 3000, round_trip);
+    stop_feed();
+  endtask
+
+  // 64- and 128-byte reads, then bank clashes in the read buffer
+  task automatic test_short();
+    int round_trip;
+    set_limits(63, 63);
+    round_trip = 40;
+    mesh.latency = round_trip - 20;
+    start_feed(0, 0);
+    wait_cycles(round_trip + 20);
+    tune_round_trip(round_trip, 100);
+    measure_window("short64_", 1500, round_trip);
+    stop_feed();
+    wait_idle(1000);
+
+    round_trip = 80;
+    mesh.latency = round_trip - 24;
+    start_feed(1, 0);
+    wait_cycles(round_trip + 20);
+    tune_round_trip(round_trip, 150);
+    measure_window("short128_", 1500, round_trip);
+    stop_feed();
+    wait_idle(1000);
+
+    // completions land bank by bank while responses read every bank in turn
+    mesh.latency = 8;
+    mesh.hold = 1;
+    for (int i = 0; i < 24; i++) send_read(random_block(), i % 6 == 5 ? 0 : 3);
+    wait_sent(500);
+    wait_cycles(20);
+    mesh.bank_order = 1;
+    mesh.hold = 0;
+    wait_idle(1000);
+    mesh.bank_order = 0;
+
+    // one-line reads with completions out of order
+    mesh.latency = 5;
+    mesh.latency_spread = 30;
+    for (int i = 0; i < 200; i++) send_read(random_block(), random.below(4) == 0 ? 3 : 0);
+    wait_idle(2000);
+    mesh.latency_spread = 0;
+  endtask
+
+  // full-rate 256-byte writes, then read back
+  task automatic test_writes();
+    logic [45:0] written [$];
+    longint lines_start;
+    longint start_cycle;
+    set_limits(63, 63);
+    mesh.latency = 60;
+    mesh.latency_spread = 20;
+    for (int i = 0; i < 400; i++) begin
+      written.push_back(random_block());
+      send_write(written[i], 3);
+    end
+    wait_cycles(300);
+    lines_start = scoreboard.lines_issued;
+    start_cycle = cycle;
+    wait_cycles(1000);
+    $display("FIGURE write_req_lines_per_kcycle %0d",
+             int'(real'(scoreboard.lines_issued - lines_start) * 1000.0 / real'(cycle - start_cycle)));
+    wait_sent(2000);
+    for (int i = 0; i < 100; i++) send_write(written[random.below(written.size())], random.below(4), 0, random.chance(50));
+    for (int i = 0; i < 100; i++) send_read(written[random.below(written.size())], random.below(4));
+    wait_idle(3000);
+  endtask
+
+  // random mix over a small pool of blocks so that requests meet
+  task automatic test_mix();
+    logic [63:0] value;
+    set_limits(63, 63);
+    mesh.latency = 20;
+    mesh.latency_spread = 100;
+    mesh.poison_percent = 3;
+    mesh.idle_noise = 1;
+    ready_mode = READY_RANDOM;
+    ready_percent = 85;
+    for (int i = 0; i < 16; i++) block_pool.push_back(random_block());
+    pool_percent = 60;
+    start_feed(-1, 40, 3);
+    for (int step = 0; step < 6; step++) begin
+      wait_cycles(400 + random.below(200));
+      if (step == 2) begin
+        value = 0;
+        for (int j = 0; j < 8; j++) value[6*j +: 6] = 6'(2 + random.below(8));
+        config_write(REGISTER_CHANNEL_LIMIT, value);
+      end
+      if (step == 3) set_limits(63, 63);
+      config_read(REGISTER_STATUS, value);
+      config_read(REGISTER_SLICE_LIMIT + 8'(random.below(5)), value);
+    end
+    stop_feed();
+    wait_idle(3000);
+    ready_mode = READY_HIGH;
+    foreach (block_pool[i]) send_read(block_pool[i], 3);
+    wait_idle(1000);
+  endtask
+
+  // same-block hazards in every order
+  task automatic test_hazards();
+    logic [45:0] block;
+    set_limits(63, 63);
+    mesh.latency = 30;
+    mesh.latency_spread = 10;
+
+    // read after write
+    block = random_block();
+    send_write(block, 3);
+    send_read(block, 3);
+    wait_idle(1000);
+
+    // write after read, the read held by the I/O agent
+    block = random_block();
+    ready_mode = READY_LOW;
+    send_read(block, 3);
+    wait_cycles(80);
+    send_write(block, 3);
+    wait_cycles(100);
+    ready_mode = READY_HIGH;
+    wait_idle(1000);
+    send_read(block, 3);
+    wait_idle(1000);
+
+    // write after write, then a read sees the newer lines
+    block = random_block();
+    send_write(block, 3);
+    send_write(block, 1);
+    send_read(block, 3);
+    wait_idle(1000);
+
+    // read after read does not wait
+    block = random_block();
+    send_read(block, 3);
+    send_read(block, 3);
+    send_read(block, 0);
+    wait_idle(1000);
+
+    // a waiting request holds a later request to another block
+    mesh.latency = 100;
+    block = random_block();
+    send_write(block, 3);
+    send_read(block, 3);
+    send_read(random_block(), 3);
+    send_write(random_block(), 0);
+    wait_idle(2000);
+    mesh.latency = 30;
+
+    // back-to-back requests to one block
+    block = random_block();
+    for (int i = 0; i < 16; i++) begin
+      if (i % 2 == 0) send_write(block, random.below(4), 0, random.chance(50));
+      else send_read(block, random.below(4), 0, random.chance(50));
+    end
+    wait_idle(3000);
+
+    // two reads and a write to one block while responses are held
+    block = random_block();
+    ready_mode = READY_LOW;
+    send_read(block, 3);
+    send_read(block, 1);
+    send_write(block, 2);
+    send_read(block, 3);
+    wait_cycles(150);
+    ready_mode = READY_HIGH;
+    wait_idle(1000);
+
+    // short write under a long read and the reverse
+    block = random_block();
+    send_write(block, 0);
+    send_read(block, 3);
+    send_write(block, 3);
+    send_read(block, 0);
+    wait_idle(1000);
+
+    if (scoreboard.read_after_write < 3) fail("hazard run met fewer than 3 reads after writes");
+    if (scoreboard.write_after_read < 3) fail("hazard run met fewer than 3 writes after reads");
+    if (scoreboard.write_after_write < 3) fail("hazard run met fewer than 3 writes after writes");
+    if (scoreboard.read_after_read < 3) fail("hazard run met fewer than 3 reads after reads");
+  endtask
+
+  // credit starvation, limits lowered below used, and returns at zero
+  task automatic test_credits();
+    logic [63:0] value;
+    longint lines_before;
+
+    // zero limits after reset hold every line
+    mesh.latency = 20;
+    send_read(random_block(), 3);
+    send_write(random_block(), 1);
+    wait_cycles(120);
+    if (scoreboard.lines_issued != 0) fail("lines issued with zero limits");
+
+    // a limit of one lets one line a slice and channel out at a time
+    set_limits(1, 1);
+    wait_idle(1500);
+
+    // lowered below used while traffic runs
+    set_limits(63, 63);
+    mesh.latency = 80;
+    start_feed(-1, 30, 3);
+    wait_cycles(300);
+    value = 0;
+    for (int j = 0; j < 8; j++) value[6*j +: 6] = 6'd2;
+    config_write(REGISTER_CHANNEL_LIMIT, value);
+    wait_cycles(300);
+    for (int n = 0; n < 4; n++) config_write(REGISTER_SLICE_LIMIT + 8'(n), 64'h0);
+    config_sync();
+    wait_cycles(10);
+    lines_before = scoreboard.lines_issued;
+    wait_cycles(100);
+    if (scoreboard.lines_issued != lines_before) fail("lines issued with zero slice limits");
+    set_limits(63, 63);
+
+    // slice and channel returns withheld by the mesh
+    wait_cycles(200);
+    mesh.returns_held = 1;
+    wait_cycles(300);
+    mesh.returns_held = 0;
+    wait_cycles(200);
+    stop_feed();
+    wait_idle(3000);
+
+    // returns that find nothing used
+    clear_status();
+    mesh.extra_slice_returns.push_back(5);
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != 3'b010) fail($sformatf("status %h after a slice return at zero", value));
+    clear_status();
+    mesh.extra_slice_returns.push_back(45);
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != 3'b010) fail($sformatf("status %h after a return to slice 45", value));
+    clear_status();
+    mesh.extra_channel_returns.push_back(3);
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != 3'b100) fail($sformatf("status %h after a channel return at zero", value));
+    clear_status();
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != 0) fail($sformatf("status %h after clearing", value));
+
+    // the dropped returns left every counter at zero
+    set_limits(1, 1);
+    for (int i = 0; i < 8; i++) send_read(random_block(), 3);
+    wait_idle(3000);
+  endtask
+
+  // every cluster mode, changed while traffic runs
+  task automatic test_clusters();
+    logic [63:0] value;
+    logic [63:0] mask;
+    int modes [5] = '{1, 2, 0, 3, 1};
+    set_limits(63, 63);
+    mesh.latency = 40;
+    mesh.latency_spread = 20;
+    start_feed(-1, 30, 3);
+    foreach (modes[step]) begin
+      wait_cycles(200);
+      if (step == 1) ready_mode = READY_LOW;
+      for (int i = 0; i < 8; i++) begin
+        mask = {24'h0, 40'(random.next())};
+        config_write(REGISTER_SLICE_MASK + 8'(i), mask);
+      end
+      for (int i = 0; i < 3; i++) config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, 40'(random.next())});
+      for (int i = 0; i < 2; i++) config_write(REGISTER_CLUSTER_MASK + 8'(i), {24'h0, 40'(random.next())});
+      config_write(REGISTER_CLUSTER_MODE, 64'(modes[step]));
+      config_read(REGISTER_STATUS, value);
+      config_read(REGISTER_CLUSTER_MODE, value);
+      config_read(REGISTER_SLICE_MASK, value);
+      if (step == 1) begin
+        wait_cycles(100);
+        config_read(REGISTER_STATUS, value);
+        if (!value[STATUS_PENDING]) fail("pending clear while responses are held");
+        ready_mode = READY_HIGH;
+      end
+      wait_pending_clear(200);
+      config_read(REGISTER_CLUSTER_MODE, value);
+      if (value[1:0] != 2'(modes[step])) fail($sformatf("cluster_mode reads %0d after the load, expected %0d", value[1:0], modes[step]));
+      config_read(REGISTER_CLUSTER_MASK + 8'd1, value);
+    end
+    wait_cycles(300);
+    stop_feed();
+    wait_idle(3000);
+    if (scoreboard.version_loads < 5) fail($sformatf("only %0d configuration loads seen", scoreboard.version_loads));
+    if (scoreboard.pending_seen < 3) fail("pending seen set fewer than 3 times");
+  endtask
+
+  // reset in mid-traffic, with accesses waiting in the first cycle after it
+  task automatic test_reset();
+    logic [63:0] value;
+    logic [45:0] block;
+    int waited;
+    set_limits(63, 63);
+    mesh.latency = 40;
+
+    // a write cut after two beats, with completions arriving during reset
+    for (int i = 0; i < 12; i++) send_read(random_block(), 3);
+    block = random_block();
+    beat_header.push_back(request_header(1, 0, 3, 0, next_tag, block));
+    beat_data.push_back(random.line());
+    beat_gap.push_back(0);
+    beat_header.push_back(request_header(1, 0, 3, 1, next_tag, block));
+    beat_data.push_back(random.line());
+    beat_gap.push_back(0);
+    beat_header.push_back(request_header(1, 0, 3, 2, next_tag, block));
+    beat_data.push_back(random.line());
+    beat_gap.push_back(60);
+    beat_header.push_back(request_header(1, 0, 3, 3, next_tag, block));
+    beat_data.push_back(random.line());
+    beat_gap.push_back(0);
+    next_tag++;
+    send_read(random_block(), 3);
+    waited = 0;
+    while (!(scoreboard.open_write != null && scoreboard.open_write.beats == 2)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail("the write to be cut was not accepted");
+        break;
+      end
+    end
+    wait_cycles(10);
+    rst_n = 0;
+    wait_cycles(3);
+    config_write(REGISTER_CHANNEL_LIMIT, 64'hfff);
+    wait_cycles(5);
+    rst_n = 1;
+
+    // after the mesh drains: two dropped beats, and a mask write held with zero limits
+    waited = 0;
+    while (mesh.busy()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) begin
+        fail("mesh did not drain after reset");
+        break;
+      end
+    end
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 8'd2) fail($sformatf("dropped_beats reads %0d after a write cut by reset, expected 2", value[15:8]));
+    clear_status();
+    config_write(REGISTER_SLICE_MASK, {24'h0, 40'(random.next())});
+    config_read(REGISTER_STATUS, value);
+    if (!value[STATUS_PENDING]) fail("pending clear while a read waits on zero limits");
+    set_limits(63, 63);
+    wait_pending_clear(100);
+    wait_idle(1000);
+    send_read(random_block(), 3);
+    wait_idle(1000);
+
+    // reset with responses held in the block
+    ready_mode = READY_LOW;
+    for (int i = 0; i < 10; i++) send_read(random_block(), 3);
+    wait_cycles(200);
+    reset_block(4);
+    ready_mode = READY_HIGH;
+    send_write(random_block(), 3);
+    send_read(random_block(), 0);
+    waited = 0;
+    while (mesh.busy() || beat_header.size() != 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) break;
+    end
+    wait_cycles(10);
+    clear_status();
+    set_limits(63, 63);
+    wait_idle(1000);
+
+    // reset during full-rate writes, a request offered in the first cycle after it
+    start_feed(3, 100, 4);
+    wait_cycles(150);
+    reset_block(6);
+    waited = 0;
+    while (waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    stop_feed();
+    waited = 0;
+    while (mesh.busy()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 1000) break;
+    end
+    wait_cycles(10);
+    clear_status();
+    set_limits(63, 63);
+    wait_idle(1000);
+    for (int i = 0; i < 10; i++) send_read(random_block(), random.below(4));
+    wait_idle(1000);
+  endtask
+
+  // long stretches of response backpressure
+  task automatic test_backpressure();
+    set_limits(63, 63);
+    mesh.latency = 40;
+    mesh.latency_spread = 20;
+    start_feed(-1, 20, 3);
+    ready_mode = READY_LOW;
+    wait_cycles(400);
+    ready_mode = READY_HIGH;
+    wait_cycles(40);
+    ready_mode = READY_LOW;
+    wait_cycles(250);
+    ready_mode = READY_TOGGLE;
+    wait_cycles(300);
+    ready_mode = READY_RANDOM;
+    ready_percent = 30;
+    wait_cycles(500);
+    ready_mode = READY_HIGH;
+    stop_feed();
+    wait_idle(3000);
+  endtask
+
+  task automatic expect_unexpected(string what);
+    logic [63:0] value;
+    while (mesh.injected.size() != 0) @(negedge clk);
+    wait_cycles(8);
+    config_read(REGISTER_STATUS, value);
+    if (!value[STATUS_UNEXPECTED]) fail($sformatf("unexpected_cpl clear after %s", what));
+    clear_status();
+    config_read(REGISTER_STATUS, value);
+    if (value[STATUS_UNEXPECTED]) fail($sformatf("unexpected_cpl still set after clearing (%s)", what));
+  endtask
+
+  function automatic int live_entry(int index);
+    return scoreboard.live[index].entry;
+  endfunction
+
+  task automatic wait_lines(int count);
+    int waited;
+    waited = 0;
+    while (scoreboard.lines_issued < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 500) begin
+        fail("lines not issued in time");
+        return;
+      end
+    end
+    wait_cycles(2);
+  endtask
+
+  // poisoned, unexpected and duplicate completions
+  task automatic test_errors();
+    logic [63:0] value;
+    logic [63:0] header;
+    longint lines_before;
+    int entry;
+    set_limits(63, 63);
+    mesh.latency = 30;
+    mesh.latency_spread = 10;
+
+    // poisoned lines
+    mesh.poison_percent = 30;
+    for (int i = 0; i < 60; i++) send_read(random_block(), random.below(4));
+    wait_idle(2000);
+    mesh.poison_percent = 0;
+
+    // entry error bits read while the read is held
+    ready_mode = READY_LOW;
+    mesh.poison_percent = 100;
+    send_read(random_block(), 3);
+    wait_cycles(60);
+    mesh.poison_percent = 0;
+    send_read(random_block(), 1);
+    wait_cycles(60);
+    config_read(REGISTER_ENTRY_ERROR, value);
+    if (value == 0) fail("no entry error bit set for a poisoned read");
+    config_read(REGISTER_ENTRY_VALID, value);
+    ready_mode = READY_HIGH;
+    wait_idle(1000);
+
+    // a completion naming an entry that is not valid
+    mesh.injected.push_back('{header: completion_header(COMPLETION_READ, 7, 0, 0, 15'h1234), data: random.line(), due: 0, bank: 0});
+    expect_unexpected("a completion to an idle entry");
+
+    // kind against the entry's write bit, and a line above the length
+    mesh.hold = 1;
+    lines_before = scoreboard.lines_issued;
+    send_read(random_block(), 0);
+    wait_lines(int'(lines_before) + 1);
+    entry = live_entry(0);
+    mesh.injected.push_back('{header: completion_header(COMPLETION_WRITE, entry, 0, 0, 0), data: random.line(), due: 0, bank: 0});
+    expect_unexpected("a write acknowledge to a read entry");
+    mesh.injected.push_back('{header: completion_header(COMPLETION_READ, entry, 2, 0, 0), data: random.line(), due: 0, bank: 0});
+    expect_unexpected("a completion for a line above the length");
+    mesh.hold = 0;
+    wait_idle(1000);
+
+    // duplicates of a read line and of a write acknowledge
+    ready_mode = READY_LOW;
+    mesh.hold = 1;
+    lines_before = scoreboard.lines_issued;
+    send_read(random_block(), 3);
+    wait_lines(int'(lines_before) + 4);
+    mesh.release_budget = 1;
+    wait_cycles(40);
+    header = mesh.last_completion.header;
+    mesh.injected.push_back('{header: header, data: random.line(), due: 0, bank: 0});
+    expect_unexpected("a duplicate read completion");
+    mesh.hold = 0;
+    wait_cycles(60);
+    ready_mode = READY_HIGH;
+    wait_idle(1000);
+
+    mesh.hold = 1;
+    lines_before = scoreboard.lines_issued;
+    send_write(random_block(), 3);
+    wait_lines(int'(lines_before) + 4);
+    mesh.release_budget = 1;
+    wait_cycles(40);
+    header = mesh.last_completion.header;
+    mesh.injected.push_back('{header: header, data: random.line(), due: 0, bank: 0});
+    expect_unexpected("a duplicate write acknowledge");
+    mesh.hold = 0;
+    wait_idle(1000);
+
+    // a burst of unexpected completions at full rate still returns every credit
+    for (int i = 0; i < 12; i++) begin
+      mesh.injected.push_back('{header: completion_header(COMPLETION_READ, 60 + i % 4, 0, 1, 0), data: random.line(), due: 0, bank: 0});
+    end
+    send_read(random_block(), 3);
+    expect_unexpected("a burst of completions to idle entries");
+    wait_idle(1000);
+    if (scoreboard.unexpected_completions < 17) fail("fewer unexpected completions seen than injected");
+    if (scoreboard.poisoned_lines < 10) fail("fewer than 10 poisoned lines seen");
+  endtask
+
+  task automatic read_every_register();
+    logic [63:0] value;
+    for (int address = 0; address < 256; address++) begin
+      if (address <= 8'h25 || address % 37 == 0 || address == 255) config_read(8'(address), value);
+    end
+  endtask
+
+  // every register, the status fields and the entry vectors
+  task automatic test_config();
+    logic [63:0] value;
+    logic [63:0] header;
+    int filled;
+    longint lines_before;
+    int waited;
+
+    // reset values, then every register written and read back
+    read_every_register();
+    for (int i = 0; i < 8; i++) config_write(REGISTER_SLICE_MASK + 8'(i), {24'h0, 40'(random.next())});
+    for (int i = 0; i < 3; i++) config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, 40'(random.next())});
+    for (int i = 0; i < 2; i++) config_write(REGISTER_CLUSTER_MASK + 8'(i), {24'h0, 40'(random.next())});
+    config_write(REGISTER_CLUSTER_MODE, 64'd2);
+    for (int n = 0; n < 5; n++) begin
+      value = random.next();
+      value[63:60] = 0;
+      if (n == 4) value[63:48] = 0;
+      config_write(REGISTER_SLICE_LIMIT + 8'(n), value);
+      config_read(REGISTER_SLICE_LIMIT + 8'(n), value);
+    end
+    wait_pending_clear(20);
+    config_write(8'h0e, random.next());
+    config_write(8'h15, random.next());
+    config_write(REGISTER_ENTRY_VALID, random.next());
+    config_write(8'h30, random.next());
+    read_every_register();
+
+    // dropped beats count and saturate
+    for (int i = 0; i < 3; i++) send_beat(request_header(1, 0, 3, 1 + i % 3, 12'h7ff, random_block()));
+    wait_sent(100);
+    wait_cycles(8);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 3) fail($sformatf("dropped_beats reads %0d, expected 3", value[15:8]));
+    header = request_header(1, 0, 3, 0, 12'h7fe, random_block());
+    set_limits(63, 63);
+    send_beat(header);
+    send_read(random_block(), 0);
+    send_beat(header | 64'h10);
+    send_beat(header | 64'h30);
+    send_beat(header | 64'h20);
+    send_beat(header | 64'h30);
+    wait_idle(1000);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 5) fail($sformatf("dropped_beats reads %0d, expected 5", value[15:8]));
+    for (int i = 0; i < 260; i++) send_beat(request_header(0, 0, 0, 2, 12'h7fd, random_block()));
+    wait_sent(1000);
+    wait_cycles(8);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 8'hff) fail($sformatf("dropped_beats reads %0d, expected to saturate at 255", value[15:8]));
+    config_write(REGISTER_STATUS, 64'h0ff);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 8'hff) fail("dropped_beats cleared without data bit 8");
+    config_write(REGISTER_STATUS, 64'h100);
+    config_read(REGISTER_STATUS, value);
+    if (value[15:8] != 0) fail("dropped_beats not cleared by data bit 8");
+
+    // entry vectors while entries are held
+    ready_mode = READY_LOW;
+    mesh.hold = 1;
+    mesh.poison_percent = 40;
+    lines_before = scoreboard.lines_issued;
+    for (int i = 0; i < 12; i++) begin
+      if (i % 3 == 0) send_write(random_block(), 1, 0, random.chance(50));
+      else send_read(random_block(), random.below(4), 0, random.chance(50));
+    end
+    wait_sent(200);
+    wait_cycles(30);
+    for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
+    mesh.hold = 0;
+    wait_cycles(80);
+    for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
+    mesh.poison_percent = 0;
+
+    // the tracker filled to its size
+    mesh.hold = 1;
+    for (int i = 0; i < 72; i++) send_read(random_block(), 0, 0, random.chance(50));
+    waited = 0;
+    filled = 0;
+    while (waited < 60) begin
+      @(negedge clk);
+      waited++;
+      if (scoreboard.allocated_count != filled) begin
+        filled = scoreboard.allocated_count;
+        waited = 0;
+      end
+    end
+    $display("FIGURE tracker_entries %0d", filled);
+    if (filled < 40 || filled > 64) fail($sformatf("tracker filled at %0d entries, outside 40 to 64", filled));
+    for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
+    mesh.hold = 0;
+    ready_mode = READY_HIGH;
+    wait_idle(2000);
+    read_every_register();
+  endtask
+
+  task automatic finish_run();
+    wait_idle(4000);
+    wait_cycles(10);
+    if (mesh.data_credits != DATA_CREDITS) fail($sformatf("mesh stop holds %0d data credits at the end", mesh.data_credits));
+    if (mesh.config_credits != CONFIG_CREDITS) fail($sformatf("mesh stop holds %0d configuration credits at the end", mesh.config_credits));
+    if (scoreboard.responses.size() != 0 || scoreboard.issue_queue.size() != 0) fail("requests left in the scoreboard");
+    $display("NOTE lines %0d, response beats %0d, config reads %0d, unexpected completions %0d, poisoned lines %0d",
+             scoreboard.lines_issued, scoreboard.response_beats, scoreboard.config_reads_checked,
+             scoreboard.unexpected_completions, scoreboard.poisoned_lines);
+    $display("NOTE first-line latency checked %0d times, worst uncontended %0d; first-beat latency checked %0d times, worst %0d",
+             scoreboard.first_line_checks, scoreboard.first_line_worst,
+             scoreboard.first_beat_checks, scoreboard.first_beat_worst);
+    $display("NOTE same block: %0d read after write, %0d write after read, %0d write after write, %0d read after read",
+             scoreboard.read_after_write, scoreboard.write_after_read, scoreboard.write_after_write,
+             scoreboard.read_after_read);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors != 0 || scoreboard.errors != 0 || mesh.errors != 0) begin
+      $display("BENCH FAIL: %0d bench, %0d scoreboard and %0d mesh errors in test %s",
+               errors, scoreboard.errors, mesh.errors, test_name);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    rst_n = 0;
+    scan_en = 0;
+    scan_in = 0;
+    ioa_req_valid = 0;
+    ioa_req_hdr = 0;
+    ioa_req_data = 0;
+    ioa_rsp_ready = 1;
+    cycle = 0;
+    errors = 0;
+    request_taken = 0;
+    last_accept_cycle = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    next_tag = 0;
+    config_tag = 0;
+    feeding = 0;
+    feed_length = 3;
+    feed_write_percent = 0;
+    feed_depth = 4;
+    pool_percent = 0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(longint'(seed));
+    mesh.random = new(longint'(seed) + 1000);
+
+    wait_cycles(8);
+    rst_n = 1;
+    wait_cycles(4);
+    mesh.enabled = 1;
+    case (test_name)
+      "workload": test_workload();
+      "short": test_short();
+      "writes": test_writes();
+      "mix": test_mix();
+      "hazards": test_hazards();
+      "credits": test_credits();
+      "clusters": test_clusters();
+      "reset": test_reset();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
