@@ -1,0 +1,66 @@
+export PLATFORM = asap7
+export DESIGN_NAME = hai
+export DESIGN_NICKNAME = hai
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE = $(FLOW_DIR)/hai_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_ARGS = -noabc
+
+# The stock adder map (FAx1, HAxp5) is slow at this period, so ABC maps the arithmetic instead.
+export ADDER_MAP_FILE =
+
+# macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# The macros have a typical view only, which is read at both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
+
+# floorplan
+# Cells are 7,464 um2 as synthesized, plus 957 um2 for scan (13,128 flops,
+# each 0.0729 um2 larger as SDFHx1). The macros' LEF outlines take
+# 8 x 1,556.1 + 2 x 234.1 = 12,917 um2. At 46%, the core is
+# (7,464 + 957 + 12,917) / 0.46 = 46,386 um2. A 1.6:1 die with the core 2 um
+# inside it gives (1.6 H - 4)(H - 4) = 46,386, so H = 173.52 and W = 277.632.
+export DIE_AREA = 0 0 277.632 173.52
+export CORE_AREA = 2 2 275.632 171.52
+export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
+
+# Standard cells fill about a quarter of the free core, so the target density
+# holds the logic of each unit together instead of spreading it to the edges.
+export PLACE_DENSITY = 0.60
+
+# One site of padding each side keeps M1 pin access free between neighbours in
+# the dense register banks of the holding registers and the write-data FIFO.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The clock tree stage reads the constraints again, by then without SDC_FILE.
+export FLOW_SDC_FILE = $(FLOW_DIR)/hai_flow.sdc
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export HOLD_SLACK_MARGIN = 15

@@ -1,0 +1,3 @@
+# scan chains
+# The chains are stitched by location once the cells have their places.
+source_env_var_if_exists SCAN_STITCH_TCL

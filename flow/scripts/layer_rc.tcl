@@ -1,0 +1,10 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
+# M5 and above, where M5 has 19.
+set_wire_rc -clock -layer M5
+
+# The platform gives M8 and M9 no resistance, which stops power-grid analysis
+# (PSM-0021). These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
