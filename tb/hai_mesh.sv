@@ -61,7 +61,9 @@ module hai_mesh
   longint completions_sent;
 
   initial begin
-    random = new(64'h6d657368);
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    random = new(longint'(seed) + 1000);
     edge_count = 0;
     errors = 0;
     enabled = 0;

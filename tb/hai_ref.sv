@@ -121,6 +121,8 @@ module hai_ref
   int config_reads_checked;
   int pending_seen;
   int version_loads;
+  int packets_in_reset;
+  int first_beats_delayed;
 
   initial begin
     edge_count = 0;
@@ -150,6 +152,8 @@ module hai_ref
     config_reads_checked = 0;
     pending_seen = 0;
     version_loads = 0;
+    packets_in_reset = 0;
+    first_beats_delayed = 0;
     config_response_count = 0;
     arrived_data = 0;
     arrived_config = 0;
@@ -387,6 +391,7 @@ module hai_ref
         fail($sformatf("mesh_cfg_crd_rtn is %b, expected %b two cycles after the packet", mesh_cfg_crd_rtn, arrived_config[1]));
       end
     end
+    if (mesh_cpl_valid && in_reset) packets_in_reset++;
     data_packet = mesh_cpl_valid && !mesh_cpl_hdr[1];
     config_packet = mesh_cpl_valid && mesh_cpl_hdr[1];
     arrived_data = {arrived_data[0], data_packet};
@@ -468,9 +473,12 @@ module hai_ref
       allocated_count++;
       if (allocated_count > max_allocated) max_allocated = allocated_count;
       check_first_line(request, slice, channel);
-    end else if (entry != request.entry) begin
-      fail($sformatf("line %0d of request %0d names entry %0d, its first line named %0d",
-                     line, request.number, entry, request.entry));
+    end else begin
+      if (entry != request.entry) begin
+        fail($sformatf("line %0d of request %0d names entry %0d, its first line named %0d",
+                       line, request.number, entry, request.entry));
+      end
+      check_next_line(request, slice, channel);
     end
 
     // hash against every configuration the request may have used
@@ -518,11 +526,10 @@ module hai_ref
 
     lines_issued++;
     last_line_edge = edge_count;
+    request.last_line_edge = edge_count;
+    request.config_responses_before = config_response_count;
     request.lines_issued++;
-    if (request.lines_issued > request.length) begin
-      request.last_line_edge = edge_count;
-      void'(issue_queue.pop_front());
-    end
+    if (request.lines_issued > request.length) void'(issue_queue.pop_front());
   endtask
 
   // first line at most 5 cycles after acceptance when nothing contends
@@ -550,6 +557,20 @@ module hai_ref
     end
   endtask
 
+  // later lines of a request follow one per cycle while their credits allow
+  task automatic check_next_line(hai_request request, int slice, int channel);
+    longint previous;
+    previous = request.last_line_edge;
+    if (edge_count == previous + 1) return;
+    if (slice < SLICES && slice_short_edge[slice] + 4 >= previous) return;
+    if (channel_short_edge[channel] + 4 >= previous) return;
+    if (limit_write_edge + 4 >= previous) return;
+    if (request.write && request.beat_edge[request.lines_issued] + 4 >= previous) return;
+    if (edge_count <= previous + 1 + (config_response_count - request.config_responses_before)) return;
+    fail($sformatf("line %0d of request %0d left %0d cycles after the line before it with credits available",
+                   request.lines_issued, request.number, edge_count - previous));
+  endtask
+
   // request beats from the I/O agent
   task automatic take_request_beat();
     hai_request request;
@@ -568,6 +589,7 @@ module hai_ref
       end
       line_address = {open_write.block, 2'(beat)};
       open_write.write_data[beat] = ioa_req_data;
+      open_write.beat_edge[beat] = edge_count;
       memory[longint'(line_address)] = ioa_req_data;
       open_write.beats++;
       if (open_write.beats > open_write.length) open_write = null;
@@ -618,6 +640,7 @@ module hai_ref
     if (request.write) begin
       line_address = {request.block, 2'd0};
       request.write_data[0] = ioa_req_data;
+      request.beat_edge[0] = edge_count;
       memory[longint'(line_address)] = ioa_req_data;
       request.beats = 1;
       if (request.length > 0) open_write = request;
@@ -910,6 +933,7 @@ module hai_ref
     if (reset_seen && reset_end_edge >= completed) return;
     first_beat_checks++;
     if (edge_count - completed > first_beat_worst) first_beat_worst = int'(edge_count - completed);
+    if (edge_count - completed > 4) first_beats_delayed++;
     if (edge_count - completed > FIRST_BEAT_LIMIT) begin
       fail($sformatf("first beat of tag %h offered %0d cycles after its last completion",
                      request.tag, edge_count - completed));

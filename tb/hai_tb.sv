@@ -334,11 +334,23 @@ module hai_tb;
     config_sync();
   endtask
 
+  longint release_cycle;
+
   task automatic reset_block(int cycles);
     @(negedge clk);
     rst_n = 0;
     wait_cycles(cycles);
     rst_n = 1;
+    release_cycle = cycle;
+  endtask
+
+  // the synchronizer delays the release by two edges, and ready is low in the cycle the reset ends
+  task automatic expect_first_access();
+    while (cycle < release_cycle + 8 && last_accept_cycle <= release_cycle) @(negedge clk);
+    if (last_accept_cycle != release_cycle + 4) begin
+      fail($sformatf("first beat after reset taken %0d cycles after rst_n rose, expected 4",
+                     last_accept_cycle - release_cycle));
+    end
   endtask
 
   // background traffic
@@ -733,21 +745,14 @@ module hai_tb;
     set_limits(63, 63);
     mesh.latency = 40;
 
-    // a write cut after two beats, with completions arriving during reset
+    // a write cut after two beats, with completions and a configuration packet arriving during reset
     for (int i = 0; i < 12; i++) send_read(random_block(), 3);
     block = random_block();
-    beat_header.push_back(request_header(1, 0, 3, 0, next_tag, block));
-    beat_data.push_back(random.line());
-    beat_gap.push_back(0);
-    beat_header.push_back(request_header(1, 0, 3, 1, next_tag, block));
-    beat_data.push_back(random.line());
-    beat_gap.push_back(0);
-    beat_header.push_back(request_header(1, 0, 3, 2, next_tag, block));
-    beat_data.push_back(random.line());
-    beat_gap.push_back(60);
-    beat_header.push_back(request_header(1, 0, 3, 3, next_tag, block));
-    beat_data.push_back(random.line());
-    beat_gap.push_back(0);
+    for (int beat = 0; beat < 4; beat++) begin
+      beat_header.push_back(request_header(1, 0, 3, beat, next_tag, block));
+      beat_data.push_back(random.line());
+      beat_gap.push_back(beat == 2 ? 14 : 0);
+    end
     next_tag++;
     send_read(random_block(), 3);
     waited = 0;
@@ -765,6 +770,9 @@ module hai_tb;
     config_write(REGISTER_CHANNEL_LIMIT, 64'hfff);
     wait_cycles(5);
     rst_n = 1;
+    release_cycle = cycle;
+    expect_first_access();
+    if (scoreboard.packets_in_reset == 0) fail("no packet arrived during reset");
 
     // after the mesh drains: two dropped beats, and a mask write held with zero limits
     waited = 0;
@@ -793,10 +801,15 @@ module hai_tb;
     ready_mode = READY_LOW;
     for (int i = 0; i < 10; i++) send_read(random_block(), 3);
     wait_cycles(200);
-    reset_block(4);
-    ready_mode = READY_HIGH;
+    @(negedge clk);
+    rst_n = 0;
     send_write(random_block(), 3);
     send_read(random_block(), 0);
+    wait_cycles(4);
+    rst_n = 1;
+    release_cycle = cycle;
+    ready_mode = READY_HIGH;
+    expect_first_access();
     waited = 0;
     while (mesh.busy() || beat_header.size() != 0) begin
       @(negedge clk);
@@ -812,6 +825,7 @@ module hai_tb;
     start_feed(3, 100, 4);
     wait_cycles(150);
     reset_block(6);
+    expect_first_access();
     waited = 0;
     while (waited < 40) begin
       @(negedge clk);
@@ -1084,6 +1098,7 @@ module hai_tb;
     $display("NOTE first-line latency checked %0d times, worst uncontended %0d; first-beat latency checked %0d times, worst %0d",
              scoreboard.first_line_checks, scoreboard.first_line_worst,
              scoreboard.first_beat_checks, scoreboard.first_beat_worst);
+    $display("NOTE first beats delayed past 4 cycles by a held bank write: %0d", scoreboard.first_beats_delayed);
     $display("NOTE same block: %0d read after write, %0d write after read, %0d write after write, %0d read after read",
              scoreboard.read_after_write, scoreboard.write_after_read, scoreboard.write_after_write,
              scoreboard.read_after_read);
@@ -1121,7 +1136,6 @@ module hai_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(longint'(seed));
-    mesh.random = new(longint'(seed) + 1000);
 
     wait_cycles(8);
     rst_n = 1;

@@ -53,6 +53,7 @@ package hai_tb_pkg;
     longint accept_edge;
     int beats;
     logic [511:0] write_data [4];
+    longint beat_edge [4];
     logic [511:0] expected_data [4];
     logic [511:0] completion_data [4];
     logic [14:0] completion_status [4];
