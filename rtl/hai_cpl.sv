@@ -50,6 +50,7 @@ module hai_cpl (
   logic         config_read;
   logic         write_ack;
   logic [25:2]  header;
+  logic [63:0]  entry_select;
   logic [511:0] data;
 
   // credit return pipes
@@ -77,6 +78,7 @@ module hai_cpl (
   always_ff @(posedge clk) begin
     write_ack <= mesh_cpl_hdr[0];
     header <= mesh_cpl_hdr[25:2];
+    entry_select <= 64'd1 << mesh_cpl_hdr[7:2];
     data <= mesh_cpl_data;
   end
 
@@ -99,6 +101,10 @@ module hai_cpl (
   assign status = header[25:11];
 
   // check against the tracker
+  // The entry is decoded at the input register, so the lookups below are AND-OR reductions
+  // instead of 64-way multiplexers on the late path to the tracker and the banks.
+  logic       live;
+  logic       entry_is_write;
   logic [1:0] length;
   logic [3:0] done;
   logic [3:0] lines_needed;
@@ -106,12 +112,23 @@ module hai_cpl (
   logic       expected;
   logic       read_accepted;
 
-  assign length = entry_length[entry];
-  assign done = entry_done[entry];
+  always_comb begin
+    live = 1'b0;
+    entry_is_write = 1'b0;
+    length = 2'd0;
+    done = 4'd0;
+    for (int index = 0; index < 64; index++) begin
+      live = live | (entry_select[index] & entry_valid[index]);
+      entry_is_write = entry_is_write | (entry_select[index] & entry_write[index]);
+      length = length | ({2{entry_select[index]}} & entry_length[index]);
+      done = done | ({4{entry_select[index]}} & entry_done[index]);
+    end
+  end
+
   assign lines_needed = {length == 2'd3, length >= 2'd2, length != 2'd0, 1'b1};
   assign lines_done_after = done | (4'b0001 << line);
 
-  assign expected = entry_valid[entry] && entry_write[entry] == write_ack && line <= length && !done[line];
+  assign expected = live && entry_is_write == write_ack && line <= length && !done[line];
   assign read_accepted = data_valid && expected && !write_ack;
 
   // tracker update
