@@ -29,9 +29,9 @@
     "plusargs": [
       "+test=workload +round_trip=250",
       "+test=short",
+      "+test=bank",
       "+test=writes",
       "+test=mix +seed=1",
-      "+test=mix +seed=2",
       "+test=hazards",
       "+test=credits",
       "+test=clusters",

@@ -39,6 +39,7 @@ module hai_mesh
   int return_delay;
   int poison_percent;
   bit hold;
+  logic [63:0] passing_entries;
   int release_budget;
   bit bank_order;
   bit returns_held;
@@ -72,6 +73,7 @@ module hai_mesh
     return_delay = 0;
     poison_percent = 0;
     hold = 0;
+    passing_entries = 0;
     release_budget = 0;
     bank_order = 0;
     returns_held = 0;
@@ -145,11 +147,12 @@ module hai_mesh
     lines_seen++;
   endtask
 
-  function automatic int choose_completion(longint sample_edge);
+  function automatic int choose_completion(longint sample_edge, bit held);
     int chosen;
     chosen = -1;
     foreach (waiting[i]) begin
       if (waiting[i].due > sample_edge) break;
+      if (held && !passing_entries[waiting[i].header[7:2]]) continue;
       if (!bank_order) return i;
       if (chosen < 0 || waiting[i].bank < waiting[chosen].bank) chosen = i;
     end
@@ -183,15 +186,14 @@ module hai_mesh
       data_credits--;
       return;
     end
-    if (hold && release_budget == 0) return;
-    index = choose_completion(sample_edge);
+    index = choose_completion(sample_edge, hold && release_budget == 0);
     if (index < 0) return;
+    if (hold && !passing_entries[waiting[index].header[7:2]]) release_budget--;
     last_completion = waiting[index];
     drive_packet(waiting[index]);
     waiting.delete(index);
     data_credits--;
     completions_sent++;
-    if (hold) release_budget--;
   endtask
 
   task automatic drive_returns();

@@ -451,7 +451,7 @@ module hai_tb;
     stop_feed();
   endtask
 
-  // 64- and 128-byte reads, then bank clashes in the read buffer
+  // 64- and 128-byte reads at round trips the tracker allows
   task automatic test_short();
     int round_trip;
     set_limits(63, 63);
@@ -472,6 +472,45 @@ module hai_tb;
     measure_window("short128_", 1500, round_trip);
     stop_feed();
     wait_idle(1000);
+  endtask
+
+  // one-line reads on one bank, and completions that clash with response reads
+  task automatic test_bank();
+    logic [63:0] mask;
+    int filled;
+    int waited;
+    longint beats_start;
+    longint start_cycle;
+    set_limits(63, 63);
+
+    // the tracker filled, then only entries of bank 0 set free
+    mesh.latency = 10;
+    mesh.hold = 1;
+    for (int i = 0; i < 72; i++) send_read(random_block(), 0);
+    waited = 0;
+    filled = 0;
+    while (waited < 40) begin
+      @(negedge clk);
+      waited++;
+      if (scoreboard.allocated_count != filled) begin
+        filled = scoreboard.allocated_count;
+        waited = 0;
+      end
+    end
+    mask = 0;
+    for (int entry = 0; entry < ENTRY_SLOTS; entry += 4) mask[entry] = 1;
+    mesh.passing_entries = mask;
+    wait_sent(1000);
+    for (int i = 0; i < 160; i++) send_read(random_block(), 0);
+    wait_cycles(20);
+    beats_start = scoreboard.response_beats;
+    start_cycle = cycle;
+    wait_sent(3000);
+    $display("FIGURE bank0_rsp_lines_per_kcycle %0d",
+             int'(real'(scoreboard.response_beats - beats_start) * 1000.0 / real'(cycle - start_cycle)));
+    mesh.passing_entries = 0;
+    mesh.hold = 0;
+    wait_idle(2000);
 
     // completions land bank by bank while responses read every bank in turn
     mesh.latency = 8;
@@ -484,12 +523,11 @@ module hai_tb;
     wait_idle(1000);
     mesh.bank_order = 0;
 
-    // one-line reads with completions out of order
+    // one-line and four-line reads with completions out of order
     mesh.latency = 5;
     mesh.latency_spread = 30;
     for (int i = 0; i < 200; i++) send_read(random_block(), random.below(4) == 0 ? 3 : 0);
     wait_idle(2000);
-    mesh.latency_spread = 0;
   endtask
 
   // full-rate 256-byte writes, then read back
@@ -529,7 +567,7 @@ module hai_tb;
     for (int i = 0; i < 16; i++) block_pool.push_back(random_block());
     pool_percent = 60;
     start_feed(-1, 40, 3);
-    for (int step = 0; step < 6; step++) begin
+    for (int step = 0; step < 10; step++) begin
       wait_cycles(400 + random.below(200));
       if (step == 2) begin
         value = 0;
@@ -1144,6 +1182,7 @@ module hai_tb;
     case (test_name)
       "workload": test_workload();
       "short": test_short();
+      "bank": test_bank();
       "writes": test_writes();
       "mix": test_mix();
       "hazards": test_hazards();
