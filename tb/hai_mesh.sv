@@ -36,7 +36,6 @@ module hai_mesh
   // behaviour set by the tests
   int latency;
   int latency_spread;
-  int return_delay;
   int poison_percent;
   bit hold;
   logic [63:0] passing_entries;
@@ -58,8 +57,6 @@ module hai_mesh
   int data_credits;
   int config_credits;
   packet_t last_completion;
-  longint lines_seen;
-  longint completions_sent;
 
   initial begin
     int seed;
@@ -70,7 +67,6 @@ module hai_mesh
     enabled = 0;
     latency = 20;
     latency_spread = 0;
-    return_delay = 0;
     poison_percent = 0;
     hold = 0;
     passing_entries = 0;
@@ -80,8 +76,6 @@ module hai_mesh
     idle_noise = 0;
     data_credits = DATA_CREDITS;
     config_credits = CONFIG_CREDITS;
-    lines_seen = 0;
-    completions_sent = 0;
     mesh_slc_crd_valid = 0;
     mesh_slc_crd_id = 0;
     mesh_chn_crd_valid = 0;
@@ -109,7 +103,7 @@ module hai_mesh
     returns.insert(index, item);
   endtask
 
-  // a line arriving from the block
+  // lines from the block
   task automatic take_line();
     packet_t packet;
     logic [1:0] kind;
@@ -142,9 +136,8 @@ module hai_mesh
     index = waiting.size();
     while (index > 0 && waiting[index - 1].due > packet.due) index--;
     waiting.insert(index, packet);
-    insert_return(slice_returns, '{due: packet.due + return_delay, id: int'(mesh_req_hdr[7:2])});
-    insert_return(channel_returns, '{due: packet.due + return_delay, id: int'(mesh_req_hdr[10:8])});
-    lines_seen++;
+    insert_return(slice_returns, '{due: packet.due, id: int'(mesh_req_hdr[7:2])});
+    insert_return(channel_returns, '{due: packet.due, id: int'(mesh_req_hdr[10:8])});
   endtask
 
   function automatic int choose_completion(longint sample_edge, bit held);
@@ -165,7 +158,7 @@ module hai_mesh
     mesh_cpl_data = packet.data;
   endtask
 
-  // one packet a cycle, configuration first, and only under credit
+  // one packet a cycle under credit
   task automatic drive_completion();
     longint sample_edge;
     int index;
@@ -193,7 +186,6 @@ module hai_mesh
     drive_packet(waiting[index]);
     waiting.delete(index);
     data_credits--;
-    completions_sent++;
   endtask
 
   task automatic drive_returns();
@@ -219,7 +211,8 @@ module hai_mesh
     if (idle_noise && !mesh_chn_crd_valid) mesh_chn_crd_id = 3'(random.next());
   endtask
 
-  // the return pipe is not reset, so it is trusted only once the bench has driven it for two cycles
+  // The return pipe is not reset, so its output counts only once the bench has driven it
+  // for two cycles.
   always @(posedge clk) begin
     edge_count++;
     if (edge_count >= 3) begin

@@ -61,9 +61,8 @@ module hai_ref
   hai_request open_write;
   int request_count;
   int allocated_count;
-  int max_allocated;
 
-  // memory as seen by acceptance order, and as reached by the mesh
+  // memory by acceptance and at the mesh
   logic [511:0] memory [longint];
   logic [511:0] mesh_memory [longint];
 
@@ -127,6 +126,7 @@ module hai_ref
   initial begin
     edge_count = 0;
     errors = 0;
+    request_count = 0;
     started = 0;
     in_reset = 0;
     reset_seen = 0;
@@ -183,7 +183,6 @@ module hai_ref
     end
     open_write = null;
     allocated_count = 0;
-    max_allocated = 0;
     memory = mesh_memory;
     initial_config = reset_config();
     versions.delete();
@@ -255,7 +254,8 @@ module hai_ref
     return version;
   endfunction
 
-  // newest version that could be in use: a load waits for every request accepted before the write
+  // A load waits until every request accepted before the shadowed write has retired, which
+  // bounds the newest version that can be in use.
   function automatic int loadable_version(longint now);
     longint oldest;
     int version;
@@ -345,7 +345,7 @@ module hai_ref
     return value;
   endfunction
 
-  // reset window and outputs held low
+  // reset window
   task automatic track_reset();
     check_reset_outputs();
     if (!rst_n) begin
@@ -379,7 +379,7 @@ module hai_ref
     if (mesh_req_valid) fail("mesh_req_valid high during reset or the cycle it ends");
   endtask
 
-  // completion credit returns, two cycles after each packet
+  // completion credit returns
   task automatic check_credit_returns();
     bit data_packet;
     bit config_packet;
@@ -398,7 +398,7 @@ module hai_ref
     arrived_config = {arrived_config[0], config_packet};
   endtask
 
-  // lines and configuration responses into the mesh
+  // mesh requests
   task automatic take_mesh_request();
     logic [1:0] kind;
     if (!mesh_req_valid) return;
@@ -452,7 +452,7 @@ module hai_ref
       fail("read line carries nonzero data");
     end
 
-    // allocation and ordering at the first line
+    // allocation and ordering
     if (line == 0) begin
       if (entry_owner[entry] != null) begin
         fail($sformatf("entry %0d allocated to request %0d while request %0d holds it",
@@ -471,7 +471,6 @@ module hai_ref
       entry_change_edge[entry] = edge_count;
       entry_error[entry] = 0;
       allocated_count++;
-      if (allocated_count > max_allocated) max_allocated = allocated_count;
       check_first_line(request, slice, channel);
     end else begin
       if (entry != request.entry) begin
@@ -481,7 +480,7 @@ module hai_ref
       check_next_line(request, slice, channel);
     end
 
-    // hash against every configuration the request may have used
+    // hash against possible configurations
     matching = 0;
     for (int v = request.version_low; v <= request.version_high; v++) begin
       if (v < VERSION_LIMIT) begin
@@ -532,7 +531,7 @@ module hai_ref
     if (request.lines_issued > request.length) void'(issue_queue.pop_front());
   endtask
 
-  // first line at most 5 cycles after acceptance when nothing contends
+  // first-line latency
   task automatic check_first_line(hai_request request, int slice, int channel);
     longint accepted;
     longint bound;
@@ -557,7 +556,7 @@ module hai_ref
     end
   endtask
 
-  // later lines of a request follow one per cycle while their credits allow
+  // one line per cycle
   task automatic check_next_line(hai_request request, int slice, int channel);
     longint previous;
     previous = request.last_line_edge;
@@ -602,7 +601,8 @@ module hai_ref
 
     // a new request
     request = new;
-    request.number = request_count++;
+    request.number = request_count;
+    request_count++;
     request.write = header[0];
     request.relaxed = header[1];
     request.length = int'(header[3:2]);
@@ -621,8 +621,6 @@ module hai_ref
     request.first_offer_edge = 0;
     request.beats_taken = 0;
     request.config_responses_before = config_response_count;
-    request.retired = 0;
-    request.retire_edge = 0;
     request.version_high = latest_version(edge_count);
     request.version_low = latest_version(edge_count - 3);
     if (request.version_low < committed_version) request.version_low = committed_version;
@@ -663,7 +661,7 @@ module hai_ref
     set_status(value);
   endtask
 
-  // completions and configuration packets from the mesh stop
+  // completions and configuration packets
   task automatic take_completion();
     logic [1:0] kind;
     if (!mesh_cpl_valid) return;
@@ -717,8 +715,6 @@ module hai_ref
   endtask
 
   task automatic retire(hai_request request);
-    request.retired = 1;
-    request.retire_edge = edge_count;
     foreach (live[i]) begin
       if (live[i] == request) begin
         live.delete(i);
@@ -763,7 +759,7 @@ module hai_ref
     end
   endtask
 
-  // registers whose value is fixed when the read arrives
+  // registers fixed at arrival
   function automatic logic [63:0] fixed_register(logic [7:0] address);
     if (address >= REGISTER_SLICE_LIMIT && address <= REGISTER_CHANNEL_LIMIT) begin
       return limit_register(int'(address - REGISTER_SLICE_LIMIT));
@@ -804,7 +800,7 @@ module hai_ref
     return {62'h0, configuration.mode};
   endfunction
 
-  // a shadowed register reads the value in use, which changes only at a load
+  // value in use
   task automatic check_shadowed(config_read_t read, logic [63:0] value);
     int newest;
     bit found;
@@ -873,7 +869,7 @@ module hai_ref
     end
   endtask
 
-  // response beats to the I/O agent
+  // response beats
   task automatic take_response();
     hai_request request;
     int line;
@@ -924,7 +920,7 @@ module hai_ref
     retire(request);
   endtask
 
-  // first beat at most 6 cycles after the last completion
+  // first-beat latency
   task automatic check_first_beat(hai_request request);
     longint completed;
     completed = request.last_completion_edge;

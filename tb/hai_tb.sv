@@ -135,7 +135,7 @@ module hai_tb;
     end
   endtask
 
-  // I/O agent: request beats in order, each after its idle gap
+  // I/O agent
   logic [63:0] beat_header [$];
   logic [511:0] beat_data [$];
   int beat_gap [$];
@@ -276,30 +276,28 @@ module hai_tb;
   task automatic config_read(logic [7:0] address, output logic [63:0] value);
     logic [7:0] tag;
     int waited;
-    bit found;
+    int index;
     tag = config_tag;
     config_tag++;
     mesh.config_packets.push_back('{header: config_header(COMPLETION_CONFIG_READ, address, tag),
                                     data: random.line(), due: 0, bank: 0});
     value = 0;
-    found = 0;
+    index = -1;
     waited = 0;
-    while (!found) begin
+    while (index < 0) begin
       @(negedge clk);
       foreach (mesh.config_response_headers[i]) begin
-        if (!found && mesh.config_response_headers[i][17:10] == tag) begin
-          value = mesh.config_response_values[i];
-          mesh.config_response_headers.delete(i);
-          mesh.config_response_values.delete(i);
-          found = 1;
-        end
+        if (index < 0 && mesh.config_response_headers[i][17:10] == tag) index = i;
       end
       waited++;
-      if (!found && waited > 400) begin
+      if (index < 0 && waited > 400) begin
         fail($sformatf("no response to the configuration read of register %h", address));
         return;
       end
     end
+    value = mesh.config_response_values[index];
+    mesh.config_response_headers.delete(index);
+    mesh.config_response_values.delete(index);
   endtask
 
   task automatic set_limits(int slice_value, int channel_value);
@@ -344,7 +342,8 @@ module hai_tb;
     release_cycle = cycle;
   endtask
 
-  // the synchronizer delays the release by two edges, and ready is low in the cycle the reset ends
+  // The synchronizer delays the release by two edges and ready stays low in the cycle the reset
+  // ends, so the first beat is taken four cycles after rst_n rises.
   task automatic expect_first_access();
     while (cycle < release_cycle + 8 && last_accept_cycle <= release_cycle) @(negedge clk);
     if (last_accept_cycle != release_cycle + 4) begin
@@ -363,16 +362,14 @@ module hai_tb;
 
   always @(negedge clk) begin
     if (feeding && beat_header.size() < feed_depth) begin
-      if (feed_write_percent == 0) begin
+      if (feed_length >= 0 && feed_write_percent == 0) begin
         send_read(random_block(), feed_length);
-      end else if (feed_length < 0) begin
-        if (block_pool.size() != 0 && random.chance(pool_percent)) begin
-          send_random(block_pool[random.below(block_pool.size())], feed_write_percent);
-        end else begin
-          send_random(random_block(), feed_write_percent);
-        end
-      end else begin
+      end else if (feed_length >= 0) begin
         send_write(random_block(), feed_length);
+      end else if (block_pool.size() != 0 && random.chance(pool_percent)) begin
+        send_random(block_pool[random.below(block_pool.size())], feed_write_percent);
+      end else begin
+        send_random(random_block(), feed_write_percent);
       end
     end
   end
@@ -388,9 +385,8 @@ module hai_tb;
     feeding = 0;
   endtask
 
-  // mesh latency raised until the measured average round trip meets the target
-  // Lowering it at full rate would leave a standing queue of completions that never drains, so the
-  // tuning starts below the target and only raises the latency.
+  // Lowering the mesh latency at full rate would leave a queue of completions that never drains,
+  // so the tuning starts below the target round trip and only raises the latency.
   task automatic tune_round_trip(int target, int settle);
     real average;
     int step;
@@ -438,7 +434,7 @@ module hai_tb;
     end
   endtask
 
-  // sustained 256-byte reads at the limiting round trip
+  // sustained 256-byte reads
   task automatic test_workload();
     int round_trip;
     if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 250;
@@ -451,7 +447,7 @@ module hai_tb;
     stop_feed();
   endtask
 
-  // 64- and 128-byte reads at round trips the tracker allows
+  // 64- and 128-byte reads
   task automatic test_short();
     int round_trip;
     set_limits(63, 63);
@@ -474,7 +470,7 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
-  // one-line reads on one bank, and completions that clash with response reads
+  // bank clashes
   task automatic test_bank();
     logic [63:0] mask;
     int filled;
@@ -483,7 +479,7 @@ module hai_tb;
     longint start_cycle;
     set_limits(63, 63);
 
-    // the tracker filled, then only entries of bank 0 set free
+    // only entries of bank 0 free
     mesh.latency = 10;
     mesh.hold = 1;
     for (int i = 0; i < 72; i++) send_read(random_block(), 0);
@@ -512,7 +508,7 @@ module hai_tb;
     mesh.hold = 0;
     wait_idle(2000);
 
-    // completions land bank by bank while responses read every bank in turn
+    // completions grouped by bank
     mesh.latency = 8;
     mesh.hold = 1;
     for (int i = 0; i < 24; i++) send_read(random_block(), i % 6 == 5 ? 0 : 3);
@@ -523,14 +519,14 @@ module hai_tb;
     wait_idle(1000);
     mesh.bank_order = 0;
 
-    // one-line and four-line reads with completions out of order
+    // completions out of order
     mesh.latency = 5;
     mesh.latency_spread = 30;
     for (int i = 0; i < 200; i++) send_read(random_block(), random.below(4) == 0 ? 3 : 0);
     wait_idle(2000);
   endtask
 
-  // full-rate 256-byte writes, then read back
+  // full-rate writes
   task automatic test_writes();
     logic [45:0] written [$];
     longint lines_start;
@@ -554,7 +550,7 @@ module hai_tb;
     wait_idle(3000);
   endtask
 
-  // random mix over a small pool of blocks so that requests meet
+  // random mix over few blocks
   task automatic test_mix();
     logic [63:0] value;
     set_limits(63, 63);
@@ -585,7 +581,7 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
-  // same-block hazards in every order
+  // same-block hazards
   task automatic test_hazards();
     logic [45:0] block;
     set_limits(63, 63);
@@ -598,7 +594,7 @@ module hai_tb;
     send_read(block, 3);
     wait_idle(1000);
 
-    // write after read, the read held by the I/O agent
+    // write after read
     block = random_block();
     ready_mode = READY_LOW;
     send_read(block, 3);
@@ -610,21 +606,21 @@ module hai_tb;
     send_read(block, 3);
     wait_idle(1000);
 
-    // write after write, then a read sees the newer lines
+    // write after write
     block = random_block();
     send_write(block, 3);
     send_write(block, 1);
     send_read(block, 3);
     wait_idle(1000);
 
-    // read after read does not wait
+    // read after read
     block = random_block();
     send_read(block, 3);
     send_read(block, 3);
     send_read(block, 0);
     wait_idle(1000);
 
-    // a waiting request holds a later request to another block
+    // waiting request holds later ones
     mesh.latency = 100;
     block = random_block();
     send_write(block, 3);
@@ -642,7 +638,7 @@ module hai_tb;
     end
     wait_idle(3000);
 
-    // two reads and a write to one block while responses are held
+    // responses held
     block = random_block();
     ready_mode = READY_LOW;
     send_read(block, 3);
@@ -653,7 +649,7 @@ module hai_tb;
     ready_mode = READY_HIGH;
     wait_idle(1000);
 
-    // short write under a long read and the reverse
+    // mixed lengths
     block = random_block();
     send_write(block, 0);
     send_read(block, 3);
@@ -667,23 +663,23 @@ module hai_tb;
     if (scoreboard.read_after_read < 3) fail("hazard run met fewer than 3 reads after reads");
   endtask
 
-  // credit starvation, limits lowered below used, and returns at zero
+  // slice and channel credits
   task automatic test_credits();
     logic [63:0] value;
     longint lines_before;
 
-    // zero limits after reset hold every line
+    // zero limits
     mesh.latency = 20;
     send_read(random_block(), 3);
     send_write(random_block(), 1);
     wait_cycles(120);
     if (scoreboard.lines_issued != 0) fail("lines issued with zero limits");
 
-    // a limit of one lets one line a slice and channel out at a time
+    // limits of one
     set_limits(1, 1);
     wait_idle(1500);
 
-    // lowered below used while traffic runs
+    // limits below used
     set_limits(63, 63);
     mesh.latency = 80;
     start_feed(-1, 30, 3);
@@ -700,7 +696,7 @@ module hai_tb;
     if (scoreboard.lines_issued != lines_before) fail("lines issued with zero slice limits");
     set_limits(63, 63);
 
-    // slice and channel returns withheld by the mesh
+    // returns withheld
     wait_cycles(200);
     mesh.returns_held = 1;
     wait_cycles(300);
@@ -709,7 +705,7 @@ module hai_tb;
     stop_feed();
     wait_idle(3000);
 
-    // returns that find nothing used
+    // returns at zero
     clear_status();
     mesh.extra_slice_returns.push_back(5);
     wait_cycles(10);
@@ -729,13 +725,13 @@ module hai_tb;
     config_read(REGISTER_STATUS, value);
     if (value[2:0] != 0) fail($sformatf("status %h after clearing", value));
 
-    // the dropped returns left every counter at zero
+    // counters still at zero
     set_limits(1, 1);
     for (int i = 0; i < 8; i++) send_read(random_block(), 3);
     wait_idle(3000);
   endtask
 
-  // every cluster mode, changed while traffic runs
+  // cluster modes in mid-traffic
   task automatic test_clusters();
     logic [63:0] value;
     logic [63:0] mask;
@@ -775,7 +771,7 @@ module hai_tb;
     if (scoreboard.pending_seen < 3) fail("pending seen set fewer than 3 times");
   endtask
 
-  // reset in mid-traffic, with accesses waiting in the first cycle after it
+  // reset in mid-traffic
   task automatic test_reset();
     logic [63:0] value;
     logic [45:0] block;
@@ -783,7 +779,7 @@ module hai_tb;
     set_limits(63, 63);
     mesh.latency = 40;
 
-    // a write cut after two beats, with completions and a configuration packet arriving during reset
+    // write cut by reset
     for (int i = 0; i < 12; i++) send_read(random_block(), 3);
     block = random_block();
     for (int beat = 0; beat < 4; beat++) begin
@@ -812,7 +808,7 @@ module hai_tb;
     expect_first_access();
     if (scoreboard.packets_in_reset == 0) fail("no packet arrived during reset");
 
-    // after the mesh drains: two dropped beats, and a mask write held with zero limits
+    // mask write held on zero limits
     waited = 0;
     while (mesh.busy()) begin
       @(negedge clk);
@@ -835,7 +831,7 @@ module hai_tb;
     send_read(random_block(), 3);
     wait_idle(1000);
 
-    // reset with responses held in the block
+    // reset with responses held
     ready_mode = READY_LOW;
     for (int i = 0; i < 10; i++) send_read(random_block(), 3);
     wait_cycles(200);
@@ -859,7 +855,7 @@ module hai_tb;
     set_limits(63, 63);
     wait_idle(1000);
 
-    // reset during full-rate writes, a request offered in the first cycle after it
+    // reset during full-rate writes
     start_feed(3, 100, 4);
     wait_cycles(150);
     reset_block(6);
@@ -884,7 +880,7 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
-  // long stretches of response backpressure
+  // response backpressure
   task automatic test_backpressure();
     set_limits(63, 63);
     mesh.latency = 40;
@@ -951,7 +947,7 @@ module hai_tb;
     wait_idle(2000);
     mesh.poison_percent = 0;
 
-    // entry error bits read while the read is held
+    // entry error bits
     ready_mode = READY_LOW;
     mesh.poison_percent = 100;
     send_read(random_block(), 3);
@@ -965,11 +961,11 @@ module hai_tb;
     ready_mode = READY_HIGH;
     wait_idle(1000);
 
-    // a completion naming an entry that is not valid
+    // entry not valid
     mesh.injected.push_back('{header: completion_header(COMPLETION_READ, 7, 0, 0, 15'h1234), data: random.line(), due: 0, bank: 0});
     expect_unexpected("a completion to an idle entry");
 
-    // kind against the entry's write bit, and a line above the length
+    // wrong kind and line
     mesh.hold = 1;
     lines_before = scoreboard.lines_issued;
     send_read(random_block(), 0);
@@ -982,7 +978,7 @@ module hai_tb;
     mesh.hold = 0;
     wait_idle(1000);
 
-    // duplicates of a read line and of a write acknowledge
+    // duplicates
     ready_mode = READY_LOW;
     mesh.hold = 1;
     lines_before = scoreboard.lines_issued;
@@ -1010,7 +1006,7 @@ module hai_tb;
     mesh.hold = 0;
     wait_idle(1000);
 
-    // a burst of unexpected completions at full rate still returns every credit
+    // burst of unexpected completions
     for (int i = 0; i < 12; i++) begin
       mesh.injected.push_back('{header: completion_header(COMPLETION_READ, 60 + i % 4, 0, 1, 0), data: random.line(), due: 0, bank: 0});
     end
@@ -1028,7 +1024,7 @@ module hai_tb;
     end
   endtask
 
-  // every register, the status fields and the entry vectors
+  // configuration registers
   task automatic test_config();
     logic [63:0] value;
     logic [63:0] header;
@@ -1036,7 +1032,7 @@ module hai_tb;
     longint lines_before;
     int waited;
 
-    // reset values, then every register written and read back
+    // every register
     read_every_register();
     for (int i = 0; i < 8; i++) config_write(REGISTER_SLICE_MASK + 8'(i), {24'h0, 40'(random.next())});
     for (int i = 0; i < 3; i++) config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, 40'(random.next())});
@@ -1056,7 +1052,7 @@ module hai_tb;
     config_write(8'h30, random.next());
     read_every_register();
 
-    // dropped beats count and saturate
+    // dropped beats
     for (int i = 0; i < 3; i++) send_beat(request_header(1, 0, 3, 1 + i % 3, 12'h7ff, random_block()));
     wait_sent(100);
     wait_cycles(8);
@@ -1085,7 +1081,7 @@ module hai_tb;
     config_read(REGISTER_STATUS, value);
     if (value[15:8] != 0) fail("dropped_beats not cleared by data bit 8");
 
-    // entry vectors while entries are held
+    // entry vectors
     ready_mode = READY_LOW;
     mesh.hold = 1;
     mesh.poison_percent = 40;
@@ -1102,7 +1098,7 @@ module hai_tb;
     for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
     mesh.poison_percent = 0;
 
-    // the tracker filled to its size
+    // tracker size
     mesh.hold = 1;
     for (int i = 0; i < 72; i++) send_read(random_block(), 0, 0, random.chance(50));
     waited = 0;
@@ -1133,6 +1129,9 @@ module hai_tb;
     $display("NOTE lines %0d, response beats %0d, config reads %0d, unexpected completions %0d, poisoned lines %0d",
              scoreboard.lines_issued, scoreboard.response_beats, scoreboard.config_reads_checked,
              scoreboard.unexpected_completions, scoreboard.poisoned_lines);
+    $display("NOTE dropped beats %0d, credit returns at zero %0d, packets in reset %0d, configuration loads %0d",
+             scoreboard.dropped_beats_seen, scoreboard.return_errors, scoreboard.packets_in_reset,
+             scoreboard.version_loads);
     $display("NOTE first-line latency checked %0d times, worst uncontended %0d; first-beat latency checked %0d times, worst %0d",
              scoreboard.first_line_checks, scoreboard.first_line_worst,
              scoreboard.first_beat_checks, scoreboard.first_beat_worst);
@@ -1162,6 +1161,7 @@ module hai_tb;
     errors = 0;
     request_taken = 0;
     last_accept_cycle = 0;
+    release_cycle = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     next_tag = 0;

@@ -70,8 +70,6 @@ package hai_tb_pkg;
     longint first_offer_edge;
     int config_responses_before;
     int beats_taken;
-    bit retired;
-    longint retire_edge;
   endclass
 
   class hai_random;
@@ -104,7 +102,7 @@ package hai_tb_pkg;
     endfunction
   endclass
 
-  // contents of a line that no write has reached
+  // unwritten line contents
   function automatic logic [511:0] initial_line(logic [39:0] line_address);
     logic [511:0] value;
     longint unsigned mixed;
