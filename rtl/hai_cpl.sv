@@ -29,6 +29,7 @@ module hai_cpl (
   output logic [7:0]       cfg_tag,
   output logic [63:0]      cfg_wdata,
 
+  output logic             rdbuf_write_offered,
   output logic             rdbuf_write_valid,
   output logic [1:0]       rdbuf_write_bank,
   output logic [5:0]       rdbuf_write_address,
@@ -140,6 +141,7 @@ module hai_cpl (
   assign cpl_unexpected = data_valid && !expected;
 
   // line k of entry e goes to bank (k + e) mod 4 at address e
+  assign rdbuf_write_offered = data_valid && !write_ack;
   assign rdbuf_write_valid = read_accepted;
   assign rdbuf_write_bank = line + entry[1:0];
   assign rdbuf_write_address = entry;

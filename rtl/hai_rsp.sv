@@ -8,6 +8,9 @@ module hai_rsp #(
   input  logic              ready_push_valid,
   input  logic [5:0]        ready_push_entry,
 
+  input  logic              rdbuf_write_offered,
+  input  logic [1:0]        rdbuf_write_bank,
+
   input  logic [63:0][1:0]  entry_length,
   input  logic [63:0]       entry_error,
 
@@ -90,15 +93,39 @@ module hai_rsp #(
   logic [5:0] current_entry;
   logic [1:0] current_line;
   logic [1:0] current_bank;
+  logic [1:0] current_length;
   logic       current_last;
+  logic [3:0] bank_stays_held;
+  logic       later_bank_held;
+  logic       bank_ready;
   logic       next_entry;
 
   assign current_bank = current_entry[1:0] + current_line;
-  assign current_last = current_line == entry_length[current_entry];
+  assign current_length = entry_length[current_entry];
+  assign current_last = current_line == current_length;
+
+  // start rule
+  // At most one holding register is full at a time, and one that gets no write this cycle is
+  // empty from the next cycle on, since the reads of the response go to the other banks first.
+  // So a response starts only when its first bank is free and no later bank of it stays held;
+  // its reads then never wait, and beats of one response leave back to back.
+  always_comb begin
+    later_bank_held = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_stays_held[bank] = rdbuf_bank_held[bank] && rdbuf_write_offered && rdbuf_write_bank == 2'(bank);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      if (2'(offset) <= current_length) begin
+        later_bank_held = later_bank_held | bank_stays_held[current_bank + 2'(offset)];
+      end
+    end
+  end
+
+  assign bank_ready = current_line != 2'd0 || !(rdbuf_bank_held[current_bank] || later_bank_held);
 
   // The room check ignores this cycle's departure, so the skid buffer covers the three
   // beats that the output register can still receive after ioa_rsp_ready falls.
-  assign issue = current_valid && beats_in_flight != 3'd4 && !rdbuf_bank_held[current_bank];
+  assign issue = current_valid && beats_in_flight != 3'd4 && bank_ready;
 
   // the next entry starts the cycle after the last read of the previous one
   assign next_entry = !current_valid || (issue && current_last);
