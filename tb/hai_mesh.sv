@@ -103,6 +103,12 @@ module hai_mesh
     returns.insert(index, item);
   endtask
 
+  // Reading a missing key of an associative array adds it, so the key is tested first.
+  function automatic logic [511:0] stored_line(logic [39:0] line_address);
+    if (!memory.exists(longint'(line_address))) return initial_line(line_address);
+    return memory[longint'(line_address)];
+  endfunction
+
   // lines from the block
   task automatic take_line();
     packet_t packet;
@@ -126,7 +132,7 @@ module hai_mesh
     packet.header = completion_header(kind == MESH_READ ? COMPLETION_READ : COMPLETION_WRITE, entry, line,
                                       poison, 15'(random.next()));
     if (kind == MESH_READ) begin
-      packet.data = memory.exists(longint'(line_address)) ? memory[longint'(line_address)] : initial_line(line_address);
+      packet.data = stored_line(line_address);
     end else begin
       memory[longint'(line_address)] = mesh_req_data;
       packet.data = random.line();

@@ -645,13 +645,18 @@ module hai_ref
     end else begin
       for (int line = 0; line <= request.length; line++) begin
         line_address = {request.block, 2'(line)};
-        request.expected_data[line] = memory.exists(longint'(line_address)) ? memory[longint'(line_address)]
-                                                                            : initial_line(line_address);
+        request.expected_data[line] = stored_line(line_address);
       end
     end
     issue_queue.push_back(request);
     live.push_back(request);
   endtask
+
+  // Reading a missing key of an associative array adds it, so the key is tested first.
+  function automatic logic [511:0] stored_line(logic [39:0] line_address);
+    if (!memory.exists(longint'(line_address))) return initial_line(line_address);
+    return memory[longint'(line_address)];
+  endfunction
 
   task automatic drop_beat();
     logic [15:0] value;
