@@ -315,8 +315,18 @@ Without contention (credits available, no hazard, no earlier request waiting),
 the first line of a request is on ``mesh_req_*`` 4 cycles after the cycle in
 which its first beat was accepted, and never more than 5. The first response
 beat of a read is offered at most 6 cycles after the cycle in which the last of
-its completions arrived, while ``ioa_rsp_ready`` is high and no earlier read's
-beats are still leaving. Lines of one request issue in order, one per cycle.
+its completions arrived, while ``ioa_rsp_ready`` is high, no earlier read's
+beats are still leaving, and at most two other read-data completions write the
+banks of its lines in that time. Lines of one request issue in order, one per
+cycle.
+
+Read data of line k of entry e is kept in read-buffer bank (k + e) mod 4, and
+each bank does one read or one write a cycle. A completion that meets a read of
+its bank is held for a cycle, and a held write goes ahead of any read of that
+bank. A stream of completions that all write one bank therefore delays the
+responses that read it by one cycle for each completion. This is contention,
+and the 6-cycle limit does not apply to it. The beats of one response still
+leave back to back.
 
 Hashing
 -------
