@@ -118,6 +118,7 @@ module hai #(
   logic pipeline_idle;
 
   // read buffer
+  logic             rdbuf_write_offered;
   logic             rdbuf_write_valid;
   logic [1:0]       rdbuf_write_bank;
   logic [5:0]       rdbuf_write_address;
@@ -342,6 +343,7 @@ module hai #(
     .cfg_addr            (cfg_addr),
     .cfg_tag             (cfg_tag),
     .cfg_wdata           (cfg_wdata),
+    .rdbuf_write_offered (rdbuf_write_offered),
     .rdbuf_write_valid   (rdbuf_write_valid),
     .rdbuf_write_bank    (rdbuf_write_bank),
     .rdbuf_write_address (rdbuf_write_address),
@@ -372,30 +374,32 @@ module hai #(
   hai_rsp #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_rsp (
-    .clk                (clk),
-    .rst                (rst),
-    .scan_en            (scan_en),
-    .ready_push_valid   (ready_push_valid),
-    .ready_push_entry   (ready_push_entry),
-    .entry_length       (entry_length),
-    .entry_error        (entry_error),
-    .rdbuf_read_valid   (rdbuf_read_valid),
-    .rdbuf_read_bank    (rdbuf_read_bank),
-    .rdbuf_read_address (rdbuf_read_address),
-    .rdbuf_read_data    (rdbuf_read_data),
-    .rdbuf_bank_held    (rdbuf_bank_held),
-    .hdr_rf_ren         (hdr_rf_ren),
-    .hdr_rf_raddr       (hdr_rf_raddr),
-    .hdr_rf_rdata       (hdr_rf_rdata),
-    .sts_rf_ren         (sts_rf_ren),
-    .sts_rf_raddr       (sts_rf_raddr),
-    .sts_rf_rdata       (sts_rf_rdata),
-    .ioa_rsp_valid      (ioa_rsp_valid),
-    .ioa_rsp_ready      (ioa_rsp_ready),
-    .ioa_rsp_hdr        (ioa_rsp_hdr),
-    .ioa_rsp_data       (ioa_rsp_data),
-    .rsp_retire_valid   (rsp_retire_valid),
-    .rsp_retire_entry   (rsp_retire_entry)
+    .clk                 (clk),
+    .rst                 (rst),
+    .scan_en             (scan_en),
+    .ready_push_valid    (ready_push_valid),
+    .ready_push_entry    (ready_push_entry),
+    .rdbuf_write_offered (rdbuf_write_offered),
+    .rdbuf_write_bank    (rdbuf_write_bank),
+    .entry_length        (entry_length),
+    .entry_error         (entry_error),
+    .rdbuf_read_valid    (rdbuf_read_valid),
+    .rdbuf_read_bank     (rdbuf_read_bank),
+    .rdbuf_read_address  (rdbuf_read_address),
+    .rdbuf_read_data     (rdbuf_read_data),
+    .rdbuf_bank_held     (rdbuf_bank_held),
+    .hdr_rf_ren          (hdr_rf_ren),
+    .hdr_rf_raddr        (hdr_rf_raddr),
+    .hdr_rf_rdata        (hdr_rf_rdata),
+    .sts_rf_ren          (sts_rf_ren),
+    .sts_rf_raddr        (sts_rf_raddr),
+    .sts_rf_rdata        (sts_rf_rdata),
+    .ioa_rsp_valid       (ioa_rsp_valid),
+    .ioa_rsp_ready       (ioa_rsp_ready),
+    .ioa_rsp_hdr         (ioa_rsp_hdr),
+    .ioa_rsp_data        (ioa_rsp_data),
+    .rsp_retire_valid    (rsp_retire_valid),
+    .rsp_retire_entry    (rsp_retire_entry)
   );
 
   hai_rf_64x64 u_hdr_rf (
