@@ -27,7 +27,7 @@ proc port_path {block port direction} {
     }
     while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
       set inst [[lindex [$net getITerms] 0] getInst]
-      if {![is_single_input $inst] || [[$inst getMaster] getName] ni $::scan_path_cells} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
         break
       }
       if {[string match INV* [[$inst getMaster] getName]]} {
@@ -89,10 +89,6 @@ proc serpentine {flops upward} {
   return $order
 }
 
-set ::scan_path_cells [lmap master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-  expr {[regexp {^(BUF|INV|HB)} $master] ? $master : [continue]}
-}]
-
 # scan flops by location
 set flops {}
 foreach inst [$block getInsts] {
@@ -127,7 +123,7 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
-  set column [lsort -integer -index 1 [lrange $flops $start [expr {$end - 1}]]]
+  set column [lrange $flops $start [expr {$end - 1}]]
   set half [expr {[llength $column] / 2}]
   set order [concat \
     [serpentine [lrange $column 0 [expr {$half - 1}]] 1] \
@@ -163,8 +159,11 @@ foreach order $chains index $ports {
   lassign [port_path $block "scan_in\[$index\]" input] net inversions
   foreach flop $order {
     set si [$flop findITerm SI]
-    if {[$si getNet] ne "NULL"} {
-      dict set old_nets [[$si getNet] getName] 1
+    set old_net [$si getNet]
+    if {$old_net ne "NULL"} {
+      # The swap keeps the SI tie net from buffering with dont_touch.
+      $old_net setDoNotTouch 0
+      dict set old_nets [$old_net getName] 1
       $si disconnect
     }
     $si connect $net
@@ -179,6 +178,7 @@ foreach order $chains index $ports {
   }
 
   lassign [port_path $block "scan_out\[$index\]" output] sink tie_net tail_inversions
+  $tie_net setDoNotTouch 0
   $sink disconnect
   $sink connect $net
   dict set old_nets [$tie_net getName] 1
