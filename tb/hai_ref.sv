@@ -30,6 +30,8 @@ module hai_ref
   localparam int TRACKER_MINIMUM = 40;
   localparam int FIRST_LINE_LIMIT = 5;
   localparam int FIRST_BEAT_LIMIT = 6;
+  localparam int BANK_WRITES_ALLOWED = 2;
+  localparam int BANK_HISTORY = 256;
   localparam int STATUS_WINDOW = 6;
 
   typedef struct {
@@ -94,11 +96,14 @@ module hai_ref
   longint tracker_busy_edge;
   longint pending_edge;
   longint ready_low_edge;
-  longint last_retire_edge;
   bit beat_continues;
   int config_response_count;
   bit [1:0] arrived_data;
   bit [1:0] arrived_config;
+
+  // read-data completions by bank
+  longint bank_write_edge [$];
+  int bank_write_bank [$];
 
   // figures and exercised cases
   longint lines_issued;
@@ -109,6 +114,8 @@ module hai_ref
   int first_line_worst;
   int first_beat_checks;
   int first_beat_worst;
+  int contended_beats;
+  int contended_worst;
   int read_after_write;
   int write_after_read;
   int write_after_write;
@@ -141,6 +148,8 @@ module hai_ref
     first_line_worst = 0;
     first_beat_checks = 0;
     first_beat_worst = 0;
+    contended_beats = 0;
+    contended_worst = 0;
     read_after_write = 0;
     write_after_read = 0;
     write_after_write = 0;
@@ -210,7 +219,6 @@ module hai_ref
     tracker_busy_edge = -1000;
     pending_edge = -1000;
     ready_low_edge = edge_count;
-    last_retire_edge = edge_count;
     beat_continues = 0;
   endtask
 
@@ -688,6 +696,14 @@ module hai_ref
     bit unexpected;
     entry = int'(mesh_cpl_hdr[7:2]);
     line = int'(mesh_cpl_hdr[9:8]);
+    if (!mesh_cpl_hdr[0]) begin
+      bank_write_edge.push_back(edge_count);
+      bank_write_bank.push_back((entry + line) % 4);
+      if (bank_write_edge.size() > BANK_HISTORY) begin
+        void'(bank_write_edge.pop_front());
+        void'(bank_write_bank.pop_front());
+      end
+    end
     request = entry_owner[entry];
     unexpected = 0;
     if (request == null) unexpected = 1;
@@ -715,6 +731,7 @@ module hai_ref
     end
     if (request.done != 4'((1 << (request.length + 1)) - 1)) return;
     request.last_completion_edge = edge_count;
+    request.behind_earlier_read = responses.size() != 0;
     if (request.write) retire(request);
     else responses.push_back(request);
   endtask
@@ -882,7 +899,6 @@ module hai_ref
     logic [63:0] header;
     if (!ioa_rsp_ready) ready_low_edge = edge_count;
     if (beat_continues && ioa_rsp_ready && !ioa_rsp_valid && !reset_window()) fail("gap between beats of one response");
-    beat_continues = 0;
     if (!ioa_rsp_valid) return;
     if (responses.size() == 0) begin
       fail($sformatf("response offered with no read complete (header %h)", ioa_rsp_hdr));
@@ -914,30 +930,64 @@ module hai_ref
     end
     response_beats++;
     request.beats_taken++;
-    if (!last) begin
-      beat_continues = 1;
-      return;
-    end
+    beat_continues = !last;
+    if (!last) return;
     void'(responses.pop_front());
     round_trip_sum += edge_count - request.accept_edge;
     round_trip_count++;
-    last_retire_edge = edge_count;
     retire(request);
   endtask
 
   // first-beat latency
-  task automatic check_first_beat(hai_request request);
+  function automatic int bank_writes_between(hai_request request, longint after_edge, longint before_edge);
+    bit [3:0] banks;
+    int count;
+    banks = 0;
+    for (int line = 0; line <= request.length; line++) banks[(request.entry + line) % 4] = 1;
+    count = 0;
+    foreach (bank_write_edge[i]) begin
+      if (bank_write_edge[i] > after_edge && bank_write_edge[i] < before_edge && banks[bank_write_bank[i]]) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit response_path_free(hai_request request);
     longint completed;
     completed = request.last_completion_edge;
-    if (last_retire_edge >= completed) return;
-    if (ready_low_edge >= completed) return;
-    if (reset_seen && reset_end_edge >= completed) return;
-    first_beat_checks++;
-    if (edge_count - completed > first_beat_worst) first_beat_worst = int'(edge_count - completed);
-    if (edge_count - completed > 4) first_beats_delayed++;
-    if (edge_count - completed > FIRST_BEAT_LIMIT) begin
-      fail($sformatf("first beat of tag %h offered %0d cycles after its last completion",
-                     request.tag, edge_count - completed));
+    if (request.behind_earlier_read) return 0;
+    if (ready_low_edge >= completed) return 0;
+    if (reset_seen && reset_end_edge >= completed) return 0;
+    return 1;
+  endfunction
+
+  task automatic check_first_beat(hai_request request);
+    int latency;
+    latency = int'(edge_count - request.last_completion_edge);
+    if (!response_path_free(request)) return;
+    if (latency > 4) first_beats_delayed++;
+    if (bank_writes_between(request, request.last_completion_edge, edge_count) <= BANK_WRITES_ALLOWED) begin
+      first_beat_checks++;
+      if (latency > first_beat_worst) first_beat_worst = latency;
+    end else begin
+      contended_beats++;
+      if (latency > contended_worst) contended_worst = latency;
+    end
+  endtask
+
+  // The limit is judged in the last cycle it allows, so completions that arrive after it
+  // cannot excuse a late beat.
+  task automatic check_first_beat_deadline();
+    longint completed;
+    int writes;
+    foreach (responses[i]) begin
+      completed = responses[i].last_completion_edge;
+      if (responses[i].first_offer_edge != 0 || edge_count != completed + FIRST_BEAT_LIMIT) continue;
+      if (!response_path_free(responses[i])) continue;
+      writes = bank_writes_between(responses[i], completed, edge_count);
+      if (writes <= BANK_WRITES_ALLOWED) begin
+        fail($sformatf("first beat of tag %h not offered %0d cycles after its last completion, with %0d other completions to its banks",
+                       responses[i].tag, FIRST_BEAT_LIMIT, writes));
+      end
     end
   endtask
 
@@ -991,6 +1041,7 @@ module hai_ref
       take_request_beat();
       take_completion();
       take_response();
+      check_first_beat_deadline();
       take_credit_returns();
       end_edge();
     end

@@ -470,9 +470,56 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
+  task automatic release_completion(int entry, int line);
+    int index;
+    index = -1;
+    foreach (mesh.waiting[i]) begin
+      if (index < 0 && mesh.waiting[i].header[7:2] == 6'(entry) && mesh.waiting[i].header[9:8] == 2'(line)) index = i;
+    end
+    if (index < 0) begin
+      fail($sformatf("no completion of entry %0d line %0d waiting", entry, line));
+      return;
+    end
+    mesh.injected.push_back(mesh.waiting[index]);
+    mesh.waiting.delete(index);
+  endtask
+
+  // A one-line read starts a run of writes to its bank, and a second one-line read of that
+  // bank completes inside the run, followed by two more writes to the bank.
+  task automatic chain_across_completion();
+    int single [$];
+    int quad [$];
+    int bank;
+    int second;
+    foreach (scoreboard.live[i]) begin
+      if (scoreboard.live[i].write || scoreboard.live[i].entry < 0) continue;
+      if (scoreboard.live[i].length == 0) single.push_back(scoreboard.live[i].entry);
+      if (scoreboard.live[i].length == 3) quad.push_back(scoreboard.live[i].entry);
+    end
+    if (single.size() < 2 || quad.size() < 8) begin
+      fail("too few reads held for the bank run");
+      return;
+    end
+    bank = single[0] % 4;
+    second = -1;
+    for (int i = 1; i < single.size(); i++) begin
+      if (second < 0 && single[i] % 4 == bank) second = single[i];
+    end
+    if (second < 0) begin
+      fail("no second one-line read of one bank held");
+      return;
+    end
+    release_completion(single[0], 0);
+    for (int i = 0; i < 6; i++) release_completion(quad[i], (bank - quad[i] % 4 + 4) % 4);
+    release_completion(second, 0);
+    for (int i = 6; i < 8; i++) release_completion(quad[i], (bank - quad[i] % 4 + 4) % 4);
+    while (mesh.injected.size() != 0) @(negedge clk);
+  endtask
+
   // bank clashes
   task automatic test_bank();
     logic [63:0] mask;
+    longint lines_before;
     int filled;
     int waited;
     longint beats_start;
@@ -524,6 +571,21 @@ module hai_tb;
     mesh.latency_spread = 30;
     for (int i = 0; i < 200; i++) send_read(random_block(), random.below(4) == 0 ? 3 : 0);
     wait_idle(2000);
+
+    // bank writes held across a last completion
+    mesh.latency = 10;
+    mesh.latency_spread = 0;
+    mesh.hold = 1;
+    lines_before = scoreboard.lines_issued;
+    for (int i = 0; i < 12; i++) send_read(random_block(), 3);
+    for (int i = 0; i < 8; i++) send_read(random_block(), 0);
+    wait_lines(int'(lines_before) + 56);
+    chain_across_completion();
+    mesh.hold = 0;
+    wait_idle(1000);
+
+    $display("FIGURE bank_worst_first_beat_cycles %0d", scoreboard.contended_worst);
+    if (scoreboard.contended_beats == 0) fail("no response met more than 2 other completions to its banks");
   endtask
 
   // full-rate writes
@@ -1135,6 +1197,8 @@ module hai_tb;
     $display("NOTE first-line latency checked %0d times, worst uncontended %0d; first-beat latency checked %0d times, worst %0d",
              scoreboard.first_line_checks, scoreboard.first_line_worst,
              scoreboard.first_beat_checks, scoreboard.first_beat_worst);
+    $display("NOTE first beats after more than 2 other completions to their banks %0d, worst %0d",
+             scoreboard.contended_beats, scoreboard.contended_worst);
     $display("NOTE first beats delayed past 4 cycles by a held bank write: %0d", scoreboard.first_beats_delayed);
     $display("NOTE same block: %0d read after write, %0d write after read, %0d write after write, %0d read after read",
              scoreboard.read_after_write, scoreboard.write_after_read, scoreboard.write_after_write,

@@ -67,6 +67,7 @@ package hai_tb_pkg;
     longint first_line_edge;
     longint last_line_edge;
     longint last_completion_edge;
+    bit behind_earlier_read;
     longint first_offer_edge;
     int config_responses_before;
     int beats_taken;
