@@ -29,7 +29,7 @@ module hai_credit (
   logic [47:0][5:0] limit;
   logic [47:0][5:0] used_q;
   logic [47:0] room_q;
-  logic [47:0] issue;
+  logic [47:0] hit;
   logic [47:0] give;
   logic [47:0] taken;
 
@@ -61,12 +61,12 @@ module hai_credit (
   assign channel_taken = taken[47:40];
 
   for (genvar s = 0; s < 40; s++) begin : g_slice
-    assign issue[s] = issue_fire & (issue_slice == 6'(s));
+    assign hit[s] = issue_slice == 6'(s);
     assign give[s] = slice_return_q & (slice_return_id_q == 6'(s));
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
-    assign issue[40 + c] = issue_fire & (issue_channel == 3'(c));
+    assign hit[40 + c] = issue_channel == 3'(c);
     assign give[40 + c] = channel_return_q & (channel_return_id_q == 3'(c));
   end
 
@@ -76,6 +76,10 @@ module hai_credit (
     logic       room_below;
     logic       room_at;
     logic       room_above;
+    logic [5:0] used_fire;
+    logic [5:0] used_idle;
+    logic       room_fire;
+    logic       room_idle;
 
     assign taken[n] = give[n] & (used_q[n] != 6'd0);
 
@@ -86,19 +90,19 @@ module hai_credit (
     assign room_at = used_q[n] < limit[n];
     assign room_above = used_above < {1'b0, limit[n]};
 
-    // issue and return only select
+    // next state with and without an issue, so the fire is the last select
+    assign used_idle = taken[n] ? used_below[5:0] : used_q[n];
+    assign room_idle = taken[n] ? room_below : room_at;
+    assign used_fire = (hit[n] & ~taken[n]) ? used_above[5:0] : (hit[n] ? used_q[n] : used_idle);
+    assign room_fire = (hit[n] & ~taken[n]) ? room_above : (hit[n] ? room_at : room_idle);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         used_q[n] <= 6'd0;
         room_q[n] <= 1'b0;
-      end else if (issue[n] & ~taken[n]) begin
-        used_q[n] <= used_above[5:0];
-        room_q[n] <= room_above;
-      end else if (taken[n] & ~issue[n]) begin
-        used_q[n] <= used_below[5:0];
-        room_q[n] <= room_below;
       end else begin
-        room_q[n] <= room_at;
+        used_q[n] <= issue_fire ? used_fire : used_idle;
+        room_q[n] <= issue_fire ? room_fire : room_idle;
       end
     end
   end
