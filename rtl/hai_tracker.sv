@@ -38,6 +38,10 @@ module hai_tracker #(
   logic [63:0] free_below;
   logic [63:0] free_first;
   logic [63:0] alloc;
+  logic [63:0] retire;
+  logic        free_two;
+  logic        free_after;
+  logic        free_any_q;
 
   // free entry, find-first beside the compares
   always_comb begin
@@ -48,7 +52,21 @@ module hai_tracker #(
   end
 
   assign free_first = free & ~free_below;
-  assign free_any = |free;
+
+  // The free flag is registered so that the wide OR stays out of the loop.
+  // An allocation takes the first free entry, so one more must be left.
+  assign free_two = |(free & free_below);
+  assign free_after = allocate ? free_two : |free;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_any_q <= 1'b1;
+    end else begin
+      free_any_q <= free_after | (|retire);
+    end
+  end
+
+  assign free_any = free_any_q;
 
   always_comb begin
     free_entry = '0;
@@ -73,7 +91,6 @@ module hai_tracker #(
       logic [3:0]  done_q;
       logic        error_q;
       logic        done_hit;
-      logic        retire;
 
       assign alloc[e] = allocate & free_first[e];
       assign free[e] = ~valid_q;
@@ -98,14 +115,14 @@ module hai_tracker #(
 
       // completion and retire
       assign done_hit = cpl_done_valid & (cpl_done_entry == 6'(e));
-      assign retire = (done_hit & cpl_done_last & write_q) | (rsp_retire_valid & (rsp_retire_entry == 6'(e)));
+      assign retire[e] = (done_hit & cpl_done_last & write_q) | (rsp_retire_valid & (rsp_retire_entry == 6'(e)));
 
       always_ff @(posedge clk) begin
         if (rst) begin
           valid_q <= 1'b0;
         end else if (alloc[e]) begin
           valid_q <= 1'b1;
-        end else if (retire) begin
+        end else if (retire[e]) begin
           valid_q <= 1'b0;
         end
       end
@@ -134,6 +151,7 @@ module hai_tracker #(
       assign entry_error[e] = error_q;
     end else begin : g_absent
       assign alloc[e] = 1'b0;
+      assign retire[e] = 1'b0;
       assign free[e] = 1'b0;
       assign match[e] = 1'b0;
       assign entry_valid[e] = 1'b0;
