@@ -36,10 +36,10 @@ module hai_hash (
   assign slot_take = slot_valid & first_advance;
   assign hash_idle = ~first_valid_q & ~request_valid;
 
-  // fold order: slice bits 7:0, channel bits 10:8, cluster bits 12:11
+  // slice folds 7:0, channel folds 10:8, cluster folds 12:11
   assign masks = {cluster_mask, channel_mask, slice_mask};
 
-  // stage 1, folds of the block address bits 45:8 shared by the four lines
+  // stage 1, block address folds shared by the four lines
   for (genvar i = 0; i < 13; i++) begin : g_fold
     assign block_parity[i] = ^(slot_header[63:26] & masks[i][39:2]);
   end

@@ -144,9 +144,9 @@ module hai_ingress (
   assign data_ready = fifo_count_q != 3'd0;
   assign data_head = fifo_q[fifo_read_q];
 
-  // Ready promises room for one more beat next cycle, whatever this cycle
-  // brings. Four data slots suffice: a beat waits three cycles from its push
-  // to its line's issue, and the pop of this cycle is counted.
+  // Ready promises room for one more beat in the next cycle. Four data slots
+  // are the least for full-rate writes, because a beat waits three cycles from
+  // its push to its line's issue and the pop of this cycle is counted.
   always_ff @(posedge clk) begin
     if (rst) begin
       ioa_req_ready <= 1'b0;

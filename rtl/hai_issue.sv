@@ -82,7 +82,9 @@ module hai_issue (
   assign line_write = write;
   assign line_header = {5'd0, request_header[63:26], line_q, line_q, line_entry, issue_channel, issue_slice, 1'b0, write};
 
-  // header file write, one cycle after allocation to keep the macro pins off the loop
+  // header file write
+  // The write is registered so that the macro's enable pin is not an endpoint
+  // of the issue loop.
   always_ff @(posedge clk) begin
     if (rst) begin
       hdr_rf_wen <= 1'b0;

@@ -37,7 +37,6 @@ module hai_tracker #(
   logic [63:0] free;
   logic [63:0] free_below;
   logic [63:0] free_first;
-  logic [63:0] alloc;
   logic [63:0] retire;
   logic        free_two;
   logic        free_after;
@@ -90,9 +89,10 @@ module hai_tracker #(
       logic        valid_q;
       logic [3:0]  done_q;
       logic        error_q;
+      logic        alloc;
       logic        done_hit;
 
-      assign alloc[e] = allocate & free_first[e];
+      assign alloc = allocate & free_first[e];
       assign free[e] = ~valid_q;
 
       // block compare
@@ -101,7 +101,7 @@ module hai_tracker #(
       // request fields, loaded at allocation
       hai_clock_gate u_gate (
         .clk         (clk),
-        .enable      (alloc[e] | rst),
+        .enable      (alloc | rst),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
@@ -120,7 +120,7 @@ module hai_tracker #(
       always_ff @(posedge clk) begin
         if (rst) begin
           valid_q <= 1'b0;
-        end else if (alloc[e]) begin
+        end else if (alloc) begin
           valid_q <= 1'b1;
         end else if (retire[e]) begin
           valid_q <= 1'b0;
@@ -128,7 +128,7 @@ module hai_tracker #(
       end
 
       always_ff @(posedge clk) begin
-        if (alloc[e]) begin
+        if (alloc) begin
           done_q <= '0;
         end else if (done_hit) begin
           done_q[cpl_done_line] <= 1'b1;
@@ -136,7 +136,7 @@ module hai_tracker #(
       end
 
       always_ff @(posedge clk) begin
-        if (rst | alloc[e]) begin
+        if (rst | alloc) begin
           error_q <= 1'b0;
         end else if (done_hit) begin
           error_q <= error_q | cpl_done_poison;
@@ -150,7 +150,6 @@ module hai_tracker #(
       assign entry_done[e] = done_q;
       assign entry_error[e] = error_q;
     end else begin : g_absent
-      assign alloc[e] = 1'b0;
       assign retire[e] = 1'b0;
       assign free[e] = 1'b0;
       assign match[e] = 1'b0;
