@@ -9,7 +9,7 @@ PLACED_DATABASE ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SDC ?= $(FLOW_RESULTS)/6_final.sdc
 FINAL_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
-SCAN_DESIGN ?= $(FLOW_RESULTS)/6_final.v
+SCAN_DATABASE ?= $(FINAL_DATABASE)
 SCAN_TABLE ?= $(FLOW_REPORTS)/scan_chains.rpt
 SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 
@@ -32,7 +32,7 @@ check-fourstate-netlist:
 	scripts/fourstate.sh $(SYNTH_NETLIST)
 
 check-scan:
-	scripts/scan_shift.sh $(SCAN_DESIGN) $(SCAN_TABLE)
+	scripts/scan_shift.sh $(SCAN_DATABASE) $(SCAN_TABLE)
 
 # Set SCAN_STITCHED=1 to fail on a database whose chains are not stitched.
 check-floorplan:
@@ -53,9 +53,9 @@ case-fourstate:
 
 case-scan:
 	mkdir -p $(CHECK_WORK)/case_scan
-	DATABASE=$(PLACED_DATABASE) NETLIST=$(CHECK_WORK)/case_scan/skipped.v \
+	DATABASE=$(SCAN_DATABASE) OUTPUT=$(CHECK_WORK)/case_scan/skipped.odb \
 		$(CHECK_OPENROAD) tests/cases/scan_skip_flop.tcl > $(CHECK_WORK)/case_scan/make.log 2>&1
-	! SCAN_OUT=$(CHECK_WORK)/case_scan/run scripts/scan_shift.sh $(CHECK_WORK)/case_scan/skipped.v \
+	! SCAN_OUT=$(CHECK_WORK)/case_scan/run scripts/scan_shift.sh $(CHECK_WORK)/case_scan/skipped.odb \
 		$(SCAN_TABLE) > $(CHECK_WORK)/case_scan.log 2>&1
 	grep -q "shifts as length" $(CHECK_WORK)/case_scan.log
 

@@ -4,18 +4,18 @@ cd "$(dirname "$0")/.."
 
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 out=${SCAN_OUT:-build/checks/scan}
-design=${1:?"usage: scripts/scan_shift.sh NETLIST.v|DATABASE.odb CHAIN_TABLE"}
-table=${2:?"usage: scripts/scan_shift.sh NETLIST.v|DATABASE.odb CHAIN_TABLE"}
+database=${1:?"usage: scripts/scan_shift.sh DATABASE.odb CHAIN_TABLE"}
+table=${2:?"usage: scripts/scan_shift.sh DATABASE.odb CHAIN_TABLE"}
 
 fail() {
     echo "SCAN FAIL: $*"
     exit 1
 }
 
-for tool in iverilog vvp; do
+for tool in openroad iverilog vvp; do
     command -v "$tool" >/dev/null || fail "$tool not found"
 done
-for file in "$design" "$table" "$cells/empty.v"; do
+for file in "$database" "$table" "$cells/empty.v"; do
     [ -f "$file" ] || fail "missing $file"
 done
 
@@ -23,18 +23,11 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # netlist
-netlist=$design
-if [[ $design == *.odb ]]; then
-    command -v openroad >/dev/null || fail "openroad not found"
-    netlist=$out/written.v
-    echo "read_db $design
-write_verilog $netlist" > "$out/write_netlist.tcl"
-    openroad -no_init -no_splash -exit "$out/write_netlist.tcl" > "$out/openroad.log" 2>&1 \
-        || fail "openroad could not write the netlist, see $out/openroad.log"
-fi
+DATABASE=$database NETLIST=$out/written.v openroad -no_init -no_splash -exit scripts/scan_netlist.tcl \
+    > "$out/openroad.log" 2>&1 || fail "openroad could not write the netlist, see $out/openroad.log"
 
 # The kit ships RVT models only, and the other flavors share their function.
-sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$netlist" > "$out/dut.v"
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$out/written.v" > "$out/dut.v"
 
 # chain table
 awk 'NR > 1 {

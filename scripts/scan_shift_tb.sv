@@ -168,14 +168,14 @@ module scan_shift_tb;
         end
       end
       if (errors[i] == 0) begin
-        $display("chain %2d length %4d parity %s ok", i, length[i], parity[i] ? "odd" : "even");
+        $display("chain %2d length %4d parity %0d ok", i, length[i], parity[i]);
       end else begin
         failures++;
         measure(i, found, inverted);
-        $display("chain %2d length %4d parity %s: %0d bits wrong, first in the %s phase",
-                 i, length[i], parity[i] ? "odd" : "even", errors[i], phase(first_error[i]));
+        $display("chain %2d length %4d parity %0d: %0d bits wrong, first in the %s phase",
+                 i, length[i], parity[i], errors[i], phase(first_error[i]));
         if (found > 0) begin
-          $display("chain %2d shifts as length %0d parity %s", i, found, inverted ? "odd" : "even");
+          $display("chain %2d shifts as length %0d parity %0d", i, found, inverted);
         end else begin
           $display("chain %2d shifts the pattern at no length", i);
         end

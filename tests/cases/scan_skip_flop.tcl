@@ -22,4 +22,4 @@ $si disconnect
 $si connect $net
 puts "[$after getName] now follows the ninth flop of chain 5, [$skipped getName] is left out"
 
-write_verilog $::env(NETLIST)
+write_db $::env(OUTPUT)
