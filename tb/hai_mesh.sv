@@ -37,6 +37,7 @@ module hai_mesh
   int latency;
   int latency_spread;
   int poison_percent;
+  logic [63:0] poison_entries;
   bit hold;
   logic [63:0] passing_entries;
   int release_budget;
@@ -68,6 +69,7 @@ module hai_mesh
     latency = 20;
     latency_spread = 0;
     poison_percent = 0;
+    poison_entries = 0;
     hold = 0;
     passing_entries = 0;
     release_budget = 0;
@@ -128,7 +130,7 @@ module hai_mesh
     line_address = mesh_req_hdr[58:19];
     entry = int'(mesh_req_hdr[16:11]);
     line = int'(mesh_req_hdr[18:17]);
-    poison = kind == MESH_READ && random.chance(poison_percent);
+    poison = kind == MESH_READ && (random.chance(poison_percent) || poison_entries[entry]);
     packet.header = completion_header(kind == MESH_READ ? COMPLETION_READ : COMPLETION_WRITE, entry, line,
                                       poison, 15'(random.next()));
     if (kind == MESH_READ) begin

@@ -470,6 +470,20 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
+  task automatic wait_tracker_settled(output int filled);
+    int waited;
+    waited = 0;
+    filled = scoreboard.allocated_count;
+    while (waited < 40) begin
+      @(negedge clk);
+      waited++;
+      if (scoreboard.allocated_count != filled) begin
+        filled = scoreboard.allocated_count;
+        waited = 0;
+      end
+    end
+  endtask
+
   task automatic release_completion(int entry, int line);
     int index;
     index = -1;
@@ -521,7 +535,6 @@ module hai_tb;
     logic [63:0] mask;
     longint lines_before;
     int filled;
-    int waited;
     longint beats_start;
     longint start_cycle;
     set_limits(63, 63);
@@ -530,16 +543,7 @@ module hai_tb;
     mesh.latency = 10;
     mesh.hold = 1;
     for (int i = 0; i < 72; i++) send_read(random_block(), 0);
-    waited = 0;
-    filled = 0;
-    while (waited < 40) begin
-      @(negedge clk);
-      waited++;
-      if (scoreboard.allocated_count != filled) begin
-        filled = scoreboard.allocated_count;
-        waited = 0;
-      end
-    end
+    wait_tracker_settled(filled);
     mask = 0;
     for (int entry = 0; entry < ENTRY_SLOTS; entry += 4) mask[entry] = 1;
     mesh.passing_entries = mask;
@@ -643,9 +647,58 @@ module hai_tb;
     wait_idle(1000);
   endtask
 
+  // Every entry but one holds a write while a read of the same block waits behind it, so
+  // each entry's block compare is seen to hold a request. The second pass inverts the blocks.
+  task automatic sweep_block_compares(int entries);
+    logic [45:0] blocks [$];
+    hai_request writes [$];
+    logic [63:0] held;
+    int waited;
+    mesh.latency = 4;
+    mesh.latency_spread = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      mesh.hold = 1;
+      mesh.passing_entries = 0;
+      if (pass == 0) begin
+        for (int i = 0; i < entries - 1; i++) blocks.push_back(random_block());
+      end else begin
+        foreach (blocks[i]) blocks[i] = {~blocks[i][45:8], 8'h00};
+      end
+      foreach (blocks[i]) send_write(blocks[i], 0);
+      wait_sent(500);
+      wait_cycles(20);
+      writes.delete();
+      held = 0;
+      foreach (scoreboard.live[i]) begin
+        writes.push_back(scoreboard.live[i]);
+        held[scoreboard.live[i].entry] = 1;
+      end
+      if (writes.size() != entries - 1) fail($sformatf("%0d writes held for the compare sweep, expected %0d", writes.size(), entries - 1));
+      mesh.passing_entries = ~held;
+      foreach (writes[i]) begin
+        send_read({writes[i].block, 8'h00}, 0);
+        wait_cycles(10);
+        held[writes[i].entry] = 0;
+        mesh.passing_entries = ~held;
+        waited = 0;
+        while (scoreboard.live.size() > writes.size() - 1 - i) begin
+          @(negedge clk);
+          waited++;
+          if (waited > 200) begin
+            fail($sformatf("read behind the write in entry %0d did not retire", writes[i].entry));
+            break;
+          end
+        end
+      end
+      mesh.hold = 0;
+      wait_idle(500);
+    end
+  endtask
+
   // same-block hazards
   task automatic test_hazards();
     logic [45:0] block;
+    int entries;
     set_limits(63, 63);
     mesh.latency = 30;
     mesh.latency_spread = 10;
@@ -718,6 +771,14 @@ module hai_tb;
     send_write(block, 3);
     send_read(block, 0);
     wait_idle(1000);
+
+    // every entry's block compare
+    mesh.hold = 1;
+    for (int i = 0; i < 72; i++) send_read(random_block(), 0);
+    wait_tracker_settled(entries);
+    mesh.hold = 0;
+    wait_idle(1000);
+    sweep_block_compares(entries);
 
     if (scoreboard.read_after_write < 3) fail("hazard run met fewer than 3 reads after writes");
     if (scoreboard.write_after_read < 3) fail("hazard run met fewer than 3 writes after reads");
@@ -1009,6 +1070,18 @@ module hai_tb;
     wait_idle(2000);
     mesh.poison_percent = 0;
 
+    // poisoned lines in alternate entries
+    for (int pass = 0; pass < 2; pass++) begin
+      mesh.poison_entries = pass == 0 ? 64'h5555_5555_5555_5555 : 64'haaaa_aaaa_aaaa_aaaa;
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 64; i++) send_read(random_block(), random.below(4));
+      wait_cycles(300);
+      for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
+      ready_mode = READY_HIGH;
+      wait_idle(2000);
+    end
+    mesh.poison_entries = 0;
+
     // entry error bits
     ready_mode = READY_LOW;
     mesh.poison_percent = 100;
@@ -1092,7 +1165,6 @@ module hai_tb;
     logic [63:0] header;
     int filled;
     longint lines_before;
-    int waited;
 
     // every register
     read_every_register();
@@ -1108,10 +1180,13 @@ module hai_tb;
       config_read(REGISTER_SLICE_LIMIT + 8'(n), value);
     end
     wait_pending_clear(20);
-    config_write(8'h0e, random.next());
-    config_write(8'h15, random.next());
-    config_write(REGISTER_ENTRY_VALID, random.next());
-    config_write(8'h30, random.next());
+
+    // writes to read-only and unlisted addresses
+    for (int address = REGISTER_CLUSTER_MODE + 1; address < 256; address++) begin
+      if (address >= REGISTER_SLICE_LIMIT && address <= REGISTER_CHANNEL_LIMIT) continue;
+      if (address != REGISTER_STATUS) config_write(8'(address), random.next());
+    end
+    config_sync(2000);
     read_every_register();
 
     // dropped beats
@@ -1162,17 +1237,8 @@ module hai_tb;
 
     // tracker size
     mesh.hold = 1;
-    for (int i = 0; i < 72; i++) send_read(random_block(), 0, 0, random.chance(50));
-    waited = 0;
-    filled = 0;
-    while (waited < 60) begin
-      @(negedge clk);
-      waited++;
-      if (scoreboard.allocated_count != filled) begin
-        filled = scoreboard.allocated_count;
-        waited = 0;
-      end
-    end
+    for (int i = 0; i < 72; i++) send_read(random_block(), 0, 0, 1);
+    wait_tracker_settled(filled);
     $display("FIGURE tracker_entries %0d", filled);
     if (filled < 40 || filled > 64) fail($sformatf("tracker filled at %0d entries, outside 40 to 64", filled));
     for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) config_read(8'(address), value);
