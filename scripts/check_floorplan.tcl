@@ -396,6 +396,36 @@ if {$stitched == 0 && !$want_stitched} {
     16_balanced_chains
 }
 
+# scan enable
+# Every scan flop and every clock gate takes its test enable from scan_en,
+# directly or through buffers, so gated flops shift like the others.
+set enable_nets {}
+set queue [list [[$block findBTerm scan_en] getNet]]
+while {[llength $queue] > 0} {
+  set queue [lassign $queue net]
+  dict set enable_nets $net 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+}
+set enables 0
+set loose 0
+foreach inst $cells {
+  if {[regexp {^(SDFH|ICG)} [[$inst getMaster] getName]]} {
+    incr enables
+    if {![dict exists $enable_nets [[$inst findITerm SE] getNet]]} {
+      incr loose
+    }
+  }
+}
+check scan_enable [expr {$enables > 0 && $loose == 0}] ${loose}_of_${enables}_off_scan_en 0
+
 # per-entry flops
 # A top parameter set by the flow overrides the RTL default.
 if {[catch {flow_setting VERILOG_TOP_PARAMS} parameters]
