@@ -5,8 +5,6 @@ proc microns {value} {
 }
 
 proc scan_successors {net} {
-  # Scan inputs and scan output ports that a net reaches through buffers
-  # and inverters.
   set found {}
   set queue [list $net]
   while {[llength $queue] > 0} {
@@ -305,8 +303,6 @@ check routing_layers [expr {$top_layer eq "M7" && $above == 0}] \
   ${top_layer}_${above}_above M7_0_above
 
 # scan chains
-# The synchronizer's first stage is the flop fed from rst_n, directly or
-# through port buffers.
 set reset_net [[$block findBTerm rst_n] getNet]
 while {[llength [$reset_net getITerms]] == 1
        && [regexp {^BUF} [[[[lindex [$reset_net getITerms] 0] getInst] getMaster] getName]]} {
@@ -396,9 +392,7 @@ if {$stitched == 0 && !$want_stitched} {
     16_balanced_chains
 }
 
-# scan enable
-# Every scan flop and every clock gate takes its test enable from scan_en,
-# directly or through buffers, so gated flops shift like the others.
+# scan enable of flops and clock gates
 set enable_nets {}
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue] > 0} {

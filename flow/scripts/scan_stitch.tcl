@@ -67,8 +67,7 @@ proc port_path {block port direction} {
 }
 
 proc serpentine {flops upward} {
-  # Orders flops in horizontal strips, alternating direction from strip to
-  # strip. A strip is as tall as the mean flop spacing in the region.
+  # A strip is as tall as the mean flop spacing in the region.
   set xs [lmap flop $flops {lindex $flop 1}]
   set ys [lmap flop $flops {lindex $flop 2}]
   set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
@@ -103,7 +102,6 @@ if {$total < $chain_count} {
 }
 
 # reset synchronizer first stage
-# It is the flop whose D is fed from rst_n, directly or through port buffers.
 lassign [port_path $block rst_n input] reset_net
 set sync_first ""
 foreach iterm [$reset_net getITerms] {
