@@ -110,7 +110,7 @@ foreach iterm [$reset_net getITerms] {
   }
 }
 if {$sync_first eq ""} {
-  utl::error FLW 925 "no scan flip-flop samples rst_n"
+  utl::warn FLW 925 "No scan flip-flop samples rst_n, so no chain needs to avoid one."
 }
 
 # chains as columns
