@@ -93,6 +93,7 @@ var
   data_returns: 0..DATA_CREDITS;
   cfg_credit: boolean;
   cfg_return: boolean;
+  cfg_held: boolean;
   cfg_wire: cfg_packet;
 
   mask: mask_value;
@@ -299,6 +300,7 @@ begin
   data_returns := 0;
   cfg_credit := true;
   cfg_return := false;
+  cfg_held := false;
   undefine cfg_wire;
   cfg_wire.present := false;
   mask := 0;
@@ -525,7 +527,9 @@ begin
       pending := true;
     end;
   end;
-  if !BREAK_CFG_CREDIT_LATE | !pending then
+  if BREAK_CFG_CREDIT_LATE & pending then
+    cfg_held := true;
+  else
     cfg_return := true;
   end;
   undefine cfg_wire;
@@ -540,7 +544,6 @@ begin
   cfg_credit := true;
 end;
 
--- the held credit models a return that waits until the shadow load
 rule "shadow load"
   pending & !queued & !ingress.active
   & forall e: entry_id do !tracker[e].valid end
@@ -548,7 +551,8 @@ rule "shadow load"
 begin
   mask := shadow;
   pending := false;
-  if BREAK_CFG_CREDIT_LATE & !cfg_credit & !cfg_wire.present then
+  if cfg_held then
+    cfg_held := false;
     cfg_return := true;
   end;
 end;
@@ -605,6 +609,10 @@ begin
   mask := 0;
   shadow := 0;
   pending := false;
+  if cfg_held then
+    cfg_held := false;
+    cfg_return := true;
+  end;
 end;
 
 rule "reset released"
@@ -619,8 +627,7 @@ invariant "data credits conserved"
   stop_credits + completions_on_wire() + data_returns = DATA_CREDITS;
 
 invariant "configuration credit conserved"
-  (cfg_credit ? 1 : 0) + (cfg_wire.present ? 1 : 0) + (cfg_return ? 1 : 0) = 1
-  | (BREAK_CFG_CREDIT_LATE & pending);
+  (cfg_credit ? 1 : 0) + (cfg_wire.present ? 1 : 0) + (cfg_return ? 1 : 0) + (cfg_held ? 1 : 0) = 1;
 
 invariant "one writer or many readers per block"
   forall e: entry_id do forall f: entry_id do
