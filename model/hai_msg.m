@@ -36,7 +36,6 @@ type
     last: line_id;
     beat: line_id;
     data: array[line_id] of value;
-    cut: boolean;
   end;
 
   entry: record
@@ -251,7 +250,6 @@ begin
     ingress.block := block;
     ingress.last := last;
     ingress.beat := 0;
-    ingress.cut := false;
   elsif beat != ingress.beat then
     return;
   end;
@@ -332,7 +330,6 @@ ruleset block: block_id; last: line_id; data: value do
       agent.last := last;
       agent.beat := 1;
       agent.data[0] := data;
-      agent.cut := false;
     end;
   end;
 end;
@@ -592,7 +589,6 @@ begin
   clear_open(ingress);
   if agent.active then
     forget_write(agent.block, agent.last);
-    agent.cut := true;
   end;
 
   stale_returns := line_returns + lines_at_slice();
