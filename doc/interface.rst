@@ -316,8 +316,9 @@ the first line of a request is on ``mesh_req_*`` 4 cycles after the cycle in
 which its first beat was accepted, and never more than 5. The first response
 beat of a read is offered at most 6 cycles after the cycle in which the last of
 its completions arrived, while ``ioa_rsp_ready`` is high, no earlier read's
-beats are still leaving, and at most two other read-data completions write the
-banks of its lines in that time. Lines of one request issue in order, one per
+beats are still leaving, and at most two read-data completions of other
+entries write the banks of its lines from the cycle before its last completion
+until its first beat. Lines of one request issue in order, one per
 cycle.
 
 Read data of line k of entry e is kept in read-buffer bank (k + e) mod 4, and

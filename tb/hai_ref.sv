@@ -104,6 +104,7 @@ module hai_ref
   // read-data completions by bank
   longint bank_write_edge [$];
   int bank_write_bank [$];
+  int bank_write_entry [$];
 
   // figures and exercised cases
   longint lines_issued;
@@ -699,9 +700,11 @@ module hai_ref
     if (!mesh_cpl_hdr[0]) begin
       bank_write_edge.push_back(edge_count);
       bank_write_bank.push_back((entry + line) % 4);
+      bank_write_entry.push_back(entry);
       if (bank_write_edge.size() > BANK_HISTORY) begin
         void'(bank_write_edge.pop_front());
         void'(bank_write_bank.pop_front());
+        void'(bank_write_entry.pop_front());
       end
     end
     request = entry_owner[entry];
@@ -939,6 +942,8 @@ module hai_ref
   endtask
 
   // first-beat latency
+  // Other completions count from the cycle before the last one, since a write held
+  // there still owns the bank when the last line of this read arrives.
   function automatic int bank_writes_between(hai_request request, longint after_edge, longint before_edge);
     bit [3:0] banks;
     int count;
@@ -946,7 +951,8 @@ module hai_ref
     for (int line = 0; line <= request.length; line++) banks[(request.entry + line) % 4] = 1;
     count = 0;
     foreach (bank_write_edge[i]) begin
-      if (bank_write_edge[i] > after_edge && bank_write_edge[i] < before_edge && banks[bank_write_bank[i]]) count++;
+      if (bank_write_entry[i] == request.entry) continue;
+      if (bank_write_edge[i] >= after_edge - 1 && bank_write_edge[i] < before_edge && banks[bank_write_bank[i]]) count++;
     end
     return count;
   endfunction
