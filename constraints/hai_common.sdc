@@ -36,6 +36,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # rst_n is asynchronous at the port and feeds only the reset synchronizer.
 # Its arrival is bounded instead of timed against the clock, and it has no
 # hold check because the synchronizer takes any arrival at the clock edge.
+# The zero input delay only gives the synchronizer a clocked arrival, without
+# which check_setup counts it as unconstrained. The bound replaces its setup check.
+set_input_delay {*}$outside 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_sync.first_stage*/D]
 set_false_path -hold -from [get_ports rst_n]
 

@@ -9,6 +9,10 @@ FLOW_DIR := $(PROJECT_DIR)/flow
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE = $(FLOW_DIR)/hai_flow.sdc
+
+# The scan swap and the clock tree hooks read the constraints again, when the
+# flow has already dropped SDC_FILE.
+export FLOW_SDC_FILE = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -32,7 +36,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # floorplan
-# Cells are 7,464 um2 as synthesized, plus 957 um2 for scan (13,128 flops,
+# Cells are 7,464 um2 at the first synthesis, plus 957 um2 for scan (13,128 flops,
 # each 0.0729 um2 larger as SDFHx1). The macros' LEF outlines take
 # 8 x 1,556.1 + 2 x 234.1 = 12,917 um2. At 46%, the core is
 # (7,464 + 957 + 12,917) / 0.46 = 46,386 um2. A 1.6:1 die with the core 2 um
@@ -59,8 +63,5 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-
-# The clock tree stage reads the constraints again, by then without SDC_FILE.
-export FLOW_SDC_FILE = $(FLOW_DIR)/hai_flow.sdc
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export HOLD_SLACK_MARGIN = 15

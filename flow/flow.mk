@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hai/base
 
-.PHONY: synth floorplan place cts route final flow-clean ci-flow layout-image
+.PHONY: synth floorplan place cts route final flow-clean ci-flow layout-image timing-report
 
 synth floorplan place cts route:
 	$(ORFS) $@
@@ -29,8 +29,19 @@ ci-flow:
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/ci_checks.tcl) RUN_LOG_NAME_STEM=ci_checks
 
-LAYOUT_IMAGE ?= doc/layout.png
+LAYOUT_STAGE ?= 3_place
+LAYOUT_IMAGE ?= runs/hai_$(LAYOUT_STAGE).png
 
 layout-image:
-	LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb LAYOUT_IMAGE=$(LAYOUT_IMAGE) QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -gui -exit flow/scripts/layout_image.tcl
+	mkdir -p $(dir $(LAYOUT_IMAGE))
+	LAYOUT_DB=$(FLOW_RESULTS)/$(LAYOUT_STAGE).odb LAYOUT_BOXES=$(FLOW_WORK)/$(LAYOUT_STAGE).boxes \
+		openroad -no_init -exit flow/scripts/layout_image.tcl
+	klayout -zz -r flow/scripts/layout_image.py -rd boxes=$(FLOW_WORK)/$(LAYOUT_STAGE).boxes \
+		-rd image=$(LAYOUT_IMAGE)
+
+REPORT_STAGE ?= 3_place
+REPORT_MODE ?= func
+
+timing-report:
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$(REPORT_MODE) \
+		REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=constraints/hai_$(REPORT_MODE).sdc

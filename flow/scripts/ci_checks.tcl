@@ -35,8 +35,9 @@ source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
 # unconstrained endpoints
-if {![check_setup -verbose -unconstrained_endpoints]} {
-  lappend failures "unconstrained endpoints (listed above)"
+# An output without a delay is no endpoint to the timer, so ports are checked too.
+if {![check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay]} {
+  lappend failures "unconstrained endpoints or ports (listed above)"
 }
 
 # macros
@@ -45,14 +46,18 @@ set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
 set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_pitch
-set macros [lsearch -all -inline -exact -not \
-  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
 
 foreach macro $macros {
   set name [$macro getName]
   set box [$macro getBBox]
   if {[$macro getPlacementStatus] ne "FIRM"} {
-    lappend failures "macro $name is [$macro getPlacementStatus], not FIRM (FIXED)"
+    lappend failures "macro $name is not fixed"
   }
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
       [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
@@ -85,10 +90,23 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 
 # supplies
+# Cells are not legalized yet after global placement, so the grid itself, the
+# macros and the taps are judged here, and every cell's supply pins by net.
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} result] || !$result} {
-    lappend failures "supply $net is not connected to every supply pin: $result"
+  if {[catch {check_power_grid -net $net -floorplanning} result] || !$result} {
+    lappend failures "supply $net does not reach every fixed supply pin (listed above)"
   }
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  lappend failures "[llength $floating] supply pins on no net, such as [lrange $floating 0 4]"
 }
 
 foreach failure $failures {

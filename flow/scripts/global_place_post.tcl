@@ -1,3 +1,8 @@
+# supplies
+# Timing-driven placement adds buffers, whose supply pins the flow would
+# otherwise connect only in the final stage.
+global_connect
+
 # scan chains
 # The chains are stitched by location once the cells have their places.
 source_env_var_if_exists SCAN_STITCH_TCL

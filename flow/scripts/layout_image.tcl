@@ -1,10 +1,26 @@
 read_db $::env(LAYOUT_DB)
+set block [ord::get_db_block]
+set boxes [open $::env(LAYOUT_BOXES) w]
 
-# placed cells and macros, no routing layers above M1
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/Pins" visible true
-save_image -width 1200 $::env(LAYOUT_IMAGE)
+proc write_box {channel kind box} {
+  puts $channel "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+
+write_box $boxes die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    write_box $boxes macro [$inst getBBox]
+  } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    write_box $boxes cell [$inst getBBox]
+  }
+}
+foreach obstruction [$block getObstructions] {
+  write_box $boxes keepout [$obstruction getBBox]
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    write_box $boxes pin [$pin getBBox]
+  }
+}
+close $boxes

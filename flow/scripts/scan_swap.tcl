@@ -41,7 +41,6 @@ foreach flop $flops {
 set_dont_touch [get_nets scan_in_tie]
 utl::info FLW 910 "Swapped [llength $flops] flip-flops for scan flip-flops."
 
-# The swap drops every exception that named a swapped flop, such as the reset
-# synchronizer's bound, so the exceptions are cleared and the constraints read again.
-reset_path
+# The swap takes the synchronizer's flop out of the reset bound, leaving the
+# bound on every path from rst_n, so the constraints are read again.
 read_sdc $::env(FLOW_SDC_FILE)
