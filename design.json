@@ -27,7 +27,7 @@
     "data": [],
     "seconds": 2,
     "plusargs": [
-      "+test=workload +round_trip=250",
+      "+test=workload +round_trip=160",
       "+test=short",
       "+test=bank",
       "+test=writes",

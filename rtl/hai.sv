@@ -1,5 +1,5 @@
 module hai #(
-  parameter int TRACKER_ENTRIES = 64
+  parameter int TRACKER_ENTRIES = 40
 ) (
   input  logic         clk,
   input  logic         rst_n,
