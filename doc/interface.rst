@@ -421,7 +421,9 @@ address not listed returns zero, and a write to it is ignored.
      - read only
      - bit e is entry e's error bit
 
-Entries at or above ``TRACKER_ENTRIES`` read as zero in the entry vectors.
+Entries at or above ``TRACKER_ENTRIES`` read as zero in the entry vectors. An
+entry that is not valid keeps the write, relaxed and error bits of its last
+request, and after reset every bit of the four vectors reads zero.
 A read of a shadowed register returns the value in use, not the shadow.
 
 .. list-table:: ``status`` (0x20)
@@ -523,10 +525,18 @@ asserted, and in the cycle it ends, ``ioa_req_ready``, ``ioa_rsp_valid`` and
 ``mesh_req_valid`` are low. Every tracked transaction is lost, limits return to
 zero and the masks to their reset values.
 
+Reset also clears the shadow registers and ``pending``. A configuration packet
+that arrives during reset is dropped, and its credit is returned two cycles
+later like any other.
+
 After reset the ingress drops beats until it sees one with ``beat`` 0, so a
 write cut by the reset is never taken as a new request. Each dropped beat
 counts in ``dropped_beats``. A completion that arrives while the block is in
 reset is dropped, and its credit is returned two cycles later. After a reset
 of this block alone the configuration agent must wait for the mesh to drain
 before it sets the limits again, since completions of lost transactions are
-still in flight and would be taken as unexpected.
+still in flight and would be taken as unexpected, or taken by a new request
+that reuses their entry. For the same reason a reset of the block alone is
+asserted only while no configuration packet is on its way to the block, since
+a limit write sent before the reset and arriving after it would arm issue
+before the drain.
