@@ -2,7 +2,7 @@ SIGNOFF ?= signoff
 CONFIG ?= signoff/hai.toml
 NUM_CORES ?= 8
 
-.PHONY: help model bench mutants coverage early ci signoff
+.PHONY: help model bench mutants coverage ci signoff
 
 help:
 	@echo "targets: model bench mutants coverage early ci signoff, and the flow stages in flow/flow.mk"
@@ -18,6 +18,9 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage --out build/signoff/coverage
+
+ci:
+	scripts/ci.sh
 
 -include flow/flow.mk
 -include scripts/checks.mk

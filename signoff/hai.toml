@@ -31,3 +31,40 @@ reason = "scan flops are swapped in and stitched into 16 chains after floorplan;
 
 [power]
 workload = "test=workload"
+
+# boundary drive and load, every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# shift keeps the functional port budgets
+[[timing.port]]
+name = "ioa_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "mesh_*"
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# scan ports keep the I/O agent's budget
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer's flops are scan flops that take scan data through their scan mux, and the tester holds rst_n inactive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and enters the two flops of hai_sync, whose output is the synchronous reset"
