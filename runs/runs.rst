@@ -1,0 +1,28 @@
+Runs
+====
+
+Each row is one run of the flow. Setup slack is ``func`` at SS, hold is
+``func`` at FF, both from the flow's own reports unless the record says
+otherwise. Area is the standard-cell area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - r01
+     - 21ebbd8
+     - detailed placement
+     - +145.3
+     - 0
+     - -17.3 (before the tree)
+     - not routed
+     - not routed
+     - 8,650
