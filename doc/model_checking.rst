@@ -221,31 +221,34 @@ to show that the checks can fail. Every one of them is a testbench case.
        a line of the destroyed write to entry 0 is still in the mesh
      - reset mid-traffic with completions outstanding, limits armed only
        after the drain, and no limit write in flight at reset
+       (``test=reset``)
    * - header slot ignored by the shadow load (P4)
      - a read accepted in the cycle a mask write is decoded passes hash
        stage 2 after the load, with the new cluster mode
-     - mask or cluster-mode write arriving in the same cycle as a request,
-       checking that the request uses the old values
+     - mask or cluster-mode write arriving one cycle before a request, in
+       the same cycle or one cycle after, checking that the request uses
+       the old values (``test=clusters``)
    * - ready from the header slots alone (P2)
      - a configuration read, two one-line writes and a two-line write back
        to back put four lines into a three-line FIFO
      - back-to-back four-line writes to one block, so that issue holds on
-       the hazard while beats arrive
+       the hazard while beats arrive (``test=hazards``)
    * - compare from cycle t+2 (``BREAK_COMPARE_LATE``)
      - a read and a write to one block accepted back to back are both valid
        in the tracker
      - back-to-back read and write, and write and read, to one block
+       (``test=hazards``)
    * - credit returned only for used completions (``BREAK_UNUSED_CREDIT``)
      - data credits no longer add up after a completion arrives in reset
      - reset with completions in flight, then full-rate reads that need all
-       8 data credits
+       8 data credits (``test=reset``)
    * - agent raises limits before the drain (``BREAK_AGENT_SKIPS_DRAIN``)
      - an entry is reused while its old line is in the mesh
      - covered by the first case, and ``unexpected_cpl`` and
-       ``slice_return_error`` set after the reset
+       ``slice_return_error`` set after the reset (``test=reset``)
    * - configuration credit held until the shadow load
        (``BREAK_CFG_CREDIT_LATE``)
      - deadlock: after a reset a read waits on zero limits and the mask write
        holds the only configuration credit
      - read accepted in the first cycle after reset, then a mask write, then
-       the limit write
+       the limit write (``test=reset``)

@@ -44,6 +44,7 @@ module hai_mesh
   bit bank_order;
   bit returns_held;
   bit idle_noise;
+  int credit_delay;
 
   logic [511:0] memory [longint];
   packet_t waiting [$];
@@ -57,6 +58,8 @@ module hai_mesh
   logic [63:0] config_response_values [$];
   int data_credits;
   int config_credits;
+  longint credit_due [$];
+  int starved_cycles;
   packet_t last_completion;
 
   initial begin
@@ -76,6 +79,8 @@ module hai_mesh
     bank_order = 0;
     returns_held = 0;
     idle_noise = 0;
+    credit_delay = 0;
+    starved_cycles = 0;
     data_credits = DATA_CREDITS;
     config_credits = CONFIG_CREDITS;
     mesh_slc_crd_valid = 0;
@@ -93,7 +98,7 @@ module hai_mesh
   endtask
 
   function automatic bit busy();
-    return waiting.size() != 0 || slice_returns.size() != 0 || channel_returns.size() != 0
+    return waiting.size() != 0 || credit_due.size() != 0 || slice_returns.size() != 0 || channel_returns.size() != 0
         || config_packets.size() != 0 || injected.size() != 0
         || extra_slice_returns.size() != 0 || extra_channel_returns.size() != 0;
   endfunction
@@ -181,7 +186,10 @@ module hai_mesh
       config_credits--;
       return;
     end
-    if (data_credits == 0) return;
+    if (data_credits == 0) begin
+      if (injected.size() != 0 || choose_completion(sample_edge, hold && release_budget == 0) >= 0) starved_cycles++;
+      return;
+    end
     if (injected.size() != 0) begin
       drive_packet(injected.pop_front());
       data_credits--;
@@ -224,7 +232,11 @@ module hai_mesh
   always @(posedge clk) begin
     edge_count++;
     if (edge_count >= 3) begin
-      if (mesh_cpl_crd_rtn) data_credits++;
+      if (mesh_cpl_crd_rtn) credit_due.push_back(edge_count + credit_delay);
+      while (credit_due.size() != 0 && credit_due[0] <= edge_count) begin
+        void'(credit_due.pop_front());
+        data_credits++;
+      end
       if (mesh_cfg_crd_rtn) config_credits++;
       if (data_credits > DATA_CREDITS) begin
         fail("more data credits returned than packets sent");

@@ -630,7 +630,9 @@ module hai_ref
     request.first_offer_edge = 0;
     request.beats_taken = 0;
     request.config_responses_before = config_response_count;
-    request.version_high = latest_version(edge_count);
+    // A shadowed write holds the ingress from the cycle after it arrives, so a request
+    // accepted up to that cycle is hashed with the values from before the write.
+    request.version_high = latest_version(edge_count - 2);
     request.version_low = latest_version(edge_count - 3);
     if (request.version_low < committed_version) request.version_low = committed_version;
     if (request.version_high < request.version_low) request.version_high = request.version_low;

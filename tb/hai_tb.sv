@@ -696,6 +696,36 @@ module hai_tb;
   endtask
 
   // same-block hazards
+  // The second write waits on the first while its beats arrive, so the write-data FIFO fills
+  // and the third write's beats must wait for room.
+  task automatic writes_behind_hazard();
+    logic [45:0] block;
+    logic [63:0] value;
+    hai_request held;
+    int found;
+    mesh.latency = 60;
+    mesh.latency_spread = 0;
+    block = random_block();
+    for (int i = 0; i < 3; i++) send_write(block, 3);
+    config_read(REGISTER_STATUS, value);
+    wait_cycles(30);
+    found = 0;
+    held = null;
+    foreach (scoreboard.live[i]) begin
+      if (scoreboard.live[i].block == block[45:8]) begin
+        found++;
+        if (found == 2) held = scoreboard.live[i];
+      end
+    end
+    if (held == null || held.beats != 4 || held.lines_issued != 0) begin
+      fail("second four-line write to one block not held on the hazard with its beats in");
+    end
+    send_read(block, 3);
+    wait_idle(2000);
+    mesh.latency = 30;
+    mesh.latency_spread = 10;
+  endtask
+
   task automatic test_hazards();
     logic [45:0] block;
     int entries;
@@ -764,13 +794,16 @@ module hai_tb;
     ready_mode = READY_HIGH;
     wait_idle(1000);
 
-    // mixed lengths
+    // mixed lengths back to back
     block = random_block();
     send_write(block, 0);
     send_read(block, 3);
     send_write(block, 3);
     send_read(block, 0);
     wait_idle(1000);
+
+    // back-to-back four-line writes
+    writes_behind_hazard();
 
     // every entry's block compare
     mesh.hold = 1;
@@ -854,6 +887,70 @@ module hai_tb;
     wait_idle(3000);
   endtask
 
+  // The write arrives one cycle before the request is accepted, in the same cycle or in the
+  // cycle after. In each case the request must be hashed with the values from before it.
+  task automatic write_beside_request(logic [7:0] address, logic [63:0] value, int offset);
+    hash_config_t old_config;
+    hash_config_t new_config;
+    logic [45:0] block;
+    logic [11:0] tag;
+    bit differs;
+    int old_slice;
+    int old_channel;
+    int new_slice;
+    int new_channel;
+    int versions;
+    int waited;
+    longint accepted;
+    old_config = scoreboard.versions[scoreboard.versions.size() - 1];
+    new_config = old_config;
+    if (address == REGISTER_CLUSTER_MODE) new_config.mode = value[1:0];
+    else new_config.slice_mask[address[2:0]] = value[39:0];
+
+    // block whose lines move
+    differs = 0;
+    while (!differs) begin
+      block = random_block();
+      for (int line = 0; line < 4; line++) begin
+        scoreboard.hash_line(old_config, {block[45:8], 2'(line)}, old_slice, old_channel);
+        scoreboard.hash_line(new_config, {block[45:8], 2'(line)}, new_slice, new_channel);
+        if (old_slice != new_slice || old_channel != new_channel) differs = 1;
+      end
+    end
+
+    versions = scoreboard.versions.size();
+    tag = next_tag;
+    @(posedge clk);
+    if (offset < 0) begin
+      send_read(block, 3);
+      repeat (-offset) @(posedge clk);
+      config_write(address, value);
+    end else begin
+      config_write(address, value);
+      send_read(block, 3, offset);
+    end
+
+    // arrival and acceptance
+    accepted = -1;
+    waited = 0;
+    while (accepted < 0 || scoreboard.versions.size() == versions) begin
+      @(negedge clk);
+      foreach (scoreboard.live[i]) begin
+        if (scoreboard.live[i].tag == tag) accepted = scoreboard.live[i].accept_edge;
+      end
+      waited++;
+      if (waited > 40) break;
+    end
+    if (accepted < 0 || scoreboard.versions.size() == versions) begin
+      fail("request or shadowed write beside it not seen");
+    end else if (accepted - scoreboard.version_edge[versions] != offset) begin
+      fail($sformatf("request accepted %0d cycles new_config the shadowed write, expected %0d",
+                     accepted - scoreboard.version_edge[versions], offset));
+    end
+    wait_pending_clear(100);
+    wait_idle(500);
+  endtask
+
   // cluster modes in mid-traffic
   task automatic test_clusters();
     logic [63:0] value;
@@ -890,8 +987,46 @@ module hai_tb;
     wait_cycles(300);
     stop_feed();
     wait_idle(3000);
+
+    // shadowed writes beside a request
+    for (int offset = -1; offset <= 1; offset++) begin
+      value = scoreboard.versions[scoreboard.versions.size() - 1].mode;
+      write_beside_request(REGISTER_CLUSTER_MODE, 64'((value + 1) % 3), offset);
+      // mask bits 1:0 fold the line index, so inverting them moves lines 1 and 3
+      mask = {24'h0, 40'(random.next())};
+      mask[1:0] = ~scoreboard.versions[scoreboard.versions.size() - 1].slice_mask[7][1:0];
+      write_beside_request(REGISTER_SLICE_MASK + 8'd7, mask, offset);
+    end
     if (scoreboard.version_loads < 5) fail($sformatf("only %0d configuration loads seen", scoreboard.version_loads));
     if (scoreboard.pending_seen < 3) fail("pending seen set fewer than 3 times");
+  endtask
+
+  task automatic wait_drained(int limit);
+    int waited;
+    waited = 0;
+    while (mesh.busy()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail("mesh did not drain after reset");
+        return;
+      end
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic expect_entries_clear(string what);
+    logic [63:0] value;
+    for (int address = REGISTER_ENTRY_VALID; address <= REGISTER_ENTRY_ERROR; address++) begin
+      config_read(8'(address), value);
+      if (value != 0) fail($sformatf("register %h reads %h after %s, expected zero", 8'(address), value, what));
+    end
+  endtask
+
+  task automatic expect_entries_full(logic [7:0] address, int filled);
+    logic [63:0] value;
+    config_read(address, value);
+    if (value != (64'd1 << filled) - 64'd1) fail($sformatf("register %h reads %h before the reset", address, value));
   endtask
 
   // reset in mid-traffic
@@ -899,6 +1034,9 @@ module hai_tb;
     logic [63:0] value;
     logic [45:0] block;
     int waited;
+    int filled;
+    int starved;
+    int packets;
     set_limits(63, 63);
     mesh.latency = 40;
 
@@ -931,19 +1069,13 @@ module hai_tb;
     expect_first_access();
     if (scoreboard.packets_in_reset == 0) fail("no packet arrived during reset");
 
-    // mask write held on zero limits
-    waited = 0;
-    while (mesh.busy()) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 1000) begin
-        fail("mesh did not drain after reset");
-        break;
-      end
-    end
-    wait_cycles(10);
+    // drain before the limits
+    wait_drained(1000);
     config_read(REGISTER_STATUS, value);
     if (value[15:8] != 8'd2) fail($sformatf("dropped_beats reads %0d after a write cut by reset, expected 2", value[15:8]));
+    if (!value[STATUS_UNEXPECTED] || !value[STATUS_SLICE_RETURN]) begin
+      fail($sformatf("status %h after completions and returns of lost requests, expected unexpected_cpl and slice_return_error", value));
+    end
     clear_status();
     config_write(REGISTER_SLICE_MASK, {24'h0, 40'(random.next())});
     config_read(REGISTER_STATUS, value);
@@ -954,28 +1086,37 @@ module hai_tb;
     send_read(random_block(), 3);
     wait_idle(1000);
 
-    // reset with responses held
+    // every entry relaxed and poisoned, responses held
     ready_mode = READY_LOW;
-    for (int i = 0; i < 10; i++) send_read(random_block(), 3);
-    wait_cycles(200);
+    mesh.poison_percent = 100;
+    for (int i = 0; i < 44; i++) send_read(random_block(), i % 4, 0, 1);
+    wait_tracker_settled(filled);
+    wait_cycles(60);
+    expect_entries_full(REGISTER_ENTRY_RELAXED, filled);
+    expect_entries_full(REGISTER_ENTRY_ERROR, filled);
+    mesh.poison_percent = 0;
+
+    // read in the first cycle after reset
     @(negedge clk);
     rst_n = 0;
+    send_read(random_block(), 1);
     send_write(random_block(), 3);
-    send_read(random_block(), 0);
     wait_cycles(4);
     rst_n = 1;
     release_cycle = cycle;
     ready_mode = READY_HIGH;
     expect_first_access();
-    waited = 0;
-    while (mesh.busy() || beat_header.size() != 0) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 1000) break;
-    end
-    wait_cycles(10);
+    wait_drained(1000);
+    expect_entries_clear("a reset with every entry relaxed and poisoned");
+
+    // The configuration credit of the mask write must come back before the load, or the
+    // limit write behind it never arrives and the read waits for ever.
     clear_status();
+    config_write(REGISTER_SLICE_MASK + 8'd1, {24'h0, 40'(random.next())});
+    config_read(REGISTER_STATUS, value);
+    if (!value[STATUS_PENDING]) fail("pending clear while the first read after reset waits on zero limits");
     set_limits(63, 63);
+    wait_pending_clear(100);
     wait_idle(1000);
 
     // reset during full-rate writes
@@ -983,24 +1124,48 @@ module hai_tb;
     wait_cycles(150);
     reset_block(6);
     expect_first_access();
-    waited = 0;
-    while (waited < 40) begin
-      @(negedge clk);
-      waited++;
-    end
+    wait_cycles(40);
     stop_feed();
-    waited = 0;
-    while (mesh.busy()) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 1000) break;
-    end
-    wait_cycles(10);
+    wait_drained(1000);
     clear_status();
     set_limits(63, 63);
     wait_idle(1000);
     for (int i = 0; i < 10; i++) send_read(random_block(), random.below(4));
     wait_idle(1000);
+
+    // reset with write acknowledges in flight
+    mesh.latency = 10;
+    mesh.hold = 1;
+    for (int i = 0; i < 44; i++) send_write(random_block(), 0, 0, 1);
+    wait_tracker_settled(filled);
+    expect_entries_full(REGISTER_ENTRY_WRITE, filled);
+    expect_entries_full(REGISTER_ENTRY_RELAXED, filled);
+    packets = scoreboard.packets_in_reset;
+    @(negedge clk);
+    rst_n = 0;
+    mesh.hold = 0;
+    wait_cycles(6);
+    rst_n = 1;
+    release_cycle = cycle;
+    wait_drained(1000);
+    if (scoreboard.packets_in_reset == packets) fail("no write acknowledge arrived during reset");
+    expect_entries_clear("a reset with every entry holding a relaxed write");
+    clear_status();
+    set_limits(63, 63);
+
+    // Returned credits wait five more cycles at the mesh stop, so full-rate reads need
+    // every one of the 8 data credits.
+    mesh.credit_delay = 5;
+    mesh.latency = 30;
+    starved = mesh.starved_cycles;
+    start_feed(3, 0);
+    wait_cycles(400);
+    stop_feed();
+    if (mesh.starved_cycles != starved) begin
+      fail($sformatf("completions waited %0d cycles for a data credit after the reset", mesh.starved_cycles - starved));
+    end
+    wait_idle(1000);
+    mesh.credit_delay = 0;
   endtask
 
   // response backpressure
