@@ -89,6 +89,8 @@ module hai_ref
   status_change_t status_history [$];
   longint entry_change_edge [ENTRY_SLOTS];
   bit entry_error [ENTRY_SLOTS];
+  bit entry_write [ENTRY_SLOTS];
+  bit entry_relaxed [ENTRY_SLOTS];
   config_read_t config_reads [$];
 
   // issue and response timing
@@ -188,8 +190,10 @@ module hai_ref
     config_reads.delete();
     foreach (entry_owner[entry]) begin
       entry_owner[entry] = null;
-      entry_change_edge[entry] = edge_count;
+      entry_change_edge[entry] = -1000;
       entry_error[entry] = 0;
+      entry_write[entry] = 0;
+      entry_relaxed[entry] = 0;
     end
     open_write = null;
     allocated_count = 0;
@@ -479,6 +483,8 @@ module hai_ref
       entry_owner[entry] = request;
       entry_change_edge[entry] = edge_count;
       entry_error[entry] = 0;
+      entry_write[entry] = request.write;
+      entry_relaxed[entry] = request.relaxed;
       allocated_count++;
       check_first_line(request, slice, channel);
     end else begin
@@ -876,20 +882,17 @@ module hai_ref
     if (!value[STATUS_PENDING]) commit_version(latest_version(read.arrival - 4));
   endtask
 
+  // An idle entry keeps the bits of its last request, and a reset clears them all.
   task automatic check_entries(config_read_t read, logic [63:0] value);
-    hai_request owner;
     bit expected;
     for (int entry = 0; entry < ENTRY_SLOTS; entry++) begin
       if (entry_change_edge[entry] >= read.arrival - STATUS_WINDOW) continue;
-      owner = entry_owner[entry];
-      if (read.address == REGISTER_ENTRY_VALID) begin
-        expected = owner != null;
-      end else begin
-        if (owner == null) continue;
-        if (read.address == REGISTER_ENTRY_WRITE) expected = owner.write;
-        else if (read.address == REGISTER_ENTRY_RELAXED) expected = owner.relaxed;
-        else expected = entry_error[entry];
-      end
+      case (read.address)
+        REGISTER_ENTRY_VALID: expected = entry_owner[entry] != null;
+        REGISTER_ENTRY_WRITE: expected = entry_write[entry];
+        REGISTER_ENTRY_RELAXED: expected = entry_relaxed[entry];
+        default: expected = entry_error[entry];
+      endcase
       if (value[entry] != expected) begin
         fail($sformatf("register %h bit %0d reads %b, expected %b", read.address, entry, value[entry], expected));
       end
