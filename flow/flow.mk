@@ -2,6 +2,9 @@ FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/orfs
 FLOW_CONFIG ?= flow/config.mk
 
+# The thread count is fixed so that placement and routing repeat from run to run.
+FLOW_CORES = 12
+
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
 # DFFHQx4 has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -9,14 +12,14 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	WORK_HOME=$(abspath $(FLOW_WORK)) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(FLOW_CORES) \
 	DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hai/base
 
-.PHONY: synth floorplan place cts route final flow-clean ci-flow layout-image timing-report
+.PHONY: synth floorplan place cts grt route final flow-clean ci-flow layout-image timing-report
 
-synth floorplan place cts route:
+synth floorplan place cts grt route:
 	$(ORFS) $@
 
 final:

@@ -44,7 +44,7 @@ set ram [[ord::get_db] findMaster fakeram7_64x256]
 set ram_width [ord::dbu_to_microns [$ram getWidth]]
 set ram_height [ord::dbu_to_microns [$ram getHeight]]
 set channel 30.0
-set bottom [expr {$core_south + 40.0}]
+set bottom [expr {($core_south + $core_north) / 2 - $ram_height}]
 set top [expr {$bottom + $ram_height}]
 
 # read buffer
@@ -67,12 +67,13 @@ place_on_tracks [find_macro *g_bank*2*u_high*] $east_outer $bottom R0
 place_on_tracks [find_macro *g_bank*3*u_high*] $east_outer $top R0
 
 # register files
-# They stand back to back at the centre of the tracker region, each with its
-# pins facing outwards.
+# They stand one above the other at the centre of the tracker region, with
+# their pins facing west and east, since side by side they would leave less
+# than a channel's width to the read buffer columns.
 set regfile [[ord::get_db] findMaster fakeregfile_64x64]
 set regfile_width [ord::dbu_to_microns [$regfile getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile getHeight]]
-set centre [expr {($core_west + $core_east) / 2}]
-set middle [expr {($core_south + $core_north - $regfile_height) / 2}]
-place_on_tracks [find_macro u_hdr_rf.*] [expr {$centre - $regfile_width}] $middle R0
-place_on_tracks [find_macro u_sts_rf.*] $centre $middle MY
+set centre [expr {($core_west + $core_east - $regfile_width) / 2}]
+set middle [expr {($core_south + $core_north) / 2}]
+place_on_tracks [find_macro u_hdr_rf.*] $centre [expr {$middle + 0.5}] R0
+place_on_tracks [find_macro u_sts_rf.*] $centre [expr {$middle - $regfile_height - 0.5}] MY

@@ -11,15 +11,16 @@ set core [$block getCoreArea]
 # mesh ring keep-out
 # The top level routes the mesh's ring links over the block on M7, so a third
 # of the M7 tracks stays free: one stripe of 64 tracks in every 192, blocked
-# for signals by obstructions and left out of the grid.
+# for signals by obstructions and left out of the grid. The stripes start at
+# the die's west edge, so that the last, partial period also keeps a third.
 set m7 [[ord::get_db_tech] findLayer M7]
 lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count pitch
 set period [expr {192 * $pitch}]
 set kept [expr {64 * $pitch}]
-set first [expr {[$core xMin] + $period - $kept}]
-set first [expr {$origin + ($first - $origin + $pitch - 1) / $pitch * $pitch - $pitch / 2}]
+set first [expr {$origin - $pitch / 2}]
 for {set x $first} {$x < [$die xMax]} {incr x $period} {
-  odb::dbObstruction_create $block $m7 $x [$die yMin] [expr {min($x + $kept, [$die xMax])}] [$die yMax]
+  odb::dbObstruction_create $block $m7 [expr {max($x, [$die xMin])}] [$die yMin] \
+    [expr {min($x + $kept, [$die xMax])}] [$die yMax]
 }
 
 # core grid
@@ -31,7 +32,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 
 # One VDD and VSS pair sits in the middle of each free part of a period.
 set m7_period [ord::dbu_to_microns $period]
-set m7_offset [expr {([ord::dbu_to_microns [expr {$period - $kept}]] - 2 * 0.544 - 1.0) / 2}]
+set m7_free [ord::dbu_to_microns [expr {$first + $kept - [$core xMin]}]]
+set m7_offset [expr {$m7_free + ([ord::dbu_to_microns [expr {$period - $kept}]] - 2 * 0.544 - 1.0) / 2}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch $m7_period -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
