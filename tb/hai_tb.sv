@@ -695,7 +695,6 @@ module hai_tb;
     end
   endtask
 
-  // same-block hazards
   // The second write waits on the first while its beats arrive, so the write-data FIFO fills
   // and the third write's beats must wait for room.
   task automatic writes_behind_hazard();
@@ -707,6 +706,8 @@ module hai_tb;
     mesh.latency_spread = 0;
     block = random_block();
     for (int i = 0; i < 3; i++) send_write(block, 3);
+
+    // a configuration response takes egress meanwhile
     config_read(REGISTER_STATUS, value);
     wait_cycles(30);
     found = 0;
@@ -726,6 +727,7 @@ module hai_tb;
     mesh.latency_spread = 10;
   endtask
 
+  // same-block hazards
   task automatic test_hazards();
     logic [45:0] block;
     int entries;
@@ -944,7 +946,7 @@ module hai_tb;
     if (accepted < 0 || scoreboard.versions.size() == versions) begin
       fail("request or shadowed write beside it not seen");
     end else if (accepted - scoreboard.version_edge[versions] != offset) begin
-      fail($sformatf("request accepted %0d cycles new_config the shadowed write, expected %0d",
+      fail($sformatf("request accepted %0d cycles after the shadowed write, expected %0d",
                      accepted - scoreboard.version_edge[versions], offset));
     end
     wait_pending_clear(100);
@@ -1146,7 +1148,6 @@ module hai_tb;
     mesh.hold = 0;
     wait_cycles(6);
     rst_n = 1;
-    release_cycle = cycle;
     wait_drained(1000);
     if (scoreboard.packets_in_reset == packets) fail("no write acknowledge arrived during reset");
     expect_entries_clear("a reset with every entry holding a relaxed write");
