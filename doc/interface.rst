@@ -465,7 +465,9 @@ no new request (a write already started completes), and once the hash and
 issue stages are empty and no entry is valid, all shadows load together and
 ``pending`` clears. Traffic that was accepted before the write is therefore
 hashed with the old values, and traffic accepted after the load with the new
-ones. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
+ones. A request accepted in the cycle after the shadowed write arrives, while
+``ioa_req_ready`` still reflects the state before it, also uses the old
+values. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
 of any line waiting to issue and needs no slice or channel credit.
 
 Ordering and hazards
