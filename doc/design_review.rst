@@ -49,7 +49,8 @@ check, named in the last column.
      - serious
      - Line k of entry e goes to bank (k + e) mod 4 at address e, and the
        bench measures the throughput of 64- and 128-byte reads.
-     - ``test=bank`` (single-line reads on one bank)
+     - ``test=short`` (64- and 128-byte reads at full rate) and
+       ``test=bank`` (single-line reads on one bank)
    * - R5
      - Nothing reads the per-entry relaxed-ordering and error bits, and
        synthesis removes 128 flip-flops that both late changes need.
@@ -57,8 +58,8 @@ check, named in the last column.
      - The valid, write, relaxed and error bits of every entry are readable
        as vectors, and the last beat of a read carries its entry's error bit.
      - ``test=config`` (entry vectors readable), and
-       ``scripts/check_floorplan.tcl`` (the netlist keeps 64 relaxed and 64
-       error flip-flops)
+       ``scripts/check_floorplan.tcl`` (the placed netlist keeps one relaxed
+       and one error flip-flop for each of the 40 entries)
    * - R6
      - With four completion credits and a five-cycle credit loop, the mesh
        stop can send at most 0.8 completion per cycle.
@@ -74,8 +75,8 @@ check, named in the last column.
      - serious
      - Two header slots at the ingress, with ``ioa_req_ready`` from a
        flip-flop that means at most one slot will be full.
-     - ``test=workload`` with one-beat requests accepted every cycle, and the
-       placed timing of ``ioa_req_ready``
+     - ``test=short`` with one-beat requests accepted every cycle, and the
+       placed timing of the ingress in run r01
    * - R8
      - The response skid, credit counters and ready queue (about 2,400
        flip-flops) were left out and the area per cell was too low, so 46%
@@ -83,15 +84,15 @@ check, named in the last column.
      - minor
      - Recounted at about 14,000 flip-flops and 9,500 um2 of cells, giving a
        die of about 284 by 178 um.
-     - synthesis cell count in ``runs/``
+     - synthesis and placed cell counts in run r01
    * - R9
      - Counting an issued line in the flag tested in the next cycle puts an
        increment and a compare after the issue decision, about 1,250 ps with
        OCV against 1,215 ps.
      - minor
-     - Three registered flags per counter, of which the issue and the return
-       only select one.
-     - placed timing of the issue loop
+     - Three compares per counter against the registered count, of which
+       the issue and the return only select one into a registered flag.
+     - placed timing of the issue loop in run r01
    * - R10
      - A 270 by 169 um core with a 2 um margin gives a 1.584:1 die instead of
        1.6:1.
@@ -102,4 +103,6 @@ check, named in the last column.
 One further case was noted and is not a fault. At 40 entries the tracker
 sustains full rate up to a round trip of about 162 cycles, against the 160
 required, so the retire path has no cycle to spare at that size. No change
-was made, because the requirement is met.
+was made, because the requirement is met. The block is built at 40 entries,
+and ``test=workload`` at a 160-cycle round trip gives 1000 request and 1000
+response lines per 1000 cycles.
