@@ -599,44 +599,69 @@ spare response cycles are kept for a held bank write.
 Measured sizes
 --------------
 
-Each row is replaced by the measured figure, with the command or run that
-measured it, once that run exists. Until then the rows hold the plan's
-estimate or bound.
+The RTL was frozen at commit 4e46b5e with ``TRACKER_ENTRIES`` at 40, the size
+in the accepted range nearest 50,000 placed cells. The outline was then
+computed from the frozen netlist at 46% starting utilization of cells and
+macros over the core, with the die at 1.6:1. The figures below come from the
+placed database of run r02 (``make place`` at commit c74a31c), counted with
+OpenROAD, unless the source says otherwise. The plan's estimates are kept for
+comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 26 30
+   :widths: 36 18 18 28
 
    * - figure
-     - value
+     - measured
+     - plan
      - source
    * - ``TRACKER_ENTRIES``
+     - 40
      - 64
-     - plan's estimate
-   * - flip-flops
-     - 14,000
-     - plan's estimate
-   * - other cells after placement
-     - 38,000
-     - plan's estimate
-   * - instances after placement
+     - run r01 record
+   * - synthesized cells
+     - 47,369
+     - 
+     - ``synth_stat.txt``
+   * - placed cells (taps and fill aside)
+     - 49,263
      - 52,000
-     - plan's estimate
+     - odb count
+   * - flip-flops (scan)
+     - 11,869
+     - 14,000
+     - odb count
+   * - clock gates
+     - 71
+     - 
+     - odb count
    * - standard-cell area with scan
+     - 7,766 um2
      - 9,500 um2
-     - plan's estimate
-   * - core area
-     - 48,700 um2
-     - plan's estimate
+     - odb count
    * - die
+     - 272.28 x 170.175 um (46,335 um2)
      - 284.4 x 177.8 um
-     - plan's estimate
+     - ``DIE_AREA`` in flow/config.mk
+   * - core
+     - 268.22 x 165.78 um (44,465 um2)
+     - 48,700 um2
+     - database core area after row snapping
    * - flip-flops per scan chain
+     - 741 or 742
      - 875
-     - plan's estimate
+     - 11,869 over 16 chains
    * - placed setup slack in ``func`` at SS
-     - −62 ps or better
-     - plan's bound
+     - +153.0 ps
+     - -62 ps or better
+     - ``make timing-report`` after placement
+   * - placed setup slack in ``shift`` at SS
+     - +448.7 ps
+     - 
+     - same, shift constraints
+
+The macros' delays rest on their typical-only Liberty view, so every slack
+above that passes through a macro is an estimate.
 
 Late changes
 ------------
