@@ -29,8 +29,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after floorplan; the RTL ties scan_out low"
 
+# the workload's steady window, fed at the block's M9 supply pins
 [power]
 workload = "test=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # boundary drive and load, every mode
 [[timing.port]]
