@@ -1,0 +1,76 @@
+Run r02: the frozen 40-entry netlist through global and detailed routing
+==========================================================================
+
+The RTL frozen at 40 entries (commit 4e46b5e) was taken through the flow at
+NUM_CORES 12 with the outline sized from its own netlist, the M7 stripes
+widened to a third of the tracks, the scan chains stitched after global
+placement, and the macros clocked ahead of the registers. Figures are from the
+flow's own reports and from ``make timing-report`` at each stage (commits
+c74a31c, 8ba9686 and 9dbef86).
+
+Outline
+-------
+
+At 47,369 synthesized cells the standard cells take 7,766 um2 with scan, and
+the macros 12,917 um2. At 46% of the core that is a core of about 44,500 um2,
+and the 1.6:1 die is 272.28 x 170.175 um with the core 2 um inside it
+(268.22 x 165.78 um after row snapping).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ``func`` setup at SS (ps)
+     - ``func`` hold at FF (ps)
+     - ``shift`` setup / hold (ps)
+     - other
+   * - detailed placement
+     - +153.0, TNS 0
+     - -13.4 (before the tree)
+     - +448.7 / -13.4
+     - 49,263 cells, 47%
+   * - clock tree and repair
+     - +31.9, TNS 0
+     - +4.8
+     - +24.5 / +5.0
+     - 6,291 hold cells, 48%
+   * - global route
+     - +20.5, TNS 0
+     - +1.7
+     - +14.9 / +5.0
+     - no overflow, 680,409 um
+   * - detailed route, first pass
+     - 
+     - 
+     - 
+     - 17,906 violations after 34 min
+
+The tree is built from BUFx12 with the macros' clock pins taken off the clock
+first. Each macro then hangs on its own BUFx4 from the tree net whose loads
+see the clock nearest 60 ps ahead of the registers' mean at FF::
+
+    [INFO FLW-0931] Macro clock pins see the clock 138 to 155 ps, 60 ps ahead
+    of the registers' mean of 206 ps at the fast corner.
+
+Hold repair used the HB delay cells at a 5 ps margin. With BUFx2 at 15 ps it
+had stalled past 8,000 cells. The global route has no overflow on any layer,
+and M2 is the busiest at 26% of its resource.
+
+The worst ``func`` endpoint at global route is the reset bound
+(``rst_n`` to the synchronizer, +20.5 ps against its 500 ps ``set_max_delay``).
+The issue loop follows at +49.8 ps (``u_issue.line_q[0]`` to an entry's clock
+gate), so the 40 ps kept for the strict-ordering term still stands.
+
+Detailed routing
+----------------
+
+The first pass ended with 17,906 violations, most of them on M2 (end-of-line
+keep-out 4,254, rechecks 4,204, shorts 1,828) around the cells' M1 pins. Its
+repair passes ran at about 40 minutes each at this size. What the router left
+is in the runs table once it ends.
+
+Not run in this record: the full sign-off, DRC and LVS by the kit's decks, and
+static IR drop.
