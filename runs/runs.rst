@@ -26,3 +26,12 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not routed
      - not routed
      - 8,650
+   * - r02
+     - 9dbef86
+     - global route (detailed route running)
+     - +20.5
+     - 0
+     - +1.7
+     - 0
+     - 17,906 after the first detailed-route pass
+     - 7,766 placed (49,263 cells)

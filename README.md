@@ -10,36 +10,51 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![placed block](runs/hai_placed.png)
 
+The placed block of run r02: the four macro columns with their channels, the
+register files in the tracker region, and the M7 stripes kept for the mesh.
+
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, and the plan review's findings are in doc/design_review.rst.
 
 ## Targets and results
 
+The RTL is frozen at commit 4e46b5e with `TRACKER_ENTRIES` at 40. Timing
+figures are the flow's own (`make timing-report`), not sign-off's, and every
+path through a macro rests on its typical-only Liberty view, so those are
+estimates.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | placed WNS +145.3 ps, TNS 0 (64 entries, ideal clock) | r01, 21ebbd8 |
-| scan shift | 10 ns | placed setup +448.9 ps (64 entries) | r01, 21ebbd8 |
-| request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip, 40 entries | bench, 4e46b5e |
-| response throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip, 40 entries | bench, 4e46b5e |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40 (54,355 placed cells at 64) | r01, 4e46b5e |
-| placed utilization | 46% at the start | 47% (64 entries) | r01, 21ebbd8 |
-| SLVT share | at most 25% of cells | 6.3% after placement (64 entries) | r01, 21ebbd8 |
-| static IR drop | 3% per rail | not yet measured | |
-| routing | M1 to M7, a third of M7 kept free | not yet routed | |
-
-Figures that rest on the macros' typical-only Liberty view are estimates.
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +20.5 ps, TNS 0 at global route | r02, 9dbef86 |
+| hold, `func` at FF | not negative | +1.7 ps at global route | r02, 9dbef86 |
+| scan shift | 10 ns | setup +14.9 ps, hold +5.0 ps at global route | r02, 9dbef86 |
+| issue loop margin for strict ordering | 40 ps | +49.8 ps at global route | r02, 9dbef86 |
+| placed timing | within 5% of the period (-62 ps) | +153.0 ps | r02, c74a31c |
+| request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
+| response throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40, with 49,263 placed cells | r01 and r02, c74a31c |
+| outline | 1.6:1 at 46% starting utilization | die 272.28 x 170.175 um, core 268.22 x 165.78 um | r02, c74a31c |
+| SLVT share | at most 25% of cells | 6.3% after placement | r02, c74a31c |
+| M7 kept free | a third of the tracks | 33.8% | r02, c74a31c |
+| macros' clock lead at FF | about 60 ps | 60 ps (138 to 155 ps against 206) | r02, 8ba9686 |
+| static IR drop | 3% per rail | not measured yet | |
+| coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage, d400157 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff --only mutants, d400157 |
 
 ## Status
 
 Closed: specification, interface and review table; the Murphi models of the
-messages and of the issue pipeline (`make model`); the RTL at
+messages and of the issue pipeline (`make model`); the RTL, frozen at
 `TRACKER_ENTRIES` 40; the self-checking testbench with twelve runs, all
-passing on the RTL; the flow through detailed placement with the scan swap,
-the floorplan, pin and power-grid scripts.
+passing on the RTL, with coverage and mutants in CI; the flow through global
+route with the scan chains, the early macro clock and hold repair in both
+modes; the project's own checks (floorplan and scan, scan shift, four-state
+reset, final-database targets).
 
-Open: clock tree, routing, GDS and the full sign-off run; coverage and mutants
-in CI are measured but the figures are not yet recorded here; the hand-off
-views (LEF, Liberty, SPEF) are not yet written by the Makefile.
+Open: detailed routing of r02 had not converged when these figures were
+taken, so no GDS, no full sign-off run and no IR, DRC or LVS figure exists
+yet, and the design is not signed off. The hand-off views (`make views`) have
+been written only from a placed database.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
