@@ -38,7 +38,9 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 # hold check because the synchronizer takes any arrival at the clock edge.
 # The zero input delay only gives the synchronizer a clocked arrival, without
 # which check_setup counts it as unconstrained. The bound replaces its setup check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# The delay is taken against the clock without a reference pin, whose tree
+# latency would otherwise count into the bound.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 500 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_sync.first_stage*/D]
 set_false_path -hold -from [get_ports rst_n]
 
