@@ -10,7 +10,6 @@ proc physical_only {master} {
 set database [required_env DATABASE]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $database
-read_sdc [required_env SDC]
 source [required_env LAYER_PARASITICS_FILE]
 set block [ord::get_db_block]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
@@ -20,6 +19,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   estimate_parasitics -placement
   puts "parasitics estimated from placement"
 }
+
+# constraints after the parasitics
+# Loads and reference pins set before the parasitics are timed wrongly until
+# they are read again, so the constraints come last.
+read_sdc [required_env SDC]
 set_propagated_clock [all_clocks]
 
 # cell mix and utilization
