@@ -68,9 +68,30 @@ Detailed routing
 ----------------
 
 The first pass ended with 17,906 violations, most of them on M2 (end-of-line
-keep-out 4,254, rechecks 4,204, shorts 1,828) around the cells' M1 pins. Its
-repair passes ran at about 40 minutes each at this size. What the router left
-is in the runs table once it ends.
+keep-out 4,254, rechecks 4,204, shorts 1,828) around the cells' M1 pins::
 
-Not run in this record: the full sign-off, DRC and LVS by the kit's decks, and
-static IR drop.
+    [INFO DRT-0199]   Number of violations = 17906.
+    [INFO DRT-0267] cpu time = 05:47:06, elapsed time = 00:34:12, memory = 24937.03 (MB), peak = 27485.00 (MB)
+
+The second pass took about 40 minutes and left 1,839. The third had reached
+1,497 when the run was ended with the shell that had started it, 85 minutes
+into detailed routing, before any database of that stage was written. No
+routed database, GDS or sign-off figure exists from this run.
+
+The passes are slow because of M2 pin access in the densest regions (local
+density up to 69%), not because of global congestion: global route used 26% of
+M2 and 36% of M3, with no overflow. The next run should start from
+``5_1_grt.odb`` of this run in a session that keeps it to the end, and is
+worth judging at the first pass with M2 taken down in global route
+(a layer adjustment in ``PRE_GLOBAL_ROUTE_TCL``) so that fewer wires meet the
+pins there.
+
+A constraint fix landed while the router ran (commit 10e4127). The zero input
+delay of ``rst_n`` had carried the tree's reference-pin latency, about 420 ps
+at SS, into its 500 ps bound. Timed again at global route with the fix, the
+bound has +453 ps, ``func`` setup at SS is +49.8 ps (the issue loop, which
+keeps the 40 ps for the strict-ordering term), and ``shift`` setup is
++453 ps.
+
+Not run in this record: the full sign-off, DRC and LVS by the kit's decks,
+static IR drop and power.

@@ -27,11 +27,11 @@ otherwise. Area is the standard-cell area without taps and fill.
      - not routed
      - 8,650
    * - r02
-     - 9dbef86
-     - global route (detailed route running)
-     - +20.5
+     - 10e4127
+     - detailed route, third pass, ended
+     - +49.8 at global route
      - 0
-     - +1.7
+     - +1.7 at global route
      - 0
-     - 17,906 after the first detailed-route pass
+     - 1,497 when ended (17,906 after the first pass)
      - 7,766 placed (49,263 cells)

@@ -25,10 +25,10 @@ estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +20.5 ps, TNS 0 at global route | r02, 9dbef86 |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +49.8 ps, TNS 0 at global route | r02, 10e4127 |
 | hold, `func` at FF | not negative | +1.7 ps at global route | r02, 9dbef86 |
-| scan shift | 10 ns | setup +14.9 ps, hold +5.0 ps at global route | r02, 9dbef86 |
-| issue loop margin for strict ordering | 40 ps | +49.8 ps at global route | r02, 9dbef86 |
+| scan shift | 10 ns | setup +453 ps, hold +5.0 ps at global route | r02, 10e4127 |
+| issue loop margin for strict ordering | 40 ps | +49.8 ps at global route | r02, 10e4127 |
 | placed timing | within 5% of the period (-62 ps) | +153.0 ps | r02, c74a31c |
 | request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
 | response throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
@@ -51,10 +51,12 @@ route with the scan chains, the early macro clock and hold repair in both
 modes; the project's own checks (floorplan and scan, scan shift, four-state
 reset, final-database targets).
 
-Open: detailed routing of r02 had not converged when these figures were
-taken, so no GDS, no full sign-off run and no IR, DRC or LVS figure exists
-yet, and the design is not signed off. The hand-off views (`make views`) have
-been written only from a placed database.
+Open: the design is not signed off. Detailed routing of r02 was ended at its
+third pass with 1,497 violations, before a routed database was written, so no
+GDS, no full sign-off run and no IR, power, DRC or LVS figure exists yet
+(runs/r02_frozen_40_entries.rst). The hand-off views (`make views`) have been
+written only from a placed database. The two late changes (strict ordering
+and poison reporting) have not started.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
