@@ -93,5 +93,12 @@ bound has +453 ps, ``func`` setup at SS is +49.8 ps (the issue loop, which
 keeps the 40 ps for the strict-ordering term), and ``shift`` setup is
 +453 ps.
 
+The scan shift simulation (``make check-scan`` on ``5_1_grt.odb``) flushed
+ones, zeros and a pattern through all 16 chains and found every length (741
+or 742) and inversion parity as the stitch table gives them::
+
+    chain 15 length  742 parity 0 ok
+    SCAN PASS
+
 Not run in this record: the full sign-off, DRC and LVS by the kit's decks,
 static IR drop and power.
