@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hai/base
 
-.PHONY: synth floorplan place cts grt route final flow-clean ci-flow layout-image timing-report
+.PHONY: synth floorplan place cts grt route final eco flow-clean ci-flow layout-image timing-report
 
 synth floorplan place cts grt route:
 	$(ORFS) $@
@@ -48,3 +48,14 @@ REPORT_MODE ?= func
 timing-report:
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$(REPORT_MODE) \
 		REPORT_STAGE=$(REPORT_STAGE) REPORT_SDC=constraints/hai_$(REPORT_MODE).sdc
+
+# ECO on the routed database
+# The repairs run on the base variant's final database and its parasitics, and
+# the eco variant then gets the flow's own final report and stream.
+ECO_VARIANT ?= eco
+ECO_ARGS = FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(abspath $(FLOW_RESULTS)) \
+	ECO_HOLD_MARGIN=4 ECO_ROUTE_ITERATIONS=12
+
+eco:
+	$(ORFS) run $(ECO_ARGS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=eco_route
+	$(ORFS) $(ECO_ARGS) do-6_report do-gds

@@ -10,6 +10,8 @@ write_box $boxes die [$block getDieArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     write_box $boxes macro [$inst getBBox]
+  } elseif {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
   } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
     write_box $boxes cell [$inst getBBox]
   }

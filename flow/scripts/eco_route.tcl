@@ -1,0 +1,159 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+
+# routed base database and its parasitics
+set base $::env(ECO_BASE)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $base/6_final.odb
+
+# The port delays count from the registers' mean clock arrival only once the
+# flag is set and the clock wires have their parasitics, so the constraints
+# are read again after the extracted parasitics.
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+read_spef $base/6_final.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set block [ord::get_db_block]
+
+# starting point
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+remove_fillers
+
+# cells as routed
+# Every instance of the base is locked, so that legalization moves only what
+# the repairs add or resize.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  $inst setPlacementStatus LOCKED
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# scan-out port buffers
+# The chains are stitched after port buffering, so the last flop of most
+# chains drives its scan_out port directly.
+set scan_out_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+    -buffer_name [$bterm getName]_port_buffer
+  incr scan_out_buffers
+}
+puts "scan-out port buffers: $scan_out_buffers"
+
+# slew on the extracted wires
+# Leaf nets of the scan-enable tree, with 40 to 80 flops each, passed at
+# global route and miss the slew limit once extracted. The resizer estimates
+# its own parasitics and does not see these misses, so the drivers of every
+# net with a miss on the extracted wires get the strongest buffer instead.
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ {}} [$inst getName]] $inst
+}
+set report [file join $::env(REPORTS_DIR) eco_slew.rpt]
+sta::redirect_file_begin $report
+report_check_types -max_slew -violators
+sta::redirect_file_end
+set drivers [dict create]
+set channel [open $report]
+while {[gets $channel line] >= 0} {
+  if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+    continue
+  }
+  if {![dict exists $names $inst_name]} {
+    continue
+  }
+  set net [[[dict get $names $inst_name] findITerm $pin_name] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    dict set drivers [[$driver getInst] getName] [$driver getInst]
+  }
+}
+close $channel
+set upsized 0
+foreach inst [dict values $drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavor]} {
+    puts "slew miss driven by $master ([$inst getName]) is left to the resizer"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
+  incr upsized
+}
+puts "slew drivers upsized: $upsized"
+repair_design -verbose
+
+# hold at the fast corner
+# Sign-off missed by up to 6 ps on input ports where the flow's own view with
+# its global-route parasitics had 2 ps to spare. On the extracted parasitics
+# the flow reads 3 ps worse than sign-off, so a small margin covers it.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# new and changed cells
+# Only these are legalized, and their nets are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "new or changed instances: [llength $changed]"
+
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# their nets are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "nets routed again: [dict size $touched]"
+
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+  -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# result for the final report and the stream
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_1_fill.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
