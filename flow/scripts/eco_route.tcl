@@ -144,8 +144,6 @@ puts "nets routed again: [dict size $touched]"
 global_route -end_incremental
 
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
 
