@@ -106,6 +106,10 @@ Ports
      - out
      - 1
      - one configuration credit returned
+   * - ``mesh_hold``
+     - out
+     - 1
+     - the mesh stop sends no packet and returns no credit (see Reset)
    * - ``scan_en``
      - in
      - 1
@@ -119,8 +123,8 @@ Ports
      - 16
      - scan chain outputs (low until the chains are stitched)
 
-``ioa_req_ready`` comes straight from a flip-flop, so the I/O agent can use it
-early in the cycle. ``ioa_rsp_ready`` must not depend on ``ioa_req_ready``.
+``ioa_req_ready`` and ``mesh_hold`` come straight from flip-flops, so the I/O
+agent and the mesh stop can use them early in the cycle. ``ioa_rsp_ready`` must not depend on ``ioa_req_ready``.
 ``mesh_req_valid`` has no ready. The mesh stop must take every beat.
 
 Request header
@@ -297,9 +301,8 @@ Completion credits
    its own reset, and sends a packet of a class only while it holds a credit
    of that class. Every packet that arrives with ``mesh_cpl_valid`` high
    returns its credit exactly two cycles later, as a one-cycle pulse on
-   ``mesh_cpl_crd_rtn`` or ``mesh_cfg_crd_rtn``, whether the packet was used,
-   dropped as unexpected, or dropped because the block was in reset. The
-   return pipe is not reset.
+   ``mesh_cpl_crd_rtn`` or ``mesh_cfg_crd_rtn``, whether the packet was used
+   or dropped as unexpected. The return pipe is not reset.
 
 Why 8 data credits
    A credit is away from the mesh stop for the two cycles of the return pipe
@@ -392,6 +395,15 @@ address not listed returns zero, and a write to it is ignored.
      - ``cluster_mode``
      - shadowed
      - bits 1:0, reset value 0
+   * - 0x0e
+     - ``commit``
+     - write only
+     - a write with any data sets ``pending``; reads return zero
+   * - 0x0f
+     - ``control``
+     - at once
+     - bit 0 ``enable``, the ingress takes requests only while it is 1;
+       reset 0
    * - 0x10 to 0x13
      - ``slice_limit``
      - at once
@@ -458,16 +470,24 @@ A read of a shadowed register returns the value in use, not the shadow.
 A write to ``status`` clears each sticky bit whose data bit is 1, and clears
 ``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
 
-Configuration packets take effect in arrival order. A write to a limit takes
-effect in the cycle after it arrives. A write to a shadowed register updates
-the shadow and sets ``pending``. While ``pending`` is set the ingress accepts
-no new request (a write already started completes), and once the hash and
-issue stages are empty and no entry is valid, all shadows load together and
-``pending`` clears. Traffic that was accepted before the write is therefore
-hashed with the old values, and traffic accepted after the load with the new
-ones. A request accepted in the cycle after the shadowed write arrives, while
-``ioa_req_ready`` still reflects the state before it, also uses the old
-values. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
+Configuration packets take effect in arrival order. A write to a limit or to
+``control`` takes effect in the cycle after it arrives. A write to a shadowed
+register changes only the shadow, so a hash change may take several packets.
+A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
+accepts no new request (a write already started completes), and once the hash
+and issue stages are empty and no entry is valid, all shadows load together
+and ``pending`` clears. A shadowed write that arrives in the load cycle or
+later stays in the shadow until the next commit. Traffic that was accepted
+before the commit is therefore hashed with the old values, and traffic
+accepted after the load with the new ones. A request accepted in the cycle
+after the commit arrives, while ``ioa_req_ready`` still reflects the state
+before it, also uses the old values.
+
+While ``enable`` is 0 the ingress likewise accepts no new request, and a write
+already started completes. After reset the configuration agent writes the
+masks and the mode, commits them, and then sets ``enable``. The limits can be
+armed before or after ``enable``. Requests are therefore never hashed with the
+reset masks unless these are the ones committed. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
 of any line waiting to issue and needs no slice or channel credit.
 
 Ordering and hazards
@@ -521,24 +541,33 @@ returned.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. The internal reset is used
-synchronously, so ``clk`` must run during reset. While the internal reset is
-asserted, and in the cycle it ends, ``ioa_req_ready``, ``ioa_rsp_valid`` and
-``mesh_req_valid`` are low. Every tracked transaction is lost, limits return to
-zero and the masks to their reset values.
+``rst_n`` passes a two-flop synchronizer and then a five-cycle delay, whose
+output is the internal reset. The internal reset is used synchronously, so
+``clk`` must run during reset, and ``rst_n`` must stay low for at least two
+cycles. ``mesh_hold`` rises 4 cycles before the internal reset is asserted
+and falls 2 cycles after it ends, that is, it is low again in the second
+cycle after the last cycle in which the internal reset is asserted. The mesh
+stop registers ``mesh_hold``: in each cycle that follows a cycle with
+``mesh_hold`` high it starts no packet on ``mesh_cpl_*`` and returns no credit
+on ``mesh_slc_crd_*`` or ``mesh_chn_crd_*``, and keeps them until
+``mesh_hold`` is low. A packet that arrives in the first cycle of
+``mesh_hold`` is executed in full before the internal reset begins, including
+the response of a configuration read. No packet or credit therefore reaches
+the block while its logic is in reset.
 
-Reset also clears the shadow registers and ``pending``. A configuration packet
-that arrives during reset is dropped, and its credit is returned two cycles
-later like any other.
+While the internal reset is asserted, and in the cycle it ends,
+``ioa_req_ready``, ``ioa_rsp_valid`` and ``mesh_req_valid`` are low. Every
+tracked transaction is lost, limits return to zero, ``enable`` to 0 and the
+masks to their reset values. Reset also clears the shadow registers and
+``pending``. Every packet that arrived before the reset returns its credit two
+cycles after it arrived, since the return pipe is not reset.
 
 After reset the ingress drops beats until it sees one with ``beat`` 0, so a
 write cut by the reset is never taken as a new request. Each dropped beat
-counts in ``dropped_beats``. A completion that arrives while the block is in
-reset is dropped, and its credit is returned two cycles later. After a reset
-of this block alone the configuration agent must wait for the mesh to drain
-before it sets the limits again, since completions of lost transactions are
-still in flight and would be taken as unexpected, or taken by a new request
-that reuses their entry. For the same reason a reset of the block alone is
-asserted only while no configuration packet is on its way to the block, since
-a limit write sent before the reset and arriving after it would arm issue
-before the drain.
+counts in ``dropped_beats``. After a reset of this block alone the
+configuration agent must wait for the mesh to drain before it sets
+``enable``, since completions of lost transactions are still in flight and
+would be taken by a new request that reuses their entry. Until then they are
+dropped as unexpected. Configuration packets that the mesh stop held during
+the reset arrive after it and are executed, but no request is accepted before
+``enable`` is set.
