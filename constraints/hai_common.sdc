@@ -17,7 +17,7 @@ set_output_delay {*}$outside -min 0 $ioa_outputs
 
 # mesh stop
 set mesh_inputs [get_ports {mesh_slc_crd_* mesh_chn_crd_* mesh_cpl_valid mesh_cpl_hdr[*] mesh_cpl_data[*]}]
-set mesh_outputs [get_ports {mesh_req_valid mesh_req_hdr[*] mesh_req_data[*] mesh_cpl_crd_rtn mesh_cfg_crd_rtn}]
+set mesh_outputs [get_ports {mesh_req_valid mesh_req_hdr[*] mesh_req_data[*] mesh_cpl_crd_rtn mesh_cfg_crd_rtn mesh_hold}]
 set_input_delay {*}$outside -max 625 $mesh_inputs
 set_input_delay {*}$outside -min 0 $mesh_inputs
 set_output_delay {*}$outside -max 625 $mesh_outputs

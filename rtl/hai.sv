@@ -28,6 +28,7 @@ module hai #(
   input  logic [511:0] mesh_cpl_data,
   output logic         mesh_cpl_crd_rtn,
   output logic         mesh_cfg_crd_rtn,
+  output logic         mesh_hold,
 
   input  logic         scan_en,
   // scan inputs reach the chains only when they are stitched
@@ -37,7 +38,10 @@ module hai #(
   output logic [15:0]  scan_out
 );
 
-  logic rst;
+  // reset
+  logic       reset_synchronized;
+  logic [4:0] reset_delay;
+  logic       rst;
 
   // ingress to hash
   logic        slot_valid;
@@ -102,7 +106,7 @@ module hai #(
   logic [1:0]        cluster_mode;
   logic [39:0][5:0]  slice_limit;
   logic [7:0][5:0]   channel_limit;
-  logic              hold;
+  logic              request_stop;
   logic              cfg_rsp_valid;
   logic [7:0]        cfg_rsp_addr;
   logic [7:0]        cfg_rsp_tag;
@@ -156,8 +160,21 @@ module hai #(
   hai_sync u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .rst   (rst)
+    .rst   (reset_synchronized)
   );
+
+  // The internal reset trails the synchronizer by five cycles while mesh_hold
+  // rises one cycle after it, so a packet that the mesh stop sent before it saw
+  // mesh_hold, a configuration read included, is finished before the reset.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[3:0], reset_synchronized};
+  end
+
+  assign rst = reset_delay[4];
+
+  always_ff @(posedge clk) begin
+    mesh_hold <= reset_synchronized | (|reset_delay);
+  end
 
   hai_ingress u_ingress (
     .clk           (clk),
@@ -167,7 +184,7 @@ module hai #(
     .ioa_req_ready (ioa_req_ready),
     .ioa_req_hdr   (ioa_req_hdr),
     .ioa_req_data  (ioa_req_data),
-    .hold          (hold),
+    .request_stop  (request_stop),
     .slot_valid    (slot_valid),
     .slot_header   (slot_header),
     .slot_take     (slot_take),
@@ -313,7 +330,7 @@ module hai #(
     .cluster_mode         (cluster_mode),
     .slice_limit          (slice_limit),
     .channel_limit        (channel_limit),
-    .hold                 (hold),
+    .request_stop         (request_stop),
     .cfg_rsp_valid        (cfg_rsp_valid),
     .cfg_rsp_addr         (cfg_rsp_addr),
     .cfg_rsp_tag          (cfg_rsp_tag),

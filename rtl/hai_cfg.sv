@@ -29,7 +29,7 @@ module hai_cfg (
   output logic [1:0]          cluster_mode,
   output logic [39:0][5:0]    slice_limit,
   output logic [7:0][5:0]     channel_limit,
-  output logic                hold,
+  output logic                request_stop,
 
   output logic                cfg_rsp_valid,
   output logic [7:0]          cfg_rsp_addr,
@@ -65,10 +65,15 @@ module hai_cfg (
   logic              mode_write;
   logic [1:0]        shadow_mode_q;
   logic [1:0]        mode_q;
-  logic              shadow_write;
+  logic              commit_write;
   logic              load;
+  logic              pending_next;
   logic              pending_q;
   logic              active_clk;
+
+  logic              control_write;
+  logic              enable_next;
+  logic              enable_q;
 
   logic [4:0]            limit_write;
   logic [3:0][9:0][5:0]  slice_limit_q;
@@ -90,8 +95,9 @@ module hai_cfg (
   end
 
   assign mode_write = cfg_wr_valid & (cfg_addr == 8'h0d);
+  assign commit_write = cfg_wr_valid & (cfg_addr == 8'h0e);
+  assign control_write = cfg_wr_valid & (cfg_addr == 8'h0f);
   assign status_write = cfg_wr_valid & (cfg_addr == 8'h20);
-  assign shadow_write = (|mask_write) | mode_write;
 
   // shadow copies
   for (genvar a = 0; a < 13; a++) begin : g_shadow
@@ -120,16 +126,16 @@ module hai_cfg (
     end
   end
 
-  // Shadows load once nothing accepted under the old values is left. A write
-  // that arrives in the load cycle stays pending for the next load.
+  // Shadows load once nothing accepted under the old values is left. A
+  // shadowed write in the load cycle misses it and waits for the next commit.
   assign load = pending_q & pipeline_idle;
-  assign hold = shadow_write | (pending_q & ~load);
+  assign pending_next = commit_write | (pending_q & ~load);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= 1'b0;
     end else begin
-      pending_q <= hold;
+      pending_q <= pending_next;
     end
   end
 
@@ -190,6 +196,21 @@ module hai_cfg (
   assign slice_limit = slice_limit_q;
   assign channel_limit = channel_limit_q;
 
+  // ingress enable
+  assign enable_next = control_write ? cfg_wdata[0] : enable_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= enable_next;
+    end
+  end
+
+  // The stop is taken from the next pending and enable values, so the
+  // registered ready drops in the same cycle as either register changes.
+  assign request_stop = pending_next | ~enable_next;
+
   // status, an event in the clearing cycle is kept
   assign sticky_clear = status_write ? cfg_wdata[2:0] : 3'd0;
 
@@ -216,6 +237,7 @@ module hai_cfg (
     case (cfg_addr) inside
       [8'h00:8'h0c]: read_value = {24'd0, mask_q[cfg_addr[3:0]]};
       8'h0d: read_value = {62'd0, mode_q};
+      8'h0f: read_value = {63'd0, enable_q};
       [8'h10:8'h13]: read_value = {4'd0, slice_limit_q[cfg_addr[1:0]]};
       8'h14: read_value = {16'd0, channel_limit_q};
       8'h20: read_value = {47'd0, pending_q, dropped_q, 5'd0, sticky_q};

@@ -8,7 +8,7 @@ module hai_ingress (
   input  logic [63:0]  ioa_req_hdr,
   input  logic [511:0] ioa_req_data,
 
-  input  logic         hold,
+  input  logic         request_stop,
 
   output logic         slot_valid,
   output logic [63:0]  slot_header,
@@ -151,7 +151,7 @@ module hai_ingress (
     if (rst) begin
       ioa_req_ready <= 1'b0;
     end else begin
-      ioa_req_ready <= (slot_count_next <= 2'd1) & (fifo_count_next <= 3'd3) & ~(hold & ~open_next);
+      ioa_req_ready <= (slot_count_next <= 2'd1) & (fifo_count_next <= 3'd3) & ~(request_stop & ~open_next);
     end
   end
 

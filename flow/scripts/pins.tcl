@@ -53,7 +53,7 @@ spread_pins [concat \
   south $middle_west [expr {$centre - 10}]
 spread_pins [concat \
   [bus_bits mesh_req_data 256 511] mesh_slc_crd_valid [bus_bits mesh_slc_crd_id 0 5] mesh_chn_crd_valid [bus_bits mesh_chn_crd_id 0 2] \
-  mesh_cpl_crd_rtn mesh_cfg_crd_rtn mesh_cpl_valid [bus_bits mesh_cpl_hdr 0 63]] \
+  mesh_cpl_crd_rtn mesh_cfg_crd_rtn mesh_hold mesh_cpl_valid [bus_bits mesh_cpl_hdr 0 63]] \
   south [expr {$centre + 10}] $middle_east
 spread_pins [bus_bits mesh_cpl_data 256 511] south [expr {$middle_east + 2}] [expr {$core_east - 2}]
 
