@@ -59,7 +59,8 @@ Units
      - ready queue, bank read sequence, four-way bank mux, output skid
    * - configuration
      - ``rtl/hai_cfg.sv``
-     - hash masks, cluster mode, limits, status, shadows and quiesce
+     - hash masks, cluster mode, limits, ingress enable, status, shadows and
+       quiesce
    * - wrappers
      - ``rtl/hai_sram_64x256.sv``, ``rtl/hai_rf_64x64.sv``,
        ``rtl/hai_clock_gate.sv``, ``rtl/hai_sync.sv``
@@ -131,12 +132,12 @@ the hash. The scaling ``(h * S) >> 8`` needs no multiplier, since each of 40,
 shifted copies of ``h``.
 
 The ingress has two header slots. ``ioa_req_ready`` is a flip-flop that is set
-when at most one slot will be full in the next cycle. The issue decision of a
-cycle is known only about 875 ps into it, too late to reach the port within its
-budget, so the ready for cycle t + 1 is computed at the end of cycle t with
-that decision included. Since ready promises a free slot whatever issue
-decides in the cycle of acceptance, one-beat requests are accepted every cycle
-while issue keeps up.
+when at most one slot will be full in the next cycle and the ingress is not
+stopped (see Configuration). The issue decision of a cycle is known only about
+875 ps into it, too late to reach the port within its budget, so the ready for
+cycle t + 1 is computed at the end of cycle t with that decision included.
+Since ready promises a free slot whatever issue decides in the cycle of
+acceptance, one-beat requests are accepted every cycle while issue keeps up.
 
 Write data waits in the write-data FIFO until its line issues. The FIFO depth
 is the least at which writes at full rate never see ``ioa_req_ready`` low
@@ -253,16 +254,25 @@ Configuration
 
 Configuration packets arrive on ``mesh_cpl_*`` with their own kinds and their
 own credit, and the credit of every configuration packet is returned two
-cycles after it arrives. A write to a credit limit takes effect at once, as
-defined in Ceduna-HAI interface, Configuration registers.
+cycles after it arrives. A write to a credit limit or to ``control`` takes
+effect at once, as defined in Ceduna-HAI interface, Configuration registers.
 
-A write to a hash mask or the cluster mode goes to a shadow copy and sets the
-pending bit. The ingress then stops at the next request boundary, and the
-shadow copies are loaded together once the hash and issue stages are empty
-and no entry is valid. Completions and limit writes keep arriving meanwhile,
-because neither class of credit is held by a pending write. Requests waiting
-at issue can therefore always drain, and the load always happens. The pending
-bit can be read in ``status``.
+A write to a hash mask or the cluster mode changes only its shadow copy, so a
+new hash can take several packets without any request seeing part of it. A
+write to ``commit`` sets the pending bit. The ingress then stops at the next
+request boundary, and the shadow copies are loaded together once the hash and
+issue stages are empty and no entry is valid. A shadowed write that arrives
+in the load cycle or later stays in its shadow until the next commit.
+Completions and limit writes keep arriving meanwhile, because neither class of
+credit is held by a pending commit. Requests waiting at issue can therefore
+always drain, and the load always happens. The pending bit can be read in
+``status``.
+
+The ``enable`` bit of ``control`` resets to 0 and stops the ingress in the
+same way while it is 0. Since ``ioa_req_ready`` is registered, its flip-flop
+is fed from the values that ``pending`` and ``enable`` take at the next edge.
+Ready is therefore low from the first cycle in which either stops the
+ingress, and it stays high until the last beat of a write already started.
 
 A configuration read returns one beat on ``mesh_req_*`` ahead of any waiting
 line and needs no slice or channel credit. The per-entry valid, write,
@@ -292,10 +302,24 @@ interface, Credits.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer (``hai_sync``), and the synchronized
-reset is used synchronously everywhere, because no ASAP7 scan flip-flop has an
-asynchronous reset. The clock must therefore run during reset, and the internal
-reset follows ``rst_n`` two clock edges later on both its fall and its rise.
+``rst_n`` passes a two-flop synchronizer (``hai_sync``) and then a five-stage
+delay, whose output is the internal reset. The internal reset is used
+synchronously everywhere, because no ASAP7 scan flip-flop has an asynchronous
+reset. The clock must therefore run during reset, and the internal reset
+follows ``rst_n`` seven clock edges later on both its fall and its rise. The
+delay stages have no reset of their own.
+
+``mesh_hold`` is a flip-flop fed by the OR of the synchronizer output and the
+five delay stages. It rises four cycles before the internal reset and is low
+again in the second cycle after the internal reset's last cycle. The mesh
+stop registers it, so the last packet or credit return before the reset
+arrives in the first cycle of ``mesh_hold``. The longest work such a packet
+starts is a configuration read, which is registered at the port, answered by
+the configuration block and registered into the egress. Its response is on
+``mesh_req_*`` in the third cycle after arrival, the last cycle before the
+internal reset. No packet is therefore dropped by the reset, and none arrives
+while the block is in reset.
+
 The port behaviour during and after reset is given in Ceduna-HAI interface,
 Reset. A reset of this block alone has the following effect on its state.
 
@@ -312,6 +336,8 @@ Reset. A reset of this block alone has the following effect on its state.
      - zero
    * - slice and channel limits
      - zero, and no line issues until they are written
+   * - ``enable``
+     - 0, and no request is accepted until it is written
    * - hash masks, cluster mode, shadow copies
      - reset values, pending clear
    * - ``status``
@@ -323,23 +349,22 @@ Reset. A reset of this block alone has the following effect on its state.
 
 After reset the ingress drops beats until it sees a beat with beat index 0,
 so a write cut by the reset is never taken as a new request. Each dropped
-beat is counted in ``status``. A packet on ``mesh_cpl_*`` that arrives while
-the internal reset is asserted is dropped, and its credit is still returned
-two cycles later. Since the return pipes are not reset, the mesh stop keeps
-every credit across a reset of this block alone.
+beat is counted in ``status``. The credit-return pipes are not reset, so the
+mesh stop keeps every credit across a reset of this block alone.
 
-In the first cycle after the reset ends ``ioa_req_ready`` is high, and a beat
-with beat index 0 is accepted as a new request. A read accepted then waits at
-issue until the limits are written. A completion in that cycle finds no valid
-entry and is dropped as unexpected with its credit returned, and a
-configuration packet is handled normally.
+``ioa_req_ready`` stays low after reset until ``enable`` is written. The
+configuration agent first writes the masks and the mode, commits them and
+waits for ``pending`` to clear, and then sets ``enable``. No request is
+therefore hashed with the reset masks unless these are the ones committed.
+Configuration packets that the mesh stop held back during the reset arrive
+after it and are handled normally.
 
 Completions and credit returns of transactions lost in the reset are still in
-the mesh. Once the limits are set, such a completion could meet a new
+the mesh. Once the block is enabled, such a completion could meet a new
 transaction in the same entry, and such a credit return would free a credit
 that a new line holds. The configuration agent must therefore wait for the
-mesh to drain before it writes the limits again. Until then these arrivals
-find no entry and a used count of zero, and they are dropped and flagged in
+mesh to drain before it sets ``enable``. Until then these arrivals find no
+entry and a used count of zero, and they are dropped and flagged in
 ``status``.
 
 Scan and clock gating
@@ -429,7 +454,7 @@ Floorplan", section North Cap). Signal pins are on M5.
    * - other ``mesh_`` ports
      - south
      - middle 150 um
-     - 655
+     - 656
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - centre
@@ -538,7 +563,7 @@ leave bands of about 40 um to the north and south. The standard cells fill
 about 27% of the core area outside the macros, and this is the margin against
 the congestion expected in the macro channels.
 
-The north edge carries 1,156 signal pins and the south edge 1,202, one pin for
+The north edge carries 1,156 signal pins and the south edge 1,203, one pin for
 about every five M5 tracks on average. The die width holds about 4,440 M7
 tracks, of which about 1,480 are kept for the ring links.
 
