@@ -462,7 +462,7 @@ A read of a shadowed register returns the value in use, not the shadow.
        or continue a request
    * - 16
      - ``pending``
-     - read only: a shadowed write waits to be loaded
+     - read only: a commit waits for its shadows to load
    * - 63:17
      - reserved
      - zero
@@ -470,8 +470,10 @@ A read of a shadowed register returns the value in use, not the shadow.
 A write to ``status`` clears each sticky bit whose data bit is 1, and clears
 ``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
 
-Configuration packets take effect in arrival order. A write to a limit or to
-``control`` takes effect in the cycle after it arrives. A write to a shadowed
+Configuration packets take effect in arrival order. A packet arrives in the
+cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
+takes effect in the cycle after it arrives, and ``ioa_req_ready`` follows a
+change of ``enable`` or ``pending`` one cycle later. A write to a shadowed
 register changes only the shadow, so a hash change may take several packets.
 A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
 accepts no new request (a write already started completes), and once the hash
@@ -544,19 +546,24 @@ Reset
 ``rst_n`` passes a two-flop synchronizer and then a five-cycle delay, whose
 output is the internal reset. The internal reset is used synchronously, so
 ``clk`` must run during reset, and ``rst_n`` must stay low for at least two
-cycles. ``mesh_hold`` rises 4 cycles before the internal reset is asserted
-and falls 2 cycles after it ends, that is, it is low again in the second
-cycle after the last cycle in which the internal reset is asserted. The mesh
+cycles. The reset cycles below are the cycles in which the internal reset is
+asserted, so registers show their reset values from the cycle after the
+first. ``mesh_hold`` is high from 4 cycles before the first reset cycle, and
+is low again in the second cycle after the last. The mesh
 stop registers ``mesh_hold``: in each cycle that follows a cycle with
 ``mesh_hold`` high it starts no packet on ``mesh_cpl_*`` and returns no credit
 on ``mesh_slc_crd_*`` or ``mesh_chn_crd_*``, and keeps them until
-``mesh_hold`` is low. A packet that arrives in the first cycle of
-``mesh_hold`` is executed in full before the internal reset begins, including
-the response of a configuration read. No packet or credit therefore reaches
-the block while its logic is in reset.
+``mesh_hold`` is low. A configuration packet that arrives in the first cycle
+of ``mesh_hold`` is executed before the first reset cycle, and the response
+of a read leaves on ``mesh_req_*`` 3 cycles after the read arrives. A
+completion that arrives then is recorded and is lost with its transaction. No
+packet or credit therefore reaches the block while its logic is in reset.
 
-While the internal reset is asserted, and in the cycle it ends,
-``ioa_req_ready``, ``ioa_rsp_valid`` and ``mesh_req_valid`` are low. Every
+``ioa_req_ready`` is low in every reset cycle and in the cycle after the last,
+and then stays low until ``enable`` is set. ``ioa_rsp_valid`` and
+``mesh_req_valid`` are low from the second reset cycle to the cycle after the
+last. A beat that they offer in the first reset cycle was formed before the
+reset and is a normal beat. Every
 tracked transaction is lost, limits return to zero, ``enable`` to 0 and the
 masks to their reset values. Reset also clears the shadow registers and
 ``pending``. Every packet that arrived before the reset returns its credit two

@@ -179,6 +179,7 @@ module hai #(
   hai_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .reset_next    (reset_delay[3]),
     .scan_en       (scan_en),
     .ioa_req_valid (ioa_req_valid),
     .ioa_req_ready (ioa_req_ready),

@@ -1,6 +1,7 @@
 module hai_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reset_next,
   input  logic         scan_en,
 
   input  logic         ioa_req_valid,
@@ -147,8 +148,10 @@ module hai_ingress (
   // Ready promises room for one more beat in the next cycle. Four data slots
   // are the least for full-rate writes, because a beat waits three cycles from
   // its push to its line's issue and the pop of this cycle is counted.
+  // Ready drops with the reset's last delay stage, so that no beat is taken in
+  // the first reset cycle, whose logic is already being reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | reset_next) begin
       ioa_req_ready <= 1'b0;
     end else begin
       ioa_req_ready <= (slot_count_next <= 2'd1) & (fifo_count_next <= 3'd3) & ~(request_stop & ~open_next);
