@@ -472,8 +472,10 @@ A write to ``status`` clears each sticky bit whose data bit is 1, and clears
 
 Configuration packets take effect in arrival order. A packet arrives in the
 cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
-takes effect in the cycle after it arrives, and ``ioa_req_ready`` follows a
-change of ``enable`` or ``pending`` one cycle later. A write to a shadowed
+takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
+second cycle after a commit or a write of 0 to ``enable`` arrives, and a write
+of 1 to ``enable`` raises it from the second cycle after it arrives at the
+earliest. A write to a shadowed
 register changes only the shadow, so a hash change may take several packets.
 A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
 accepts no new request (a write already started completes), and once the hash
