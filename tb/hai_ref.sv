@@ -132,6 +132,11 @@ module hai_ref
   int version_loads;
   int packets_in_reset;
   int first_beats_delayed;
+  longint response_starts_held;
+  longint response_idle;
+  longint lifetime_sum;
+  longint lifetime_count;
+  longint occupancy_sum;
 
   initial begin
     edge_count = 0;
@@ -166,6 +171,11 @@ module hai_ref
     version_loads = 0;
     packets_in_reset = 0;
     first_beats_delayed = 0;
+    response_starts_held = 0;
+    response_idle = 0;
+    lifetime_sum = 0;
+    lifetime_count = 0;
+    occupancy_sum = 0;
     config_response_count = 0;
     arrived_data = 0;
     arrived_config = 0;
@@ -943,6 +953,8 @@ module hai_ref
     void'(responses.pop_front());
     round_trip_sum += edge_count - request.accept_edge;
     round_trip_count++;
+    lifetime_sum += edge_count - request.first_line_edge;
+    lifetime_count++;
     retire(request);
   endtask
 
@@ -1002,6 +1014,21 @@ module hai_ref
     end
   endtask
 
+  // idle response cycles
+  // A measurement, not a check. With ioa_rsp_ready high for the last few cycles, a cycle
+  // without a beat while the oldest complete read could have started is a start held on a
+  // read-buffer bank, since nothing else stops a response that has reached the head.
+  task automatic count_idle_response();
+    if (ioa_rsp_valid || beat_continues || ready_low_edge + 4 >= edge_count) return;
+    if (reset_seen && reset_end_edge + 8 >= edge_count) return;
+    if (responses.size() != 0 && responses[0].beats_taken == 0
+        && edge_count >= responses[0].last_completion_edge + 4) begin
+      response_starts_held++;
+    end else begin
+      response_idle++;
+    end
+  endtask
+
   // slice and channel credit returns
   task automatic take_credit_returns();
     int slice;
@@ -1040,6 +1067,7 @@ module hai_ref
       if (channel_used[channel] >= recent_channel_limit(channel, 0)) channel_short_edge[channel] = edge_count;
     end
     if (allocated_count >= TRACKER_MINIMUM) tracker_busy_edge = edge_count;
+    occupancy_sum += allocated_count;
     if (latest_version(edge_count) > committed_version) pending_edge = edge_count;
   endtask
 
@@ -1051,6 +1079,7 @@ module hai_ref
       take_mesh_request();
       take_request_beat();
       take_completion();
+      count_idle_response();
       take_response();
       check_first_beat_deadline();
       take_credit_returns();

@@ -386,11 +386,12 @@ module hai_tb;
   endtask
 
   // Lowering the mesh latency at full rate would leave a queue of completions that never drains,
-  // so the tuning starts below the target round trip and only raises the latency.
-  task automatic tune_round_trip(int target, int settle);
+  // so the tuning starts below the target round trip and only raises the latency. With a spread
+  // the average is noisy, so later passes close half the remaining gap over longer windows.
+  task automatic tune_round_trip(int target, int settle, int passes = 3);
     real average;
     int step;
-    for (int pass = 0; pass < 3; pass++) begin
+    for (int pass = 0; pass < passes; pass++) begin
       scoreboard.round_trip_sum = 0;
       scoreboard.round_trip_count = 0;
       wait_cycles(settle);
@@ -400,6 +401,7 @@ module hai_tb;
       end
       average = real'(scoreboard.round_trip_sum) / real'(scoreboard.round_trip_count);
       step = int'(real'(target) - average);
+      if (passes > 3 && pass > 0) step = (step + 1) / 2;
       if (step <= 0) return;
       mesh.latency = mesh.latency + step;
       wait_cycles(target + 20);
@@ -409,25 +411,47 @@ module hai_tb;
   task automatic measure_window(string prefix, int cycles, int target);
     longint lines_start;
     longint beats_start;
+    longint held_start;
+    longint idle_start;
+    longint lifetime_sum_start;
+    longint lifetime_count_start;
+    longint occupancy_start;
     longint start_cycle;
     real start_ns;
     real average;
+    real window;
     scoreboard.round_trip_sum = 0;
     scoreboard.round_trip_count = 0;
     lines_start = scoreboard.lines_issued;
     beats_start = scoreboard.response_beats;
+    held_start = scoreboard.response_starts_held;
+    idle_start = scoreboard.response_idle;
+    lifetime_sum_start = scoreboard.lifetime_sum;
+    lifetime_count_start = scoreboard.lifetime_count;
+    occupancy_start = scoreboard.occupancy_sum;
     start_cycle = cycle;
     start_ns = $realtime;
     wait_cycles(cycles);
+    window = real'(cycle - start_cycle);
     average = scoreboard.round_trip_count == 0 ? 0.0
             : real'(scoreboard.round_trip_sum) / real'(scoreboard.round_trip_count);
     $display("FIGURE %sreq_lines_per_kcycle %0d", prefix,
-             int'(real'(scoreboard.lines_issued - lines_start) * 1000.0 / real'(cycle - start_cycle)));
+             int'(real'(scoreboard.lines_issued - lines_start) * 1000.0 / window));
     $display("FIGURE %srsp_lines_per_kcycle %0d", prefix,
-             int'(real'(scoreboard.response_beats - beats_start) * 1000.0 / real'(cycle - start_cycle)));
+             int'(real'(scoreboard.response_beats - beats_start) * 1000.0 / window));
     $display("FIGURE %sround_trip_cycles %0.1f", prefix, average);
-    $display("NOTE %swindow of %0d cycles from %0.1f ns to %0.1f ns, target round trip %0d, mesh latency %0d",
-             prefix, cycle - start_cycle, start_ns, $realtime, target, mesh.latency);
+    $display("FIGURE %srsp_starts_held_per_kcycle %0.1f", prefix,
+             real'(scoreboard.response_starts_held - held_start) * 1000.0 / window);
+    $display("FIGURE %srsp_idle_per_kcycle %0.1f", prefix,
+             real'(scoreboard.response_idle - idle_start) * 1000.0 / window);
+    if (scoreboard.lifetime_count != lifetime_count_start) begin
+      $display("FIGURE %sentry_lifetime_cycles %0.1f", prefix,
+               real'(scoreboard.lifetime_sum - lifetime_sum_start) / real'(scoreboard.lifetime_count - lifetime_count_start));
+    end
+    $display("FIGURE %sentries_in_use %0.1f", prefix, real'(scoreboard.occupancy_sum - occupancy_start) / window);
+    $display("NOTE %swindow of %0d cycles from %0.1f ns to %0.1f ns, target round trip %0d, mesh latency %0d to %0d",
+             prefix, cycle - start_cycle, start_ns, $realtime, target, mesh.latency,
+             mesh.latency + mesh.latency_spread);
     if (prefix == "") begin
       $display("FIGURE window_start_ns %0.1f", start_ns);
       $display("FIGURE window_end_ns %0.1f", $realtime);
@@ -435,15 +459,33 @@ module hai_tb;
   endtask
 
   // sustained 256-byte reads
+  // With a spread every line's mesh latency is drawn on its own, uniform over the average
+  // plus or minus the spread, so completions of one read return out of order.
   task automatic test_workload();
     int round_trip;
+    int spread;
+    int window;
+    int average_latency;
+    string prefix;
     if (!$value$plusargs("round_trip=%d", round_trip)) round_trip = 250;
+    if (!$value$plusargs("spread=%d", spread)) spread = 0;
+    if (!$value$plusargs("window=%d", window)) window = 3000;
+    if (!$value$plusargs("latency=%d", average_latency)) average_latency = 0;
+    prefix = spread == 0 ? "" : $sformatf("spread%0d_", spread);
     set_limits(63, 63);
-    mesh.latency = round_trip - 40;
+    mesh.latency = round_trip - 40 - 2 * spread < 2 ? 2 : round_trip - 40 - 2 * spread;
+    mesh.latency_spread = 2 * spread;
     start_feed(3, 0);
     wait_cycles(round_trip + 40);
-    tune_round_trip(round_trip, 200);
-    measure_window("", 3000, round_trip);
+    if (average_latency > 0) begin
+      mesh.latency = average_latency - spread;
+      wait_cycles(2 * round_trip);
+    end else if (spread == 0) begin
+      tune_round_trip(round_trip, 200);
+    end else begin
+      tune_round_trip(round_trip, 600 + 8 * spread, 8);
+    end
+    measure_window(prefix, window, round_trip);
     stop_feed();
   endtask
 
@@ -1432,6 +1474,8 @@ module hai_tb;
     $display("NOTE first beats after more than 2 other completions to their banks %0d, worst %0d",
              scoreboard.contended_beats, scoreboard.contended_worst);
     $display("NOTE first beats delayed past 4 cycles by a held bank write: %0d", scoreboard.first_beats_delayed);
+    $display("NOTE response starts held on a bank for %0d cycles, response idle with no read complete for %0d cycles",
+             scoreboard.response_starts_held, scoreboard.response_idle);
     $display("NOTE same block: %0d read after write, %0d write after read, %0d write after write, %0d read after read",
              scoreboard.read_after_write, scoreboard.write_after_read, scoreboard.write_after_write,
              scoreboard.read_after_read);
