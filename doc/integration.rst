@@ -46,28 +46,31 @@ Reset
 -----
 
 ``rst_n`` is active low and asynchronous at the port. It passes a two-flop
-synchronizer, so the block enters reset two clock edges after ``rst_n`` falls
-and leaves it two edges after ``rst_n`` rises. A low pulse must span at least
-two rising edges of ``clk`` to be seen. While the block is in reset, the mesh
-stop may keep sending completions under credit. They are dropped and their
-credits are returned.
+synchronizer and a five-cycle delay, so the block enters reset seven clock
+edges after ``rst_n`` falls and leaves it seven edges after ``rst_n`` rises. A
+low pulse must span at least two rising edges of ``clk`` to be seen.
+``mesh_hold`` rises four cycles before the block enters reset and falls two
+cycles after it leaves. The mesh stop registers it and, while it is high,
+keeps its completions, configuration packets and slice and channel credit
+returns. These arrive after the reset instead of being lost in it.
 
-After a reset of this block alone, while the rest of the chip keeps running,
-the configuration agent brings the block back as follows.
+After reset the ingress takes no request until ``enable`` in ``control`` is
+set. After a reset of this block alone, while the rest of the chip keeps
+running, the configuration agent brings the block back as follows.
 
 #. Wait until the mesh has drained, that is, until every line that the block
    issued before the reset has completed and its slice and channel credits
    have come back. The block cannot see this itself.
 #. Clear the sticky bits of ``status``, which the drain may have set.
 #. Write the hash masks and cluster mode where they differ from their reset
-   values, and read ``status`` until ``pending`` is clear.
-#. Write the slice and channel limits. Lines issue from then on.
+   values, write ``commit``, and read ``status`` until ``pending`` is clear.
+#. Write the slice and channel limits.
+#. Set ``enable``. Requests are taken from then on.
 
-Requests that the I/O agent sends before the shadows load in step 3 are hashed
-with the reset values of the masks. Where the chip uses other masks, the I/O
-agent must be held back until the configuration agent has finished. After a
-reset of the whole chip there is nothing to drain, and the sequence starts at
-step 3.
+After a reset of the whole chip there is nothing to drain, and the sequence
+starts at step 3. A later change of the hash follows step 3 at any time. The
+ingress stops from the commit until the block has emptied and the new values
+have loaded, so every request is hashed wholly with the old or the new values.
 
 Credits
 -------

@@ -24,6 +24,7 @@ module fourstate_tb;
   logic [511:0] mesh_cpl_data = '0;
   logic         mesh_cpl_crd_rtn;
   logic         mesh_cfg_crd_rtn;
+  logic         mesh_hold;
   logic         scan_en = 1'b0;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
@@ -34,16 +35,16 @@ module fourstate_tb;
 
   // control outputs, sampled between edges once rst_n is high
   logic        checking = 1'b0;
-  int          unknown_cycles [6];
-  string       names [6] = '{"ioa_req_ready", "ioa_rsp_valid", "mesh_req_valid",
-                             "mesh_cpl_crd_rtn", "mesh_cfg_crd_rtn", "scan_out"};
-  logic [15:0] values [6];
+  int          unknown_cycles [7];
+  string       names [7] = '{"ioa_req_ready", "ioa_rsp_valid", "mesh_req_valid",
+                             "mesh_cpl_crd_rtn", "mesh_cfg_crd_rtn", "mesh_hold", "scan_out"};
+  logic [15:0] values [7];
 
   always @(negedge clk) begin
     if (checking) begin
       values = '{{15'd0, ioa_req_ready}, {15'd0, ioa_rsp_valid}, {15'd0, mesh_req_valid},
-                 {15'd0, mesh_cpl_crd_rtn}, {15'd0, mesh_cfg_crd_rtn}, scan_out};
-      for (int i = 0; i < 6; i++) begin
+                 {15'd0, mesh_cpl_crd_rtn}, {15'd0, mesh_cfg_crd_rtn}, {15'd0, mesh_hold}, scan_out};
+      for (int i = 0; i < 7; i++) begin
         if ($isunknown(values[i])) begin
           if (unknown_cycles[i] == 0) begin
             $display("unknown %s = %b at %0t", names[i], values[i], $time);
@@ -77,7 +78,7 @@ module fourstate_tb;
 
   initial begin
     $timeformat(-9, 2, " ns", 0);
-    wait_cycles(8);
+    wait_cycles(12);
     rst_n = 1'b1;
     checking = 1'b1;
     wait_cycles(16);
@@ -87,6 +88,7 @@ module fourstate_tb;
       configure(8'h10 + 8'(register), {4'd0, {10{6'd8}}});
     end
     configure(8'h14, {16'd0, {8{6'd8}}});
+    configure(8'h0f, 64'd1);
 
     // one-line read
     @(negedge clk);
@@ -135,7 +137,7 @@ module fourstate_tb;
 
     checking = 1'b0;
     failures = 0;
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       $display("%-17s unknown in %0d cycles", names[i], unknown_cycles[i]);
       failures += unknown_cycles[i];
     end

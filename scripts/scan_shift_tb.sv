@@ -27,6 +27,7 @@ module scan_shift_tb;
   logic [511:0] mesh_cpl_data = '0;
   logic         mesh_cpl_crd_rtn;
   logic         mesh_cfg_crd_rtn;
+  logic         mesh_hold;
   logic         scan_en = 1'b1;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;

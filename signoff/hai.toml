@@ -70,4 +70,4 @@ reason = "in shift the synchronizer's flops are scan flops that take scan data t
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the port and enters the two flops of hai_sync, whose output is the synchronous reset"
+reason = "rst_n is asynchronous at the port and enters the two flops of hai_sync, whose output is delayed five cycles to become the synchronous reset"
