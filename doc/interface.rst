@@ -334,5 +334,4 @@ never stalls. A response starts only when the first bank that it reads has at
 most one slot full, every later bank that it reads has at most one slot full
 and none of its own lines is still in a slot. Its beats then leave back to
 back. A response whose start waits on the slots is delayed by contention, and
-the 6-cycle limit does not apply to it. In a stream of four-line reads whose
-completions return in any order, no start waits on the slots.
+the 6-cycle limit does not apply to it.
