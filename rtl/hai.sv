@@ -122,16 +122,16 @@ module hai #(
   logic pipeline_idle;
 
   // read buffer
-  logic             rdbuf_write_offered;
-  logic             rdbuf_write_valid;
-  logic [1:0]       rdbuf_write_bank;
-  logic [5:0]       rdbuf_write_address;
-  logic [511:0]     rdbuf_write_data;
-  logic             rdbuf_read_valid;
-  logic [1:0]       rdbuf_read_bank;
-  logic [5:0]       rdbuf_read_address;
-  logic [3:0][511:0] rdbuf_read_data;
-  logic [3:0]       rdbuf_bank_held;
+  logic                 rdbuf_write_valid;
+  logic [1:0]           rdbuf_write_bank;
+  logic [5:0]           rdbuf_write_address;
+  logic [511:0]         rdbuf_write_data;
+  logic                 rdbuf_read_valid;
+  logic [1:0]           rdbuf_read_bank;
+  logic [5:0]           rdbuf_read_address;
+  logic [3:0][511:0]    rdbuf_read_data;
+  logic [3:0][1:0]      rdbuf_slot_valid;
+  logic [3:0][1:0][5:0] rdbuf_slot_address;
 
   // ready queue
   logic       ready_push_valid;
@@ -361,7 +361,6 @@ module hai #(
     .cfg_addr            (cfg_addr),
     .cfg_tag             (cfg_tag),
     .cfg_wdata           (cfg_wdata),
-    .rdbuf_write_offered (rdbuf_write_offered),
     .rdbuf_write_valid   (rdbuf_write_valid),
     .rdbuf_write_bank    (rdbuf_write_bank),
     .rdbuf_write_address (rdbuf_write_address),
@@ -386,7 +385,8 @@ module hai #(
     .read_bank     (rdbuf_read_bank),
     .read_address  (rdbuf_read_address),
     .read_data     (rdbuf_read_data),
-    .bank_held     (rdbuf_bank_held)
+    .slot_valid    (rdbuf_slot_valid),
+    .slot_address  (rdbuf_slot_address)
   );
 
   hai_rsp #(
@@ -397,15 +397,14 @@ module hai #(
     .scan_en             (scan_en),
     .ready_push_valid    (ready_push_valid),
     .ready_push_entry    (ready_push_entry),
-    .rdbuf_write_offered (rdbuf_write_offered),
-    .rdbuf_write_bank    (rdbuf_write_bank),
     .entry_length        (entry_length),
     .entry_error         (entry_error),
     .rdbuf_read_valid    (rdbuf_read_valid),
     .rdbuf_read_bank     (rdbuf_read_bank),
     .rdbuf_read_address  (rdbuf_read_address),
     .rdbuf_read_data     (rdbuf_read_data),
-    .rdbuf_bank_held     (rdbuf_bank_held),
+    .rdbuf_slot_valid    (rdbuf_slot_valid),
+    .rdbuf_slot_address  (rdbuf_slot_address),
     .hdr_rf_ren          (hdr_rf_ren),
     .hdr_rf_raddr        (hdr_rf_raddr),
     .hdr_rf_rdata        (hdr_rf_rdata),

@@ -29,7 +29,6 @@ module hai_cpl (
   output logic [7:0]       cfg_tag,
   output logic [63:0]      cfg_wdata,
 
-  output logic             rdbuf_write_offered,
   output logic             rdbuf_write_valid,
   output logic [1:0]       rdbuf_write_bank,
   output logic [5:0]       rdbuf_write_address,
@@ -141,7 +140,6 @@ module hai_cpl (
   assign cpl_unexpected = data_valid && !expected;
 
   // line k of entry e goes to bank (k + e) mod 4 at address e
-  assign rdbuf_write_offered = data_valid && !write_ack;
   assign rdbuf_write_valid = read_accepted;
   assign rdbuf_write_bank = line + entry[1:0];
   assign rdbuf_write_address = entry;
@@ -153,7 +151,7 @@ module hai_cpl (
   assign sts_rf_wdata = {4{poison, status}};
   assign sts_rf_wmask = 64'hffff << {line, 4'd0};
 
-  // the line is in its bank or holding register at the same edge as the push
+  // the line is in its bank or a holding slot at the same edge as the push
   assign ready_push_valid = read_accepted && cpl_done_last;
   assign ready_push_entry = entry;
 

@@ -1,28 +1,35 @@
 module hai_rdbuf (
-  input  logic               clk,
-  input  logic               rst,
-  input  logic               scan_en,
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
 
-  input  logic               write_valid,
-  input  logic [1:0]         write_bank,
-  input  logic [5:0]         write_address,
-  input  logic [511:0]       write_data,
+  input  logic                 write_valid,
+  input  logic [1:0]           write_bank,
+  input  logic [5:0]           write_address,
+  input  logic [511:0]         write_data,
 
-  input  logic               read_valid,
-  input  logic [1:0]         read_bank,
-  input  logic [5:0]         read_address,
-  output logic [3:0][511:0]  read_data,
+  input  logic                 read_valid,
+  input  logic [1:0]           read_bank,
+  input  logic [5:0]           read_address,
+  output logic [3:0][511:0]    read_data,
 
-  output logic [3:0]         bank_held
+  output logic [3:0][1:0]      slot_valid,
+  output logic [3:0][1:0][5:0] slot_address
 );
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic         write_here;
     logic         read_here;
-    logic         hold_write;
-    logic         hold_clk;
-    logic [5:0]   held_address;
-    logic [511:0] held_data;
+    logic         drain;
+    logic         push;
+    logic         load_first;
+    logic         load_second;
+    logic         first_clk;
+    logic         second_clk;
+    logic [5:0]   first_address;
+    logic [511:0] first_data;
+    logic [5:0]   second_address;
+    logic [511:0] second_data;
     logic         macro_enable;
     logic         macro_write;
     logic [5:0]   macro_address;
@@ -31,37 +38,60 @@ module hai_rdbuf (
     assign write_here = write_valid && write_bank == bank;
     assign read_here = read_valid && read_bank == bank;
 
-    // clash rule
-    // An empty holding register lets the read win and takes the write. A full one always
-    // drains into the bank, and the response side issues no read to the bank meanwhile.
-    assign hold_write = write_here && (bank_held[bank] || read_here);
+    // slot rule
+    // Without a read the oldest slot writes the bank, so the occupancy rises only in a cycle
+    // with a read. The response side reads a bank only while its second slot is empty, so a
+    // push always finds room.
+    assign drain = !read_here && slot_valid[bank][0];
+    assign push = write_here && (read_here || slot_valid[bank][0]);
+
+    // The first slot always holds the oldest line, so the bank's data input chooses only
+    // between it and the arriving write. A drain with both slots full moves the second down.
+    assign load_first = drain ? slot_valid[bank][1] || push : push && !slot_valid[bank][0];
+    assign load_second = push && (drain ? slot_valid[bank][1] : slot_valid[bank][0]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        bank_held[bank] <= 1'b0;
+        slot_valid[bank] <= 2'b00;
       end else begin
-        bank_held[bank] <= hold_write;
+        slot_valid[bank][0] <= load_first || (slot_valid[bank][0] && !drain);
+        slot_valid[bank][1] <= load_second || (slot_valid[bank][1] && !drain);
       end
     end
 
-    // holding register
-    hai_clock_gate u_hold_gate (
+    // holding slots
+    hai_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (hold_write),
+      .enable      (load_first),
       .test_enable (scan_en),
-      .gated_clk   (hold_clk)
+      .gated_clk   (first_clk)
     );
 
-    always_ff @(posedge hold_clk) begin
-      held_address <= write_address;
-      held_data <= write_data;
+    always_ff @(posedge first_clk) begin
+      first_address <= slot_valid[bank][1] ? second_address : write_address;
+      first_data <= slot_valid[bank][1] ? second_data : write_data;
     end
 
+    hai_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (load_second),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_address <= write_address;
+      second_data <= write_data;
+    end
+
+    assign slot_address[bank][0] = first_address;
+    assign slot_address[bank][1] = second_address;
+
     // bank port
-    assign macro_enable = bank_held[bank] || read_here || write_here;
-    assign macro_write = bank_held[bank] || !read_here;
-    assign macro_address = bank_held[bank] ? held_address : read_here ? read_address : write_address;
-    assign macro_data = bank_held[bank] ? held_data : write_data;
+    assign macro_enable = read_here || slot_valid[bank][0] || write_here;
+    assign macro_write = !read_here;
+    assign macro_address = read_here ? read_address : slot_valid[bank][0] ? first_address : write_address;
+    assign macro_data = slot_valid[bank][0] ? first_data : write_data;
 
     hai_sram_64x256 u_low (
       .clk          (clk),
@@ -81,7 +111,14 @@ module hai_rdbuf (
       .read_data    (read_data[bank][511:256])
     );
 
-    read_while_held : assert property (@(posedge clk) disable iff (rst) !(read_here && bank_held[bank]));
+    // slot checks
+    read_while_full : assert property (@(posedge clk) disable iff (rst) !(read_here && slot_valid[bank][1]));
+    second_without_first : assert property (@(posedge clk) disable iff (rst) !(slot_valid[bank][1] && !slot_valid[bank][0]));
+
+    // An address of a bank holds one line of one entry, so a read that matches a full slot
+    // would return that line's old contents.
+    read_of_held_line : assert property (@(posedge clk) disable iff (rst)
+      !(read_here && ((slot_valid[bank][0] && first_address == read_address) || (slot_valid[bank][1] && second_address == read_address))));
   end
 
 endmodule

@@ -1,43 +1,41 @@
 module hai_rsp #(
   parameter int TRACKER_ENTRIES = 64
 ) (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 scan_en,
 
-  input  logic              ready_push_valid,
-  input  logic [5:0]        ready_push_entry,
+  input  logic                 ready_push_valid,
+  input  logic [5:0]           ready_push_entry,
 
-  input  logic              rdbuf_write_offered,
-  input  logic [1:0]        rdbuf_write_bank,
+  input  logic [63:0][1:0]     entry_length,
+  input  logic [63:0]          entry_error,
 
-  input  logic [63:0][1:0]  entry_length,
-  input  logic [63:0]       entry_error,
+  output logic                 rdbuf_read_valid,
+  output logic [1:0]           rdbuf_read_bank,
+  output logic [5:0]           rdbuf_read_address,
+  input  logic [3:0][511:0]    rdbuf_read_data,
+  input  logic [3:0][1:0]      rdbuf_slot_valid,
+  input  logic [3:0][1:0][5:0] rdbuf_slot_address,
 
-  output logic              rdbuf_read_valid,
-  output logic [1:0]        rdbuf_read_bank,
-  output logic [5:0]        rdbuf_read_address,
-  input  logic [3:0][511:0] rdbuf_read_data,
-  input  logic [3:0]        rdbuf_bank_held,
-
-  output logic              hdr_rf_ren,
-  output logic [5:0]        hdr_rf_raddr,
+  output logic                 hdr_rf_ren,
+  output logic [5:0]           hdr_rf_raddr,
   // verilator lint_off UNUSEDSIGNAL
   // only the tag of the stored request header is returned
-  input  logic [63:0]       hdr_rf_rdata,
+  input  logic [63:0]          hdr_rf_rdata,
   // verilator lint_on UNUSEDSIGNAL
 
-  output logic              sts_rf_ren,
-  output logic [5:0]        sts_rf_raddr,
-  input  logic [63:0]       sts_rf_rdata,
+  output logic                 sts_rf_ren,
+  output logic [5:0]           sts_rf_raddr,
+  input  logic [63:0]          sts_rf_rdata,
 
-  output logic              ioa_rsp_valid,
-  input  logic              ioa_rsp_ready,
-  output logic [63:0]       ioa_rsp_hdr,
-  output logic [511:0]      ioa_rsp_data,
+  output logic                 ioa_rsp_valid,
+  input  logic                 ioa_rsp_ready,
+  output logic [63:0]          ioa_rsp_hdr,
+  output logic [511:0]         ioa_rsp_data,
 
-  output logic              rsp_retire_valid,
-  output logic [5:0]        rsp_retire_entry
+  output logic                 rsp_retire_valid,
+  output logic [5:0]           rsp_retire_entry
 );
 
   localparam int QueueDepth = TRACKER_ENTRIES;
@@ -95,8 +93,9 @@ module hai_rsp #(
   logic [1:0] current_bank;
   logic [1:0] current_length;
   logic       current_last;
-  logic [3:0] bank_stays_held;
-  logic       later_bank_held;
+  logic [3:0] banks_read;
+  logic [3:0] bank_full;
+  logic       line_in_slot;
   logic       bank_ready;
   logic       next_entry;
 
@@ -105,23 +104,26 @@ module hai_rsp #(
   assign current_last = current_line == current_length;
 
   // start rule
-  // At most one holding register is full at a time, and one that gets no write this cycle is
-  // empty from the next cycle on, since the reads of the response go to the other banks first.
-  // So a response starts only when its first bank is free and no later bank of it stays held;
-  // its reads then never wait, and beats of one response leave back to back.
+  // A bank's occupancy cannot rise without a read, and a response reads each of its banks
+  // once. So a response that starts with at most one slot full in each bank it reads, and
+  // with none of its own lines in a slot, reads its later banks without waiting.
   always_comb begin
-    later_bank_held = 1'b0;
-    for (int bank = 0; bank < 4; bank++) begin
-      bank_stays_held[bank] = rdbuf_bank_held[bank] && rdbuf_write_offered && rdbuf_write_bank == 2'(bank);
-    end
-    for (int offset = 1; offset < 4; offset++) begin
+    banks_read = 4'b0000;
+    line_in_slot = 1'b0;
+    for (int offset = 0; offset < 4; offset++) begin
       if (2'(offset) <= current_length) begin
-        later_bank_held = later_bank_held | bank_stays_held[current_bank + 2'(offset)];
+        banks_read[current_entry[1:0] + 2'(offset)] = 1'b1;
+      end
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_full[bank] = rdbuf_slot_valid[bank][1];
+      for (int slot = 0; slot < 2; slot++) begin
+        line_in_slot = line_in_slot | (rdbuf_slot_valid[bank][slot] && rdbuf_slot_address[bank][slot] == current_entry);
       end
     end
   end
 
-  assign bank_ready = current_line != 2'd0 || !(rdbuf_bank_held[current_bank] || later_bank_held);
+  assign bank_ready = current_line != 2'd0 || !((|(banks_read & bank_full)) || line_in_slot);
 
   // The room check ignores this cycle's departure, so the skid buffer covers the three
   // beats that the output register can still receive after ioa_rsp_ready falls.
