@@ -53,7 +53,7 @@ Units
      - completion decode and check, bank write, entry update, credit return
    * - read buffer
      - ``rtl/hai_rdbuf.sv``
-     - eight 64x256 macros as four banks, write holding registers
+     - eight 64x256 macros as four banks, two write holding slots a bank
    * - response
      - ``rtl/hai_rsp.sv``
      - ready queue, bank read sequence, four-way bank mux, output skid
@@ -196,27 +196,93 @@ and the rotation by entry spreads a stream of one-line reads over all four
 banks, where a fixed mapping by line would put both the write and the read of
 every such line on bank 0.
 
-Completions write a bank while the response path reads lines of one entry in
-order, one per cycle. A bank can therefore be asked for a write and a read in
-the same cycle. Each bank has a one-line write holding register, and a clash
-is settled as follows.
+Completions write a bank while the response path reads the lines of one entry
+in order, one per cycle, so a bank can be asked for a write and a read in the
+same cycle. Each bank has two write holding slots, which keep their lines in
+arrival order. The bank port is used as follows in each cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 36 32 32
 
-   * - holding register
-     - outcome of a clash
-   * - empty
-     - the read wins and the write goes into the holding register
-   * - full
-     - the held write is done and the read waits one cycle
+   * - cycle
+     - bank port
+     - arriving write
+   * - with a read of the bank
+     - read
+     - goes into a slot
+   * - without a read, a slot full
+     - oldest slot written
+     - goes into a slot
+   * - without a read, both slots empty
+     - arriving write written
+     - written at once
 
-The completion path never stalls. A read of a line that is still in a holding
-register waits until that line is written. A read entry joins the response
-ready queue only once the data of its last line is in its bank or in the
-bank's holding register. The testbench measures how often a read waits, and a
-second holding slot is added only if the throughput figures call for it.
+Without a read the number of full slots therefore never rises. The response
+path reads a bank only while at most one of its slots is full, so an arriving
+write always finds a free slot and the completion path never stalls. The
+oldest line is always kept in the first slot, and a cycle that writes the bank
+with both slots full moves the second slot into the first. The data input of
+the macros then chooses only between the first slot and the arriving write,
+which keeps the multiplexer in the congested macro channel at two ways.
+
+A response starts only when every bank that it reads has at most one slot
+full and none of its own lines is in a slot. A full slot of a bank at address
+e holds a line of entry e, so the second test compares the entry with the
+address of every full slot. A response reads each of its banks once and no
+bank fills without a read, so both tests still hold when its later lines are
+read, and its beats leave back to back. A read entry joins the response ready
+queue once the data of its last line is in its bank or in a slot.
+
+No bank is read between the last read of one response and the start of the
+next, and in that time each bank writes one line a cycle from its slots. A
+line of the waiting response is then in its bank at most two cycles after it
+arrives, and a bank stays with both slots full only while a completion reaches
+it in every cycle. With at most two completions of other entries to its banks,
+as in the latency limit of Ceduna-HAI interface, Latency, a start therefore
+waits at most two cycles on the slots, and the first beat is still offered
+within six cycles of the last completion.
+
+One holding register a bank was enough while the lines of a read completed in
+order. With each line's mesh latency drawn on its own, line 3 of entry e and
+line 0 of entry e + 3 often met on one bank at an entry boundary, the next
+start waited on the held write, and the response port lost the cycle. The
+table gives the testbench's workload run (256-byte reads, 160-cycle target
+round trip, seeds 1 to 3, 10,000-cycle window) against the spread of the line
+latency about its average.
+
+.. list-table:: Response lines per 1000 cycles
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - spread (cycles)
+     - one holding register
+     - two slots
+     - round trip with two slots (cycles)
+   * - 0
+     - 1000
+     - 1000
+     - 160
+   * - 20
+     - 959 to 965
+     - 999 to 1000
+     - 164 to 167
+   * - 40
+     - 958 to 960
+     - 999 to 1000
+     - 167 to 170
+   * - 80
+     - 955 to 960
+     - 985 to 987
+     - 173 to 174
+
+With two slots a start waits on a bank in about one cycle of every 1000. At a
+spread of 80 cycles the slowest of the four lines holds each entry for about
+160 cycles, the most that 40 entries allow at full rate (see Throughput and
+latency margins), so the remaining loss is the tracker's. The second slot adds
+519 flip-flops to each bank (a 512-bit line, its 6-bit address and a valid
+bit), 2,076 in all, with one clock gate a bank and a 518-bit two-way
+multiplexer in front of the first slot.
 
 Response path
 -------------
@@ -517,9 +583,9 @@ Flip-flops and cells
    * - write-data FIFO
      - four 512-bit slots and pointers
      - 2,060
-   * - holding registers
-     - four lines with address and valid
-     - 2,100
+   * - holding slots
+     - four banks of two lines with address and valid
+     - 4,150
    * - response skid
      - three beats of 512 data and 64 header bits with valid
      - 1,730
@@ -539,8 +605,8 @@ Flip-flops and cells
      - two header slots, two hash stage registers
      - 330
 
-The groups add up to about 12,500 flip-flops. The plan's estimate is about
-14,000, and the difference is kept as margin for registers not listed. With
+The groups add up to about 14,550 flip-flops, a little above the plan's
+estimate of about 14,000, which was made with one holding register a bank. With
 about 38,000 other cells after placement the block has about 52,000
 instances. Each tracker entry costs about 150 cells. The cell count is taken
 at first synthesis, and ``TRACKER_ENTRIES`` is then set within 40 to 64 to
