@@ -330,8 +330,257 @@ slots. A completion that meets a read of its bank, or finds an earlier
 completion of that bank still in a slot, waits in a slot, and the slots write
 the bank in arrival order in cycles without a read. A read of a bank is
 issued only while at most one of its slots is full, so the completion path
-never stalls. A response starts only when the first bank that it reads has at
-most one slot full, every later bank that it reads has at most one slot full
-and none of its own lines is still in a slot. Its beats then leave back to
-back. A response whose start waits on the slots is delayed by contention, and
+never stalls. A response starts only when no bank that it reads has both
+slots full and none of its own lines is still in a slot. Its beats then leave
+back to back. A stream of completions that all write one bank can keep both of
+its slots full and delay the responses that read it. This is contention, and
 the 6-cycle limit does not apply to it.
+
+Hashing
+-------
+
+Each line address ``A`` (bits 45:6, 40 bits) is hashed with parity folds
+``p(M) = ^(A & M)`` against configured 40-bit masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - value
+     - rule
+   * - slice hash ``h``
+     - 8 bits, bit i is ``p(slice_mask[i])``
+   * - cluster ``k``
+     - 2 bits, bit i is ``p(cluster_mask[i])``, then bits above the mode's
+       width are cleared (one cluster: 0 bits, two: 1 bit, four: 2 bits)
+   * - slice in cluster
+     - ``(h * S) >> 8`` with S = 40, 20 or 10 slices per cluster
+   * - channel in cluster
+     - 3 bits, bit i is ``p(channel_mask[i])``, of which the low log2(C) bits
+       are kept, with C = 8, 4 or 2 channels per cluster
+   * - slice
+     - ``k * S + slice in cluster``
+   * - channel
+     - ``k * C + channel in cluster``
+
+Cluster mode 0 is one cluster, 1 is two clusters and 2 is four clusters. Mode
+3 is taken as mode 2.
+
+Configuration registers
+-----------------------
+
+Registers are 64 bits wide and addressed by 8-bit word addresses. A read of an
+address not listed returns zero, and a write to it is ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 10 56
+
+   * - address
+     - register
+     - access
+     - contents
+   * - 0x00 to 0x07
+     - ``slice_mask[i]``
+     - shadowed
+     - bits 39:0, mask of slice hash bit i; reset value selects address bits
+       6+i, 14+i, 22+i and 30+i
+   * - 0x08 to 0x0a
+     - ``channel_mask[i]``
+     - shadowed
+     - bits 39:0, mask of channel bit i; reset value selects address bits
+       8+i, 16+i, 24+i and 32+i
+   * - 0x0b to 0x0c
+     - ``cluster_mask[i]``
+     - shadowed
+     - bits 39:0, mask of cluster bit i; reset value selects address bits
+       12+i, 20+i, 28+i and 36+i
+   * - 0x0d
+     - ``cluster_mode``
+     - shadowed
+     - bits 1:0, reset value 0
+   * - 0x0e
+     - ``commit``
+     - write only
+     - a write with any data sets ``pending``; reads return zero
+   * - 0x0f
+     - ``control``
+     - at once
+     - bit 0 ``enable``, the ingress takes requests only while it is 1;
+       reset 0
+   * - 0x10 to 0x13
+     - ``slice_limit``
+     - at once
+     - ten 6-bit limits a register, slice 10n+j in bits 6j+5:6j; reset 0
+   * - 0x14
+     - ``channel_limit``
+     - at once
+     - eight 6-bit limits, channel j in bits 6j+5:6j; reset 0
+   * - 0x20
+     - ``status``
+     - see below
+     - sticky error bits, dropped-beat count, pending bit
+   * - 0x21
+     - ``entry_valid``
+     - read only
+     - bit e is entry e's valid bit
+   * - 0x22
+     - ``entry_write``
+     - read only
+     - bit e is entry e's write bit
+   * - 0x23
+     - ``entry_relaxed``
+     - read only
+     - bit e is entry e's relaxed-ordering bit
+   * - 0x24
+     - ``entry_error``
+     - read only
+     - bit e is entry e's error bit
+
+Entries at or above ``TRACKER_ENTRIES`` read as zero in the entry vectors. An
+entry that is not valid keeps the write, relaxed and error bits of its last
+request, and after reset every bit of the four vectors reads zero.
+A read of a shadowed register returns the value in use, not the shadow.
+
+.. list-table:: ``status`` (0x20)
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - bits
+     - field
+     - meaning
+   * - 0
+     - ``unexpected_cpl``
+     - sticky: a data completion named no live transaction, its kind did
+       not match the entry, or its line was already done
+   * - 1
+     - ``slice_return_error``
+     - sticky: a slice credit return found used at zero or named a slice
+       above 39
+   * - 2
+     - ``channel_return_error``
+     - sticky: a channel credit return found used at zero
+   * - 15:8
+     - ``dropped_beats``
+     - saturating count of request beats dropped because they did not start
+       or continue a request
+   * - 16
+     - ``pending``
+     - read only: a commit waits for its shadows to load
+   * - 63:17
+     - reserved
+     - zero
+
+A write to ``status`` clears each sticky bit whose data bit is 1, and clears
+``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
+
+Configuration packets take effect in arrival order. A packet arrives in the
+cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
+takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
+second cycle after a commit or a write of 0 to ``enable`` arrives, and a write
+of 1 to ``enable`` raises it from the second cycle after it arrives at the
+earliest. A write to a shadowed
+register changes only the shadow, so a hash change may take several packets.
+A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
+accepts no new request (a write already started completes), and once the hash
+and issue stages are empty and no entry is valid, all shadows load together
+and ``pending`` clears. A shadowed write that arrives in the load cycle or
+later stays in the shadow until the next commit. Traffic that was accepted
+before the commit is therefore hashed with the old values, and traffic
+accepted after the load with the new ones. A request accepted in the cycle
+after the commit arrives, while ``ioa_req_ready`` still reflects the state
+before it, also uses the old values.
+
+While ``enable`` is 0 the ingress likewise accepts no new request, and a write
+already started completes. After reset the configuration agent writes the
+masks and the mode, commits them, and then sets ``enable``. The limits can be
+armed before or after ``enable``. Requests are therefore never hashed with the
+reset masks unless these are the ones committed. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
+of any line waiting to issue and needs no slice or channel credit.
+
+Ordering and hazards
+--------------------
+
+The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
+256-byte block always share line 0, so hazards are tracked per block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - read after write, same block
+     - the read waits until the write has retired (every line acknowledged),
+       so it returns the written data
+   * - write after read, same block
+     - the write waits until the read has retired (its last response beat
+       taken), so the read never returns the later data
+   * - write after write, same block
+     - the second waits until the first has retired, so lines reach the mesh
+       in request order
+   * - read after read, same block
+     - no hazard, the order is free
+   * - different blocks
+     - no hazard, the order of completions and responses is free
+   * - issue order
+     - requests issue in acceptance order; a request that waits holds every
+       request behind it
+   * - response order
+     - reads respond in the order in which their last line completed, not in
+       request order; the tag tells them apart
+   * - bank clash in the read buffer
+     - never visible at the ports; held bank writes delay a response by at
+       most the two cycles allowed in the latency limit
+   * - configuration against traffic
+     - limits apply to the next issue decision; masks and cluster mode apply
+       only to requests accepted after ``pending`` clears
+   * - reset against traffic
+     - see Reset
+
+A write retires when its last line is acknowledged. A read retires when its
+last response beat is taken.
+
+Completions that name an entry that is not valid, whose kind does not match
+the entry's write bit, whose line is above the entry's length, or whose line
+is already done, are dropped and set ``unexpected_cpl``. Their credit is still
+returned.
+
+Reset
+-----
+
+``rst_n`` passes a two-flop synchronizer and then a five-cycle delay, whose
+output is the internal reset. The internal reset is used synchronously, so
+``clk`` must run during reset, and ``rst_n`` must stay low for at least two
+cycles. The reset cycles below are the cycles in which the internal reset is
+asserted, so registers show their reset values from the cycle after the
+first. ``mesh_hold`` is high from 4 cycles before the first reset cycle, and
+is low again in the second cycle after the last. The mesh
+stop registers ``mesh_hold``: in each cycle that follows a cycle with
+``mesh_hold`` high it starts no packet on ``mesh_cpl_*`` and returns no credit
+on ``mesh_slc_crd_*`` or ``mesh_chn_crd_*``, and keeps them until
+``mesh_hold`` is low. A configuration packet that arrives in the first cycle
+of ``mesh_hold`` is executed before the first reset cycle, and the response
+of a read leaves on ``mesh_req_*`` 3 cycles after the read arrives. A
+completion that arrives then is recorded and is lost with its transaction. No
+packet or credit therefore reaches the block while its logic is in reset.
+
+``ioa_req_ready`` is low in every reset cycle and in the cycle after the last,
+and then stays low until ``enable`` is set. ``ioa_rsp_valid`` and
+``mesh_req_valid`` are low from the second reset cycle to the cycle after the
+last. A beat that they offer in the first reset cycle was formed before the
+reset and is a normal beat. Every
+tracked transaction is lost, limits return to zero, ``enable`` to 0 and the
+masks to their reset values. Reset also clears the shadow registers and
+``pending``. Every packet that arrived before the reset returns its credit two
+cycles after it arrived, since the return pipe is not reset.
+
+After reset the ingress drops beats until it sees one with ``beat`` 0, so a
+write cut by the reset is never taken as a new request. Each dropped beat
+counts in ``dropped_beats``. After a reset of this block alone the
+configuration agent must wait for the mesh to drain before it sets
+``enable``, since completions of lost transactions are still in flight and
+would be taken by a new request that reuses their entry. Until then they are
+dropped as unexpected. Configuration packets that the mesh stop held during
+the reset arrive after it and are executed, but no request is accepted before
+``enable`` is set.
