@@ -28,17 +28,17 @@
     "seconds": 2,
     "plusargs": [
       "+test=workload +round_trip=160",
-      "+test=short",
+      "+test=workload +round_trip=160 +spread=40",
+      "+test=short,writes",
       "+test=bank",
-      "+test=writes",
-      "+test=mix +seed=1",
+      "+test=mix,backpressure +seed=1",
       "+test=hazards",
       "+test=credits",
-      "+test=clusters",
+      "+test=hash_change",
       "+test=reset",
-      "+test=backpressure",
-      "+test=errors",
-      "+test=config"
+      "+test=reset_hash",
+      "+test=reset_packets",
+      "+test=errors,config"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,7 +13,8 @@ module hai_mesh
   output logic [63:0] mesh_cpl_hdr,
   output logic [511:0] mesh_cpl_data,
   input logic mesh_cpl_crd_rtn,
-  input logic mesh_cfg_crd_rtn
+  input logic mesh_cfg_crd_rtn,
+  input logic mesh_hold
 );
 
   typedef struct {
@@ -32,6 +33,8 @@ module hai_mesh
   longint edge_count;
   int errors;
   bit enabled;
+  bit hold_registered;
+  int held_cycles;
 
   // behaviour set by the tests
   int latency;
@@ -56,6 +59,7 @@ module hai_mesh
   int extra_channel_returns [$];
   logic [63:0] config_response_headers [$];
   logic [63:0] config_response_values [$];
+  longint config_response_edges [$];
   int data_credits;
   int config_credits;
   longint credit_due [$];
@@ -69,6 +73,8 @@ module hai_mesh
     edge_count = 0;
     errors = 0;
     enabled = 0;
+    hold_registered = 1;
+    held_cycles = 0;
     latency = 20;
     latency_spread = 0;
     poison_percent = 0;
@@ -129,6 +135,7 @@ module hai_mesh
     if (kind == MESH_CONFIG_RESPONSE) begin
       config_response_headers.push_back(mesh_req_hdr);
       config_response_values.push_back(mesh_req_data[63:0]);
+      config_response_edges.push_back(edge_count);
       return;
     end
     if (kind == 2'd3) return;
@@ -181,7 +188,8 @@ module hai_mesh
       mesh_cpl_hdr = random.next();
       mesh_cpl_data = random.line();
     end
-    if (config_packets.size() != 0 && config_credits > 0) begin
+    if (hold_registered) return;
+    if (config_packets.size() != 0 && config_credits > 0 && config_packets[0].due <= sample_edge) begin
       drive_packet(config_packets.pop_front());
       config_credits--;
       return;
@@ -209,17 +217,17 @@ module hai_mesh
     sample_edge = edge_count + 1;
     mesh_slc_crd_valid = 0;
     mesh_chn_crd_valid = 0;
-    if (extra_slice_returns.size() != 0) begin
+    if (!hold_registered && extra_slice_returns.size() != 0) begin
       mesh_slc_crd_valid = 1;
       mesh_slc_crd_id = 6'(extra_slice_returns.pop_front());
-    end else if (!returns_held && slice_returns.size() != 0 && slice_returns[0].due <= sample_edge) begin
+    end else if (!hold_registered && !returns_held && slice_returns.size() != 0 && slice_returns[0].due <= sample_edge) begin
       mesh_slc_crd_valid = 1;
       mesh_slc_crd_id = 6'(slice_returns.pop_front().id);
     end
-    if (extra_channel_returns.size() != 0) begin
+    if (!hold_registered && extra_channel_returns.size() != 0) begin
       mesh_chn_crd_valid = 1;
       mesh_chn_crd_id = 3'(extra_channel_returns.pop_front());
-    end else if (!returns_held && channel_returns.size() != 0 && channel_returns[0].due <= sample_edge) begin
+    end else if (!hold_registered && !returns_held && channel_returns.size() != 0 && channel_returns[0].due <= sample_edge) begin
       mesh_chn_crd_valid = 1;
       mesh_chn_crd_id = 3'(channel_returns.pop_front().id);
     end
@@ -228,9 +236,11 @@ module hai_mesh
   endtask
 
   // The return pipe is not reset, so its output counts only once the bench has driven it
-  // for two cycles.
+  // for two cycles. An unknown mesh_hold counts as high.
   always @(posedge clk) begin
     edge_count++;
+    hold_registered = mesh_hold !== 1'b0;
+    if (hold_registered) held_cycles++;
     if (edge_count >= 3) begin
       if (mesh_cpl_crd_rtn) credit_due.push_back(edge_count + credit_delay);
       while (credit_due.size() != 0 && credit_due[0] <= edge_count) begin

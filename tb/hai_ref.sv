@@ -22,17 +22,24 @@ module hai_ref
   input logic [63:0] mesh_cpl_hdr,
   input logic [511:0] mesh_cpl_data,
   input logic mesh_cpl_crd_rtn,
-  input logic mesh_cfg_crd_rtn
+  input logic mesh_cfg_crd_rtn,
+  input logic mesh_hold
 );
 
-  localparam int ERROR_LIMIT = 12;
-  localparam int VERSION_LIMIT = 128;
+  localparam int VERSION_LIMIT = 256;
   localparam int TRACKER_MINIMUM = 40;
   localparam int FIRST_LINE_LIMIT = 5;
   localparam int FIRST_BEAT_LIMIT = 6;
   localparam int BANK_WRITES_ALLOWED = 2;
   localparam int BANK_HISTORY = 256;
   localparam int STATUS_WINDOW = 6;
+
+  // reset timing in cycles after the edge that first samples rst_n low or high
+  localparam int HOLD_RISE = 3;
+  localparam int RESET_START = 7;
+  localparam int RESET_LAST = 6;
+  localparam int OUTPUTS_QUIET_LAST = 7;
+  localparam int HOLD_LAST = 7;
 
   typedef struct {
     logic [7:0] address;
@@ -48,12 +55,18 @@ module hai_ref
 
   longint edge_count;
   int errors;
+  int error_limit;
   bit started;
   bit in_reset;
   bit reset_seen;
   longint reset_fall_edge;
   longint reset_rise_edge;
   longint reset_end_edge;
+  bit hold_seen;
+  bit hold_reported;
+  bit ready_reported;
+  bit valid_reported;
+  bit arrival_reported;
 
   // requests
   hai_request issue_queue [$];
@@ -72,6 +85,15 @@ module hai_ref
   hash_config_t versions [$];
   longint version_edge [$];
   int committed_version;
+  int version_uses [VERSION_LIMIT];
+  longint commit_edge [$];
+  longint commit_bound [$];
+  int first_open_commit;
+  bit enable_value;
+  bit enable_before;
+  longint enable_edge;
+  bit enable_reported;
+  bit commit_reported;
 
   // credits
   logic [5:0] slice_limit [SLICES];
@@ -141,6 +163,7 @@ module hai_ref
   initial begin
     edge_count = 0;
     errors = 0;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 12;
     request_count = 0;
     started = 0;
     in_reset = 0;
@@ -148,6 +171,11 @@ module hai_ref
     reset_fall_edge = 0;
     reset_rise_edge = 0;
     reset_end_edge = 0;
+    hold_seen = 1;
+    hold_reported = 0;
+    ready_reported = 0;
+    valid_reported = 0;
+    arrival_reported = 0;
     lines_issued = 0;
     response_beats = 0;
     round_trip_sum = 0;
@@ -184,8 +212,8 @@ module hai_ref
 
   task automatic fail(string message);
     errors++;
-    if (errors <= ERROR_LIMIT) $display("ERROR edge %0d: %s", edge_count, message);
-    if (errors == ERROR_LIMIT) begin
+    if (errors <= error_limit) $display("ERROR edge %0d: %s", edge_count, message);
+    if (errors == error_limit) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
     end
@@ -214,6 +242,15 @@ module hai_ref
     versions.push_back(initial_config);
     version_edge.push_back(-1000);
     committed_version = 0;
+    foreach (version_uses[v]) version_uses[v] = 0;
+    commit_edge.delete();
+    commit_bound.delete();
+    first_open_commit = 0;
+    enable_value = 0;
+    enable_before = 0;
+    enable_edge = -1000;
+    enable_reported = 0;
+    commit_reported = 0;
     for (int slice = 0; slice < SLICES; slice++) begin
       slice_limit[slice] = 0;
       slice_used[slice] = 0;
@@ -277,18 +314,42 @@ module hai_ref
     return version;
   endfunction
 
-  // A load waits until every request accepted before the shadowed write has retired, which
-  // bounds the newest version that can be in use.
-  function automatic int loadable_version(longint now);
-    longint oldest;
-    int version;
-    oldest = now;
+  // A load waits until every request accepted up to the cycle after the commit has
+  // retired, so one of them still live shows that the commit has not loaded.
+  function automatic bit load_blocked(int commit);
     foreach (live[i]) begin
-      if (live[i].accept_edge < oldest) oldest = live[i].accept_edge;
+      if (live[i].accept_edge <= commit_edge[commit] + 1) return 1;
     end
-    version = latest_version(oldest);
-    if (version < committed_version) version = committed_version;
-    return version;
+    return 0;
+  endfunction
+
+  function automatic int latest_commit(longint before_edge);
+    int commit;
+    commit = -1;
+    foreach (commit_edge[k]) begin
+      if (commit_edge[k] <= before_edge) commit = k;
+    end
+    return commit;
+  endfunction
+
+  // Loads happen in commit order, so a bound on one load bounds every earlier one.
+  task automatic bound_loads(int commit, longint bound);
+    for (int k = first_open_commit; k <= commit; k++) begin
+      if (commit_bound[k] < 0 || commit_bound[k] > bound) commit_bound[k] = bound;
+    end
+    if (commit + 1 > first_open_commit) first_open_commit = commit + 1;
+  endtask
+
+  // Shadowed writes that arrive before the load cycle are loaded with it.
+  function automatic int newest_loaded(int commit, longint before_edge);
+    longint until_edge;
+    until_edge = before_edge;
+    if (commit_bound[commit] >= 0 && commit_bound[commit] - 2 < until_edge) until_edge = commit_bound[commit] - 2;
+    return latest_version(until_edge);
+  endfunction
+
+  function automatic bit enabled_at(longint at_edge);
+    return enable_edge <= at_edge ? enable_value : enable_before;
   endfunction
 
   function automatic int lowest_candidate(bit [VERSION_LIMIT-1:0] candidates);
@@ -370,22 +431,30 @@ module hai_ref
 
   // reset window
   task automatic track_reset();
-    check_reset_outputs();
-    if (!rst_n) begin
-      if (!in_reset) begin
-        in_reset = 1;
-        reset_seen = 1;
-        reset_fall_edge = edge_count;
-      end
-    end else if (in_reset) begin
+    if (!rst_n && !in_reset) begin
+      in_reset = 1;
+      reset_seen = 1;
+      reset_fall_edge = edge_count;
+      hold_reported = 0;
+      ready_reported = 0;
+      valid_reported = 0;
+      arrival_reported = 0;
+    end else if (rst_n && in_reset) begin
       in_reset = 0;
       reset_rise_edge = edge_count;
-      reset_end_edge = edge_count + 2;
+      reset_end_edge = edge_count + OUTPUTS_QUIET_LAST;
     end
-    if (reset_seen && !in_reset && edge_count == reset_end_edge) begin
+    check_reset_outputs();
+    check_hold();
+  endtask
+
+  task automatic end_reset_edge();
+    if (!reset_seen) return;
+    if (edge_count == reset_fall_edge + RESET_START) begin
       wipe();
-      started = 1;
+      started = 0;
     end
+    if (!in_reset && edge_count == reset_end_edge) started = 1;
   endtask
 
   function automatic bit reset_window();
@@ -393,13 +462,50 @@ module hai_ref
     return reset_seen && edge_count <= reset_end_edge;
   endfunction
 
+  function automatic bit internal_reset();
+    if (!reset_seen || edge_count < reset_fall_edge + RESET_START) return 0;
+    return in_reset || edge_count <= reset_rise_edge + RESET_LAST;
+  endfunction
+
+  // Each kind of mismatch is reported once for each reset.
   task automatic check_reset_outputs();
-    bit held;
-    held = reset_seen && edge_count >= reset_fall_edge + 3 && (in_reset || edge_count <= reset_rise_edge + 2);
-    if (!held) return;
-    if (ioa_req_ready) fail("ioa_req_ready high during reset or the cycle it ends");
-    if (ioa_rsp_valid) fail("ioa_rsp_valid high during reset or the cycle it ends");
-    if (mesh_req_valid) fail("mesh_req_valid high during reset or the cycle it ends");
+    longint first;
+    first = reset_fall_edge + RESET_START;
+    if (!reset_seen || edge_count < first || !(in_reset || edge_count <= reset_rise_edge + OUTPUTS_QUIET_LAST)) return;
+    if (ioa_req_ready && !ready_reported) begin
+      ready_reported = 1;
+      fail($sformatf("ioa_req_ready high %0d cycles after rst_n fell, inside the reset or the cycle after it",
+                     edge_count - reset_fall_edge));
+    end
+    if (edge_count > first && (ioa_rsp_valid || mesh_req_valid) && !valid_reported) begin
+      valid_reported = 1;
+      fail($sformatf("%s high %0d cycles after rst_n fell, after the first reset cycle",
+                     ioa_rsp_valid ? "ioa_rsp_valid" : "mesh_req_valid", edge_count - reset_fall_edge));
+    end
+  endtask
+
+  task automatic check_hold();
+    bit expected;
+    bit arrived;
+    arrived = mesh_cpl_valid || mesh_slc_crd_valid || mesh_chn_crd_valid;
+    if (hold_seen && arrived) fail("packet or credit from the mesh stop in a cycle after one with mesh_hold high");
+    if (internal_reset() && arrived) begin
+      packets_in_reset++;
+      if (!arrival_reported) begin
+        arrival_reported = 1;
+        fail($sformatf("packet or credit reached the block in reset, %0d cycles after rst_n fell",
+                       edge_count - reset_fall_edge));
+      end
+    end
+    hold_seen = mesh_hold !== 1'b0;
+    if (!reset_seen || edge_count < reset_fall_edge + HOLD_RISE) return;
+    expected = in_reset || edge_count <= reset_rise_edge + HOLD_LAST;
+    if (mesh_hold !== expected && !hold_reported) begin
+      hold_reported = 1;
+      fail($sformatf("mesh_hold is %b %0d cycles after rst_n fell%s, expected %b", mesh_hold,
+                     edge_count - reset_fall_edge,
+                     in_reset ? "" : $sformatf(" and %0d after it rose", edge_count - reset_rise_edge), expected));
+    end
   endtask
 
   // completion credit returns
@@ -414,7 +520,6 @@ module hai_ref
         fail($sformatf("mesh_cfg_crd_rtn is %b, expected %b two cycles after the packet", mesh_cfg_crd_rtn, arrived_config[1]));
       end
     end
-    if (mesh_cpl_valid && in_reset) packets_in_reset++;
     data_packet = mesh_cpl_valid && !mesh_cpl_hdr[1];
     config_packet = mesh_cpl_valid && mesh_cpl_hdr[1];
     arrived_data = {arrived_data[0], data_packet};
@@ -553,7 +658,10 @@ module hai_ref
     request.last_line_edge = edge_count;
     request.config_responses_before = config_response_count;
     request.lines_issued++;
-    if (request.lines_issued > request.length) void'(issue_queue.pop_front());
+    if (request.lines_issued > request.length) begin
+      version_uses[request.version_low]++;
+      void'(issue_queue.pop_front());
+    end
   endtask
 
   // first-line latency
@@ -601,6 +709,8 @@ module hai_ref
     logic [63:0] header;
     int beat;
     logic [39:0] line_address;
+    int commit;
+    if (ioa_req_ready && open_write == null) check_ingress_open();
     if (!(ioa_req_valid && ioa_req_ready)) return;
     header = ioa_req_hdr;
     beat = int'(header[5:4]);
@@ -646,10 +756,17 @@ module hai_ref
     request.first_offer_edge = 0;
     request.beats_taken = 0;
     request.config_responses_before = config_response_count;
-    // A shadowed write holds the ingress from the cycle after it arrives, so a request
-    // accepted up to that cycle is hashed with the values from before the write.
-    request.version_high = latest_version(edge_count - 2);
-    request.version_low = latest_version(edge_count - 3);
+    // A commit holds the ingress from its second cycle, so one that arrived two cycles
+    // before this one has loaded.
+    commit = latest_commit(edge_count - 2);
+    if (commit < 0) begin
+      request.version_low = 0;
+      request.version_high = 0;
+    end else begin
+      bound_loads(commit, edge_count);
+      request.version_low = latest_version(commit_edge[commit] - 1);
+      request.version_high = newest_loaded(commit, edge_count);
+    end
     if (request.version_low < committed_version) request.version_low = committed_version;
     if (request.version_high < request.version_low) request.version_high = request.version_low;
     if (request.version_high >= VERSION_LIMIT) fail("too many configuration versions for the bench");
@@ -677,6 +794,22 @@ module hai_ref
     end
     issue_queue.push_back(request);
     live.push_back(request);
+  endtask
+
+  // Ready is judged without the beat, so a new request may start only while enable is set and
+  // no commit waits for requests from before it.
+  task automatic check_ingress_open();
+    if (!enabled_at(edge_count - 2)) begin
+      if (!enable_reported) fail("ioa_req_ready high while enable is 0");
+      enable_reported = 1;
+    end
+    for (int k = first_open_commit; k < commit_edge.size(); k++) begin
+      if (commit_edge[k] <= edge_count - 2 && load_blocked(k)) begin
+        if (!commit_reported) fail($sformatf("ioa_req_ready high %0d cycles after a commit, while a request from before it is live",
+                                             edge_count - commit_edge[k]));
+        commit_reported = 1;
+      end
+    end
   endtask
 
   // Reading a missing key of an associative array adds it, so the key is tested first.
@@ -786,6 +919,15 @@ module hai_ref
       else updated.mode = value[1:0];
       versions.push_back(updated);
       version_edge.push_back(edge_count);
+    end else if (address == REGISTER_COMMIT) begin
+      commit_edge.push_back(edge_count);
+      commit_bound.push_back(-1);
+      commit_reported = 0;
+    end else if (address == REGISTER_CONTROL) begin
+      enable_before = enabled_at(edge_count);
+      enable_value = value[0];
+      enable_edge = edge_count;
+      enable_reported = 0;
     end else if (address >= REGISTER_SLICE_LIMIT && address < REGISTER_CHANNEL_LIMIT) begin
       for (int j = 0; j < 10; j++) slice_limit[10*(address - REGISTER_SLICE_LIMIT) + j] = value[6*j +: 6];
       limit_write_edge = edge_count;
@@ -807,6 +949,7 @@ module hai_ref
     if (address >= REGISTER_SLICE_LIMIT && address <= REGISTER_CHANNEL_LIMIT) begin
       return limit_register(int'(address - REGISTER_SLICE_LIMIT));
     end
+    if (address == REGISTER_CONTROL) return {63'h0, enable_value};
     return 0;
   endfunction
 
@@ -846,9 +989,11 @@ module hai_ref
   // value in use
   task automatic check_shadowed(config_read_t read, logic [63:0] value);
     int newest;
+    int commit;
     bit found;
-    newest = loadable_version(edge_count);
-    if (newest > latest_version(edge_count)) newest = latest_version(edge_count);
+    commit = latest_commit(read.arrival - 1);
+    newest = commit < 0 ? 0 : newest_loaded(commit, read.arrival - 1);
+    if (newest < committed_version) newest = committed_version;
     found = 0;
     for (int v = committed_version; v <= newest; v++) begin
       if (shadowed_field(versions[v], read.address) === value) found = 1;
@@ -876,6 +1021,7 @@ module hai_ref
     longint from_edge;
     bit must_pend;
     bit may_pend;
+    int commit;
     from_edge = read.arrival - STATUS_WINDOW;
     if (!status_field_seen(from_edge, 16'h0001, value[15:0])) fail($sformatf("status unexpected_cpl reads %b", value[0]));
     if (!status_field_seen(from_edge, 16'h0002, value[15:0])) fail($sformatf("status slice_return_error reads %b", value[1]));
@@ -884,12 +1030,20 @@ module hai_ref
       fail($sformatf("status dropped_beats reads %0d, expected %0d", value[15:8], status_value[15:8]));
     end
     if (value[7:3] != 0 || value[63:17] != 0) fail($sformatf("status reserved bits set (%h)", value));
-    must_pend = loadable_version(edge_count) < latest_version(read.arrival - 4);
-    may_pend = latest_version(edge_count) > committed_version;
+    must_pend = 0;
+    may_pend = 0;
+    foreach (commit_edge[k]) begin
+      if (commit_edge[k] <= read.arrival - 2 && load_blocked(k)) must_pend = 1;
+      if (commit_edge[k] <= read.arrival && (commit_bound[k] < 0 || commit_bound[k] >= read.arrival - 1)) may_pend = 1;
+    end
     if (value[STATUS_PENDING]) pending_seen++;
-    if (must_pend && !value[STATUS_PENDING]) fail("pending clear while a shadowed write cannot have loaded");
-    if (!may_pend && value[STATUS_PENDING]) fail("pending set with no shadowed write waiting");
-    if (!value[STATUS_PENDING]) commit_version(latest_version(read.arrival - 4));
+    if (must_pend && !value[STATUS_PENDING]) fail("pending clear while a commit cannot have loaded");
+    if (!may_pend && value[STATUS_PENDING]) fail("pending set with no commit waiting");
+    commit = latest_commit(read.arrival - 1);
+    if (!value[STATUS_PENDING] && commit >= 0) begin
+      bound_loads(commit, read.arrival + 1);
+      commit_version(latest_version(commit_edge[commit] - 1));
+    end
   endtask
 
   // An idle entry keeps the bits of its last request, and a reset clears them all.
@@ -1068,7 +1222,7 @@ module hai_ref
     end
     if (allocated_count >= TRACKER_MINIMUM) tracker_busy_edge = edge_count;
     occupancy_sum += allocated_count;
-    if (latest_version(edge_count) > committed_version) pending_edge = edge_count;
+    if (first_open_commit < commit_edge.size()) pending_edge = edge_count;
   endtask
 
   always @(posedge clk) begin
@@ -1085,6 +1239,7 @@ module hai_ref
       take_credit_returns();
       end_edge();
     end
+    end_reset_edge();
   end
 
 endmodule

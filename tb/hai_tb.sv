@@ -26,6 +26,7 @@ module hai_tb;
   logic [511:0] mesh_cpl_data;
   logic mesh_cpl_crd_rtn;
   logic mesh_cfg_crd_rtn;
+  logic mesh_hold;
   logic scan_en;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
@@ -53,6 +54,7 @@ module hai_tb;
     .mesh_cpl_data(mesh_cpl_data),
     .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
     .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn),
+    .mesh_hold(mesh_hold),
     .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
@@ -80,7 +82,8 @@ module hai_tb;
     .mesh_cpl_hdr(mesh_cpl_hdr),
     .mesh_cpl_data(mesh_cpl_data),
     .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
-    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn)
+    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn),
+    .mesh_hold(mesh_hold)
   );
 
   hai_mesh mesh (
@@ -96,7 +99,8 @@ module hai_tb;
     .mesh_cpl_hdr(mesh_cpl_hdr),
     .mesh_cpl_data(mesh_cpl_data),
     .mesh_cpl_crd_rtn(mesh_cpl_crd_rtn),
-    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn)
+    .mesh_cfg_crd_rtn(mesh_cfg_crd_rtn),
+    .mesh_hold(mesh_hold)
   );
 
   localparam int READY_HIGH = 0;
@@ -109,6 +113,7 @@ module hai_tb;
   string test_name;
   int seed;
   int max_cycles;
+  int error_limit;
   longint cycle;
   int errors;
 
@@ -121,6 +126,7 @@ module hai_tb;
 
   initial begin
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 20000;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 8;
     repeat (max_cycles) @(posedge clk);
     $display("BENCH FAIL: watchdog after %0d cycles in test %s", max_cycles, test_name);
     $finish;
@@ -129,7 +135,7 @@ module hai_tb;
   task automatic fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= 8) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
       $finish;
     end
@@ -253,9 +259,10 @@ module hai_tb;
   // configuration agent
   logic [7:0] config_tag;
 
-  task automatic config_write(logic [7:0] address, logic [63:0] value);
+  // A packet with a due edge reaches the block at that edge, if it has the credit by then.
+  task automatic config_write(logic [7:0] address, logic [63:0] value, longint due = 0);
     mesh.config_packets.push_back('{header: config_header(COMPLETION_CONFIG_WRITE, address, config_tag),
-                                    data: {448'h0, value}, due: 0, bank: 0});
+                                    data: {448'h0, value}, due: due, bank: 0});
     config_tag++;
   endtask
 
@@ -273,15 +280,17 @@ module hai_tb;
     wait_cycles(3);
   endtask
 
-  task automatic config_read(logic [7:0] address, output logic [63:0] value);
+  task automatic config_read_at(logic [7:0] address, output logic [63:0] value, input longint due,
+                                output longint response_edge);
     logic [7:0] tag;
     int waited;
     int index;
     tag = config_tag;
     config_tag++;
     mesh.config_packets.push_back('{header: config_header(COMPLETION_CONFIG_READ, address, tag),
-                                    data: random.line(), due: 0, bank: 0});
+                                    data: random.line(), due: due, bank: 0});
     value = 0;
+    response_edge = -1;
     index = -1;
     waited = 0;
     while (index < 0) begin
@@ -296,8 +305,30 @@ module hai_tb;
       end
     end
     value = mesh.config_response_values[index];
+    response_edge = mesh.config_response_edges[index];
     mesh.config_response_headers.delete(index);
     mesh.config_response_values.delete(index);
+    mesh.config_response_edges.delete(index);
+  endtask
+
+  task automatic config_read(logic [7:0] address, output logic [63:0] value);
+    longint response_edge;
+    config_read_at(address, value, 0, response_edge);
+  endtask
+
+  task automatic write_hash(hash_config_t configuration);
+    for (int i = 0; i < 8; i++) config_write(REGISTER_SLICE_MASK + 8'(i), {24'h0, configuration.slice_mask[i]});
+    for (int i = 0; i < 3; i++) config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, configuration.channel_mask[i]});
+    for (int i = 0; i < 2; i++) config_write(REGISTER_CLUSTER_MASK + 8'(i), {24'h0, configuration.cluster_mask[i]});
+    config_write(REGISTER_CLUSTER_MODE, 64'(configuration.mode));
+  endtask
+
+  // after every reset
+  task automatic bring_up(hash_config_t configuration);
+    write_hash(configuration);
+    config_write(REGISTER_COMMIT, 64'h0);
+    config_write(REGISTER_CONTROL, 64'h1);
+    config_sync();
   endtask
 
   task automatic set_limits(int slice_value, int channel_value);
@@ -332,28 +363,16 @@ module hai_tb;
     config_sync();
   endtask
 
-  longint release_cycle;
-
   task automatic reset_block(int cycles);
     @(negedge clk);
     rst_n = 0;
     wait_cycles(cycles);
     rst_n = 1;
-    release_cycle = cycle;
-  endtask
-
-  // The synchronizer delays the release by two edges and ready stays low in the cycle the reset
-  // ends, so the first beat is taken four cycles after rst_n rises.
-  task automatic expect_first_access();
-    while (cycle < release_cycle + 8 && last_accept_cycle <= release_cycle) @(negedge clk);
-    if (last_accept_cycle != release_cycle + 4) begin
-      fail($sformatf("first beat after reset taken %0d cycles after rst_n rose, expected 4",
-                     last_accept_cycle - release_cycle));
-    end
   endtask
 
   // background traffic
   bit feeding;
+  int feed_gap;
   int feed_length;
   int feed_write_percent;
   int feed_depth;
@@ -363,7 +382,7 @@ module hai_tb;
   always @(negedge clk) begin
     if (feeding && beat_header.size() < feed_depth) begin
       if (feed_length >= 0 && feed_write_percent == 0) begin
-        send_read(random_block(), feed_length);
+        send_read(random_block(), feed_length, feed_gap);
       end else if (feed_length >= 0) begin
         send_write(random_block(), feed_length);
       end else if (block_pool.size() != 0 && random.chance(pool_percent)) begin
@@ -931,9 +950,9 @@ module hai_tb;
     wait_idle(3000);
   endtask
 
-  // The write arrives one cycle before the request is accepted, in the same cycle or in the
+  // The commit arrives one cycle before the request is accepted, in the same cycle or in the
   // cycle after. In each case the request must be hashed with the values from before it.
-  task automatic write_beside_request(logic [7:0] address, logic [63:0] value, int offset);
+  task automatic commit_beside_request(logic [7:0] address, logic [63:0] value, int offset);
     hash_config_t old_config;
     hash_config_t new_config;
     logic [45:0] block;
@@ -943,13 +962,13 @@ module hai_tb;
     int old_channel;
     int new_slice;
     int new_channel;
-    int versions;
+    int commits;
     int waited;
     longint accepted;
     old_config = scoreboard.versions[scoreboard.versions.size() - 1];
-    new_config = old_config;
-    if (address == REGISTER_CLUSTER_MODE) new_config.mode = value[1:0];
-    else new_config.slice_mask[address[2:0]] = value[39:0];
+    config_write(address, value);
+    config_sync();
+    new_config = scoreboard.versions[scoreboard.versions.size() - 1];
 
     // block whose lines move
     differs = 0;
@@ -962,22 +981,22 @@ module hai_tb;
       end
     end
 
-    versions = scoreboard.versions.size();
+    commits = scoreboard.commit_edge.size();
     tag = next_tag;
     @(posedge clk);
     if (offset < 0) begin
       send_read(block, 3);
       repeat (-offset) @(posedge clk);
-      config_write(address, value);
+      config_write(REGISTER_COMMIT, 64'h0);
     end else begin
-      config_write(address, value);
+      config_write(REGISTER_COMMIT, 64'h0);
       send_read(block, 3, offset);
     end
 
     // arrival and acceptance
     accepted = -1;
     waited = 0;
-    while (accepted < 0 || scoreboard.versions.size() == versions) begin
+    while (accepted < 0 || scoreboard.commit_edge.size() == commits) begin
       @(negedge clk);
       foreach (scoreboard.live[i]) begin
         if (scoreboard.live[i].tag == tag) accepted = scoreboard.live[i].accept_edge;
@@ -985,35 +1004,95 @@ module hai_tb;
       waited++;
       if (waited > 40) break;
     end
-    if (accepted < 0 || scoreboard.versions.size() == versions) begin
-      fail("request or shadowed write beside it not seen");
-    end else if (accepted - scoreboard.version_edge[versions] != offset) begin
-      fail($sformatf("request accepted %0d cycles after the shadowed write, expected %0d",
-                     accepted - scoreboard.version_edge[versions], offset));
+    if (accepted < 0 || scoreboard.commit_edge.size() == commits) begin
+      fail("request or commit beside it not seen");
+    end else if (accepted - scoreboard.commit_edge[commits] != offset) begin
+      fail($sformatf("request accepted %0d cycles after the commit, expected %0d",
+                     accepted - scoreboard.commit_edge[commits], offset));
     end
     wait_pending_clear(100);
     wait_idle(500);
   endtask
 
-  // cluster modes in mid-traffic
-  task automatic test_clusters();
+  // hash change over fourteen packets
+  task automatic change_hash(hash_config_t configuration, int spacing);
+    for (int i = 0; i < 8; i++) begin
+      config_write(REGISTER_SLICE_MASK + 8'(i), {24'h0, configuration.slice_mask[i]});
+      config_sync();
+      wait_cycles(spacing);
+    end
+    for (int i = 0; i < 3; i++) begin
+      config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, configuration.channel_mask[i]});
+      config_sync();
+      wait_cycles(spacing);
+    end
+    for (int i = 0; i < 2; i++) begin
+      config_write(REGISTER_CLUSTER_MASK + 8'(i), {24'h0, configuration.cluster_mask[i]});
+      config_sync();
+      wait_cycles(spacing);
+    end
+    config_write(REGISTER_CLUSTER_MODE, 64'(configuration.mode));
+    config_sync();
+    wait_cycles(spacing);
+    config_write(REGISTER_COMMIT, 64'h0);
+    config_sync();
+  endtask
+
+  task automatic expect_both_hashes(string what, int old_version, int old_before);
+    int new_version;
+    int old_count;
+    int new_count;
+    new_version = scoreboard.versions.size() - 1;
+    old_count = scoreboard.version_uses[old_version] - old_before;
+    new_count = scoreboard.version_uses[new_version];
+    $display("NOTE %s: %0d requests hashed with the old settings, %0d with the new", what, old_count, new_count);
+    if (old_count < 3 || new_count < 3) fail($sformatf("%s: too few requests on one side of the hash change", what));
+    if (scoreboard.committed_version != new_version) fail($sformatf("%s: settings in use are not the committed ones", what));
+  endtask
+
+  task automatic hash_change_under_traffic(string what, hash_config_t configuration, int spacing);
+    int old_version;
+    int old_before;
+    old_version = scoreboard.committed_version;
+    old_before = scoreboard.version_uses[old_version];
+    change_hash(configuration, spacing);
+    wait_pending_clear(200);
+    wait_cycles(300);
+    stop_feed();
+    wait_idle(3000);
+    expect_both_hashes(what, old_version, old_before);
+  endtask
+
+  // hash changes in mid-traffic
+  task automatic test_hash_change();
     logic [63:0] value;
     logic [63:0] mask;
-    int modes [5] = '{1, 2, 0, 3, 1};
+    int modes [3] = '{1, 3, 0};
     set_limits(63, 63);
-    mesh.latency = 40;
+
+    // idle block, one-line reads offered throughout
+    mesh.latency = 4;
+    feed_gap = 10;
+    start_feed(0, 0, 1);
+    wait_cycles(100);
+    hash_change_under_traffic("idle block", random_config(random, 2), 6);
+    feed_gap = 0;
+
+    // busy block, full-rate four-line reads
+    mesh.latency = 120;
     mesh.latency_spread = 20;
+    start_feed(3, 0);
+    wait_cycles(300);
+    hash_change_under_traffic("busy block", random_config(random, 1), 20);
+
+    // cluster modes with mixed traffic, responses held once
+    mesh.latency = 40;
     start_feed(-1, 30, 3);
     foreach (modes[step]) begin
       wait_cycles(200);
       if (step == 1) ready_mode = READY_LOW;
-      for (int i = 0; i < 8; i++) begin
-        mask = {24'h0, 40'(random.next())};
-        config_write(REGISTER_SLICE_MASK + 8'(i), mask);
-      end
-      for (int i = 0; i < 3; i++) config_write(REGISTER_CHANNEL_MASK + 8'(i), {24'h0, 40'(random.next())});
-      for (int i = 0; i < 2; i++) config_write(REGISTER_CLUSTER_MASK + 8'(i), {24'h0, 40'(random.next())});
-      config_write(REGISTER_CLUSTER_MODE, 64'(modes[step]));
+      write_hash(random_config(random, 2'(modes[step])));
+      config_write(REGISTER_COMMIT, 64'h0);
       config_read(REGISTER_STATUS, value);
       config_read(REGISTER_CLUSTER_MODE, value);
       config_read(REGISTER_SLICE_MASK, value);
@@ -1032,16 +1111,16 @@ module hai_tb;
     stop_feed();
     wait_idle(3000);
 
-    // shadowed writes beside a request
+    // commits beside a request
     for (int offset = -1; offset <= 1; offset++) begin
       value = scoreboard.versions[scoreboard.versions.size() - 1].mode;
-      write_beside_request(REGISTER_CLUSTER_MODE, 64'((value + 1) % 3), offset);
+      commit_beside_request(REGISTER_CLUSTER_MODE, 64'((value + 1) % 3), offset);
       // mask bits 1:0 fold the line index, so inverting them moves lines 1 and 3
       mask = {24'h0, 40'(random.next())};
       mask[1:0] = ~scoreboard.versions[scoreboard.versions.size() - 1].slice_mask[7][1:0];
-      write_beside_request(REGISTER_SLICE_MASK + 8'd7, mask, offset);
+      commit_beside_request(REGISTER_SLICE_MASK + 8'd7, mask, offset);
     end
-    if (scoreboard.version_loads < 5) fail($sformatf("only %0d configuration loads seen", scoreboard.version_loads));
+    if (scoreboard.version_loads < 8) fail($sformatf("only %0d configuration loads seen", scoreboard.version_loads));
     if (scoreboard.pending_seen < 3) fail("pending seen set fewer than 3 times");
   endtask
 
@@ -1073,6 +1152,14 @@ module hai_tb;
     if (value != (64'd1 << filled) - 64'd1) fail($sformatf("register %h reads %h before the reset", address, value));
   endtask
 
+  // Completions of lost requests are still in the mesh after a reset of the block alone,
+  // so the ingress is enabled only once the mesh has drained.
+  task automatic recover(int limit = 1000);
+    wait_drained(limit);
+    clear_status();
+    bring_up(bring_up_config());
+  endtask
+
   // reset in mid-traffic
   task automatic test_reset();
     logic [63:0] value;
@@ -1080,7 +1167,7 @@ module hai_tb;
     int waited;
     int filled;
     int starved;
-    int packets;
+    int unexpected;
     set_limits(63, 63);
     mesh.latency = 40;
 
@@ -1090,7 +1177,7 @@ module hai_tb;
     for (int beat = 0; beat < 4; beat++) begin
       beat_header.push_back(request_header(1, 0, 3, beat, next_tag, block));
       beat_data.push_back(random.line());
-      beat_gap.push_back(beat == 2 ? 14 : 0);
+      beat_gap.push_back(beat == 2 ? 24 : 0);
     end
     next_tag++;
     send_read(random_block(), 3);
@@ -1103,27 +1190,35 @@ module hai_tb;
         break;
       end
     end
+
+    // The limit write is offered once mesh_hold is high, so the mesh stop holds it through
+    // the reset and it arms the channels afterwards.
     wait_cycles(10);
     rst_n = 0;
-    wait_cycles(3);
-    config_write(REGISTER_CHANNEL_LIMIT, 64'hfff);
     wait_cycles(5);
+    config_write(REGISTER_CHANNEL_LIMIT, 64'hfff);
+    wait_cycles(3);
     rst_n = 1;
-    release_cycle = cycle;
-    expect_first_access();
-    if (scoreboard.packets_in_reset == 0) fail("no packet arrived during reset");
-
-    // drain before the limits
     wait_drained(1000);
+    config_read(REGISTER_CHANNEL_LIMIT, value);
+    if (value != 64'hfff) fail($sformatf("channel_limit reads %h after a write held through the reset, expected fff", value));
     config_read(REGISTER_STATUS, value);
-    if (value[15:8] != 8'd2) fail($sformatf("dropped_beats reads %0d after a write cut by reset, expected 2", value[15:8]));
     if (!value[STATUS_UNEXPECTED] || !value[STATUS_SLICE_RETURN]) begin
       fail($sformatf("status %h after completions and returns of lost requests, expected unexpected_cpl and slice_return_error", value));
     end
     clear_status();
-    config_write(REGISTER_SLICE_MASK, {24'h0, 40'(random.next())});
+    bring_up(bring_up_config());
+
+    // dropped beats after enable
+    wait_sent(200);
+    wait_cycles(8);
     config_read(REGISTER_STATUS, value);
-    if (!value[STATUS_PENDING]) fail("pending clear while a read waits on zero limits");
+    if (value[15:8] != 8'd2) fail($sformatf("dropped_beats reads %0d after a write cut by reset, expected 2", value[15:8]));
+    config_write(REGISTER_SLICE_MASK, {24'h0, 40'(random.next())});
+    config_write(REGISTER_COMMIT, 64'h0);
+    config_sync();
+    config_read(REGISTER_STATUS, value);
+    if (!value[STATUS_PENDING]) fail("pending clear while a read waits on zero slice limits");
     set_limits(63, 63);
     wait_pending_clear(100);
     wait_idle(1000);
@@ -1140,23 +1235,26 @@ module hai_tb;
     expect_entries_full(REGISTER_ENTRY_ERROR, filled);
     mesh.poison_percent = 0;
 
-    // read in the first cycle after reset
+    // Ready stays high until the reset's last delay stage, so requests offered as rst_n
+    // falls are taken and lost with the rest.
     @(negedge clk);
     rst_n = 0;
     send_read(random_block(), 1);
     send_write(random_block(), 3);
     wait_cycles(4);
     rst_n = 1;
-    release_cycle = cycle;
     ready_mode = READY_HIGH;
-    expect_first_access();
     wait_drained(1000);
     expect_entries_clear("a reset with every entry relaxed and poisoned");
 
-    // The configuration credit of the mask write must come back before the load, or the
+    // The configuration credit of the commit must come back before the load, or the
     // limit write behind it never arrives and the read waits for ever.
     clear_status();
+    bring_up(bring_up_config());
+    send_read(random_block(), 1);
+    wait_cycles(20);
     config_write(REGISTER_SLICE_MASK + 8'd1, {24'h0, 40'(random.next())});
+    config_write(REGISTER_COMMIT, 64'h0);
     config_read(REGISTER_STATUS, value);
     if (!value[STATUS_PENDING]) fail("pending clear while the first read after reset waits on zero limits");
     set_limits(63, 63);
@@ -1167,33 +1265,36 @@ module hai_tb;
     start_feed(3, 100, 4);
     wait_cycles(150);
     reset_block(6);
-    expect_first_access();
     wait_cycles(40);
     stop_feed();
-    wait_drained(1000);
-    clear_status();
+    recover();
     set_limits(63, 63);
     wait_idle(1000);
     for (int i = 0; i < 10; i++) send_read(random_block(), random.below(4));
     wait_idle(1000);
 
-    // reset with write acknowledges in flight
+    // acknowledges held through the reset
     mesh.latency = 10;
     mesh.hold = 1;
     for (int i = 0; i < 44; i++) send_write(random_block(), 0, 0, 1);
     wait_tracker_settled(filled);
     expect_entries_full(REGISTER_ENTRY_WRITE, filled);
     expect_entries_full(REGISTER_ENTRY_RELAXED, filled);
-    packets = scoreboard.packets_in_reset;
+    unexpected = scoreboard.unexpected_completions;
     @(negedge clk);
     rst_n = 0;
+    wait_cycles(5);
     mesh.hold = 0;
-    wait_cycles(6);
+    wait_cycles(1);
     rst_n = 1;
     wait_drained(1000);
-    if (scoreboard.packets_in_reset == packets) fail("no write acknowledge arrived during reset");
+    if (scoreboard.unexpected_completions - unexpected < filled) begin
+      fail($sformatf("%0d write acknowledges taken as unexpected after the reset, expected %0d",
+                     scoreboard.unexpected_completions - unexpected, filled));
+    end
     expect_entries_clear("a reset with every entry holding a relaxed write");
     clear_status();
+    bring_up(bring_up_config());
     set_limits(63, 63);
 
     // Returned credits wait five more cycles at the mesh stop, so full-rate reads need
@@ -1387,12 +1488,25 @@ module hai_tb;
       config_write(REGISTER_SLICE_LIMIT + 8'(n), value);
       config_read(REGISTER_SLICE_LIMIT + 8'(n), value);
     end
+    read_every_register();
+    config_write(REGISTER_COMMIT, random.next());
     wait_pending_clear(20);
+    read_every_register();
+
+    // ingress enable
+    config_write(REGISTER_CONTROL, 64'hffff_ffff_ffff_fffe);
+    config_read(REGISTER_CONTROL, value);
+    send_read(random_block(), 0);
+    wait_cycles(60);
+    if (beat_header.size() == 0) fail("read accepted while enable is 0");
+    config_write(REGISTER_CONTROL, 64'h1);
+    wait_sent(100);
+    config_read(REGISTER_CONTROL, value);
 
     // writes to read-only and unlisted addresses
     for (int address = REGISTER_CLUSTER_MODE + 1; address < 256; address++) begin
       if (address >= REGISTER_SLICE_LIMIT && address <= REGISTER_CHANNEL_LIMIT) continue;
-      if (address != REGISTER_STATUS) config_write(8'(address), random.next());
+      if (address != REGISTER_STATUS && address != REGISTER_CONTROL) config_write(8'(address), random.next());
     end
     config_sync(2000);
     read_every_register();
@@ -1456,6 +1570,204 @@ module hai_tb;
     read_every_register();
   endtask
 
+  // watched block
+  logic [37:0] watched_block;
+  bit watching;
+  hash_config_t watched_config;
+  int watched_lines;
+
+  always @(posedge clk) begin
+    int slice;
+    int channel;
+    if (watching && mesh_req_valid && !mesh_req_hdr[1] && mesh_req_hdr[58:21] == watched_block) begin
+      scoreboard.hash_line(watched_config, mesh_req_hdr[58:19], slice, channel);
+      watched_lines++;
+      if (mesh_req_hdr[7:2] != 6'(slice) || mesh_req_hdr[10:8] != 3'(channel)) begin
+        fail($sformatf("line %0d of the watched block went to slice %0d channel %0d, the committed settings give slice %0d channel %0d",
+                       mesh_req_hdr[18:17], mesh_req_hdr[7:2], mesh_req_hdr[10:8], slice, channel));
+      end
+    end
+  end
+
+  // write offered as a reset of the block alone ends
+  task automatic test_reset_hash();
+    hash_config_t four_clusters;
+    hash_config_t renewed;
+    logic [45:0] block;
+    four_clusters = random_config(random, 2);
+    write_hash(four_clusters);
+    config_write(REGISTER_COMMIT, 64'h0);
+    wait_pending_clear(50);
+    set_limits(63, 63);
+    mesh.latency = 60;
+    mesh.latency_spread = 20;
+    start_feed(-1, 30, 3);
+    wait_cycles(300);
+    stop_feed();
+    wait_sent(200);
+
+    // block reset alone, with lines and completions in the mesh
+    renewed = random_config(random, 2);
+    block = random_block();
+    watched_block = block[45:8];
+    watched_config = renewed;
+    watched_lines = 0;
+    watching = 1;
+    reset_block(8);
+    send_write(block, 3);
+
+    // drain, then masks and mode, commit, limits and enable
+    wait_drained(1000);
+    if (scoreboard.live.size() != 0 || beat_header.size() != 4) fail("write accepted before enable was set");
+    clear_status();
+    write_hash(renewed);
+    config_write(REGISTER_COMMIT, 64'h0);
+    set_limits(63, 63);
+    config_write(REGISTER_CONTROL, 64'h1);
+    config_sync();
+    wait_idle(1000);
+    if (watched_lines != 4) fail($sformatf("%0d lines of the write seen, expected 4", watched_lines));
+    for (int i = 0; i < 20; i++) send_read(random_block(), random.below(4));
+    send_read(block, 3);
+    wait_idle(1000);
+    watching = 0;
+  endtask
+
+  // configuration packets next to a reset
+  task automatic test_reset_packets();
+    logic [63:0] armed;
+    logic [63:0] value;
+    longint fall_edge;
+    longint response_edge;
+    longint lines_before;
+    armed = 0;
+    for (int j = 0; j < 8; j++) armed[6*j +: 6] = 6'd40 + 6'(j);
+    mesh.latency = 20;
+
+    // write in the cycle before rst_n falls, read in the first cycle of mesh_hold
+    for (int n = 0; n < 4; n++) config_write(REGISTER_SLICE_LIMIT + 8'(n), 64'h0fff_ffff_ffff_ffff);
+    config_sync();
+    fall_edge = cycle + 12;
+    config_write(REGISTER_CHANNEL_LIMIT, armed, fall_edge - 1);
+    fork
+      config_read_at(REGISTER_CHANNEL_LIMIT, value, fall_edge + 3, response_edge);
+      begin
+        while (cycle != fall_edge - 1) @(negedge clk);
+        rst_n = 0;
+        wait_cycles(4);
+        rst_n = 1;
+      end
+    join
+    if (value != armed) fail($sformatf("channel_limit read in the first mesh_hold cycle returned %h, expected %h", value, armed));
+    if (response_edge >= 0 && response_edge != fall_edge + 6) begin
+      fail($sformatf("response to the read in the first mesh_hold cycle left %0d cycles after rst_n fell, expected 6",
+                     response_edge - fall_edge));
+    end
+    wait_drained(500);
+    config_read(REGISTER_CHANNEL_LIMIT, value);
+    if (value != 0) fail($sformatf("channel_limit reads %h after the reset, expected zero", value));
+
+    // write in the first cycle of mesh_hold, with reads waiting on the channel limits
+    bring_up(bring_up_config());
+    for (int n = 0; n < 4; n++) config_write(REGISTER_SLICE_LIMIT + 8'(n), 64'h0fff_ffff_ffff_ffff);
+    config_sync();
+    for (int i = 0; i < 2; i++) send_read(random_block(), 3);
+    wait_sent(100);
+    wait_cycles(10);
+    lines_before = scoreboard.lines_issued;
+    fall_edge = cycle + 12;
+    config_write(REGISTER_CHANNEL_LIMIT, armed, fall_edge + 3);
+    fork
+      config_read_at(REGISTER_CHANNEL_LIMIT, value, fall_edge + 4, response_edge);
+      begin
+        while (cycle != fall_edge - 1) @(negedge clk);
+        rst_n = 0;
+        wait_cycles(4);
+        rst_n = 1;
+      end
+    join
+    $display("NOTE %0d lines issued between a limit write in the first mesh_hold cycle and the reset",
+             scoreboard.lines_issued - lines_before);
+    // The write takes effect four cycles before the first reset cycle, and a line that issues
+    // then is on mesh_req_* by the first reset cycle, which is the only trace it leaves.
+    if (scoreboard.lines_issued == lines_before) fail("no waiting line issued after a limit write in the first mesh_hold cycle");
+    if (value != 0) fail($sformatf("channel_limit read held through the reset returned %h, expected zero", value));
+    wait_drained(500);
+
+    // writes and a read offered in the first cycle after rst_n rises
+    reset_block(4);
+    for (int n = 0; n < 4; n++) config_write(REGISTER_SLICE_LIMIT + 8'(n), 64'h0fff_ffff_ffff_ffff, cycle + 1);
+    config_write(REGISTER_CHANNEL_LIMIT, armed);
+    config_read(REGISTER_SLICE_LIMIT, value);
+    if (value != 64'h0fff_ffff_ffff_ffff) fail($sformatf("slice_limit 0 reads %h after a write offered as rst_n rose", value));
+    config_read(REGISTER_CHANNEL_LIMIT, value);
+    if (value != armed) fail($sformatf("channel_limit reads %h after writes offered as rst_n rose, expected %h", value, armed));
+    wait_drained(500);
+    bring_up(bring_up_config());
+    for (int i = 0; i < 16; i++) send_read(random_block(), random.below(4));
+    wait_idle(1000);
+  endtask
+
+  task automatic restore_defaults();
+    stop_feed();
+    wait_idle(4000);
+    ready_mode = READY_HIGH;
+    feed_gap = 0;
+    pool_percent = 0;
+    block_pool.delete();
+    mesh.latency = 20;
+    mesh.latency_spread = 0;
+    mesh.poison_percent = 0;
+    mesh.poison_entries = 0;
+    mesh.hold = 0;
+    mesh.passing_entries = 0;
+    mesh.bank_order = 0;
+    mesh.returns_held = 0;
+    mesh.idle_noise = 0;
+    mesh.credit_delay = 0;
+    clear_status();
+  endtask
+
+  // a comma-separated list runs its tests one after another
+  typedef string name_list_t [$];
+  name_list_t test_names;
+
+  function automatic name_list_t split_names(string list);
+    name_list_t names;
+    string name;
+    name = "";
+    for (int i = 0; i < list.len(); i++) begin
+      if (list[i] == ",") begin
+        names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(list[i])};
+      end
+    end
+    names.push_back(name);
+    return names;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "short": test_short();
+      "bank": test_bank();
+      "writes": test_writes();
+      "mix": test_mix();
+      "hazards": test_hazards();
+      "credits": test_credits();
+      "hash_change": test_hash_change();
+      "reset": test_reset();
+      "reset_hash": test_reset_hash();
+      "reset_packets": test_reset_packets();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "config": test_config();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic finish_run();
     wait_idle(4000);
     wait_cycles(10);
@@ -1501,16 +1813,17 @@ module hai_tb;
     errors = 0;
     request_taken = 0;
     last_accept_cycle = 0;
-    release_cycle = 0;
     ready_mode = READY_HIGH;
     ready_percent = 100;
     next_tag = 0;
     config_tag = 0;
     feeding = 0;
+    feed_gap = 0;
     feed_length = 3;
     feed_write_percent = 0;
     feed_depth = 4;
     pool_percent = 0;
+    watching = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random = new(longint'(seed));
@@ -1519,21 +1832,12 @@ module hai_tb;
     rst_n = 1;
     wait_cycles(4);
     mesh.enabled = 1;
-    case (test_name)
-      "workload": test_workload();
-      "short": test_short();
-      "bank": test_bank();
-      "writes": test_writes();
-      "mix": test_mix();
-      "hazards": test_hazards();
-      "credits": test_credits();
-      "clusters": test_clusters();
-      "reset": test_reset();
-      "backpressure": test_backpressure();
-      "errors": test_errors();
-      "config": test_config();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    bring_up(bring_up_config());
+    test_names = split_names(test_name);
+    foreach (test_names[i]) begin
+      if (i > 0) restore_defaults();
+      run_test(test_names[i]);
+    end
     finish_run();
   end
 

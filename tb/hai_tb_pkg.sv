@@ -22,6 +22,8 @@ package hai_tb_pkg;
   localparam logic [7:0] REGISTER_CHANNEL_MASK = 8'h08;
   localparam logic [7:0] REGISTER_CLUSTER_MASK = 8'h0b;
   localparam logic [7:0] REGISTER_CLUSTER_MODE = 8'h0d;
+  localparam logic [7:0] REGISTER_COMMIT = 8'h0e;
+  localparam logic [7:0] REGISTER_CONTROL = 8'h0f;
   localparam logic [7:0] REGISTER_SLICE_LIMIT = 8'h10;
   localparam logic [7:0] REGISTER_CHANNEL_LIMIT = 8'h14;
   localparam logic [7:0] REGISTER_STATUS = 8'h20;
@@ -170,6 +172,28 @@ package hai_tb_pkg;
       value.cluster_mask[i][22 + i] = 1'b1;
       value.cluster_mask[i][30 + i] = 1'b1;
     end
+    return value;
+  endfunction
+
+  // The reset masks in another order, so a bench that never commits hashes wrongly.
+  function automatic hash_config_t bring_up_config();
+    hash_config_t initial_config;
+    hash_config_t value;
+    initial_config = reset_config();
+    value = '0;
+    for (int i = 0; i < 8; i++) value.slice_mask[i] = initial_config.slice_mask[(i + 3) % 8];
+    for (int i = 0; i < 3; i++) value.channel_mask[i] = initial_config.channel_mask[(i + 1) % 3];
+    value.cluster_mask[0] = initial_config.cluster_mask[1];
+    value.cluster_mask[1] = initial_config.cluster_mask[0];
+    return value;
+  endfunction
+
+  function automatic hash_config_t random_config(hai_random random, logic [1:0] mode);
+    hash_config_t value;
+    for (int i = 0; i < 8; i++) value.slice_mask[i] = 40'(random.next());
+    for (int i = 0; i < 3; i++) value.channel_mask[i] = 40'(random.next());
+    for (int i = 0; i < 2; i++) value.cluster_mask[i] = 40'(random.next());
+    value.mode = mode;
     return value;
   endfunction
 
