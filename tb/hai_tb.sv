@@ -406,7 +406,8 @@ module hai_tb;
 
   // Lowering the mesh latency at full rate would leave a queue of completions that never drains,
   // so the tuning starts below the target round trip and only raises the latency. With a spread
-  // the average is noisy, so later passes close half the remaining gap over longer windows.
+  // the average is noisy, so each pass closes half the remaining gap over a longer window and
+  // the tuning stops within two cycles of the target.
   task automatic tune_round_trip(int target, int settle, int passes = 3);
     real average;
     int step;
@@ -420,7 +421,8 @@ module hai_tb;
       end
       average = real'(scoreboard.round_trip_sum) / real'(scoreboard.round_trip_count);
       step = int'(real'(target) - average);
-      if (passes > 3 && pass > 0) step = (step + 1) / 2;
+      if (passes > 3 && step <= 2) return;
+      if (passes > 3) step = (step + 1) / 2;
       if (step <= 0) return;
       mesh.latency = mesh.latency + step;
       wait_cycles(target + 20);
