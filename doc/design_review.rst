@@ -4,7 +4,9 @@ Ceduna-HAI design review
 The plan was reviewed before design work by engineers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it and recomputed its budgets, and each finding below was shown with
-its failing case. The fixes are part of the plan and of Ceduna-HAI
+its failing case. R11 to R14 came from a second review of the plan, after the
+RTL was written, and each case was first run as a bench case on the RTL of
+that time, where it failed. The fixes are part of the plan and of Ceduna-HAI
 specification. Every serious finding is covered by a testbench run or a flow
 check, named in the last column.
 
@@ -99,6 +101,43 @@ check, named in the last column.
      - minor
      - The die is sized at 1.6:1 and the core derived from it.
      - die ratio check of ``scripts/check_floorplan.tcl``
+   * - R11
+     - After a reset of the block alone in four-cluster mode, the I/O agent
+       sends a write at once. It is hashed with the reset masks, waits on zero
+       limits, and keeps the new masks in their shadows until the limits are
+       armed, so it reaches the wrong home slice.
+     - serious
+     - An ingress ``enable`` in ``control`` that resets to 0 and is set after
+       the masks are committed.
+     - ``test=reset_hash``
+   * - R12
+     - The 13 masks and the mode take 14 packets, and each shadowed write
+       loaded on its own once the block was idle, so requests between packets
+       were hashed with a mix of old and new values.
+     - serious
+     - Shadowed writes change only the shadows, and a write to ``commit``
+       loads them all together.
+     - ``test=hash_change`` (idle and busy block)
+   * - R13
+     - A configuration packet that arrives in the cycles after ``rst_n``
+       rises, while the internal reset still lasts, is dropped but its credit
+       returns, so a limit write is lost and a configuration read never gets
+       its response.
+     - serious
+     - A registered ``mesh_hold`` output that rises four cycles before the
+       internal reset and falls two cycles after it, behind a five-cycle reset
+       delay, so the mesh stop holds its packets and credits.
+     - ``test=reset_packets``, and ``mesh_hold`` in the four-state check
+   * - R14
+     - With completions out of order, a response start waits on a bank whose
+       one holding register is full, at entry boundaries where two entries'
+       lines share a bank, and the response port loses beats. The bench with a
+       fixed latency returned lines in order and never met the case.
+     - serious
+     - Two holding slots per bank (2,076 flip-flops), and a workload run in
+       which each line's latency is drawn on its own.
+     - ``test=workload`` with ``spread=40``: 958 to 965 response lines per
+       1000 cycles with one register, 999 to 1000 with two slots
 
 One further case was noted and is not a fault. At 40 entries the tracker
 sustains full rate up to a round trip of about 162 cycles, against the 160
