@@ -136,6 +136,17 @@ lines long, so the FIFO reservation in it is two lines where the block
 reserves four. Latency and throughput are measured by the testbench, not
 here.
 
+Neither model has the ingress ``enable``, the ``commit`` register or
+``mesh_hold``, which were added after both were run. In the models one
+shadowed write stands for a set of shadowed writes followed by a commit, the
+ingress may take a request as soon as a reset ends, and packets and credit
+returns may reach the block during its reset, where they are dropped with
+their credits returned. Each of the three additions only removes behaviour
+that the models already allow, so their checks still bound the block. The
+commit over several packets, the ingress enable after a reset and the packets
+held around a reset are run in the bench (``test=hash_change``,
+``test=reset_hash`` and ``test=reset_packets``).
+
 Decisions
 ---------
 
