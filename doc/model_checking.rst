@@ -141,8 +141,10 @@ Neither model has the ingress ``enable``, the ``commit`` register or
 shadowed write stands for a set of shadowed writes followed by a commit, the
 ingress may take a request as soon as a reset ends, and packets and credit
 returns may reach the block during its reset, where they are dropped with
-their credits returned. Each of the three additions only removes behaviour
-that the models already allow, so their checks still bound the block. The
+their credits returned. Each of the three additions restricts when a request,
+a packet or a mask load can happen, so the block's behaviour should stay
+within what the models explored. That is an argument, and the models were
+not run again with the additions. The
 commit over several packets, the ingress enable after a reset and the packets
 held around a reset are run in the bench (``test=hash_change``,
 ``test=reset_hash`` and ``test=reset_packets``).
