@@ -36,13 +36,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/scripts/layer_rc.tcl
 
 # floorplan
-# The frozen netlist has 6,724 um2 of cells, plus 865 um2 for scan (11,869
+# The frozen netlist has 7,374 um2 of cells, plus 1,017 um2 for scan (13,952
 # flops, each 0.0729 um2 larger as SDFHx1). The macros' LEF outlines take
 # 8 x 1,556.1 + 2 x 234.08 = 12,917 um2. At 46%, the core is
-# (6,724 + 865 + 12,917) / 0.46 = 44,580 um2. A 1.6:1 die with the core 2 um
-# inside it gives (1.6 H - 4)(H - 4) = 44,580, so H = 170.175 and W = 272.28.
-export DIE_AREA = 0 0 272.28 170.175
-export CORE_AREA = 2 2 270.28 168.175
+# (7,374 + 1,017 + 12,917) / 0.46 = 46,322 um2. A 1.6:1 die with the core 2 um
+# inside it gives (1.6 H - 4)(H - 4) = 46,322, so H = 173.40 and W = 277.44.
+export DIE_AREA = 0 0 277.44 173.4
+export CORE_AREA = 2 2 275.44 171.4
 export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl

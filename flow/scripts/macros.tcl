@@ -44,12 +44,17 @@ set ram [[ord::get_db] findMaster fakeram7_64x256]
 set ram_width [ord::dbu_to_microns [$ram getWidth]]
 set ram_height [ord::dbu_to_microns [$ram getHeight]]
 set channel 30.0
-set bottom [expr {($core_south + $core_north) / 2 - $ram_height}]
-set top [expr {$bottom + $ram_height}]
+
+# The lowest read-data pin sits 0.048 um above a macro's bottom edge, too close
+# to the M4 obstruction of a macro abutted below it for any wire to reach it,
+# so the two macros of a column stand a gap apart.
+set gap 1.08
+set bottom [expr {($core_south + $core_north - $gap) / 2 - $ram_height}]
+set top [expr {$bottom + $ram_height + $gap}]
 
 # read buffer
 # Bits 255:0 of the four banks (u_low) form the west group and bits 511:256
-# (u_high) the east group. Each group is two columns of two abutted macros,
+# (u_high) the east group. Each group is two columns of two stacked macros,
 # and the pins of both columns face the channel between them, so the outer
 # columns are mirrored on the west side and the inner ones on the east side.
 set west_outer $core_west
