@@ -33,6 +33,7 @@ module hai_ref
   localparam int BANK_WRITES_ALLOWED = 2;
   localparam int BANK_HISTORY = 256;
   localparam int STATUS_WINDOW = 6;
+  localparam int CREDIT_LEAD = 2;
 
   // reset timing in cycles after the edge that first samples rst_n low or high
   localparam int HOLD_RISE = 3;
@@ -710,7 +711,9 @@ module hai_ref
     int beat;
     logic [39:0] line_address;
     int commit;
-    if (ioa_req_ready && open_write == null) check_ingress_open();
+    bit write_open;
+    write_open = open_write != null;
+    if (ioa_req_ready && !write_open) check_ingress_open();
     if (!(ioa_req_valid && ioa_req_ready)) return;
     header = ioa_req_hdr;
     beat = int'(header[5:4]);
@@ -1214,13 +1217,17 @@ module hai_ref
     end
     slice_limit_recent[0] = slice_limit;
     channel_limit_recent[0] = channel_limit;
+    // The block counts a line a cycle before it is on mesh_req_* and a return a cycle after
+    // it arrives, so its count can be two above this one.
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (slice_used[slice] >= recent_slice_limit(slice, 0)) slice_short_edge[slice] = edge_count;
+      if (slice_used[slice] + CREDIT_LEAD >= recent_slice_limit(slice, 0)) slice_short_edge[slice] = edge_count;
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (channel_used[channel] >= recent_channel_limit(channel, 0)) channel_short_edge[channel] = edge_count;
+      if (channel_used[channel] + CREDIT_LEAD >= recent_channel_limit(channel, 0)) channel_short_edge[channel] = edge_count;
     end
-    if (allocated_count >= TRACKER_MINIMUM) tracker_busy_edge = edge_count;
+    // The free flag is registered and looks two entries ahead, and a write's entry frees a
+    // cycle after its last acknowledge, so the tracker may refuse from three entries short.
+    if (allocated_count + 3 >= TRACKER_MINIMUM) tracker_busy_edge = edge_count;
     occupancy_sum += allocated_count;
     if (first_open_commit < commit_edge.size()) pending_edge = edge_count;
   endtask

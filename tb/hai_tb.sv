@@ -1496,13 +1496,14 @@ module hai_tb;
     read_every_register();
 
     // ingress enable
+    set_limits(63, 63);
     config_write(REGISTER_CONTROL, 64'hffff_ffff_ffff_fffe);
     config_read(REGISTER_CONTROL, value);
     send_read(random_block(), 0);
     wait_cycles(60);
     if (beat_header.size() == 0) fail("read accepted while enable is 0");
     config_write(REGISTER_CONTROL, 64'h1);
-    wait_sent(100);
+    wait_idle(500);
     config_read(REGISTER_CONTROL, value);
 
     // writes to read-only and unlisted addresses
