@@ -407,7 +407,7 @@ address not listed returns zero, and a write to it is ignored.
      - ``control``
      - at once
      - bit 0 ``enable``, the ingress takes requests only while it is 1;
-       reset 0
+       reset 0; bits 63:1 read zero
    * - 0x10 to 0x13
      - ``slice_limit``
      - at once
@@ -478,8 +478,8 @@ Configuration packets take effect in arrival order. A packet arrives in the
 cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
 takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
 second cycle after a commit or a write of 0 to ``enable`` arrives, and a write
-of 1 to ``enable`` raises it from the second cycle after it arrives at the
-earliest. A write to a shadowed
+of 1 to ``enable`` raises it in the second cycle after it arrives, unless
+``pending`` is set or the ingress is full. A write to a shadowed
 register changes only the shadow, so a hash change may take several packets.
 A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
 accepts no new request (a write already started completes), and once the hash
@@ -565,8 +565,9 @@ of a read leaves on ``mesh_req_*`` 3 cycles after the read arrives. A
 completion that arrives then is recorded and is lost with its transaction. No
 packet or credit therefore reaches the block while its logic is in reset.
 
-``ioa_req_ready`` is low in every reset cycle and in the cycle after the last,
-and then stays low until ``enable`` is set. ``ioa_rsp_valid`` and
+``ioa_req_ready`` is low in every cycle in which ``mesh_hold`` is high, and
+then stays low until ``enable`` is set. A request taken before ``mesh_hold``
+rises is lost in the reset like any other tracked transaction. ``ioa_rsp_valid`` and
 ``mesh_req_valid`` are low from the second reset cycle to the cycle after the
 last. A beat that they offer in the first reset cycle was formed before the
 reset and is a normal beat. Every

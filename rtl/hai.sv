@@ -41,6 +41,7 @@ module hai #(
   // reset
   logic       reset_synchronized;
   logic [4:0] reset_delay;
+  logic       reset_coming;
   logic       rst;
 
   // ingress to hash
@@ -172,14 +173,16 @@ module hai #(
 
   assign rst = reset_delay[4];
 
+  assign reset_coming = reset_synchronized | (|reset_delay);
+
   always_ff @(posedge clk) begin
-    mesh_hold <= reset_synchronized | (|reset_delay);
+    mesh_hold <= reset_coming;
   end
 
   hai_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
-    .reset_next    (reset_delay[3]),
+    .reset_next    (reset_coming),
     .scan_en       (scan_en),
     .ioa_req_valid (ioa_req_valid),
     .ioa_req_ready (ioa_req_ready),

@@ -148,8 +148,8 @@ module hai_ingress (
   // Ready promises room for one more beat in the next cycle. Four data slots
   // are the least for full-rate writes, because a beat waits three cycles from
   // its push to its line's issue and the pop of this cycle is counted.
-  // Ready drops with the reset's last delay stage, so that no beat is taken in
-  // the first reset cycle, whose logic is already being reset.
+  // Ready drops with mesh_hold, as soon as a reset is on its way, so that the
+  // I/O agent sends nothing that the delayed reset would then destroy.
   always_ff @(posedge clk) begin
     if (rst | reset_next) begin
       ioa_req_ready <= 1'b0;
