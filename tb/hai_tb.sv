@@ -884,6 +884,22 @@ module hai_tb;
     if (scoreboard.read_after_read < 3) fail("hazard run met fewer than 3 reads after reads");
   endtask
 
+  // A return that finds its counter at zero is dropped and sets its status bit, so a counter
+  // that traffic left above zero shows as a missing bit.
+  task automatic return_at_zero(bit to_channel, int id);
+    logic [63:0] value;
+    string counter;
+    counter = to_channel ? "channel" : "slice";
+    if (to_channel) mesh.extra_channel_returns.push_back(id);
+    else mesh.extra_slice_returns.push_back(id);
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != (to_channel ? 3'b100 : 3'b010)) begin
+      fail($sformatf("status %h after a return to %s %0d with no line outstanding", value, counter, id));
+    end
+    clear_status();
+  endtask
+
   // slice and channel credits
   task automatic test_credits();
     logic [63:0] value;
@@ -926,23 +942,9 @@ module hai_tb;
     stop_feed();
     wait_idle(3000);
 
-    // returns at zero
+    // return to a slice that does not exist
     clear_status();
-    mesh.extra_slice_returns.push_back(5);
-    wait_cycles(10);
-    config_read(REGISTER_STATUS, value);
-    if (value[2:0] != 3'b010) fail($sformatf("status %h after a slice return at zero", value));
-    clear_status();
-    mesh.extra_slice_returns.push_back(45);
-    wait_cycles(10);
-    config_read(REGISTER_STATUS, value);
-    if (value[2:0] != 3'b010) fail($sformatf("status %h after a return to slice 45", value));
-    clear_status();
-    mesh.extra_channel_returns.push_back(3);
-    wait_cycles(10);
-    config_read(REGISTER_STATUS, value);
-    if (value[2:0] != 3'b100) fail($sformatf("status %h after a channel return at zero", value));
-    clear_status();
+    return_at_zero(0, 45);
     config_read(REGISTER_STATUS, value);
     if (value[2:0] != 0) fail($sformatf("status %h after clearing", value));
 
@@ -1773,6 +1775,12 @@ module hai_tb;
 
   task automatic finish_run();
     wait_idle(4000);
+
+    // every credit counter back at zero
+    clear_status();
+    for (int slice = 0; slice < SLICES; slice++) return_at_zero(0, slice);
+    for (int channel = 0; channel < CHANNELS; channel++) return_at_zero(1, channel);
+
     wait_cycles(10);
     if (mesh.data_credits != DATA_CREDITS) fail($sformatf("mesh stop holds %0d data credits at the end", mesh.data_credits));
     if (mesh.config_credits != CONFIG_CREDITS) fail($sformatf("mesh stop holds %0d configuration credits at the end", mesh.config_credits));
