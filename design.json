@@ -32,7 +32,7 @@
       "+test=short,writes",
       "+test=bank",
       "+test=mix,backpressure +seed=1",
-      "+test=hazards",
+      "+test=hazards,free_entries",
       "+test=credits",
       "+test=hash_change",
       "+test=reset",

@@ -884,6 +884,80 @@ module hai_tb;
     if (scoreboard.read_after_read < 3) fail("hazard run met fewer than 3 reads after reads");
   endtask
 
+  // With the tracker held full, two neighbouring entries are freed at every position in turn
+  // and two one-line reads are offered back to back. Both are uncontended, so each first line
+  // must leave exactly 4 cycles after acceptance, however few entries are free.
+  task automatic test_free_entries();
+    int filled;
+    int held;
+    int waited;
+    logic [11:0] tag;
+    hai_request taken [$];
+    set_limits(63, 63);
+    mesh.latency = 4;
+    mesh.latency_spread = 0;
+
+    // tracker size
+    mesh.hold = 1;
+    for (int i = 0; i < 72; i++) send_read(random_block(), 0);
+    wait_tracker_settled(filled);
+    mesh.hold = 0;
+    wait_idle(1000);
+
+    // every entry held
+    mesh.hold = 1;
+    for (int i = 0; i < filled; i++) send_read(random_block(), 0);
+    wait_sent(200);
+    wait_tracker_settled(held);
+    if (held != filled) fail($sformatf("%0d entries held on the second fill, %0d on the first", held, filled));
+
+    for (int upper = 1; upper < filled; upper++) begin
+      mesh.passing_entries = 64'd3 << (upper - 1);
+      waited = 0;
+      while (scoreboard.live.size() > filled - 2) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 200) break;
+      end
+      wait_cycles(8);
+      mesh.passing_entries = 0;
+      if (scoreboard.live.size() != filled - 2) begin
+        fail($sformatf("%0d requests live after freeing entries %0d and %0d, expected %0d",
+                       scoreboard.live.size(), upper - 1, upper, filled - 2));
+        break;
+      end
+
+      // two reads into the two free entries
+      tag = next_tag;
+      send_read(random_block(), 0);
+      send_read(random_block(), 0);
+      waited = 0;
+      while (scoreboard.allocated_count < filled) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 50) break;
+      end
+      wait_cycles(2);
+      taken.delete();
+      foreach (scoreboard.live[i]) begin
+        if (scoreboard.live[i].tag == tag || scoreboard.live[i].tag == tag + 12'd1) taken.push_back(scoreboard.live[i]);
+      end
+      if (taken.size() != 2 || taken[1].accept_edge != taken[0].accept_edge + 1) begin
+        fail($sformatf("two reads not accepted back to back with entries %0d and %0d free", upper - 1, upper));
+        break;
+      end
+      foreach (taken[i]) begin
+        if (taken[i].entry < 0 || taken[i].first_line_edge - taken[i].accept_edge != 4) begin
+          fail($sformatf("read %0d of two, with entries %0d and %0d free, took %0d cycles from acceptance to its first line, expected 4",
+                         i + 1, upper - 1, upper,
+                         taken[i].entry < 0 ? -1 : taken[i].first_line_edge - taken[i].accept_edge));
+        end
+      end
+    end
+    mesh.hold = 0;
+    wait_idle(1000);
+  endtask
+
   // A return that finds its counter at zero is dropped and sets its status bit, so a counter
   // that traffic left above zero shows as a missing bit.
   task automatic return_at_zero(bit to_channel, int id);
@@ -1762,6 +1836,7 @@ module hai_tb;
       "mix": test_mix();
       "hazards": test_hazards();
       "credits": test_credits();
+      "free_entries": test_free_entries();
       "hash_change": test_hash_change();
       "reset": test_reset();
       "reset_hash": test_reset_hash();
