@@ -106,6 +106,10 @@ Ports
      - out
      - 1
      - one configuration credit returned
+   * - ``mesh_hold``
+     - out
+     - 1
+     - the mesh stop sends no packet and returns no credit (see Reset)
    * - ``scan_en``
      - in
      - 1
@@ -119,8 +123,8 @@ Ports
      - 16
      - scan chain outputs (low until the chains are stitched)
 
-``ioa_req_ready`` comes straight from a flip-flop, so the I/O agent can use it
-early in the cycle. ``ioa_rsp_ready`` must not depend on ``ioa_req_ready``.
+``ioa_req_ready`` and ``mesh_hold`` come straight from flip-flops, so the I/O
+agent and the mesh stop can use them early in the cycle. ``ioa_rsp_ready`` must not depend on ``ioa_req_ready``.
 ``mesh_req_valid`` has no ready. The mesh stop must take every beat.
 
 Request header
@@ -297,9 +301,8 @@ Completion credits
    its own reset, and sends a packet of a class only while it holds a credit
    of that class. Every packet that arrives with ``mesh_cpl_valid`` high
    returns its credit exactly two cycles later, as a one-cycle pulse on
-   ``mesh_cpl_crd_rtn`` or ``mesh_cfg_crd_rtn``, whether the packet was used,
-   dropped as unexpected, or dropped because the block was in reset. The
-   return pipe is not reset.
+   ``mesh_cpl_crd_rtn`` or ``mesh_cfg_crd_rtn``, whether the packet was used
+   or dropped as unexpected. The return pipe is not reset.
 
 Why 8 data credits
    A credit is away from the mesh stop for the two cycles of the return pipe
@@ -322,12 +325,16 @@ until its first beat. Lines of one request issue in order, one per
 cycle.
 
 Read data of line k of entry e is kept in read-buffer bank (k + e) mod 4, and
-each bank does one read or one write a cycle. A completion that meets a read of
-its bank is held for a cycle, and a held write goes ahead of any read of that
-bank. A stream of completions that all write one bank therefore delays the
-responses that read it by one cycle for each completion. This is contention,
-and the 6-cycle limit does not apply to it. The beats of one response still
-leave back to back.
+each bank does one read or one write a cycle. Each bank has two write holding
+slots. A completion that meets a read of its bank, or finds an earlier
+completion of that bank still in a slot, waits in a slot, and the slots write
+the bank in arrival order in cycles without a read. A read of a bank is
+issued only while at most one of its slots is full, so the completion path
+never stalls. A response starts only when no bank that it reads has both
+slots full and none of its own lines is still in a slot. Its beats then leave
+back to back. A stream of completions that all write one bank can keep both of
+its slots full and delay the responses that read it. This is contention, and
+the 6-cycle limit does not apply to it.
 
 Hashing
 -------
@@ -392,6 +399,15 @@ address not listed returns zero, and a write to it is ignored.
      - ``cluster_mode``
      - shadowed
      - bits 1:0, reset value 0
+   * - 0x0e
+     - ``commit``
+     - write only
+     - a write with any data sets ``pending``; reads return zero
+   * - 0x0f
+     - ``control``
+     - at once
+     - bit 0 ``enable``, the ingress takes requests only while it is 1;
+       reset 0; bits 63:1 read zero
    * - 0x10 to 0x13
      - ``slice_limit``
      - at once
@@ -450,7 +466,7 @@ A read of a shadowed register returns the value in use, not the shadow.
        or continue a request
    * - 16
      - ``pending``
-     - read only: a shadowed write waits to be loaded
+     - read only: a commit waits for its shadows to load
    * - 63:17
      - reserved
      - zero
@@ -458,16 +474,28 @@ A read of a shadowed register returns the value in use, not the shadow.
 A write to ``status`` clears each sticky bit whose data bit is 1, and clears
 ``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
 
-Configuration packets take effect in arrival order. A write to a limit takes
-effect in the cycle after it arrives. A write to a shadowed register updates
-the shadow and sets ``pending``. While ``pending`` is set the ingress accepts
-no new request (a write already started completes), and once the hash and
-issue stages are empty and no entry is valid, all shadows load together and
-``pending`` clears. Traffic that was accepted before the write is therefore
-hashed with the old values, and traffic accepted after the load with the new
-ones. A request accepted in the cycle after the shadowed write arrives, while
-``ioa_req_ready`` still reflects the state before it, also uses the old
-values. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
+Configuration packets take effect in arrival order. A packet arrives in the
+cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
+takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
+second cycle after a commit or a write of 0 to ``enable`` arrives, and a write
+of 1 to ``enable`` raises it in the second cycle after it arrives, unless
+``pending`` is set or the ingress is full. A write to a shadowed
+register changes only the shadow, so a hash change may take several packets.
+A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
+accepts no new request (a write already started completes), and once the hash
+and issue stages are empty and no entry is valid, all shadows load together
+and ``pending`` clears. A shadowed write that arrives in the load cycle or
+later stays in the shadow until the next commit. Traffic that was accepted
+before the commit is therefore hashed with the old values, and traffic
+accepted after the load with the new ones. A request accepted in the cycle
+after the commit arrives, while ``ioa_req_ready`` still reflects the state
+before it, also uses the old values.
+
+While ``enable`` is 0 the ingress likewise accepts no new request, and a write
+already started completes. After reset the configuration agent writes the
+masks and the mode, commits them, and then sets ``enable``. The limits can be
+armed before or after ``enable``. Requests are therefore never hashed with the
+reset masks unless these are the ones committed. A configuration read returns one beat on ``mesh_req_*``, which goes ahead
 of any line waiting to issue and needs no slice or channel credit.
 
 Ordering and hazards
@@ -502,7 +530,7 @@ The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
      - reads respond in the order in which their last line completed, not in
        request order; the tag tells them apart
    * - bank clash in the read buffer
-     - never visible at the ports; a held bank write delays a response by at
+     - never visible at the ports; held bank writes delay a response by at
        most the two cycles allowed in the latency limit
    * - configuration against traffic
      - limits apply to the next issue decision; masks and cluster mode apply
@@ -521,24 +549,39 @@ returned.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer. The internal reset is used
-synchronously, so ``clk`` must run during reset. While the internal reset is
-asserted, and in the cycle it ends, ``ioa_req_ready``, ``ioa_rsp_valid`` and
-``mesh_req_valid`` are low. Every tracked transaction is lost, limits return to
-zero and the masks to their reset values.
+``rst_n`` passes a two-flop synchronizer and then a five-cycle delay, whose
+output is the internal reset. The internal reset is used synchronously, so
+``clk`` must run during reset, and ``rst_n`` must stay low for at least two
+cycles. The reset cycles below are the cycles in which the internal reset is
+asserted, so registers show their reset values from the cycle after the
+first. ``mesh_hold`` is high from 4 cycles before the first reset cycle, and
+is low again in the second cycle after the last. The mesh
+stop registers ``mesh_hold``: in each cycle that follows a cycle with
+``mesh_hold`` high it starts no packet on ``mesh_cpl_*`` and returns no credit
+on ``mesh_slc_crd_*`` or ``mesh_chn_crd_*``, and keeps them until
+``mesh_hold`` is low. A configuration packet that arrives in the first cycle
+of ``mesh_hold`` is executed before the first reset cycle, and the response
+of a read leaves on ``mesh_req_*`` 3 cycles after the read arrives. A
+completion that arrives then is recorded and is lost with its transaction. No
+packet or credit therefore reaches the block while its logic is in reset.
 
-Reset also clears the shadow registers and ``pending``. A configuration packet
-that arrives during reset is dropped, and its credit is returned two cycles
-later like any other.
+``ioa_req_ready`` is low in every cycle in which ``mesh_hold`` is high, and
+then stays low until ``enable`` is set. A request taken before ``mesh_hold``
+rises is lost in the reset like any other tracked transaction. ``ioa_rsp_valid`` and
+``mesh_req_valid`` are low from the second reset cycle to the cycle after the
+last. A beat that they offer in the first reset cycle was formed before the
+reset and is a normal beat. Every
+tracked transaction is lost, limits return to zero, ``enable`` to 0 and the
+masks to their reset values. Reset also clears the shadow registers and
+``pending``. Every packet that arrived before the reset returns its credit two
+cycles after it arrived, since the return pipe is not reset.
 
 After reset the ingress drops beats until it sees one with ``beat`` 0, so a
 write cut by the reset is never taken as a new request. Each dropped beat
-counts in ``dropped_beats``. A completion that arrives while the block is in
-reset is dropped, and its credit is returned two cycles later. After a reset
-of this block alone the configuration agent must wait for the mesh to drain
-before it sets the limits again, since completions of lost transactions are
-still in flight and would be taken as unexpected, or taken by a new request
-that reuses their entry. For the same reason a reset of the block alone is
-asserted only while no configuration packet is on its way to the block, since
-a limit write sent before the reset and arriving after it would arm issue
-before the drain.
+counts in ``dropped_beats``. After a reset of this block alone the
+configuration agent must wait for the mesh to drain before it sets
+``enable``, since completions of lost transactions are still in flight and
+would be taken by a new request that reuses their entry. Until then they are
+dropped as unexpected. Configuration packets that the mesh stop held during
+the reset arrive after it and are executed, but no request is accepted before
+``enable`` is set.

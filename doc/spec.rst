@@ -53,13 +53,14 @@ Units
      - completion decode and check, bank write, entry update, credit return
    * - read buffer
      - ``rtl/hai_rdbuf.sv``
-     - eight 64x256 macros as four banks, write holding registers
+     - eight 64x256 macros as four banks, two write holding slots a bank
    * - response
      - ``rtl/hai_rsp.sv``
      - ready queue, bank read sequence, four-way bank mux, output skid
    * - configuration
      - ``rtl/hai_cfg.sv``
-     - hash masks, cluster mode, limits, status, shadows and quiesce
+     - hash masks, cluster mode, limits, ingress enable, status, shadows and
+       quiesce
    * - wrappers
      - ``rtl/hai_sram_64x256.sv``, ``rtl/hai_rf_64x64.sv``,
        ``rtl/hai_clock_gate.sv``, ``rtl/hai_sync.sv``
@@ -131,12 +132,12 @@ the hash. The scaling ``(h * S) >> 8`` needs no multiplier, since each of 40,
 shifted copies of ``h``.
 
 The ingress has two header slots. ``ioa_req_ready`` is a flip-flop that is set
-when at most one slot will be full in the next cycle. The issue decision of a
-cycle is known only about 875 ps into it, too late to reach the port within its
-budget, so the ready for cycle t + 1 is computed at the end of cycle t with
-that decision included. Since ready promises a free slot whatever issue
-decides in the cycle of acceptance, one-beat requests are accepted every cycle
-while issue keeps up.
+when at most one slot will be full in the next cycle and the ingress is not
+stopped (see Configuration). The issue decision of a cycle is known only about
+875 ps into it, too late to reach the port within its budget, so the ready for
+cycle t + 1 is computed at the end of cycle t with that decision included.
+Since ready promises a free slot whatever issue decides in the cycle of
+acceptance, one-beat requests are accepted every cycle while issue keeps up.
 
 Write data waits in the write-data FIFO until its line issues. The FIFO depth
 is the least at which writes at full rate never see ``ioa_req_ready`` low
@@ -195,27 +196,93 @@ and the rotation by entry spreads a stream of one-line reads over all four
 banks, where a fixed mapping by line would put both the write and the read of
 every such line on bank 0.
 
-Completions write a bank while the response path reads lines of one entry in
-order, one per cycle. A bank can therefore be asked for a write and a read in
-the same cycle. Each bank has a one-line write holding register, and a clash
-is settled as follows.
+Completions write a bank while the response path reads the lines of one entry
+in order, one per cycle, so a bank can be asked for a write and a read in the
+same cycle. Each bank has two write holding slots, which keep their lines in
+arrival order. The bank port is used as follows in each cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 36 32 32
 
-   * - holding register
-     - outcome of a clash
-   * - empty
-     - the read wins and the write goes into the holding register
-   * - full
-     - the held write is done and the read waits one cycle
+   * - cycle
+     - bank port
+     - arriving write
+   * - with a read of the bank
+     - read
+     - goes into a slot
+   * - without a read, a slot full
+     - oldest slot written
+     - goes into a slot
+   * - without a read, both slots empty
+     - arriving write written
+     - written at once
 
-The completion path never stalls. A read of a line that is still in a holding
-register waits until that line is written. A read entry joins the response
-ready queue only once the data of its last line is in its bank or in the
-bank's holding register. The testbench measures how often a read waits, and a
-second holding slot is added only if the throughput figures call for it.
+Without a read the number of full slots therefore never rises. The response
+path reads a bank only while at most one of its slots is full, so an arriving
+write always finds a free slot and the completion path never stalls. The
+oldest line is always kept in the first slot, and a cycle that writes the bank
+with both slots full moves the second slot into the first. The data input of
+the macros then chooses only between the first slot and the arriving write,
+which keeps the multiplexer in the congested macro channel at two ways.
+
+A response starts only when every bank that it reads has at most one slot
+full and none of its own lines is in a slot. A full slot of a bank at address
+e holds a line of entry e, so the second test compares the entry with the
+address of every full slot. A response reads each of its banks once and no
+bank fills without a read, so both tests still hold when its later lines are
+read, and its beats leave back to back. A read entry joins the response ready
+queue once the data of its last line is in its bank or in a slot.
+
+No bank is read between the last read of one response and the start of the
+next, and in that time each bank writes one line a cycle from its slots. A
+line of the waiting response is then in its bank at most two cycles after it
+arrives, and a bank stays with both slots full only while a completion reaches
+it in every cycle. With at most two completions of other entries to its banks,
+as in the latency limit of Ceduna-HAI interface, Latency, a start therefore
+waits at most two cycles on the slots, and the first beat is still offered
+within six cycles of the last completion.
+
+One holding register a bank was enough while the lines of a read completed in
+order. With each line's mesh latency drawn on its own, line 3 of entry e and
+line 0 of entry e + 3 often met on one bank at an entry boundary, the next
+start waited on the held write, and the response port lost the cycle. The
+table gives the testbench's workload run (256-byte reads, 160-cycle target
+round trip, seeds 1 to 3, 10,000-cycle window) against the spread of the line
+latency about its average.
+
+.. list-table:: Response lines per 1000 cycles
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - spread (cycles)
+     - one holding register
+     - two slots
+     - round trip with two slots (cycles)
+   * - 0
+     - 1000
+     - 1000
+     - 160
+   * - 20
+     - 959 to 965
+     - 999 to 1000
+     - 164 to 167
+   * - 40
+     - 958 to 960
+     - 999 to 1000
+     - 167 to 170
+   * - 80
+     - 955 to 960
+     - 985 to 987
+     - 173 to 174
+
+With two slots a start waits on a bank in about one cycle of every 1000. At a
+spread of 80 cycles the slowest of the four lines holds each entry for about
+160 cycles, the most that 40 entries allow at full rate (see Throughput and
+latency margins), so the remaining loss is the tracker's. The second slot adds
+519 flip-flops to each bank (a 512-bit line, its 6-bit address and a valid
+bit), 2,076 in all, with one clock gate a bank and a 518-bit two-way
+multiplexer in front of the first slot.
 
 Response path
 -------------
@@ -253,16 +320,25 @@ Configuration
 
 Configuration packets arrive on ``mesh_cpl_*`` with their own kinds and their
 own credit, and the credit of every configuration packet is returned two
-cycles after it arrives. A write to a credit limit takes effect at once, as
-defined in Ceduna-HAI interface, Configuration registers.
+cycles after it arrives. A write to a credit limit or to ``control`` takes
+effect at once, as defined in Ceduna-HAI interface, Configuration registers.
 
-A write to a hash mask or the cluster mode goes to a shadow copy and sets the
-pending bit. The ingress then stops at the next request boundary, and the
-shadow copies are loaded together once the hash and issue stages are empty
-and no entry is valid. Completions and limit writes keep arriving meanwhile,
-because neither class of credit is held by a pending write. Requests waiting
-at issue can therefore always drain, and the load always happens. The pending
-bit can be read in ``status``.
+A write to a hash mask or the cluster mode changes only its shadow copy, so a
+new hash can take several packets without any request seeing part of it. A
+write to ``commit`` sets the pending bit. The ingress then stops at the next
+request boundary, and the shadow copies are loaded together once the hash and
+issue stages are empty and no entry is valid. A shadowed write that arrives
+in the load cycle or later stays in its shadow until the next commit.
+Completions and limit writes keep arriving meanwhile, because neither class of
+credit is held by a pending commit. Requests waiting at issue can therefore
+always drain, and the load always happens. The pending bit can be read in
+``status``.
+
+The ``enable`` bit of ``control`` resets to 0 and stops the ingress in the
+same way while it is 0. Since ``ioa_req_ready`` is registered, its flip-flop
+is fed from the values that ``pending`` and ``enable`` take at the next edge.
+Ready is therefore low from the first cycle in which either stops the
+ingress, and it stays high until the last beat of a write already started.
 
 A configuration read returns one beat on ``mesh_req_*`` ahead of any waiting
 line and needs no slice or channel credit. The per-entry valid, write,
@@ -292,10 +368,24 @@ interface, Credits.
 Reset
 -----
 
-``rst_n`` passes a two-flop synchronizer (``hai_sync``), and the synchronized
-reset is used synchronously everywhere, because no ASAP7 scan flip-flop has an
-asynchronous reset. The clock must therefore run during reset, and the internal
-reset follows ``rst_n`` two clock edges later on both its fall and its rise.
+``rst_n`` passes a two-flop synchronizer (``hai_sync``) and then a five-stage
+delay, whose output is the internal reset. The internal reset is used
+synchronously everywhere, because no ASAP7 scan flip-flop has an asynchronous
+reset. The clock must therefore run during reset, and the internal reset
+follows ``rst_n`` seven clock edges later on both its fall and its rise. The
+delay stages have no reset of their own.
+
+``mesh_hold`` is a flip-flop fed by the OR of the synchronizer output and the
+five delay stages. It rises four cycles before the internal reset and is low
+again in the second cycle after the internal reset's last cycle. The mesh
+stop registers it, so the last packet or credit return before the reset
+arrives in the first cycle of ``mesh_hold``. The longest work such a packet
+starts is a configuration read, which is registered at the port, answered by
+the configuration block and registered into the egress. Its response is on
+``mesh_req_*`` in the third cycle after arrival, the last cycle before the
+internal reset. No packet is therefore dropped by the reset, and none arrives
+while the block is in reset.
+
 The port behaviour during and after reset is given in Ceduna-HAI interface,
 Reset. A reset of this block alone has the following effect on its state.
 
@@ -312,6 +402,8 @@ Reset. A reset of this block alone has the following effect on its state.
      - zero
    * - slice and channel limits
      - zero, and no line issues until they are written
+   * - ``enable``
+     - 0, and no request is accepted until it is written
    * - hash masks, cluster mode, shadow copies
      - reset values, pending clear
    * - ``status``
@@ -323,23 +415,22 @@ Reset. A reset of this block alone has the following effect on its state.
 
 After reset the ingress drops beats until it sees a beat with beat index 0,
 so a write cut by the reset is never taken as a new request. Each dropped
-beat is counted in ``status``. A packet on ``mesh_cpl_*`` that arrives while
-the internal reset is asserted is dropped, and its credit is still returned
-two cycles later. Since the return pipes are not reset, the mesh stop keeps
-every credit across a reset of this block alone.
+beat is counted in ``status``. The credit-return pipes are not reset, so the
+mesh stop keeps every credit across a reset of this block alone.
 
-In the first cycle after the reset ends ``ioa_req_ready`` is high, and a beat
-with beat index 0 is accepted as a new request. A read accepted then waits at
-issue until the limits are written. A completion in that cycle finds no valid
-entry and is dropped as unexpected with its credit returned, and a
-configuration packet is handled normally.
+``ioa_req_ready`` stays low after reset until ``enable`` is written. The
+configuration agent first writes the masks and the mode, commits them and
+waits for ``pending`` to clear, and then sets ``enable``. No request is
+therefore hashed with the reset masks unless these are the ones committed.
+Configuration packets that the mesh stop held back during the reset arrive
+after it and are handled normally.
 
 Completions and credit returns of transactions lost in the reset are still in
-the mesh. Once the limits are set, such a completion could meet a new
+the mesh. Once the block is enabled, such a completion could meet a new
 transaction in the same entry, and such a credit return would free a credit
 that a new line holds. The configuration agent must therefore wait for the
-mesh to drain before it writes the limits again. Until then these arrivals
-find no entry and a used count of zero, and they are dropped and flagged in
+mesh to drain before it sets ``enable``. Until then these arrivals find no
+entry and a used count of zero, and they are dropped and flagged in
 ``status``.
 
 Scan and clock gating
@@ -429,7 +520,7 @@ Floorplan", section North Cap). Signal pins are on M5.
    * - other ``mesh_`` ports
      - south
      - middle 150 um
-     - 655
+     - 656
    * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
      - south
      - centre
@@ -492,9 +583,9 @@ Flip-flops and cells
    * - write-data FIFO
      - four 512-bit slots and pointers
      - 2,060
-   * - holding registers
-     - four lines with address and valid
-     - 2,100
+   * - holding slots
+     - four banks of two lines with address and valid
+     - 4,150
    * - response skid
      - three beats of 512 data and 64 header bits with valid
      - 1,730
@@ -514,8 +605,8 @@ Flip-flops and cells
      - two header slots, two hash stage registers
      - 330
 
-The groups add up to about 12,500 flip-flops. The plan's estimate is about
-14,000, and the difference is kept as margin for registers not listed. With
+The groups add up to about 14,550 flip-flops, a little above the plan's
+estimate of about 14,000, which was made with one holding register a bank. With
 about 38,000 other cells after placement the block has about 52,000
 instances. Each tracker entry costs about 150 cells. The cell count is taken
 at first synthesis, and ``TRACKER_ENTRIES`` is then set within 40 to 64 to
@@ -538,7 +629,7 @@ leave bands of about 40 um to the north and south. The standard cells fill
 about 27% of the core area outside the macros, and this is the margin against
 the congestion expected in the macro channels.
 
-The north edge carries 1,156 signal pins and the south edge 1,202, one pin for
+The north edge carries 1,156 signal pins and the south edge 1,203, one pin for
 about every five M5 tracks on average. The die width holds about 4,440 M7
 tracks, of which about 1,480 are kept for the ring links.
 

@@ -28,6 +28,7 @@ module hai #(
   input  logic [511:0] mesh_cpl_data,
   output logic         mesh_cpl_crd_rtn,
   output logic         mesh_cfg_crd_rtn,
+  output logic         mesh_hold,
 
   input  logic         scan_en,
   // scan inputs reach the chains only when they are stitched
@@ -37,7 +38,11 @@ module hai #(
   output logic [15:0]  scan_out
 );
 
-  logic rst;
+  // reset
+  logic       reset_synchronized;
+  logic [4:0] reset_delay;
+  logic       reset_coming;
+  logic       rst;
 
   // ingress to hash
   logic        slot_valid;
@@ -102,7 +107,7 @@ module hai #(
   logic [1:0]        cluster_mode;
   logic [39:0][5:0]  slice_limit;
   logic [7:0][5:0]   channel_limit;
-  logic              hold;
+  logic              request_stop;
   logic              cfg_rsp_valid;
   logic [7:0]        cfg_rsp_addr;
   logic [7:0]        cfg_rsp_tag;
@@ -118,16 +123,16 @@ module hai #(
   logic pipeline_idle;
 
   // read buffer
-  logic             rdbuf_write_offered;
-  logic             rdbuf_write_valid;
-  logic [1:0]       rdbuf_write_bank;
-  logic [5:0]       rdbuf_write_address;
-  logic [511:0]     rdbuf_write_data;
-  logic             rdbuf_read_valid;
-  logic [1:0]       rdbuf_read_bank;
-  logic [5:0]       rdbuf_read_address;
-  logic [3:0][511:0] rdbuf_read_data;
-  logic [3:0]       rdbuf_bank_held;
+  logic                 rdbuf_write_valid;
+  logic [1:0]           rdbuf_write_bank;
+  logic [5:0]           rdbuf_write_address;
+  logic [511:0]         rdbuf_write_data;
+  logic                 rdbuf_read_valid;
+  logic [1:0]           rdbuf_read_bank;
+  logic [5:0]           rdbuf_read_address;
+  logic [3:0][511:0]    rdbuf_read_data;
+  logic [3:0][1:0]      rdbuf_slot_valid;
+  logic [3:0][1:0][5:0] rdbuf_slot_address;
 
   // ready queue
   logic       ready_push_valid;
@@ -156,18 +161,34 @@ module hai #(
   hai_sync u_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .rst   (rst)
+    .rst   (reset_synchronized)
   );
+
+  // The internal reset trails the synchronizer by five cycles while mesh_hold
+  // rises one cycle after it, so a packet that the mesh stop sent before it saw
+  // mesh_hold, a configuration read included, is finished before the reset.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[3:0], reset_synchronized};
+  end
+
+  assign rst = reset_delay[4];
+
+  assign reset_coming = reset_synchronized | (|reset_delay);
+
+  always_ff @(posedge clk) begin
+    mesh_hold <= reset_coming;
+  end
 
   hai_ingress u_ingress (
     .clk           (clk),
     .rst           (rst),
+    .reset_next    (reset_coming),
     .scan_en       (scan_en),
     .ioa_req_valid (ioa_req_valid),
     .ioa_req_ready (ioa_req_ready),
     .ioa_req_hdr   (ioa_req_hdr),
     .ioa_req_data  (ioa_req_data),
-    .hold          (hold),
+    .request_stop  (request_stop),
     .slot_valid    (slot_valid),
     .slot_header   (slot_header),
     .slot_take     (slot_take),
@@ -313,7 +334,7 @@ module hai #(
     .cluster_mode         (cluster_mode),
     .slice_limit          (slice_limit),
     .channel_limit        (channel_limit),
-    .hold                 (hold),
+    .request_stop         (request_stop),
     .cfg_rsp_valid        (cfg_rsp_valid),
     .cfg_rsp_addr         (cfg_rsp_addr),
     .cfg_rsp_tag          (cfg_rsp_tag),
@@ -343,7 +364,6 @@ module hai #(
     .cfg_addr            (cfg_addr),
     .cfg_tag             (cfg_tag),
     .cfg_wdata           (cfg_wdata),
-    .rdbuf_write_offered (rdbuf_write_offered),
     .rdbuf_write_valid   (rdbuf_write_valid),
     .rdbuf_write_bank    (rdbuf_write_bank),
     .rdbuf_write_address (rdbuf_write_address),
@@ -368,7 +388,8 @@ module hai #(
     .read_bank     (rdbuf_read_bank),
     .read_address  (rdbuf_read_address),
     .read_data     (rdbuf_read_data),
-    .bank_held     (rdbuf_bank_held)
+    .slot_valid    (rdbuf_slot_valid),
+    .slot_address  (rdbuf_slot_address)
   );
 
   hai_rsp #(
@@ -379,15 +400,14 @@ module hai #(
     .scan_en             (scan_en),
     .ready_push_valid    (ready_push_valid),
     .ready_push_entry    (ready_push_entry),
-    .rdbuf_write_offered (rdbuf_write_offered),
-    .rdbuf_write_bank    (rdbuf_write_bank),
     .entry_length        (entry_length),
     .entry_error         (entry_error),
     .rdbuf_read_valid    (rdbuf_read_valid),
     .rdbuf_read_bank     (rdbuf_read_bank),
     .rdbuf_read_address  (rdbuf_read_address),
     .rdbuf_read_data     (rdbuf_read_data),
-    .rdbuf_bank_held     (rdbuf_bank_held),
+    .rdbuf_slot_valid    (rdbuf_slot_valid),
+    .rdbuf_slot_address  (rdbuf_slot_address),
     .hdr_rf_ren          (hdr_rf_ren),
     .hdr_rf_raddr        (hdr_rf_raddr),
     .hdr_rf_rdata        (hdr_rf_rdata),

@@ -1,6 +1,7 @@
 module hai_ingress (
   input  logic         clk,
   input  logic         rst,
+  input  logic         reset_next,
   input  logic         scan_en,
 
   input  logic         ioa_req_valid,
@@ -8,7 +9,7 @@ module hai_ingress (
   input  logic [63:0]  ioa_req_hdr,
   input  logic [511:0] ioa_req_data,
 
-  input  logic         hold,
+  input  logic         request_stop,
 
   output logic         slot_valid,
   output logic [63:0]  slot_header,
@@ -147,11 +148,13 @@ module hai_ingress (
   // Ready promises room for one more beat in the next cycle. Four data slots
   // are the least for full-rate writes, because a beat waits three cycles from
   // its push to its line's issue and the pop of this cycle is counted.
+  // Ready drops with mesh_hold, as soon as a reset is on its way, so that the
+  // I/O agent sends nothing that the delayed reset would then destroy.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | reset_next) begin
       ioa_req_ready <= 1'b0;
     end else begin
-      ioa_req_ready <= (slot_count_next <= 2'd1) & (fifo_count_next <= 3'd3) & ~(hold & ~open_next);
+      ioa_req_ready <= (slot_count_next <= 2'd1) & (fifo_count_next <= 3'd3) & ~(request_stop & ~open_next);
     end
   end
 
