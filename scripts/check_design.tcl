@@ -56,7 +56,11 @@ check utilization 1 [format %.1f%% [expr {100.0 * $area / $core_area}]] report
 
 # clock arrivals
 # The slow corner gives the latest arrival at a pin and the fast corner the
-# earliest, so max and min arrivals stand for the two corners.
+# earliest, so max and min arrivals stand for the two corners. Pin properties
+# crash on a timing graph that is not built yet, so the slack is reported
+# first.
+report_worst_slack -max
+report_worst_slack -min
 set registers {}
 set macro_pins {}
 foreach inst [$block getInsts] {
