@@ -110,16 +110,30 @@ foreach net [$block getNets] {
       }
     }
   }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[$shape getTechLayer] eq $m7} {
-      lappend spans [list [$shape xMin] [$shape xMax]]
+}
+
+# Signal wires come from the database's DEF, since the Tcl interface of the
+# database gives no way through a wire's shapes.
+set def [required_env DEF]
+if {![file exists $def]} {
+  error "no DEF $def for the M7 signal wires"
+}
+set half_width [expr {[$m7 getWidth] / 2}]
+set channel [open $def]
+set in_nets 0
+while {[gets $channel line] >= 0} {
+  if {[regexp {^NETS } $line]} {
+    set in_nets 1
+  } elseif {[regexp {^END NETS} $line]} {
+    set in_nets 0
+  } elseif {$in_nets && [regexp {\mM7 \( (\d+) \d+(?: \d+)? \) \( (\S+) } $line -> x1 x2]} {
+    if {$x2 eq "*"} {
+      set x2 $x1
     }
+    lappend spans [list [expr {min($x1, $x2) - $half_width}] [expr {max($x1, $x2) + $half_width}]]
   }
 }
+close $channel
 set tracks [lmap x [$grid getGridX] {
   expr {$x >= [$die xMin] && $x <= [$die xMax] ? $x : [continue]}
 }]

@@ -8,6 +8,7 @@ CHECK_WORK ?= build/checks
 PLACED_DATABASE ?= $(FLOW_RESULTS)/3_3_place_gp.odb
 FINAL_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 FINAL_SDC ?= $(FLOW_RESULTS)/6_final.sdc
+FINAL_DEF ?= $(FLOW_RESULTS)/6_final.def
 FINAL_SPEF ?= $(wildcard $(FLOW_RESULTS)/6_final.spef)
 SCAN_DATABASE ?= $(FINAL_DATABASE)
 SCAN_TABLE ?= $(FLOW_REPORTS)/scan_chains.rpt
@@ -39,7 +40,7 @@ check-floorplan:
 	$(CHECK_ENV) DATABASE=$(PLACED_DATABASE) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
 check-design:
-	DATABASE=$(abspath $(FINAL_DATABASE)) SDC=$(abspath $(FINAL_SDC)) SPEF=$(abspath $(FINAL_SPEF)) \
+	DATABASE=$(abspath $(FINAL_DATABASE)) SDC=$(abspath $(FINAL_SDC)) SPEF=$(abspath $(FINAL_SPEF)) DEF=$(abspath $(FINAL_DEF)) \
 		$(CHECK_ENV) $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_design.tcl RUN_LOG_NAME_STEM=check_design
 
 # bad inputs
@@ -73,7 +74,7 @@ case-design:
 	DATABASE=$(FINAL_DATABASE) OUTPUT=$(CHECK_WORK)/case_design/bad.odb \
 		$(CHECK_OPENROAD) tests/cases/design_slvt.tcl > $(CHECK_WORK)/case_design/make.log 2>&1
 	! DATABASE=$(abspath $(CHECK_WORK)/case_design/bad.odb) SDC=$(abspath $(FINAL_SDC)) \
-		SPEF=$(abspath $(FINAL_SPEF)) $(CHECK_ENV) $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_design.tcl \
+		SPEF=$(abspath $(FINAL_SPEF)) DEF=$(abspath $(FINAL_DEF)) $(CHECK_ENV) $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_design.tcl \
 		RUN_LOG_NAME_STEM=case_design > $(CHECK_WORK)/case_design.log 2>&1
 	grep -q "^CHECK slvt_share FAIL" $(CHECK_WORK)/case_design.log
 	grep -q "^CHECK m7_tracks_free FAIL" $(CHECK_WORK)/case_design.log
