@@ -2,10 +2,14 @@ include = "signoff/hai.limits.toml"
 design = "design.json"
 patience = 4
 
+# the routed database of the base flow, or of its ECO (-D variant=eco)
+[vars]
+variant = "base"
+
 [files]
 synth = "build/orfs/results/asap7/hai/base/1_2_yosys.v"
-odb = "build/orfs/results/asap7/hai/base/6_final.odb"
-gds = "build/orfs/results/asap7/hai/base/6_final.gds"
+odb = "build/orfs/results/asap7/hai/$variant/6_final.odb"
+gds = "build/orfs/results/asap7/hai/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -31,7 +35,7 @@ reason = "scan flops are swapped in and stitched into 16 chains after floorplan;
 
 # the workload's steady window, fed at the block's M9 supply pins
 [power]
-workload = "test=workload"
+workload = "test=workload,round_trip=160"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
@@ -61,13 +65,34 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer's flops are scan flops that take scan data through their scan mux, and the tester holds rst_n inactive"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the port and enters the two flops of hai_sync, whose output is the synchronous reset"
+
+# reserved header fields
+[[allow]]
+what = "constant_output"
+names = [
+  "ioa_rsp_hdr[32]", "ioa_rsp_hdr[33]", "ioa_rsp_hdr[34]", "ioa_rsp_hdr[35]", "ioa_rsp_hdr[36]", "ioa_rsp_hdr[37]",
+  "ioa_rsp_hdr[38]", "ioa_rsp_hdr[39]", "ioa_rsp_hdr[40]", "ioa_rsp_hdr[41]", "ioa_rsp_hdr[42]", "ioa_rsp_hdr[43]",
+  "ioa_rsp_hdr[44]", "ioa_rsp_hdr[45]", "ioa_rsp_hdr[46]", "ioa_rsp_hdr[47]", "ioa_rsp_hdr[48]", "ioa_rsp_hdr[49]",
+  "ioa_rsp_hdr[50]", "ioa_rsp_hdr[51]", "ioa_rsp_hdr[52]", "ioa_rsp_hdr[53]", "ioa_rsp_hdr[54]", "ioa_rsp_hdr[55]",
+  "ioa_rsp_hdr[56]", "ioa_rsp_hdr[57]", "ioa_rsp_hdr[58]", "ioa_rsp_hdr[59]", "ioa_rsp_hdr[60]", "ioa_rsp_hdr[61]",
+  "ioa_rsp_hdr[62]", "ioa_rsp_hdr[63]",
+  "mesh_req_hdr[59]", "mesh_req_hdr[60]", "mesh_req_hdr[61]", "mesh_req_hdr[62]", "mesh_req_hdr[63]",
+]
+reason = "reserved bits of the response and mesh request headers, which Ceduna-HAI interface defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "mesh_cpl_hdr[26]", "mesh_cpl_hdr[27]", "mesh_cpl_hdr[28]", "mesh_cpl_hdr[29]", "mesh_cpl_hdr[30]", "mesh_cpl_hdr[31]",
+  "mesh_cpl_hdr[32]", "mesh_cpl_hdr[33]", "mesh_cpl_hdr[34]", "mesh_cpl_hdr[35]", "mesh_cpl_hdr[36]", "mesh_cpl_hdr[37]",
+  "mesh_cpl_hdr[38]", "mesh_cpl_hdr[39]", "mesh_cpl_hdr[40]", "mesh_cpl_hdr[41]", "mesh_cpl_hdr[42]", "mesh_cpl_hdr[43]",
+  "mesh_cpl_hdr[44]", "mesh_cpl_hdr[45]", "mesh_cpl_hdr[46]", "mesh_cpl_hdr[47]", "mesh_cpl_hdr[48]", "mesh_cpl_hdr[49]",
+  "mesh_cpl_hdr[50]", "mesh_cpl_hdr[51]", "mesh_cpl_hdr[52]", "mesh_cpl_hdr[53]", "mesh_cpl_hdr[54]", "mesh_cpl_hdr[55]",
+  "mesh_cpl_hdr[56]", "mesh_cpl_hdr[57]", "mesh_cpl_hdr[58]", "mesh_cpl_hdr[59]", "mesh_cpl_hdr[60]", "mesh_cpl_hdr[61]",
+  "mesh_cpl_hdr[62]", "mesh_cpl_hdr[63]",
+]
+reason = "reserved bits of the completion header, which Ceduna-HAI interface defines as ignored"
