@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow. Setup slack is ``func`` at SS, hold is
-``func`` at FF, both from the flow's own reports unless the record says
-otherwise. Area is the standard-cell area without taps and fill.
+``func`` at FF, both from the flow's own reports unless the row or the record
+says sign-off. Area is the standard-cell area without taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -35,3 +35,30 @@ otherwise. Area is the standard-cell area without taps and fill.
      - 0
      - 1,497 when ended (17,906 after the first pass)
      - 7,766 placed (49,263 cells)
+   * - r03
+     - 7ac9d38
+     - detailed route, fill, GDS, full sign-off
+     - +64.9 (sign-off), +7.9 (flow)
+     - 0
+     - -5.6 (sign-off, 14 endpoints)
+     - 0
+     - 4 routing markers; DRC deck clean
+     - 8,811 (sign-off)
+   * - r03 ECO
+     - a6c0d8d
+     - incremental detailed route
+     - see runs/r03_route_and_eco.rst
+     -
+     -
+     -
+     -
+     -
+   * - r04
+     - c92cc73
+     - global route
+     - +5.7 at global route
+     - 0
+     - +5.0 at global route
+     - 0
+     - not routed
+     - 10,244 (65,884 cells)

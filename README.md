@@ -8,55 +8,63 @@ re-merges read data in eight SRAM macros and returns it to the I/O agent, at
 one line a cycle each way (51.2 GB/s at 800 MHz). It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed block](runs/hai_placed.png)
+![routed block](runs/hai_routed.png)
 
-The placed block of run r02: the four macro columns with their channels, the
-register files in the tracker region, and the M7 stripes kept for the mesh.
+The routed block of run r03 with the filler cells left out: the four read
+buffer macro columns with their channels, the two register files at the
+centre, and the M7 stripes kept for the mesh.
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, and the plan review's findings are in doc/design_review.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 4e46b5e with `TRACKER_ENTRIES` at 40. Timing
-figures are the flow's own (`make timing-report`), not sign-off's, and every
-path through a macro rests on its typical-only Liberty view, so those are
-estimates.
+Two RTL revisions appear below. Run r03 is the RTL frozen at commit 4e46b5e,
+taken through routing, the full sign-off run and an ECO. The current RTL
+(commit 3f64ce2) adds the fixes of review findings R11 to R14, among them a
+second write holding slot per read-buffer bank, and has been taken through
+global route only (run r04), with the outline recomputed from its netlist.
+Sign-off figures are from `signoff run`, the others from the flow's reports or
+the project's scripts. Every path through a macro rests on its typical-only
+Liberty view, so those figures are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +49.8 ps, TNS 0 at global route | r02, 10e4127 |
-| hold, `func` at FF | not negative | +1.7 ps at global route | r02, 9dbef86 |
-| scan shift | 10 ns | setup +453 ps, hold +5.0 ps at global route | r02, 10e4127 |
-| issue loop margin for strict ordering | 40 ps | +49.8 ps at global route | r02, 10e4127 |
-| placed timing | within 5% of the period (-62 ps) | +153.0 ps | r02, c74a31c |
-| request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
-| response throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip | bench, 4e46b5e |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40, with 49,263 placed cells | r01 and r02, c74a31c |
-| outline | 1.6:1 at 46% starting utilization | die 272.28 x 170.175 um, core 268.22 x 165.78 um | r02, c74a31c |
-| SLVT share | at most 25% of cells | 6.3% after placement | r02, c74a31c |
-| M7 kept free | a third of the tracks | 33.8% | r02, c74a31c |
-| macros' clock lead at FF | about 60 ps | 60 ps (138 to 155 ps against 206) | r02, 8ba9686 |
-| static IR drop | 3% per rail | not measured yet | |
-| coverage | 90% of lines and branches | 100% and 100% | signoff --only coverage, d400157 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | signoff --only mutants, d400157 |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +64.9 ps (sign-off) | r03, 7ac9d38 |
+| hold, `func` at FF | not negative | -5.6 ps, 14 endpoints (sign-off); repaired by `make eco`, whose sign-off has not run | r03, 7ac9d38 |
+| scan shift | 10 ns | setup +454.7 ps, hold as `func` (sign-off) | r03, 7ac9d38 |
+| issue loop margin for strict ordering | 40 ps | +64.9 ps (sign-off) | r03, 7ac9d38 |
+| request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip, also with each line's latency spread by +-40 cycles | bench, 3f64ce2 |
+| response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (958 to 965 with one holding register) | bench, 3f64ce2 and 7ac9d38 |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 47,359 synthesized cells (r03), 52,433 (current) | r03 sign-off; r04 |
+| outline | 1.6:1 at 46% starting utilization | r03: die 272.28 x 170.175 um; current: die 277.44 x 173.40 um | r03, r04 (c92cc73) |
+| SLVT share | at most 25% of cells | 6.1% of 58,005 after routing | r03, `make check-design` |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 85.3% free of any M7 shape after routing | r04 and r03 |
+| macros' clock lead at FF | about 60 ps | 63 ps (132 ps against a register mean of 195 ps) | r03, `make check-design` |
+| clock skew at the registers | reported | 61 ps at FF, 119 ps at SS | r03, `make check-design` |
+| static IR drop | 3% per rail | VSS 3.03% at a register file, VDD within 3% (sign-off) | r03, 2067d16 |
+| power | reported | 97.6 mW on the workload (sign-off) | r03, 2067d16 |
+| DRC and LVS | no error class beyond a stock block's | both pass (sign-off) | r03, 7ac9d38 |
+| coverage | 90% of lines and branches | 100% and 100% | sign-off, 3f64ce2 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 3c43468 |
 
 ## Status
 
-Closed: specification, interface and review table; the Murphi models of the
-messages and of the issue pipeline (`make model`); the RTL, frozen at
-`TRACKER_ENTRIES` 40; the self-checking testbench with twelve runs, all
-passing on the RTL, with coverage and mutants in CI; the flow through global
-route with the scan chains, the early macro clock and hold repair in both
-modes; the project's own checks (floorplan and scan, scan shift, four-state
-reset, final-database targets).
+Closed: specification, interface and review table (R1 to R14); the Murphi
+models of the messages and of the issue pipeline (`make model`); the RTL with
+the fixes of R11 to R14; the self-checking testbench with twelve runs, all
+passing, with coverage and mutants in CI; detailed routing, GDS and the full
+sign-off run in both modes at the slow, typical and fast corners (run r03);
+the ECO stage on the routed database (`make eco`); the project's own checks
+(floorplan and scan, scan shift through all 16 chains, four-state reset,
+final-database SLVT, utilization, skew, macro clock lead and M7).
 
-Open: the design is not signed off. Detailed routing of r02 was ended at its
-third pass with 1,497 violations, before a routed database was written, so no
-GDS, no full sign-off run and no IR, power, DRC or LVS figure exists yet
-(runs/r02_frozen_40_entries.rst). The hand-off views (`make views`) have been
-written only from a placed database. The two late changes (strict ordering
-and poison reporting) have not started.
+Open: the design is not signed off. Each miss stands in signoff/pending with
+its figure. Run r03 keeps 4 M4 spacing markers where the stacked read-buffer
+macros abut, which the floorplan now avoids, and its VSS drop is 0.03 points
+over the limit. The current RTL has not yet been routed: run r04 reached
+global route with +5.7 ps of setup slack and no overflow. The two late
+changes (strict ordering and poison reporting) have not started.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
