@@ -693,62 +693,79 @@ Measured sizes
 The RTL was frozen at commit 4e46b5e with ``TRACKER_ENTRIES`` at 40, the size
 in the accepted range nearest 50,000 placed cells. The outline was then
 computed from the frozen netlist at 46% starting utilization of cells and
-macros over the core, with the die at 1.6:1. The figures below come from the
-placed database of run r02 (``make place`` at commit c74a31c), counted with
-OpenROAD, unless the source says otherwise. The plan's estimates are kept for
-comparison.
+macros over the core, with the die at 1.6:1. The second review's findings R11
+to R14 then changed the RTL, each with a failing bench case, and the fixes
+(commits cfb1c0a to 3f64ce2) add 2,083 flip-flops. The RTL is frozen again at
+commit 3f64ce2, and the outline was computed again from its netlist in the
+same way, because the old one gave 49.4% after placement. Run r02's figures
+come from its placed database (commit c74a31c), and run r04's from its placed
+database with the RTL of commit 0867da0, which differs from 3f64ce2 only in
+the reset of ``ioa_req_ready``. Both are counted with OpenROAD unless the
+source says otherwise. The plan's estimates are kept for comparison.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 18 18 28
+   :widths: 30 17 17 14 22
 
    * - figure
-     - measured
+     - r02, frozen at 4e46b5e
+     - r04, with R11 to R14
      - plan
      - source
    * - ``TRACKER_ENTRIES``
+     - 40
      - 40
      - 64
      - run r01 record
    * - synthesized cells
      - 47,369
-     - 
+     - 52,433
+     -
      - ``synth_stat.txt``
    * - placed cells (taps and fill aside)
      - 49,263
+     - 54,050
      - 52,000
      - odb count
    * - flip-flops (scan)
      - 11,869
+     - 13,952
      - 14,000
      - odb count
    * - clock gates
      - 71
-     - 
+     - 75
+     -
      - odb count
    * - standard-cell area with scan
      - 7,766 um2
+     - 8,879 um2
      - 9,500 um2
      - odb count
    * - die
      - 272.28 x 170.175 um (46,335 um2)
+     - 277.44 x 173.40 um (48,108 um2)
      - 284.4 x 177.8 um
      - ``DIE_AREA`` in flow/config.mk
    * - core
      - 268.22 x 165.78 um (44,465 um2)
+     - 273.35 x 169.02 um (46,202 um2)
      - 48,700 um2
      - database core area after row snapping
    * - flip-flops per scan chain
      - 741 or 742
+     - 872
      - 875
-     - 11,869 over 16 chains
+     - flip-flops over 16 chains
    * - placed setup slack in ``func`` at SS
      - +153.0 ps
+     - +66.4 ps
      - -62 ps or better
      - ``make timing-report`` after placement
-   * - placed setup slack in ``shift`` at SS
-     - +448.7 ps
-     - 
+   * - setup slack in ``shift`` at SS
+     - +448.7 ps placed
+     - +445.9 ps at global route
+     -
      - same, shift constraints
 
 The macros' delays rest on their typical-only Liberty view, so every slack
