@@ -19,11 +19,12 @@ doc/interface.rst, and the plan review's findings are in doc/design_review.rst.
 
 ## Targets and results
 
-Two RTL revisions appear below. Run r03 is the RTL frozen at commit 4e46b5e,
-taken through routing, the full sign-off run and an ECO. The current RTL
-(commit 3f64ce2) adds the fixes of review findings R11 to R14, among them a
-second write holding slot per read-buffer bank, and has been taken through
-global route only (run r04), with the outline recomputed from its netlist.
+Two RTL revisions appear below. Run r03 is the RTL first frozen at commit
+4e46b5e, taken through routing, the full sign-off run and an ECO. The RTL is
+now frozen at commit 3f64ce2, which adds the fixes of review findings R11 to
+R14, among them a second write holding slot per read-buffer bank. It has been
+taken through global route only (run r04), on an outline computed again from
+its netlist at 46% (die 277.44 x 173.40 um, core 273.35 x 169.02 um).
 Sign-off figures are from `signoff run`, the others from the flow's reports or
 the project's scripts. Every path through a macro rests on its typical-only
 Liberty view, so those figures are estimates.
