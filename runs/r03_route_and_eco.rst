@@ -115,3 +115,29 @@ margin. It locks every other cell during legalization, destroys the wires of
 each net that touches a new or changed cell, and routes incrementally into
 the ``eco`` variant, whose final report and GDS come from the flow's own
 steps.
+
+Project checks and views
+------------------------
+
+On the routed database of r03 (base variant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-scan``
+     - SCAN PASS, 16 chains of 741 or 742 flops, flush and pattern
+   * - ``make check-design``
+     - SLVT 6.1% of 58,005 cells, utilization 49.2%, clock insertion 195 ps
+       at FF and 389 ps at SS with 61 and 119 ps of skew, macro clock lead
+       63 ps at FF, 85.3% of M7 tracks free of any M7 shape
+   * - ``make views``
+     - GDS, LEF, Liberty at the slow and fast corners (one session a
+       corner), netlist, SPEF and SDC, written under build/views
+
+The final-database check first crashed reading clock arrivals before the
+timing graph was built, and then stopped on the M7 signal wires, which the
+database's Tcl interface cannot walk. It now reports slack first and reads the
+M7 wires from the final DEF. Both fixes were seen to fail and then pass on
+this database, and the bad-input case still fails it.
