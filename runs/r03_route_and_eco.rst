@@ -141,3 +141,30 @@ timing graph was built, and then stopped on the M7 signal wires, which the
 database's Tcl interface cannot walk. It now reports slack first and reads the
 M7 wires from the final DEF. Both fixes were seen to fail and then pass on
 this database, and the bad-input case still fails it.
+
+ECO run
+-------
+
+The first attempt read the constraints without the tree flag, so the port
+delays counted from the ideal clock and hold repair saw -237 ps on thousands
+of endpoints. It was stopped after 1,631 buffers. A second attempt at a 15 ps
+margin was stopped for inserting too many buffers, since the flow on the
+extracted parasitics reads hold 3 ps worse than sign-off (-8.75 against
+-5.64 ps). The third, at 4 ps, changed 127 instances::
+
+    slew drivers upsized: 4
+    [INFO RSZ-0032] Inserted 106 hold buffers.
+    new or changed instances: 127
+    nets routed again: 251
+
+Its detailed route then took 42 minutes for the first pass over the whole die
+and left 1,144 violations, most of them M1 and M2 spacing and shorts next to
+the new cells::
+
+    [INFO DRT-0199]   Number of violations = 1144.
+
+The second pass was still running when this record was written, so the ECO
+has no routed database, final report or sign-off run yet, and the misses that
+it repairs stay open in signoff/pending. Destroying the wires of only the
+touched nets did not shorten the first pass, which walks every tile of the
+die.
