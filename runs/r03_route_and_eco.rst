@@ -147,10 +147,11 @@ ECO run
 
 The first attempt read the constraints without the tree flag, so the port
 delays counted from the ideal clock and hold repair saw -237 ps on thousands
-of endpoints. It was stopped after 1,631 buffers. A second attempt at a 15 ps
-margin was stopped for inserting too many buffers, since the flow on the
-extracted parasitics reads hold 3 ps worse than sign-off (-8.75 against
--5.64 ps). The third, at 4 ps, changed 127 instances::
+of endpoints. It was stopped after about 3,800 buffers. The second read them
+as the flow does after the tree, but its 15 ps margin kept 5,098 endpoints in
+repair, and it was stopped after 1,631 buffers. The flow on the extracted
+parasitics reads hold 3 ps worse than sign-off (-8.75 against -5.64 ps), so
+the third used 4 ps and changed 127 instances::
 
     slew drivers upsized: 4
     [INFO RSZ-0032] Inserted 106 hold buffers.
