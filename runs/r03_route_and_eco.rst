@@ -115,3 +115,57 @@ margin. It locks every other cell during legalization, destroys the wires of
 each net that touches a new or changed cell, and routes incrementally into
 the ``eco`` variant, whose final report and GDS come from the flow's own
 steps.
+
+Project checks and views
+------------------------
+
+On the routed database of r03 (base variant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - result
+   * - ``make check-scan``
+     - SCAN PASS, 16 chains of 741 or 742 flops, flush and pattern
+   * - ``make check-design``
+     - SLVT 6.1% of 58,005 cells, utilization 49.2%, clock insertion 195 ps
+       at FF and 389 ps at SS with 61 and 119 ps of skew, macro clock lead
+       63 ps at FF, 85.3% of M7 tracks free of any M7 shape
+   * - ``make views``
+     - GDS, LEF, Liberty at the slow and fast corners (one session a
+       corner), netlist, SPEF and SDC, written under build/views
+
+The final-database check first crashed reading clock arrivals before the
+timing graph was built, and then stopped on the M7 signal wires, which the
+database's Tcl interface cannot walk. It now reports slack first and reads the
+M7 wires from the final DEF. Both fixes were seen to fail and then pass on
+this database, and the bad-input case still fails it.
+
+ECO run
+-------
+
+The first attempt read the constraints without the tree flag, so the port
+delays counted from the ideal clock and hold repair saw -237 ps on thousands
+of endpoints. It was stopped after about 3,800 buffers. The second read them
+as the flow does after the tree, but its 15 ps margin kept 5,098 endpoints in
+repair, and it was stopped after 1,631 buffers. The flow on the extracted
+parasitics reads hold 3 ps worse than sign-off (-8.75 against -5.64 ps), so
+the third used 4 ps and changed 127 instances::
+
+    slew drivers upsized: 4
+    [INFO RSZ-0032] Inserted 106 hold buffers.
+    new or changed instances: 127
+    nets routed again: 251
+
+Its detailed route then took 42 minutes for the first pass over the whole die
+and left 1,144 violations, most of them M1 and M2 spacing and shorts next to
+the new cells::
+
+    [INFO DRT-0199]   Number of violations = 1144.
+
+The second pass was still running when this record was written, so the ECO
+has no routed database, final report or sign-off run yet, and the misses that
+it repairs stay open in signoff/pending. Destroying the wires of only the
+touched nets did not shorten the first pass, which walks every tile of the
+die.
