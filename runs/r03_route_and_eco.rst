@@ -164,8 +164,14 @@ the new cells::
 
     [INFO DRT-0199]   Number of violations = 1144.
 
-The second pass was still running when this record was written, so the ECO
-has no routed database, final report or sign-off run yet, and the misses that
-it repairs stay open in signoff/pending. Destroying the wires of only the
-touched nets did not shorten the first pass, which walks every tile of the
-die.
+The second pass left 493. The third stopped after 4 minutes on a pin that
+the ECO had not touched::
+
+    [ERROR DRT-1231] Pin u_cfg.g_shadow\[9\].shadow_data_q\[3\]$_DFF_P_/SI does not have access point
+
+The ECO therefore has no routed database, final report or sign-off run, and
+the misses that it repairs stay open in signoff/pending. Destroying the wires
+of only the touched nets did not shorten the first pass, which walks every
+tile of the die. The script now writes the edited database before detailed
+routing, so the next attempt can destroy the wires of the nets on such pins
+as well and route again from there without repeating the repairs.

@@ -46,13 +46,13 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 8,811 (sign-off)
    * - r03 ECO
      - a6c0d8d
-     - incremental detailed route
-     - see runs/r03_route_and_eco.rst
+     - detailed route, third pass, stopped (DRT-1231)
+     - not timed
      -
-     -
-     -
-     -
-     -
+     - not timed
+     - 0
+     - 493 after the second pass
+     - 127 cells changed
    * - r04
      - c92cc73
      - global route

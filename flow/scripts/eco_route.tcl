@@ -143,6 +143,10 @@ puts "nets routed again: [dict size $touched]"
 
 global_route -end_incremental
 
+# The edited database is kept, so that a detailed route that stops can be
+# started again from it.
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
   -verbose 1
