@@ -20,11 +20,11 @@ doc/interface.rst, and the plan review's findings are in doc/design_review.rst.
 ## Targets and results
 
 Two RTL revisions appear below. Run r03 is the RTL first frozen at commit
-4e46b5e, taken through routing, the full sign-off run and an ECO attempt. The RTL is
-now frozen at commit 3f64ce2, which adds the fixes of review findings R11 to
-R14, among them a second write holding slot per read-buffer bank. It has been
-taken through global route only (run r04), on an outline computed again from
-its netlist at 46% (die 277.44 x 173.40 um, core 273.35 x 169.02 um).
+4e46b5e, taken through routing, the full sign-off run and an ECO attempt. The
+RTL is now frozen at commit 3f64ce2, which adds the fixes of review findings
+R11 to R14, among them a second write holding slot per read-buffer bank. It has
+been taken through global route only (run r04), on an outline computed again
+from its netlist at 46% (die 277.44 x 173.40 um, core 273.35 x 169.02 um).
 Sign-off figures are from `signoff run`, the others from the flow's reports or
 the project's scripts. Every path through a macro rests on its typical-only
 Liberty view, so those figures are estimates.
@@ -33,7 +33,7 @@ Liberty view, so those figures are estimates.
 |---|---|---|---|
 | clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +64.9 ps (sign-off) | r03, 7ac9d38 |
 | hold, `func` at FF | not negative | -5.6 ps, 14 endpoints (sign-off); the ECO that repairs it stopped in detailed routing (DRT-1231) | r03, 7ac9d38 |
-| scan shift | 10 ns | setup +454.7 ps, hold as `func` (sign-off) | r03, 7ac9d38 |
+| scan shift | 10 ns | setup +454.7 ps, hold -5.6 ps on the same input-port paths as `func` (sign-off) | r03, 7ac9d38 |
 | issue loop margin for strict ordering | 40 ps | +64.9 ps (sign-off) | r03, 7ac9d38 |
 | request throughput | 1000 lines per 1000 cycles | 1000 at a 160-cycle round trip, also with each line's latency spread by +-40 cycles | bench, 3f64ce2 |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (958 to 965 with one holding register) | bench, 3f64ce2 and 7ac9d38 |
@@ -55,19 +55,19 @@ Closed: specification, interface and review table (R1 to R14); the Murphi
 models of the messages and of the issue pipeline (`make model`); the RTL with
 the fixes of R11 to R14; the self-checking testbench with twelve runs, all
 passing, with coverage and mutants in CI; detailed routing, GDS and the full
-sign-off run in both modes at the slow, typical and fast corners (run r03);
-the project's own checks
-(floorplan and scan, scan shift through all 16 chains, four-state reset,
-final-database SLVT, utilization, skew, macro clock lead and M7).
+sign-off run in both modes at the slow, typical and fast corners (run r03); the
+project's own checks (floorplan and scan, scan shift through all 16 chains,
+four-state reset, final-database SLVT, utilization, skew, macro clock lead and
+M7).
 
 Open: the design is not signed off. Each miss stands in signoff/pending with
 its figure. The ECO on r03 (hold, slew and scan_out port buffers) stopped in
-its third detailed-route pass on a pin without an access point, so its
-repairs have no routed database yet. Run r03 keeps 4 M4 spacing markers where the stacked read-buffer
-macros abut, which the floorplan now avoids, and its VSS drop is 0.03 points
-over the limit. The current RTL has not yet been routed: run r04 reached
-global route with +5.7 ps of setup slack and no overflow. The two late
-changes (strict ordering and poison reporting) have not started.
+its third detailed-route pass on a pin without an access point, so its repairs
+have no routed database yet. Run r03 keeps 4 M4 spacing markers where the
+stacked read-buffer macros abut, which the floorplan now avoids, and its VSS
+drop is 0.03 points over the limit. The current RTL has not yet been routed:
+run r04 reached global route with +5.7 ps of setup slack and no overflow. The
+two late changes (strict ordering and poison reporting) have not started.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
