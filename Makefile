@@ -41,18 +41,61 @@ views:
 			VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_DIR))/hai.spef || exit 1; \
 	done
+	for mode in func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode CORNERS=slow \
+			VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
+			VIEWS_SPEF=$(abspath $(VIEWS_DIR))/hai.spef || exit 1; \
+	done
+
+# every revision's views, each in its own folder
+.PHONY: views-all
+views-all:
+	$(MAKE) views
+	for revision in eco1 eco2; do \
+		$(MAKE) views VIEWS_RESULTS=$(FLOW_WORK)/results/asap7/hai/$$revision VIEWS_DIR=build/views/$$revision || exit 1; \
+	done
 
 # whole rebuild and sign-off, outside CI
+# The base is built and repaired first; then the base's checks, views and
+# sign-off run beside each late change, which starts from the base's final
+# database. Each branch runs its steps in order (-j1 inside), and the three
+# share the cores. The times of the steps go to build/signoff_times.txt.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
+REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
+REVISION_CHECKS = SCAN_STITCHED=1 CHECK_WORK=build/checks/$(1) FINAL_DATABASE=$(REVISION_RESULTS)/6_final.odb \
+	FINAL_SDC=$(REVISION_RESULTS)/6_final.sdc FINAL_DEF=$(REVISION_RESULTS)/6_final.def \
+	FINAL_SPEF=$(REVISION_RESULTS)/6_final.spef
+SIGNOFF_CORES = 4
+SIGNOFF_TIMES = build/signoff_times.txt
+stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 
-.PHONY: signoff
+.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
 signoff:
+	mkdir -p build
+	$(call stamp,start)
 	$(MAKE) final
+	$(call stamp,final database)
 	$(MAKE) repair
-	$(MAKE) checks $(FINAL_CHECKS)
-	$(MAKE) views
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_CORES)
-	$(MAKE) eco1 eco2 ECO_CORES=$(NUM_CORES)
-	$(SIGNOFF) run signoff/hai_eco1.toml -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/hai_eco2.toml -j $(NUM_CORES)
+	$(call stamp,repair stage)
+	$(MAKE) eco-gold $(ECO_NETLIST)
+	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
+
+signoff-base:
+	$(MAKE) -j1 checks $(FINAL_CHECKS)
+	$(MAKE) -j1 views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,base signed off with status $$status); exit $$status
+
+signoff-eco1:
+	$(MAKE) -j1 eco1
+	$(call stamp,eco1 database)
+	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco1)
+	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco1) VIEWS_DIR=build/views/eco1
+	$(SIGNOFF) run signoff/hai_eco1.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco1 signed off with status $$status); exit $$status
+
+signoff-eco2:
+	$(MAKE) -j1 eco2
+	$(call stamp,eco2 database)
+	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco2) SCAN_TABLE=$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt
+	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco2) VIEWS_DIR=build/views/eco2
+	$(SIGNOFF) run signoff/hai_eco2.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco2 signed off with status $$status); exit $$status

@@ -39,7 +39,7 @@ eco1-cross: eco1-src
 # resynthesis
 # The patched RTL is synthesized the way the flow synthesizes the frozen RTL,
 # in a variant of its own (the sign-off's reference = "hai").
-ECO_CORES ?= 4
+ECO_CORES = 4
 ECO_SYNTH = $(ORFS) NUM_CORES=$(ECO_CORES)
 
 eco1-synth: eco1-src
@@ -110,12 +110,7 @@ eco1-edit:
 	rm -rf build/eco1/edit && mkdir -p build/eco1/edit
 	$(ECO_RUN) FLOW_VARIANT=eco1 ECO_LOCATED=$(CURDIR)/build/eco1/locate/hazard.nets ECO_WORK=$(CURDIR)/build/eco1/edit \
 		RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit run
-	rm -f $(FLOW_WORK)/results/asap7/hai/eco1/6_0_repair_stuck.txt
-	for attempt in 1 2 3; do \
-		$(ECO_RUN) FLOW_VARIANT=eco1 RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) \
-			RUN_LOG_NAME_STEM=eco1_route_$$attempt run && break; \
-		[ $$attempt -lt 3 ] || exit 1; \
-	done
+	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
 	$(ECO_RUN) FLOW_VARIANT=eco1 do-6_report do-gds
 
 ECO1_CHECK = --netlist build/eco1/check/eco1.v --gold build/eco1/check/gold.blif \
@@ -171,12 +166,7 @@ eco2-edit:
 	$(ECO_RUN) FLOW_VARIANT=eco2 ECO_LOCATED=$(CURDIR)/build/eco2/locate/status.nets ECO_WORK=$(CURDIR)/build/eco2/edit \
 		ECO_SCAN_TABLE=$(abspath $(FLOW_WORK)/reports/asap7/hai/base/scan_chains.rpt) \
 		RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2_edit run
-	rm -f $(FLOW_WORK)/results/asap7/hai/eco2/6_0_repair_stuck.txt
-	for attempt in 1 2 3; do \
-		$(ECO_RUN) FLOW_VARIANT=eco2 RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) \
-			RUN_LOG_NAME_STEM=eco2_route_$$attempt run && break; \
-		[ $$attempt -lt 3 ] || exit 1; \
-	done
+	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
 	$(ECO_RUN) FLOW_VARIANT=eco2 do-6_report do-gds
 
 ECO2_CHECK = --netlist build/eco2/check/eco2.v --gold build/eco2/check/gold.blif \

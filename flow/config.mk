@@ -68,7 +68,14 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/cts_pre.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
+export CLOCK_SINKS_TCL = $(FLOW_DIR)/scripts/clock_sinks.tcl
 export HOLD_SLACK_MARGIN = 5
+
+# slew margin of the repairs at placement and global route
+# In run r05 a read-buffer select net of 97 loads passed both repairs and read
+# 343 ps at SS once extracted, 7% over the limit of 320; the repairs keep
+# twice that in hand.
+export SLEW_MARGIN = 15
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl

@@ -68,17 +68,22 @@ repair:
 	$(ORFS) $(REPAIR_ARGS) do-6_report do-gds
 
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
-# to the list whose nets the next attempt strips.
-repair-route:
-	rm -f $(REPAIR_RESULTS)/6_0_repair_stuck.txt
+# to the list whose nets the next attempt strips. Arguments: the flow's call
+# with the variant's settings, its results folder, its logs folder and the
+# stem of the attempts' logs. The late changes route the same way.
+define route_attempts
+	rm -f $(2)/6_0_repair_stuck.txt
 	for attempt in 1 2 3; do \
-		$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) \
-			RUN_LOG_NAME_STEM=repair_route_$$attempt && exit 0; \
+		$(1) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) RUN_LOG_NAME_STEM=$(4)_$$attempt && exit 0; \
 		sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]* does not have access point.*/\1/p' \
-			$(REPAIR_LOGS)/repair_route_$$attempt.log > $(REPAIR_RESULTS)/6_0_repair_new.txt; \
-		[ -s $(REPAIR_RESULTS)/6_0_repair_new.txt ] || exit 1; \
-		cat $(REPAIR_RESULTS)/6_0_repair_new.txt >> $(REPAIR_RESULTS)/6_0_repair_stuck.txt; \
+			$(3)/$(4)_$$attempt.log > $(2)/6_0_repair_new.txt; \
+		[ -s $(2)/6_0_repair_new.txt ] || exit 1; \
+		cat $(2)/6_0_repair_new.txt >> $(2)/6_0_repair_stuck.txt; \
 	done; exit 1
+endef
+
+repair-route:
+	$(call route_attempts,$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)
 
 # clock arrivals by branch, one corner a session
 clock-report:

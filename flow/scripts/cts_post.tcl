@@ -49,6 +49,10 @@ proc mean_arrival {pins} {
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
+
+# registers that the tree builder left on trunk nets go to a leaf first
+source $::env(CLOCK_SINKS_TCL)
+move_trunk_sinks $block
 estimate_parasitics -placement
 
 # The registers behind the small gates lag the free ones, at the slow corner

@@ -38,6 +38,13 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 
+# registers on clock trunk nets
+# A register that the tree left on a trunk net sees the slew of the far end
+# of its wire; it moves to the nearest leaf net of the same subtree, and both
+# nets are routed again.
+source $::env(CLOCK_SINKS_TCL)
+set clock_nets [move_trunk_sinks $block]
+
 # scan-out port buffers
 # The chains are stitched after port buffering, so the last flop of most
 # chains drives its scan_out port directly.
@@ -129,6 +136,9 @@ foreach inst [$block getInsts] {
 
 # their nets are routed again
 set touched [dict create]
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
