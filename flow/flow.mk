@@ -70,11 +70,16 @@ repair:
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
 # to the list whose nets the next attempt strips. Arguments: the flow's call
 # with the variant's settings, its results folder, its logs folder and the
-# stem of the attempts' logs. The late changes route the same way.
+# stem of the attempts' logs. The late changes route the same way, at the
+# flow's thread count. A detailed route on the whole block takes about 25 GB
+# at 12 threads even when few nets changed, so the routes of one build folder
+# wait for each other.
+ROUTE_LOCK = $(abspath $(FLOW_WORK))/detailed_route.lock
+
 define route_attempts
 	rm -f $(2)/6_0_repair_stuck.txt
 	for attempt in 1 2 3; do \
-		$(1) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) RUN_LOG_NAME_STEM=$(4)_$$attempt && exit 0; \
+		flock $(ROUTE_LOCK) $(1) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) RUN_LOG_NAME_STEM=$(4)_$$attempt && exit 0; \
 		sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]* does not have access point.*/\1/p' \
 			$(3)/$(4)_$$attempt.log > $(2)/6_0_repair_new.txt; \
 		[ -s $(2)/6_0_repair_new.txt ] || exit 1; \
