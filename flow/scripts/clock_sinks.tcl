@@ -99,7 +99,7 @@ proc move_trunk_sinks {block} {
     }
     set leaves [clock_leaves $loads $below $net]
     if {![llength $leaves]} {
-      utl::warn FLW 940 "No leaf below [$net getName] for its [llength $registers] registers."
+      utl::warn FLW 945 "No leaf below [$net getName] for its [llength $registers] registers."
       continue
     }
     foreach iterm $registers {
@@ -117,13 +117,13 @@ proc move_trunk_sinks {block} {
       }
       $iterm disconnect
       $iterm connect $best
-      utl::info FLW 941 [format "Register %s moves from trunk net %s to leaf net %s, %.1f um from its driver." \
+      utl::info FLW 946 [format "Register %s moves from trunk net %s to leaf net %s, %.1f um from its driver." \
         [[$iterm getInst] getName] [$net getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
       dict set touched [$net getName] $net
       dict set touched [$best getName] $best
       incr moved
     }
   }
-  utl::info FLW 942 "Registers moved from clock trunk nets to leaf nets: $moved."
+  utl::info FLW 947 "Registers moved from clock trunk nets to leaf nets: $moved."
   return [dict values $touched]
 }
