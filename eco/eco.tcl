@@ -203,6 +203,9 @@ proc eco_finish {block before new_insts} {
       $inst setPlacementStatus LOCKED
     }
   }
+  # the flow's padding of one site each side, which keeps M1 pin access free
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -global -left $pad -right $pad
   detailed_placement
   check_placement -verbose
   foreach inst [$block getInsts] {
