@@ -126,12 +126,6 @@ foreach inst [$block getInsts] {
 }
 puts "new or changed instances: [llength $changed]"
 
-# The flow pads every cell by one site each side to keep M1 pin access free
-# in the register banks, and legalization here now uses the same padding. The
-# repair route on r05, legalized without it, began with 866 markers (M1 and M2
-# spacing) after its first pass and needed four passes and 1 h 25 min.
-set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_placement_padding -global -left $pad -right $pad
 detailed_placement
 check_placement -verbose
 foreach inst [$block getInsts] {
