@@ -203,10 +203,13 @@ proc eco_finish {block before new_insts} {
       $inst setPlacementStatus LOCKED
     }
   }
-  # the flow's padding of one site each side, which keeps M1 pin access free
+  # The new cells take the flow's padding of one site each side, which keeps
+  # M1 pin access free. The repair stage's hold buffers stand without it, so
+  # the check afterwards is made without padding.
   set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -global -left $pad -right $pad
   detailed_placement
+  set_placement_padding -global -left 0 -right 0
   check_placement -verbose
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
