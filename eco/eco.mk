@@ -69,7 +69,7 @@ ECO_GOLD = ECO_LIBERTY="$(ECO_MACRO_LIBERTY) $(wildcard $(ECO_LIBRARY)/asap7sc7p
 ECO_LOCATE = python3 eco/locate.py --liberty $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY)
 ECO_PROVE = ECO_LIBERTY="$(ECO_LIBERTY)" yosys -c eco/prove.tcl
 
-.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
+.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
 	eco2-scan eco2-reference
 
 # The RTL's nets come from Yosys with every register as a latch, so that both
@@ -111,7 +111,10 @@ eco1-edit:
 	$(ECO_RUN) FLOW_VARIANT=eco1 ECO_LOCATED=$(CURDIR)/build/eco1/locate/hazard.nets ECO_WORK=$(CURDIR)/build/eco1/edit \
 		RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit run
 	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
-	$(ECO_RUN) FLOW_VARIANT=eco1 do-6_report do-gds
+	$(MAKE) --no-print-directory eco1-finish
+
+eco1-finish:
+	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco1)
 
 ECO1_CHECK = --netlist build/eco1/check/eco1.v --gold build/eco1/check/gold.blif \
 	--next 'u_tracker.g_entry*valid_q' --next u_tracker.free_any_q --next 'u_issue.*'
@@ -167,7 +170,10 @@ eco2-edit:
 		ECO_SCAN_TABLE=$(abspath $(FLOW_WORK)/reports/asap7/hai/base/scan_chains.rpt) \
 		RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2_edit run
 	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
-	$(ECO_RUN) FLOW_VARIANT=eco2 do-6_report do-gds
+	$(MAKE) --no-print-directory eco2-finish
+
+eco2-finish:
+	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2)
 
 ECO2_CHECK = --netlist build/eco2/check/eco2.v --gold build/eco2/check/gold.blif \
 	--next 'u_cfg.poisoned_*' --next 'u_cfg.cfg_rsp_data[[]3]' --next 'u_cfg.cfg_rsp_data[[]2[0-3]]' \

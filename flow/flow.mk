@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hai/base
 
-.PHONY: synth floorplan place cts grt route final repair repair-route flow-clean ci-flow layout-image timing-report clock-report \
+.PHONY: synth floorplan place cts grt route final repair repair-route repair-finish flow-clean ci-flow layout-image timing-report clock-report \
 	congestion-image ir-maps
 
 synth floorplan place cts grt route:
@@ -65,7 +65,20 @@ REPAIR_LOGS = $(FLOW_WORK)/logs/asap7/hai/$(REPAIR_VARIANT)
 repair:
 	$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) RUN_LOG_NAME_STEM=repair_edit
 	$(MAKE) --no-print-directory repair-route
-	$(ORFS) $(REPAIR_ARGS) do-6_report do-gds
+	$(MAKE) --no-print-directory repair-finish
+
+# The final report extracts the routed wires; hold misses on them are mended
+# by threshold-voltage swaps, which need no routing, and the report and the
+# stream are then made again. Argument: the flow's call with the variant's
+# settings.
+define report_with_vt
+	$(1) do-6_report
+	$(1) run RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) RUN_LOG_NAME_STEM=repair_vt REPAIR_HOLD_MARGIN=4
+	$(1) do-6_report do-gds
+endef
+
+repair-finish:
+	$(call report_with_vt,$(ORFS) $(REPAIR_ARGS))
 
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
 # to the list whose nets the next attempt strips. Arguments: the flow's call

@@ -1,0 +1,118 @@
+# hold on the routed database by threshold voltage
+# The repair stage's route changes wires after its hold repair: the clock nets
+# whose registers moved off a trunk are routed again, and the router moves
+# neighbouring wires. A hold miss found on the new parasitics is mended here
+# without routing: a cell swaps to its twin of the next slower threshold
+# voltage, which has the same footprint and pins. For each endpoint below the
+# margin, worst first, the candidates are the launching register, the clock
+# buffer that drives it and the capturing register; a swap stays only if the
+# worst hold slack over every endpoint and corner rises and the worst setup
+# slack stays at or above the smaller of its value before and zero.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set database $::env(RESULTS_DIR)/6_1_fill.odb
+read_db $database
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+# The sign-off's functional constraints, read again once the clock is
+# propagated so that the port budgets count from the registers' mean arrival;
+# hold is the same in the shift mode, whose clock edges coincide with these.
+read_sdc constraints/hai_func.sdc
+set_propagated_clock [all_clocks]
+read_sdc constraints/hai_func.sdc
+set_propagated_clock [all_clocks]
+
+set margin [expr {$::env(REPAIR_HOLD_MARGIN) * 1e-12}]
+set block [ord::get_db_block]
+
+proc slower_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base flavor]} {
+    return NULL
+  }
+  set next [dict get {SL L L R} $flavor]
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+}
+
+proc db_inst {sta_inst} {
+  # brackets in names are escaped in the database
+  set name [get_full_name $sta_inst]
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc candidates {path_end} {
+  # launching register, its clock buffer, capturing register
+  set found {}
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  if {[get_property $start is_port]} {
+    set launch ""
+  } else {
+    set launch [get_cells -of_objects $start]
+    lappend found $launch
+    set clock_pin [get_pins -of_objects $launch -filter "is_clock==1"]
+    if {[llength $clock_pin]} {
+      set clock_net [get_nets -of_objects $clock_pin]
+      foreach driver [get_pins -of_objects $clock_net -filter "direction==output"] {
+        lappend found [get_cells -of_objects $driver]
+      }
+    }
+  }
+  if {![get_property $end is_port]} {
+    lappend found [get_cells -of_objects $end]
+  }
+  return $found
+}
+
+set worst_hold [sta::worst_slack_cmd min]
+set worst_setup [sta::worst_slack_cmd max]
+puts [format "before: worst hold %.2f ps, worst setup %.2f ps" [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}]]
+
+set swapped {}
+set tried [dict create]
+while {$worst_hold < $margin} {
+  set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  set endpoint [get_full_name [get_property $path_end endpoint]]
+  set progress 0
+  foreach cell [candidates $path_end] {
+    set inst [db_inst $cell]
+    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} {
+      continue
+    }
+    dict set tried [$inst getName] 1
+    set master [$inst getMaster]
+    set twin [slower_twin $master]
+    if {$twin eq "NULL"} {
+      continue
+    }
+    $inst swapMaster $twin
+    set hold [sta::worst_slack_cmd min]
+    set setup [sta::worst_slack_cmd max]
+    if {$hold > $worst_hold && $setup >= min($worst_setup, 0.0)} {
+      lappend swapped [list [$inst getName] [$master getName] [$twin getName]]
+      utl::info FLW 948 [format "%s: %s becomes %s for %s; worst hold %.2f ps, worst setup %.2f ps." \
+        [$inst getName] [$master getName] [$twin getName] $endpoint [expr {$hold * 1e12}] [expr {$setup * 1e12}]]
+      set worst_hold $hold
+      set worst_setup $setup
+      set progress 1
+      break
+    }
+    $inst swapMaster $master
+  }
+  if {!$progress} {
+    utl::warn FLW 949 [format "No swap helps %s; worst hold stays %.2f ps." $endpoint [expr {$worst_hold * 1e12}]]
+    break
+  }
+}
+puts [format "after: worst hold %.2f ps, worst setup %.2f ps, %d cells swapped" \
+  [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}] [llength $swapped]]
+
+if {[llength $swapped]} {
+  write_db $database
+}
