@@ -34,16 +34,16 @@ hai,bench_tracker_entries,40
 hai,bench_window_end_ns,5302.5
 hai,bench_window_start_ns,1552.5
 hai,bench_write_req_lines_per_kcycle,1000
-hai,cell_area_um2,9807.95
+hai,cell_area_um2,9823.26
 hai,core_area_um2,46201.3
 hai,die_area_um2,48108.1
 hai,excepted_endpoints,4
 hai,exceptions,4
-hai,hold_slack_ns,-0.006405
+hai,hold_slack_ns,-0.012619
 hai,max_delays_ns,0.5
 hai,period_ns,1.25
-hai,power_mw,99.5756
-hai,setup_slack_ns,0.035221
+hai,power_mw,99.5819
+hai,setup_slack_ns,0.035466
 hai,synth_cells,52464
 hai,timed_endpoints,62896
-hai,wire_length_um,663586
+hai,wire_length_um,663703
