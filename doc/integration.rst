@@ -160,12 +160,13 @@ fields with data bits 3 and 20 clear leaves the new fields as they are.
 Hand-off
 --------
 
-Each revision ships its own set of views in a folder of its own. ``make
-views`` builds the base's views from its repair stage's final database into
-``build/views/base``. The frozen RTL has no routed database yet, and the views
-were last built on run r03, whose layout carries the earlier freeze of the
-RTL. No target builds the views of eco1 or eco2 yet, and neither revision has
-a routed database, so their folders are still to come.
+Each revision ships its own set of views in a folder of its own: ``make
+views-all`` builds ``build/views/base`` from the repair stage's final database
+and ``build/views/eco1`` and ``build/views/eco2`` from each late change's
+final database (``make views`` with ``VIEWS_RESULTS`` and ``VIEWS_DIR`` builds
+one). Each timing model is written in a session that loads only its own
+corner, so that the fast model never takes the slow corner's delays. Which
+folders were built, and from which run, is in Ceduna-HAI revisions.
 
 .. list-table::
    :header-rows: 1
@@ -190,5 +191,9 @@ a routed database, so their folders are still to come.
    * - SPEF
      - parasitics extracted from the routed block
    * - SDC
-     - constraints of the ``func`` mode, less the boundary driving cell. The
-       ``shift`` mode's constraints are not among the views.
+     - ``hai_func.sdc`` and ``hai_shift.sdc``, the constraints of each mode
+       with the boundary drive and load, written from the routed block with
+       the port budgets resolved: each port delay counts from the clock pin
+       of the register whose arrival is nearest the registers' mean, named
+       with ``-reference_pin``. ``hai.sdc`` is the ``func`` mode less the
+       boundary driving cell, from which the timing models are written.

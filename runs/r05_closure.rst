@@ -367,7 +367,6 @@ that DRT-1231 names (``make repair-route``). Its second attempt stripped the
 its first pass when the session ended, so the repair stage has no database
 and no sign-off.
 
-Not run
--------
-
-``make views`` and the late changes on the routed base did not run on r05.
+The repair stage was run again on r05's final database, with the trunk move
+added, in run record r07, which also holds the base revision's sign-off, its
+views and the late changes.

@@ -39,11 +39,11 @@ hai,core_area_um2,46201.3
 hai,die_area_um2,48108.1
 hai,excepted_endpoints,4
 hai,exceptions,4
-hai,hold_slack_ns,-0.012619
+hai,hold_slack_ns,0.004014
 hai,max_delays_ns,0.5
 hai,period_ns,1.25
-hai,power_mw,99.5819
-hai,setup_slack_ns,0.035466
+hai,power_mw,99.58
+hai,setup_slack_ns,0.032644
 hai,synth_cells,52464
 hai,timed_endpoints,62896
 hai,wire_length_um,663703
