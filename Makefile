@@ -56,10 +56,13 @@ views-all:
 	done
 
 # whole rebuild and sign-off, outside CI
-# The base is built and repaired first; then the base's checks, views and
-# sign-off run beside each late change, which starts from the base's final
-# database. Each branch runs its steps in order (-j1 inside), and the three
-# share the cores. The times of the steps go to build/signoff_times.txt.
+# The base is built and repaired first, then each late change is made on the
+# base's final database, one after the other: a detailed route on the whole
+# block takes about 33 GB, and in run r07 the kernel stopped eco2's route
+# when eco1's final report and the base's sign-off ran beside it on a
+# machine of 48 GB. The three revisions' checks, views and sign-offs then run
+# side by side (-j1 inside each branch). The times of the steps go to
+# build/signoff_times.txt.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
@@ -79,6 +82,10 @@ signoff:
 	$(MAKE) repair
 	$(call stamp,repair stage)
 	$(MAKE) eco-gold $(ECO_NETLIST)
+	$(MAKE) -j1 eco1
+	$(call stamp,eco1 database)
+	$(MAKE) -j1 eco2
+	$(call stamp,eco2 database)
 	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
 
 signoff-base:
@@ -87,15 +94,11 @@ signoff-base:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,base signed off with status $$status); exit $$status
 
 signoff-eco1:
-	$(MAKE) -j1 eco1
-	$(call stamp,eco1 database)
 	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco1)
 	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco1) VIEWS_DIR=build/views/eco1
 	$(SIGNOFF) run signoff/hai_eco1.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco1 signed off with status $$status); exit $$status
 
 signoff-eco2:
-	$(MAKE) -j1 eco2
-	$(call stamp,eco2 database)
 	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco2) SCAN_TABLE=$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt
 	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco2) VIEWS_DIR=build/views/eco2
 	$(SIGNOFF) run signoff/hai_eco2.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco2 signed off with status $$status); exit $$status
