@@ -29,16 +29,17 @@ the reference for its behaviour at the ports and registers.
    * - base
      - none
      - the flow and ``make repair`` (variant ``repair``)
-     - frozen RTL carried through global route, not routed or signed off
+     - routed, repaired and signed off: SIGNOFF PASS in run r07
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
-     - run only on copies of the placed and globally routed base, no routed
-       database and no sign-off
+     - routed on the base's final database and signed off: SIGNOFF PASS in
+       run r07, 70 cells added and 0 moved
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
-     - run only on copies of the placed and globally routed base, no routed
+     - edit made on the base's final database in run r07; its detailed
+       route was stopped by the kernel's out-of-memory killer, so no routed
        database and no sign-off
 
 Base
@@ -56,19 +57,16 @@ already keeps the relaxed-ordering and error bits that the late changes read,
 and the entry vectors at 0x23 and 0x24 keep those flip-flops in the netlist
 (Ceduna-HAI specification, Configuration).
 
-The base is not signed off. The runs record carries the frozen RTL through
-global route only, in runs r04 and r05. On r05's global-route database
-``func`` setup at SS is +14.5 ps, hold at FF +5.0 ps and the issue loop
-+77.2 ps, with no overflow (Run r05: the frozen RTL routed, with the closure
-fixes in the flow, Global route). That record ends at global route. No
-detailed route, final report, GDS, views or sign-off run of the frozen RTL is
-recorded, so there is no equivalence result for its layout either. The one full sign-off run was made on run r03,
-whose RTL is the earlier freeze (Run r03: detailed routing, the first full
-sign-off run and the ECO). Equivalence, LVS and setup passed there, and
-its misses (hold at FF, slew on the scan-enable leaves, unbuffered
-``scan_out`` ports, four M4 spacing markers and a VSS drop of 3.03%) stand as
-the sign-off's open items. CI runs the bench, coverage and mutants of the
-frozen RTL on every landing.
+The base is signed off. Run r05 routed the frozen RTL, and run r07 took its
+final database through the repair stage: three registers moved from clock
+trunk nets to leaves, 2 slew drivers upsized, 27 hold buffers added and
+routed again, and 17 cells swapped to a slower threshold voltage for hold on
+the new wires. ``signoff run signoff/hai.toml`` on that database at commit
+fa2fb3e gave SIGNOFF PASS with 28 checks passed and nothing pending: setup
++32.6 ps at SS, hold +4.0 ps at FF, equivalence, LVS, DRC, routing, gate
+simulation (24 runs), IR drop (1.77%) and power (99.6 mW) all passing (Run
+r07: the base revision's repair stage and sign-off, and the late changes).
+That database is the one the late changes start from.
 
 Strict ordering (eco1)
 ----------------------
@@ -202,21 +200,23 @@ configuration (``hai_eco1``) therefore takes the base's synthesized netlist
 with the same change as its equivalence reference, and ``rtl`` ties the
 layout to the patched RTL.
 
-These have not been run:
+On the base's routed final database (run r07) the change was made the same
+way: 70 cells added, none moved, the largest displacement 1.2 um and 192 nets
+routed again, in one route attempt of 1 h 24 min. The threshold-voltage step
+then kept 11 swaps for hold. ``make eco1-check`` proved the registers that
+the hazard reaches against the patched RTL on the final database, the
+project's checks passed on it (issue loop +71.9 ps against the base's
++74.0 ps), and ``signoff run signoff/hai_eco1.toml`` gave SIGNOFF PASS with
+29 checks passed: setup +32.2 ps at SS, hold +4.0 ps at FF, ``frozen`` 4 of 4
+and the goals 6 of 6 (70 added, 0 moved, 6 resized), equivalence, LVS, DRC,
+routing and 24 gate-level runs passing. Its views are in
+``build/views/eco1`` (Run r07: the base revision's repair stage and sign-off,
+and the late changes, Late changes). The layout figures above this
+paragraph are from the copies and stay as the record of that trial.
 
-- ``make eco1`` on the base's routed final database. There is no routed
-  database of the revision, so no extracted timing, hold, slew, DRC, LVS,
-  static IR drop or power result, and no GDS or views.
-- The sign-off run of ``hai_eco1``. The configuration has only passed
-  ``signoff validate``.
-- Gate simulation of the revision.
-- A model check of the ordering hold. The Murphi issue model has no
-  relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
-  estimate, Open).
-- ``frozen`` against the base's own netlist. A base built before the flow
-  named the scan-enable buffers and their nets apart holds names that the
-  written netlist cannot carry, and ``frozen`` has not been run on a base
-  built since.
+Not run: a model check of the ordering hold. The Murphi issue model has no
+relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
+estimate, Open).
 
 Poison reporting (eco2)
 -----------------------
@@ -378,16 +378,23 @@ The revision's sign-off configuration (``hai_eco2``) takes the base's
 synthesized netlist with the same change as its equivalence reference, as
 for eco1.
 
+On the base's routed final database (run r07) the edit made the same change:
+55 cells added and 1 removed, none moved, the largest displacement 6.8 um,
+82 nets to route again, and the five flops after the flop of read-data bit 3
+in chain 6. Its detailed route then ran beside eco1's final report and the
+base's sign-off, and 20 minutes into its first pass, at 30 GB, the kernel's
+out-of-memory killer stopped it (Run r07: the base revision's repair stage
+and sign-off, and the late changes, Late changes).
+
 These have not been run:
 
-- ``make eco2`` on the base's routed final database. There is no routed
-  database of the revision, so no extracted timing, hold, slew, DRC, LVS,
-  static IR drop or power result, no shift-mode hold figure for the new scan
-  hops, and no GDS or views.
+- A complete ``make eco2`` on the base's routed final database. There is no
+  routed database of the revision, so no extracted timing, hold, slew, DRC,
+  LVS, static IR drop or power result, no shift-mode hold figure for the new
+  scan hops, and no GDS or views.
 - The sign-off run of ``hai_eco2``. The configuration has only passed
   ``signoff validate``.
 - Gate simulation of the revision.
-- ``frozen`` against the base's own netlist, as for eco1.
 
 No mutant fell on the two new fields, so their faults rest on the directed
 ``poison`` test, the exact reference model and two altered copies of

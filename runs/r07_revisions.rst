@@ -74,3 +74,133 @@ passed: four-state reset, floorplan and scan (13 of 13), scan shift through
 16 chains of 872 (SCAN PASS), SLVT 7.4% of 61,536 cells, utilization 49.6%,
 skew 60 ps at FF and 87 ps at SS (r05: 60 and 102), clock insertion 206 and
 395 ps, macro clock lead 78 ps, issue loop +74.0 ps, 81.6% of M7 tracks free.
+
+Base revision's sign-off
+------------------------
+
+``signoff run signoff/hai.toml -j 6 --record`` at commit fa2fb3e, on the
+repair stage's final database after its threshold-voltage step, with nothing
+pending (58 min 51 s)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF PASS hai: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r05 (flow's final database)
+     - r07 base (repair stage's final database)
+   * - ``func`` setup at SS
+     - +35.2 ps
+     - +32.6 ps
+   * - hold at FF, TT, SS (both modes)
+     - -6.4, -1.5, positive
+     - +4.0, +10.6, +17.1 ps
+   * - clock slew at TT, worst
+     - 108.4 ps (3 pins over 60)
+     - 44.4 ps
+   * - data slew at SS
+     - 54 pins over 320 ps
+     - none over
+   * - register skew at FF and SS (``make check-design``)
+     - 60 and 102 ps
+     - 60 and 87 ps
+   * - cells (sign-off's ``placed_cells``)
+     - 61,390
+     - 61,536
+   * - static IR drop, power
+     - 1.77%, 99.6 mW
+     - 1.77%, 99.6 mW
+
+``make views`` then wrote the base's views into ``build/views/base`` (GDS,
+LEF, Liberty at slow and fast, each in a session of its own corner, netlist,
+SPEF, and each mode's constraints with the port budgets resolved). The two
+Liberty files were not compared against each other or against flat timing.
+
+This database is the base revision's final database, declared frozen for the
+late changes.
+
+Late changes
+------------
+
+``make eco1`` and ``make eco2`` were started at commit 133d934 on the repair
+stage's final database as it stood before the threshold-voltage step, which
+was written after their edits had run. Each edit legalized its new cells with
+the flow's one-site padding, every existing cell locked. Their detailed
+routes waited for each other; each late change then took the
+threshold-voltage step on its own wires (``make eco1-finish``, commit
+98c6060). A rebuild from the frozen database runs the same steps on the
+database with the base's 17 swaps already made.
+
+eco1 (strict ordering)::
+
+    hazard: _33736_ (true, implies)
+    hazard loads moved to the new net: 3
+    cells added: 70
+    max displacement            1.2 u
+    cells moved: 0
+    nets routed again: 192
+
+Its route took one attempt of 1 h 24 min at a peak of 33.0 GB (markers after
+each pass: 1,064, 534, 472, 5, 0). The threshold-voltage step found the
+base's miss again (-12.58 ps) and kept 11 swaps, to +4.02 ps::
+
+    before: worst hold -12.58 ps, worst setup 32.18 ps
+    after: worst hold 4.02 ps, worst setup 32.18 ps, 11 cells swapped
+
+Six cells that the base swapped therefore keep their first threshold voltage
+in eco1. ``make eco1-check`` proved the next state of the registers that the
+hazard reaches against the patched RTL on the final database. The project's
+checks on it all passed: four-state reset, floorplan and scan (13 of 13),
+scan shift (SCAN PASS), SLVT 7.4% of 61,606 cells, skew 60 and 87 ps, macro
+clock lead 78 ps, issue loop +71.9 ps (base: +74.0 ps) and 81.3% of M7 tracks
+free.
+
+``signoff run signoff/hai_eco1.toml -j 6 --record`` at commit fa2fb3e, with
+equivalence against the base's synthesized netlist with the same change
+(48 min 7 s)::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  goals        6 of 6 items passed
+    SIGNOFF PASS hai_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: 70 cells added, 0 moved, 0 removed, 6 resized (the swaps that
+differ from the base's), setup +32.2 ps at SS, hold +4.0 ps at FF, 61,606
+cells, power 99.6 mW, IR drop 1.77%, DRC and LVS passing, 24 gate-level runs
+passing. ``make views`` wrote its views into ``build/views/eco1``.
+
+eco2 (poison reporting)::
+
+    scan chain 6: 5 flops after u_cfg.cfg_rsp_data\[3\]$_DFFE_PP_
+    cells added: 54 (55 new, 1 removed)
+    max displacement            6.8 u
+    cells moved: 0
+    nets routed again: 82
+
+Its route waited for eco1's and then ran beside eco1's final report and the
+base's sign-off. 20 minutes into its first pass, at 30 GB, the kernel's
+out-of-memory killer stopped it::
+
+    Out of memory: Killed process 1138 (openroad.bin) total-vm:32105708kB, anon-rss:31271236kB
+
+The route did not run again in this run: a new attempt takes about 1 h 25
+min, then the final report, the threshold-voltage step and a sign-off of
+about an hour. eco2 therefore has no routed database, sign-off or views.
+``make signoff`` now makes the late changes one after the other before any
+sign-off starts.
+
+Time of a whole rebuild
+-----------------------
+
+``make signoff`` was not run through from a clean checkout. From the steps'
+measured times at 12 threads, it would take about 9 h 40 min: synthesis to
+GDS about 3 h (r05), the repair stage 1 h 50 min (edit, route 1 h 22 min,
+final steps 22 min), each late change about 1 h 55 min (edit, route
+1 h 24 min, final steps 29 min), and the sign-offs side by side about 1 h.
+Every detailed route visits the whole die in every pass and takes about
+33 GB, so the routes cannot run beside each other on this machine, and the
+three full-die routes after the first are half of the total.

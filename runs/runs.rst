@@ -71,3 +71,39 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - 0 routing markers; DRC deck clean
      - 9,808 (sign-off, 61,390 cells)
+   * - r06
+     - d989673
+     - global route (clean rebuild, stopped before detailed routing)
+     - +3.3 at global route
+     - 0
+     - 1,387 hold buffers at global route
+     - 0
+     - not routed
+     - not measured
+   * - r07 base
+     - d989673, 98c6060
+     - repair stage on r05's final database, final report, GDS, full sign-off
+     - +32.6 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 routing markers; DRC deck clean; SIGNOFF PASS
+     - 9,823 (sign-off, 61,536 cells)
+   * - r07 eco1
+     - 133d934, 98c6060
+     - eco1 on the repair stage's database, final report, GDS, full sign-off
+     - +32.2 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 routing markers; DRC deck clean; SIGNOFF PASS
+     - 9,829 (sign-off, 61,606 cells; 70 added, 0 moved)
+   * - r07 eco2
+     - 133d934
+     - eco2 edit; detailed route stopped by the out-of-memory killer
+     - not timed
+     -
+     - not timed
+     - 0
+     - not routed
+     - 54 cells added

@@ -10,10 +10,11 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed block](runs/hai_routed.png)
 
-The routed block of run r05 with the filler cells left out: the four read
-buffer macro columns with their channels, the two register files at the
-centre, and the M7 stripes kept for the mesh (`make layout-image
-LAYOUT_STAGE=6_final`).
+The base revision's final database (run r07) with the filler cells left out:
+the four read buffer macro columns with their channels, the two register
+files at the centre, and the M7 stripes kept for the mesh (`make
+layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/hai_routed.png`).
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, the plan review's findings are in doc/design_review.rst,
@@ -21,40 +22,47 @@ and the three revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 3f64ce2. Run r05 took it from synthesis to GDS
-with the flow as of commit 6127d8f, and `signoff run signoff/hai.toml
--D variant=base --record` judged the flow's final database at commit d0d0b67
-(runs/r05_closure.rst). The base revision is **not signed off**: the verdict
-was SIGNOFF FAIL, with 23 checks passed. Three of the four failed checks
-failed only on pending rows from r03 whose misses r05 no longer has; those
-rows are gone. What remains open is listed below and in signoff/pending.
-Sign-off figures are from that run, the others from the flow's reports or
-the project's scripts on the same database. Every path through a macro
-rests on its typical-only Liberty view, so those figures are estimates.
+The RTL is frozen at commit 3f64ce2. Run r05 routed it with the flow as of
+commit 6127d8f; run r07 took r05's final database through the repair stage
+(commits d989673 and 98c6060) into the base revision's final database, and
+started each late change from it (runs/r07_revisions.rst). **The base
+revision is signed off**: `signoff run signoff/hai.toml -j 6 --record` at
+commit fa2fb3e gave SIGNOFF PASS with 28 checks passed and nothing pending.
+The late changes' columns come from their own sign-off runs in r07, named in
+each cell. Figures marked (sign-off) are from those runs, the others from the
+flow's reports or the project's scripts on the same database. Every path
+through a macro rests on its typical-only Liberty view, so those figures are
+estimates.
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +35.2 ps (sign-off) | r05, d0d0b67 |
-| hold, both modes at FF | not negative | -6.4 ps, 17 register endpoints at FF, -1.5 ps on 1 at TT (sign-off); open | r05, d0d0b67 |
-| scan shift | 10 ns | setup +453.7 ps (sign-off); hold as `func` | r05, d0d0b67 |
-| issue loop margin for strict ordering | 40 ps | +74.7 ps (`make check-design`) | r05, d0d0b67 |
-| request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | r05, d0d0b67 |
-| response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | r05, d0d0b67 |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 54,327 placed, 61,390 after routing with the tree and repairs | r05, d0d0b67 |
-| outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | r05, d0d0b67 |
-| SLVT share | at most 25% of cells | 7.4% of 61,390 (`make check-design`) | r05, d0d0b67 |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.7% free of any M7 shape after routing | r05, d0d0b67 |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 79 ps (`make check-design`) | r05, d0d0b67 |
-| clock skew at the registers | reported | 60 ps at FF, 102 ps at SS (`make check-design`); clock slew over 60 ps on 3 pins at TT (sign-off); open | r05, d0d0b67 |
-| data slew | 320 ps at SS | 54 pins on one net, worst 343 ps (sign-off); open | r05, d0d0b67 |
-| static IR drop | 3% per rail | VDD 1.77%, VSS 1.68% (sign-off) | r05, d0d0b67 |
-| power | reported | 99.6 mW on the workload (sign-off) | r05, d0d0b67 |
-| DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | r05, d0d0b67 |
-| coverage | 90% of lines and branches | 100% and 100% (sign-off) | r05, d0d0b67 |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | r05, d0d0b67 |
+| target | specification | base (r07, fa2fb3e) | eco1 (r07, fa2fb3e) | eco2 (r07) |
+|---|---|---|---|---|
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +32.6 ps (sign-off) | +32.2 ps (sign-off) | not routed |
+| hold, both modes | not negative at any corner | +4.0 ps at FF, +10.6 at TT, +17.1 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | not routed |
+| scan shift | 10 ns | setup +453.7 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | not routed |
+| issue loop margin for strict ordering | 40 ps | +74.0 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | not routed |
+| request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | not routed |
+| response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | not routed |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 61,536 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | not routed |
+| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved by the edit on the routed base; not routed |
+| outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | not routed |
+| SLVT share | at most 25% of cells | 7.4% of 61,536 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | not routed |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | not routed |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 78 ps (`make check-design`) | 78 ps (`make check-design`) | not routed |
+| clock skew at the registers | reported | 60 ps at FF, 87 ps at SS (`make check-design`); clock slew at most 44.4 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | not routed |
+| data slew | 320 ps at SS | no pin over (sign-off) | no pin over (sign-off) | not routed |
+| static IR drop | 3% per rail | 1.77% worst rail (sign-off) | 1.77% (sign-off) | not routed |
+| power | reported | 99.6 mW on the workload (sign-off) | 99.6 mW (sign-off) | not routed |
+| DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | not routed |
+| equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | not routed |
+| coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (`make eco2-coverage`; Ceduna-HAI revisions) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (`make eco2-mutants`; Ceduna-HAI revisions) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | not signed off |
 
-The late revisions have no routed database yet, so the table has no column
-for them. Their RTL results are in doc/revisions.rst.
+The base revision's final database, `build/orfs/results/asap7/hai/repair`
+as built in r07, is declared frozen for the late changes. Both late changes
+were started from that database as it stood before its threshold-voltage
+step, which was added to the repair stage later in the same run; each late
+change then took the same step on its own routed wires (runs/r07_revisions.rst).
 
 ## Status
 
@@ -66,22 +74,32 @@ enable and (in the message model) `mesh_hold`, within five minutes each
 testbench with twelve runs, coverage and mutants in CI; the flow's closure
 fixes (register-file grid, scan order by clock branch, scan_out buffers at
 stitching, a built scan-enable tree, x4 clock gates and a gated/free balance,
-input-port hold margin); routing of the frozen RTL with no router marker, DRC,
-LVS, equivalence, gate simulation, IR and power passing at sign-off (r05); the
-project's own checks on the r05 database (four-state reset, floorplan and
-scan, scan shift through all 16 chains, SLVT, utilization, skew, macro clock
-lead, issue loop, M7, and their bad-input cases); the late changes' RTL
-patches, benches, coverage and mutants (eco1 strict ordering, eco2 poison
-reporting), and their scripts on the database, run on copies of the placed
-and globally routed base.
+input-port hold margin, registers moved off clock trunks, a 15% slew margin);
+the repair stage on the routed database (hold, slew and clock connections,
+then threshold-voltage swaps for hold on the new wires, restarts on
+DRT-1231); **the base revision, signed off** (SIGNOFF PASS, run r07) with the
+project's own checks passing on its final database and its views built; the
+late changes' RTL patches, benches, coverage and mutants (eco1 strict
+ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run r07: 70 cells added, 0 moved) with the project's checks passing on its final database and its views built.
 
-Open: the base revision is not signed off. Hold (-6.4 ps on 17 endpoints),
-clock slew (3 pins) and data slew (one net) stand in signoff/pending with
-their causes. The repair stage (`make repair`), which reads each corner's
-parasitics and mends such misses on the routed database, has not completed
-on r05, so no base database is declared frozen for the late changes yet. The
-late changes have no routed database, sign-off or views, `make views` has not
-run on r05, and release 1.0 has not been made.
+Open:
+
+- eco2 has no routed database, sign-off or views: its edit ran on the base's
+  final database, and its detailed route was stopped by the kernel's
+  out-of-memory killer when other steps ran beside it (r07).
+- Both late changes were started from the base's final database before its
+  threshold-voltage step existed; a rebuild from the frozen database has not
+  been run (r07).
+- The base's database was built in stages at several commits (r05, r07), not
+  by one `make signoff` from a clean checkout. A clean rebuild with the later
+  flow fixes, judged at global route (r06), placed differently and ended with
+  7 ps less setup and three times the hold buffers at global route; it was
+  not routed.
+- `make signoff` from a clean checkout has not run through. Its estimate
+  from measured steps is about 9 h 40 min, against the requirement of about
+  six hours: each of the four detailed routes visits the whole die in every
+  pass and needs about 33 GB, so they run one after another (r07).
+- Release 1.0 has not been made, since eco2 is not signed off.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
@@ -103,15 +121,16 @@ It runs `signoff run signoff/hai.toml --only lock,design,bench,coverage,mutants`
 the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan and scan check. It passed on a clean clone of commit d0d0b67
-(5 passed, 0 failed). Later commits change documents, the pending list, the
-repair stage and the bad-input cases of the project's checks, none of which CI
-runs.
+floorplan and scan check. `bash .ci/run` passed on a clean clone of commit ebddb85
+(5 passed, 0 failed, 26 min) with an empty HOME. Later commits change the `make signoff` recipe, documents
+and run records, none of which CI runs.
 
-`make signoff` rebuilds the base to GDS, runs its repair stage, the project's
-own checks, the views and the whole sign-off, and then builds and signs off
-the two late revisions, outside CI. It has not been run through in one go;
-its time is not measured yet.
+`make signoff` rebuilds the base to GDS and runs its repair stage, makes the
+two late changes on the base's final database one after the other, and then
+runs the project's checks, the views and the sign-off of the three revisions
+side by side, writing the steps' times to `build/signoff_times.txt`. It is
+outside CI and has not been run through in one go; its estimate from the
+measured steps is about 9 h 40 min (runs/r07_revisions.rst).
 
 ## Layout of the repository
 
