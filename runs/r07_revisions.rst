@@ -118,8 +118,11 @@ pending (58 min 51 s)::
 
 ``make views`` then wrote the base's views into ``build/views/base`` (GDS,
 LEF, Liberty at slow and fast, each in a session of its own corner, netlist,
-SPEF, and each mode's constraints with the port budgets resolved). The two
-Liberty files were not compared against each other or against flat timing.
+SPEF, and each mode's constraints with the port budgets resolved). In the
+two Liberty files the clock-to-output of ``ioa_rsp_valid`` at the smallest
+load is 558.0 ps at slow and 356.4 ps at fast, and the hold of
+``ioa_req_valid`` 149.2 and 115.3 ps, so the fast view carries its own
+corner's delays. The views were not compared against flat timing.
 
 This database is the base revision's final database, declared frozen for the
 late changes.
