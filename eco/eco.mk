@@ -51,8 +51,8 @@ eco1-synth: eco1-src
 # physical change on the routed base
 # Each revision starts from the base revision's final database, after its
 # repair stage, in a variant of its own. The located nets and their proof come
-# first, then the edit, the route with its restarts, and the final report and
-# stream of the flow.
+# first, then the edit, the held route of the changed nets (flow.mk), and the
+# final report, threshold-voltage step and stream of the flow.
 ECO_BASE_VARIANT ?= repair
 ECO_BASE = $(abspath $(FLOW_WORK)/results/asap7/hai/$(ECO_BASE_VARIANT))
 ECO_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -69,7 +69,7 @@ ECO_GOLD = ECO_LIBERTY="$(ECO_MACRO_LIBERTY) $(wildcard $(ECO_LIBRARY)/asap7sc7p
 ECO_LOCATE = python3 eco/locate.py --liberty $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY)
 ECO_PROVE = ECO_LIBERTY="$(ECO_LIBERTY)" yosys -c eco/prove.tcl
 
-.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
+.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-route eco2-route eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
 	eco2-scan eco2-reference
 
 # The RTL's nets come from Yosys with every register as a latch, so that both
@@ -110,8 +110,11 @@ eco1-edit:
 	rm -rf build/eco1/edit && mkdir -p build/eco1/edit
 	$(ECO_RUN) FLOW_VARIANT=eco1 ECO_LOCATED=$(CURDIR)/build/eco1/locate/hazard.nets ECO_WORK=$(CURDIR)/build/eco1/edit \
 		RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit run
-	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
+	$(MAKE) --no-print-directory eco1-route
 	$(MAKE) --no-print-directory eco1-finish
+
+eco1-route:
+	$(call held_route,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
 
 eco1-finish:
 	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco1)
@@ -169,8 +172,11 @@ eco2-edit:
 	$(ECO_RUN) FLOW_VARIANT=eco2 ECO_LOCATED=$(CURDIR)/build/eco2/locate/status.nets ECO_WORK=$(CURDIR)/build/eco2/edit \
 		ECO_SCAN_TABLE=$(abspath $(FLOW_WORK)/reports/asap7/hai/base/scan_chains.rpt) \
 		RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2_edit run
-	$(call route_attempts,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
+	$(MAKE) --no-print-directory eco2-route
 	$(MAKE) --no-print-directory eco2-finish
+
+eco2-route:
+	$(call held_route,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
 
 eco2-finish:
 	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2)

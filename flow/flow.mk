@@ -100,8 +100,80 @@ define route_attempts
 	done; exit 1
 endef
 
+# held route: the changed nets alone
+# route_hold.py holds every net that kept its wires as special wiring and
+# writes a DEF; route_held.tcl reads it and routes the rest, on its own and at
+# a few gigabytes; route_splice.py copies the new wires into the edited
+# database, and repair_route.tcl adds the fill. A round that ends with
+# violations names the held nets in the way: the next round releases them and
+# their neighbours (route_hold.py), up to HELD_ROUNDS rounds, after which the
+# route has failed. Each round's released nets and report are kept, and
+# HELD_FROM = n starts again at round n from round n-1's files. The arguments
+# are those of route_attempts.
+HELD_CORES = 6
+HELD_ROUNDS = 3
+HELD_FROM ?= 1
+HELD_PYTHON = openroad -python -no_splash -exit
+
+define held_route
+	$(if $(filter 1,$(HELD_FROM)),rm -rf $(2)/held && mkdir -p $(2)/held $(3),\
+		cp $(2)/held/release_$(shell expr $(HELD_FROM) - 1).txt $(2)/held/release.txt)
+	markers=$(if $(filter 1,$(HELD_FROM)),,$(2)/held/drc_$(shell expr $(HELD_FROM) - 1).rpt); \
+	for round in $$(seq $(HELD_FROM) $(HELD_ROUNDS)); do \
+		ROUTE_INPUT=$(2)/6_0_repair_placed.odb ROUTE_HELD_DEF=$(2)/held/held.def ROUTE_NETS=$(2)/held/nets.txt \
+			ROUTE_RELEASE=$(2)/held/release.txt ROUTE_MARKERS=$$markers \
+			$(HELD_PYTHON) $(abspath flow/scripts/route_hold.py) > $(3)/$(4)_hold_$$round.log 2>&1 || \
+			{ tail -5 $(3)/$(4)_hold_$$round.log; exit 1; }; \
+		tail -1 $(3)/$(4)_hold_$$round.log; \
+		cp $(2)/held/release.txt $(2)/held/release_$$round.txt; \
+		$(1) NUM_CORES=$(HELD_CORES) run RUN_SCRIPT=$(abspath flow/scripts/route_held.tcl) \
+			RUN_LOG_NAME_STEM=$(4)_held_$$round ROUTE_HELD_DEF=$(2)/held/held.def ROUTE_NETS=$(2)/held/nets.txt \
+			ROUTE_ROUTED=$(2)/held/routed.odb ROUTE_DRC=$(2)/held/drc_$$round.rpt || exit 1; \
+		count=$$(grep -c '^violation type:' $(2)/held/drc_$$round.rpt); \
+		echo "held route, round $$round: $$count violations"; \
+		[ "$$count" = 0 ] && break; \
+		markers=$(2)/held/drc_$$round.rpt; \
+	done; \
+	[ "$$count" = 0 ] || { echo "held route: violations remain after $(HELD_ROUNDS) rounds"; exit 1; }
+	ROUTE_INPUT=$(2)/6_0_repair_placed.odb ROUTE_ROUTED=$(2)/held/routed.odb ROUTE_NETS=$(2)/held/nets.txt \
+		ROUTE_RELEASE=$(2)/held/release.txt ROUTE_OUTPUT=$(2)/held/spliced.odb \
+		$(HELD_PYTHON) $(abspath flow/scripts/route_splice.py) > $(3)/$(4)_splice.log 2>&1 || \
+		{ tail -5 $(3)/$(4)_splice.log; exit 1; }
+	tail -1 $(3)/$(4)_splice.log
+	$(1) NUM_CORES=$(HELD_CORES) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) \
+		RUN_LOG_NAME_STEM=$(4)_fill ROUTE_SPLICED=$(2)/held/spliced.odb
+endef
+
+# bad inputs of the held route's own checks, on a revision's held folder
+# (HELD_CASE_RESULTS): a violation report with a line it can't read, and a
+# splice whose patches are moved by one unit.
+HELD_CASE_RESULTS ?= $(FLOW_WORK)/results/asap7/hai/eco1
+HELD_CASE_WORK = $(FLOW_WORK)/held_cases
+
+.PHONY: case-held-markers case-held-splice
+case-held-markers:
+	mkdir -p $(HELD_CASE_WORK)
+	! ROUTE_INPUT=$(HELD_CASE_RESULTS)/6_0_repair_placed.odb ROUTE_HELD_DEF=$(HELD_CASE_WORK)/held.def \
+		ROUTE_NETS=$(HELD_CASE_WORK)/nets.txt ROUTE_RELEASE=$(HELD_CASE_WORK)/release.txt \
+		ROUTE_MARKERS=tests/cases/held_markers_bad.rpt \
+		$(HELD_PYTHON) flow/scripts/route_hold.py > $(HELD_CASE_WORK)/markers.log 2>&1
+	grep -q "line not understood" $(HELD_CASE_WORK)/markers.log
+
+case-held-splice:
+	mkdir -p $(HELD_CASE_WORK)
+	! SPLICE_SCRIPT=flow/scripts/route_splice.py ROUTE_INPUT=$(HELD_CASE_RESULTS)/6_0_repair_placed.odb \
+		ROUTE_ROUTED=$(HELD_CASE_RESULTS)/held/routed.odb ROUTE_NETS=$(HELD_CASE_RESULTS)/held/nets.txt \
+		ROUTE_RELEASE=$(HELD_CASE_RESULTS)/held/release.txt ROUTE_OUTPUT=$(HELD_CASE_WORK)/spliced.odb \
+		$(HELD_PYTHON) tests/cases/splice_shifted_patch.py > $(HELD_CASE_WORK)/splice.log 2>&1
+	grep -q "shapes differ from the route's" $(HELD_CASE_WORK)/splice.log
+
+# REPAIR_ROUTE = full routes the whole block again with route_attempts, as
+# the repair stage of the frozen base did in r07; held routes the changed nets
+# alone.
+REPAIR_ROUTE ?= held
+
 repair-route:
-	$(call route_attempts,$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)
+	$(call $(if $(filter full,$(REPAIR_ROUTE)),route_attempts,held_route),$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)
 
 # clock arrivals by branch, one corner a session
 clock-report:

@@ -1,51 +1,60 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_0_repair_placed.odb
-set block [ord::get_db_block]
 
-# pins without an access point
-# A detailed route on the edited database can stop with DRT-1231 on a pin of
-# a net that the repairs did not touch. The make target then lists that pin's
-# instance, whose nets lose their wires here, and the route starts again from
-# the edited database.
-set stuck_file $::env(RESULTS_DIR)/6_0_repair_stuck.txt
-set stuck {}
-if {[file exists $stuck_file]} {
-  set channel [open $stuck_file]
-  set stuck [split [string trim [read $channel]] \n]
-  close $channel
-}
-set stripped 0
-foreach name $stuck {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    error "instance $name of $stuck_file not found"
+# The held route (route_hold.py, route_held.tcl, route_splice.py) gives an
+# edited database whose changed nets are routed already: only the fill and
+# the supplies' connections follow here. Otherwise the whole block is routed
+# again from the edited database.
+if {[info exists ::env(ROUTE_SPLICED)] && $::env(ROUTE_SPLICED) ne ""} {
+  read_db $::env(ROUTE_SPLICED)
+} else {
+  read_db $::env(RESULTS_DIR)/6_0_repair_placed.odb
+  set block [ord::get_db_block]
+
+  # pins without an access point
+  # A detailed route on the edited database can stop with DRT-1231 on a pin of
+  # a net that the repairs did not touch. The make target then lists that pin's
+  # instance, whose nets lose their wires here, and the route starts again from
+  # the edited database.
+  set stuck_file $::env(RESULTS_DIR)/6_0_repair_stuck.txt
+  set stuck {}
+  if {[file exists $stuck_file]} {
+    set channel [open $stuck_file]
+    set stuck [split [string trim [read $channel]] \n]
+    close $channel
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stripped
+  set stripped 0
+  foreach name $stuck {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "instance $name of $stuck_file not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr stripped
+      }
     }
   }
-}
-puts "nets stripped after a stop: $stripped, on [llength $stuck] instances"
+  puts "nets stripped after a stop: $stripped, on [llength $stuck] instances"
 
-set channel [open $::env(RESULTS_DIR)/6_0_repair_nets.txt]
-set touched [string trim [read $channel]]
-close $channel
+  set channel [open $::env(RESULTS_DIR)/6_0_repair_nets.txt]
+  set touched [string trim [read $channel]]
+  close $channel
 
-# With no net changed, the base's wires stand and only the fill comes back.
-set failed 0
-if {$touched ne "" || [llength $stuck]} {
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt \
-      -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) \
-      -verbose 1
-  } message]
-}
-if {$failed} {
-  error "detailed route stopped: $message"
+  # With no net changed, the base's wires stand and only the fill comes back.
+  set failed 0
+  if {$touched ne "" || [llength $stuck]} {
+    set failed [catch {
+      detailed_route -output_drc $::env(REPORTS_DIR)/repair_route_drc.rpt \
+        -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) \
+        -verbose 1
+    } message]
+  }
+  if {$failed} {
+    error "detailed route stopped: $message"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

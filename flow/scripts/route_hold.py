@@ -1,0 +1,163 @@
+# Hold the routed wiring of a database for a detailed route of the changed
+# nets alone.
+#
+# Every signal net that keeps its wires becomes a special net whose shapes are
+# the wire's own rectangles and vias, so that the global and detailed routers
+# see them as fixed obstacles and leave them as they are. The nets without
+# wires (those that an edit destroyed or created) are listed for the route.
+# The result is written as DEF: the detailed route runs in a session read from
+# that DEF, and route_splice.py copies its new wires back into the edited
+# database, where the held nets have kept their regular wiring.
+#
+# A held net can stand in the way of a changed one where the cells are dense.
+# After a route that ends with violations, its report names the nets of each
+# marker: the next round releases those nets and every held net with a shape
+# within RELEASE_MARGIN of a marker, and routes them again with the changed
+# ones. Released nets are kept from round to round. Clock nets and nets with a
+# non-default rule are never released: the clock tree's wires stay as they
+# are.
+#
+# Environment: ROUTE_INPUT (edited .odb), ROUTE_HELD_DEF (DEF to write),
+# ROUTE_NETS (file to write, one net a line), ROUTE_RELEASE (file of released
+# nets, read if present and written again), ROUTE_MARKERS (the previous
+# round's violation report, if any).
+import os
+import re
+import sys
+
+import odb
+
+RELEASE_MARGIN = 1000  # database units (1 um)
+BIN = 5000
+
+source = os.environ["ROUTE_INPUT"]
+held_def = os.environ["ROUTE_HELD_DEF"]
+nets_file = os.environ["ROUTE_NETS"]
+release_file = os.environ["ROUTE_RELEASE"]
+markers_file = os.environ.get("ROUTE_MARKERS", "")
+
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+block = db.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+
+
+def find_net(name):
+    net = block.findNet(name)
+    if net is None:
+        net = block.findNet(name.replace("\\", ""))
+    return net
+
+
+def releasable(net):
+    return net.getSigType() not in ("POWER", "GROUND", "CLOCK") and net.getNonDefaultRule() is None
+
+
+released = set()
+if os.path.exists(release_file):
+    with open(release_file) as channel:
+        released = set(line.strip() for line in channel if line.strip())
+
+# markers of the previous round: the nets they name, and their boxes
+marker_nets = set()
+marker_boxes = {}
+if markers_file:
+    with open(markers_file) as channel:
+        lines = channel.read().splitlines()
+    box_pattern = re.compile(r"\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)$")
+    for line in lines:
+        if line.startswith("violation type:"):
+            continue
+        if line.strip().startswith("srcs:"):
+            for source_name in line.split()[1:]:
+                kind, _, name = source_name.partition(":")
+                if kind == "net":
+                    marker_nets.add(name)
+            continue
+        match = box_pattern.match(line)
+        if not match:
+            sys.exit("route_hold: line not understood in %s: %r" % (markers_file, line))
+        x1, y1, x2, y2 = (int(round(float(value) * units)) for value in match.groups()[:4])
+        box = (x1 - RELEASE_MARGIN, y1 - RELEASE_MARGIN, x2 + RELEASE_MARGIN, y2 + RELEASE_MARGIN)
+        for bx in range(box[0] // BIN, box[2] // BIN + 1):
+            for by in range(box[1] // BIN, box[3] // BIN + 1):
+                marker_boxes.setdefault((bx, by), []).append(box)
+    for name in marker_nets:
+        net = find_net(name)
+        if net is None:
+            sys.exit("route_hold: net %s of %s not found" % (name, markers_file))
+        if releasable(net):
+            released.add(net.getName())
+
+
+def near_marker(shape):
+    _, _, x1, y1, x2, y2 = shape
+    for bx in range(x1 // BIN, x2 // BIN + 1):
+        for by in range(y1 // BIN, y2 // BIN + 1):
+            for box in marker_boxes.get((bx, by), ()):
+                if x1 <= box[2] and x2 >= box[0] and y1 <= box[3] and y2 >= box[1]:
+                    return True
+    return False
+
+
+def wire_shapes(wire):
+    # (via, origin, box) or (layer, None, box) of every shape, copied out of
+    # the iterator, whose shape objects do not outlive it.
+    found = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        item = odb.dbWirePathShape()
+        while paths.getNextShape(item):
+            shape = item.shape
+            if shape.isVia():
+                kind = shape.getTechVia() or shape.getVia()
+                origin = tuple(shape.getViaXY())
+            else:
+                kind = shape.getTechLayer()
+                origin = None
+            found.append((kind, origin, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
+    return found
+
+held = 0
+shapes = 0
+to_route = []
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
+        continue
+    wire = net.getWire()
+    if wire is None:
+        if len(net.getITerms()) + len(net.getBTerms()) >= 2:
+            to_route.append(net.getName())
+        continue
+    shapes_here = wire_shapes(wire)
+    if (net.getName() not in released and marker_boxes and releasable(net)
+            and any(near_marker(shape) for shape in shapes_here)):
+        released.add(net.getName())
+    if net.getName() in released:
+        odb.dbWire.destroy(wire)
+        to_route.append(net.getName())
+        continue
+    swire = odb.dbSWire.create(net, "ROUTED")
+    for kind, origin, x1, y1, x2, y2 in shapes_here:
+        if origin is not None:
+            odb.dbSBox.create(swire, kind, origin[0], origin[1], "NONE")
+        else:
+            odb.dbSBox.create(swire, kind, x1, y1, x2, y2, "NONE")
+        shapes += 1
+    odb.dbWire.destroy(wire)
+    net.setSpecial()
+    held += 1
+
+if not to_route:
+    sys.exit("route_hold: no net without wires in %s" % source)
+
+odb.write_def(block, held_def)
+with open(nets_file, "w") as channel:
+    channel.write("\n".join(to_route) + "\n")
+with open(release_file, "w") as channel:
+    channel.write("".join(name + "\n" for name in sorted(released)))
+print("route_hold: %d nets held as special wiring (%d shapes), %d nets to route, %d of them released"
+      " (%d named by %s)" % (held, shapes, len(to_route), len(released), len(marker_nets),
+                             markers_file or "no earlier round"))
