@@ -56,14 +56,14 @@ views-all:
 	done
 
 # whole rebuild and sign-off, outside CI
-# The base is built and repaired first; its repair stage and the two late
-# changes route only their changed nets (held_route in flow/flow.mk), at a
-# few gigabytes each, so the late changes are made side by side on the
-# base's final database. A detailed route of the whole block takes about
-# 33 GB: in run r07 the kernel stopped one when other steps ran beside it.
-# The three revisions' checks, views and sign-offs then run side by side
-# (-j1 inside each branch). The times of the steps go to
-# build/signoff_times.txt.
+# The base is built and repaired first, then each late change is made on the
+# base's final database, one after the other: a detailed route on the whole
+# block takes about 33 GB, and in run r07 the kernel stopped eco2's route
+# when eco1's final report and the base's sign-off ran beside it on a
+# machine of 48 GB. (The held route, at 5 to 13 GB, would let them run side
+# by side, but its results failed the sign-off's routing check in r08.) The
+# three revisions' checks, views and sign-offs then run side by side (-j1
+# inside each branch). The times of the steps go to build/signoff_times.txt.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
@@ -83,8 +83,10 @@ signoff:
 	$(MAKE) repair
 	$(call stamp,repair stage)
 	$(MAKE) eco-gold $(ECO_NETLIST)
-	$(MAKE) -j2 eco1 eco2
-	$(call stamp,eco1 and eco2 databases)
+	$(MAKE) -j1 eco1
+	$(call stamp,eco1 database)
+	$(MAKE) -j1 eco2
+	$(call stamp,eco2 database)
 	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
 
 signoff-base:

@@ -214,6 +214,17 @@ routing and 24 gate-level runs passing. Its views are in
 and the late changes, Late changes). The layout figures above this
 paragraph are from the copies and stay as the record of that trial.
 
+Run r08 made the change again from the frozen database itself, after its
+threshold-voltage step, with the held route, which routes only the changed
+nets and the held nets in their way (70 cells added, 0 moved; 637 nets
+routed in two rounds; 2 threshold-voltage swaps). ``make eco1-check`` proved
+and the project's checks passed (issue loop +70.1 ps), but the sign-off
+failed on the routing rules: 181 router markers, most of them corner
+spacings on M2 and M3 between the routed and the held nets, which the DRC
+deck also finds (M2.S.6 and M3.S.6). Every other check passed. The
+revision's signed-off database therefore stays the one of run r07 (Run r08:
+held routes for the late changes, and their sign-off).
+
 Not run: a model check of the ordering hold. The Murphi issue model has no
 relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
 estimate, Open).
@@ -386,15 +397,28 @@ base's sign-off, and 20 minutes into its first pass, at 30 GB, the kernel's
 out-of-memory killer stopped it (Run r07: the base revision's repair stage
 and sign-off, and the late changes, Late changes).
 
+Run r08 made the same edit on the frozen database itself, after its
+threshold-voltage step. A route of the whole block, alone on the machine,
+was stopped by hand after its third pass (1 h 03 min, 33.3 GB) in favour of
+the held route, which routed the 83 changed nets and 693 held nets released
+near its first round's markers in two rounds. The threshold-voltage step
+kept 26 swaps (worst hold 2.05 to 4.03 ps in the flow). ``make eco2-check``
+proved the changed registers, ``make eco2-scan`` gave SCAN PASS with chain 6
+at 877, and the project's checks passed. ``signoff run
+signoff/hai_eco2.toml`` failed on three checks: ``routing`` (310 markers:
+corner spacing, end-of-line rules and three M2 shorts between routed and
+held nets), ``drc`` (108 deck markers, corner-to-corner spacing on M2 and
+M3 and 4 of M5 spacing) and ``lvs`` (two shorts, one of them a routed net
+into a new flop). Setup was +29.1 ps at SS and hold +4.0 ps at FF. Slack,
+hold, slew, the frozen layout (5 of 5), equivalence, bench, coverage, the
+24 gate-level runs, IR drop and power passed (Run r08: held routes for the
+late changes, and their sign-off). The revision is not signed off, and its
+views in ``build/views/eco2`` come from that failing database.
+
 These have not been run:
 
-- A complete ``make eco2`` on the base's routed final database. There is no
-  routed database of the revision, so no extracted timing, hold, slew, DRC,
-  LVS, static IR drop or power result, no shift-mode hold figure for the new
-  scan hops, and no GDS or views.
-- The sign-off run of ``hai_eco2``. The configuration has only passed
-  ``signoff validate``.
-- Gate simulation of the revision.
+- A route of eco2 on the whole block to its end, and a sign-off that passes.
+- A shift-mode hold figure for the new scan hops on a clean database.
 
 No mutant fell on the two new fields, so their faults rest on the directed
 ``poison`` test, the exact reference model and two altered copies of

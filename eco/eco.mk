@@ -51,8 +51,13 @@ eco1-synth: eco1-src
 # physical change on the routed base
 # Each revision starts from the base revision's final database, after its
 # repair stage, in a variant of its own. The located nets and their proof come
-# first, then the edit, the held route of the changed nets (flow.mk), and the
-# final report, threshold-voltage step and stream of the flow.
+# first, then the edit, the route, and the final report, threshold-voltage
+# step and stream of the flow. ECO_ROUTE = full routes the whole block with
+# route_attempts, as for eco1's sign-off in r07; held routes the changed nets
+# alone (held_route in flow/flow.mk), whose result failed the sign-off's
+# routing check in r08 and is not the default.
+ECO_ROUTE ?= full
+ECO_ROUTE_MACRO = $(if $(filter held,$(ECO_ROUTE)),held_route,route_attempts)
 ECO_BASE_VARIANT ?= repair
 ECO_BASE = $(abspath $(FLOW_WORK)/results/asap7/hai/$(ECO_BASE_VARIANT))
 ECO_LIBRARY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -114,7 +119,7 @@ eco1-edit:
 	$(MAKE) --no-print-directory eco1-finish
 
 eco1-route:
-	$(call held_route,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
+	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
 
 eco1-finish:
 	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco1)
@@ -176,7 +181,7 @@ eco2-edit:
 	$(MAKE) --no-print-directory eco2-finish
 
 eco2-route:
-	$(call held_route,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
+	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
 
 eco2-finish:
 	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2)

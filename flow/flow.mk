@@ -169,8 +169,9 @@ case-held-splice:
 
 # REPAIR_ROUTE = full routes the whole block again with route_attempts, as
 # the repair stage of the frozen base did in r07; held routes the changed nets
-# alone.
-REPAIR_ROUTE ?= held
+# alone, which left routing-rule violations against the held wires in r08
+# and is not the default.
+REPAIR_ROUTE ?= full
 
 repair-route:
 	$(call $(if $(filter full,$(REPAIR_ROUTE)),route_attempts,held_route),$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)

@@ -107,3 +107,23 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - not routed
      - 54 cells added
+   * - r08 eco1
+     - cf88fd5
+     - eco1 on the frozen base, held route (two rounds), final report, GDS,
+       full sign-off
+     - +24.0 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 181 router markers, 49 DRC deck markers (corner spacing); SIGNOFF FAIL
+     - 9,829 (sign-off, 61,606 cells; 70 added, 0 moved)
+   * - r08 eco2
+     - fe8f101, cf88fd5
+     - eco2 on the frozen base; whole-die route stopped by hand after 3
+       passes; held route (two rounds), final report, GDS, full sign-off
+     - +29.1 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 310 router markers, 108 DRC deck markers, 2 LVS shorts; SIGNOFF FAIL
+     - 9,830 (sign-off, 61,590 cells; 55 added, 1 removed, 0 moved)
