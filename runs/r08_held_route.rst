@@ -3,7 +3,8 @@ Run r08: held routes for the late changes, and their sign-off
 
 Run r08 makes both late changes again from the base revision's frozen final
 database (``build/orfs/results/asap7/hai/repair`` of run r07, after its
-threshold-voltage step) and signs them off. Their detailed routes no longer
+threshold-voltage step) and runs their sign-off, which both fail. Their
+detailed routes no longer
 route the whole block: every net that keeps its wires is held as fixed
 special wiring, and only the changed nets, and the held nets found in their
 way, are routed.
@@ -33,7 +34,7 @@ threshold-voltage step existed). The edit gave the same cells as in r07::
 Its route of the whole block at 12 threads had 799, 412 and 399 markers
 after its first three passes (26 min for the first) at a peak of 33.3 GB.
 It was stopped by hand after 1 h 03 min, once the held route below had
-routed eco1's trial clean, to free the memory and cores for the held routes
+routed eco1's trial with no marker of its own router, to free the memory and cores for the held routes
 of both revisions.
 
 The held route
@@ -49,7 +50,7 @@ Three scripts, run by the ``held_route`` macro of ``flow/flow.mk``:
   routes the listed nets globally (the held shapes count against the
   capacity) and in detail, and writes the router's violation report. The
   held wiring is fixed for the detailed router, which checks its new wires
-  against it.
+  against it, though not for every rule (see the sign-off below).
 - ``flow/scripts/route_splice.py`` copies the new wires into the edited
   database, whose held nets keep their regular wiring, and compares each
   copied wire's rectangles and vias with the route's.
@@ -126,8 +127,9 @@ each, with the repair stage's trial below at 3 threads beside them:
      - 70 cells added, 0 moved; 192 nets without wires
      - 55 new and 1 removed (54 added), 0 moved; 83 nets without wires
    * - round 1 (every wired net held)
-     - 805 ... 94 markers after 12 passes; 17 min 11 s, 4.8 GB
-     - 442, 69, 57, 37, 35, 33, 33, 29 ... 29 after 12 passes; 41 min 45 s,
+     - 805, 329, 289, ... 95, 94 markers, as in the trial; 17 min 11 s,
+       4.8 GB
+     - 442, 69, 57, 37, 35, 33, 33, 29, 29, 29, 29, 29 markers; 41 min 45 s,
        12.4 GB
    * - round 2
      - 95 nets named, 502 released (clock nets kept); 637 nets routed;
@@ -146,7 +148,8 @@ each, with the repair stage's trial below at 3 threads beside them:
 
 The times are the detailed router's own; each round adds about a minute of
 reading, global routing and pin access. A first round that ends with markers
-goes on for all 12 passes, though the count stops falling after about five.
+goes on to the last pass (``REPAIR_ROUTE_ITERATIONS`` = 12), though the
+count stops falling after about five.
 
 The repair stage, as a trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,9 +277,12 @@ What this run leaves
   that route gave the signed-off base and eco1. The held route stays as
   ``ECO_ROUTE = held`` and ``REPAIR_ROUTE = held``, with this run's fault
   open.
-- The held route needs a check of its own result: ``drt::check_drc`` over
-  the routed nets' box after the splice, counting the markers on a net that
-  it drew, whose nets the next round releases. That has not been written or
-  run.
+- The held route needs a check of its own result: ``drt::check_drc`` after
+  the splice, counting the markers on a net that it drew, whose nets the next
+  round releases. A first try over the box of the routed nets' cells and
+  5 um (97 by 158 um on eco1, whose 502 released nets spread wide) passed
+  34 GB within 5 minutes and was stopped; the sign-off runs the same check in
+  strips, each in a session of its own, and the held route's check will have
+  to do so too. It is not in the flow.
 - ``make signoff`` makes the late changes one after the other again; its
   estimate from the measured steps stays about 9 h 40 min.
