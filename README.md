@@ -84,24 +84,25 @@ project's own checks passing on its final database and its views built; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
 r07: 70 cells added, 0 moved) with the project's checks passing on its final
-database and its views built; the held route's scripts and their bad-input
-cases (`make case-held-markers case-held-splice`, r08).
+database and its views built.
 
 Open:
 
 - eco2 is not signed off. Run r08 made it on the frozen database with the
-  held route (below), and its sign-off failed on the routing rules (corner
-  spacing, end-of-line rules and three M2 shorts between routed and held
-  nets) and on two LVS shorts; every other check passed. No route of eco2 on
+  held route (below), and its sign-off failed on the router's rules and the
+  DRC deck (corner spacing, end-of-line rules and three M2 shorts between
+  routed and held nets) and on two LVS shorts; every other check passed. No route of eco2 on
   the whole block has run to its end (r07: stopped by the out-of-memory
   killer; r08: stopped by hand after three passes).
 - The held route (`ECO_ROUTE = held`, `REPAIR_ROUTE = held`) routes only the
   changed nets, with every other net held as fixed special wiring, at 5 to
   13 GB instead of 33 GB. Its router did not judge corner spacing, the
   end-of-line rules and some shorts against the held wiring, so its results
-  failed the sign-off's routing check on both late changes (r08). It needs a
-  check of its own result with `drt::check_drc` that feeds the next round;
-  until then the flow routes the whole block again by default.
+  failed the sign-off's routing check on both late changes (r08). Its own
+  checks' bad-input cases pass (`make case-held-markers case-held-splice`).
+  It needs a check of its result with `drt::check_drc`, in strips, that
+  feeds the next round; until then the flow routes the whole block again by
+  default.
 - eco1's signed-off database (r07) was started from the base's final database
   before its threshold-voltage step existed; r08's rebuild from the frozen
   database itself used the held route and failed on the routing rules.
