@@ -140,9 +140,9 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-cf88fd5 (5 passed, 0 failed, 31 min beside two sign-off runs) with an empty
-HOME. Later commits change the route's defaults in the make files, documents
-and run records, none of which CI runs.
+f36b0a3 (5 passed, 0 failed, 32 min) with an empty HOME, and before that on
+cf88fd5 (31 min, beside two sign-off runs). Later commits change documents
+and run records only.
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
 two late changes on the base's final database one after the other, and then
