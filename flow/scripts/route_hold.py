@@ -2,8 +2,8 @@
 # nets alone.
 #
 # Every signal net that keeps its wires becomes a special net whose shapes are
-# the wire's own rectangles and vias, so that the global and detailed routers
-# see them as fixed obstacles and leave them as they are. The nets without
+# the wire's own rectangles, vias and patches, so that the global and detailed
+# routers see them as fixed obstacles and leave them as they are. The nets without
 # wires (those that an edit destroyed or created) are listed for the route.
 # The result is written as DEF: the detailed route runs in a session read from
 # that DEF, and route_splice.py copies its new wires back into the edited
@@ -100,10 +100,45 @@ def near_marker(shape):
     return False
 
 
-def wire_shapes(wire):
-    # (via, origin, box) or (layer, None, box) of every shape, copied out of
-    # the iterator, whose shape objects do not outlive it.
+def wire_patches(wire):
+    # (layer, None, box) of every patch of a wire. The path iterator gives
+    # none, and the decoder gives a patch's offsets only through output
+    # arguments that the Python binding lacks, so the offsets are read from
+    # the wire's own words (a patch is its opcode and three operands) and
+    # added to the point before it, on the decoder's layer there. Without
+    # them the held session would not see the router's patches at vias and
+    # line ends, and could route into them (run r08's corner-spacing
+    # markers and shorts).
+    words = [index for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14]
+    if not words:
+        return []
     found = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    x = y = None
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+        elif op == odb.dbWireDecoder.POINT_EXT:
+            x, y, _ = decoder.getPoint_ext()
+        elif op == odb.dbWireDecoder.RECT:
+            if x is None or not words:
+                sys.exit("route_hold: a patch of net %s has no point before it" % wire.getNet().getName())
+            index = words.pop(0)
+            dx1, dy1, dx2, dy2 = (wire.getData(index + offset) for offset in range(4))
+            found.append((decoder.getLayer(), None, x + dx1, y + dy1, x + dx2, y + dy2))
+    if words:
+        sys.exit("route_hold: net %s: %d patches not decoded" % (wire.getNet().getName(), len(words)))
+    return found
+
+
+def wire_shapes(wire):
+    # (via, origin, box) or (layer, None, box) of every shape and patch,
+    # copied out of the iterator, whose shape objects do not outlive it.
+    found = wire_patches(wire)
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -122,6 +157,7 @@ def wire_shapes(wire):
 
 held = 0
 shapes = 0
+patches = 0
 to_route = []
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
@@ -140,6 +176,7 @@ for net in block.getNets():
         to_route.append(net.getName())
         continue
     swire = odb.dbSWire.create(net, "ROUTED")
+    patches += sum(1 for index in range(wire.length()) if wire.getOpcode(index) & 0x1F == 14)
     for kind, origin, x1, y1, x2, y2 in shapes_here:
         if origin is not None:
             odb.dbSBox.create(swire, kind, origin[0], origin[1], "NONE")
@@ -158,6 +195,6 @@ with open(nets_file, "w") as channel:
     channel.write("\n".join(to_route) + "\n")
 with open(release_file, "w") as channel:
     channel.write("".join(name + "\n" for name in sorted(released)))
-print("route_hold: %d nets held as special wiring (%d shapes), %d nets to route, %d of them released"
-      " (%d named by %s)" % (held, shapes, len(to_route), len(released), len(marker_nets),
-                             markers_file or "no earlier round"))
+print("route_hold: %d nets held as special wiring (%d shapes, %d of them patches), %d nets to route,"
+      " %d of them released (%d named by %s)" % (held, shapes, patches, len(to_route), len(released),
+                                                 len(marker_nets), markers_file or "no earlier round"))
