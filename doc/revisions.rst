@@ -38,9 +38,8 @@ the reference for its behaviour at the ports and registers.
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
-     - edit made on the base's final database in run r07; its detailed
-       route was stopped by the kernel's out-of-memory killer, so no routed
-       database and no sign-off
+     - routed on the base's frozen final database and signed off: SIGNOFF
+       PASS in run r09, 55 cells added, 1 removed and 0 moved
 
 Base
 ----
@@ -412,13 +411,25 @@ M3 and 4 of M5 spacing) and ``lvs`` (two shorts, one of them a routed net
 into a new flop). Setup was +29.1 ps at SS and hold +4.0 ps at FF. Slack,
 hold, slew, the frozen layout (5 of 5), equivalence, bench, coverage, the
 24 gate-level runs, IR drop and power passed (Run r08: held routes for the
-late changes, and their sign-off). The revision is not signed off, and its
-views in ``build/views/eco2`` come from that failing database.
+late changes, and their sign-off).
 
-These have not been run:
+Run r09 made the same edit on the frozen database again (55 cells added, 1
+removed, 0 moved, 82 nets routed again) and routed the whole block alone on
+the machine: 799, 412, 399, 23 and 0 markers after its five passes, 1 h 21
+min at 12 threads and 32.7 GB. The threshold-voltage step made 3 swaps
+(worst hold 3.75 to 4.03 ps in the flow). ``make eco2-check`` proved the
+changed registers, ``make eco2-scan`` gave SCAN PASS with chain 6 at 877,
+and the project's checks passed (issue loop +73.1 ps). ``signoff run
+signoff/hai_eco2.toml -j 4 --record`` at commit b53dfe7 gave **SIGNOFF
+PASS** with 29 checks passed: setup +49.6 ps at SS, hold +4.0 ps at FF in
+both modes, 0 router markers, the DRC deck and LVS clean, the frozen layout
+unchanged, 55 cells added and 0 moved (Run r09: eco2 routed on the whole
+block, and its sign-off). Its views in ``build/views/eco2`` come from that
+database.
 
-- A route of eco2 on the whole block to its end, and a sign-off that passes.
-- A shift-mode hold figure for the new scan hops on a clean database.
+Not run: a hold figure of the new scan hops alone. The sign-off's
+shift-mode hold at FF, +4.0 ps, is the worst over every endpoint, these
+hops included.
 
 No mutant fell on the two new fields, so their faults rest on the directed
 ``poison`` test, the exact reference model and two altered copies of

@@ -127,3 +127,13 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - 310 router markers, 108 DRC deck markers, 2 LVS shorts; SIGNOFF FAIL
      - 9,830 (sign-off, 61,590 cells; 55 added, 1 removed, 0 moved)
+   * - r09 eco2
+     - 3b5ee1b, b53dfe7
+     - eco2 on the frozen base, route of the whole block (1 h 21 min, 32.7
+       GB), final report, GDS, full sign-off
+     - +49.6 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS
+     - 9,830 (sign-off: 9,829.6; 61,590 cells; 55 added, 1 removed, 0 moved)

@@ -95,3 +95,51 @@ hai_eco1,setup_slack_ns,0.032215
 hai_eco1,synth_cells,52534
 hai_eco1,timed_endpoints,62896
 hai_eco1,wire_length_um,664587
+hai_eco2,bench_bank0_rsp_lines_per_kcycle,500
+hai_eco2,bench_bank_worst_first_beat_cycles,5
+hai_eco2,bench_cycles,5296
+hai_eco2,bench_entries_in_use,36.8
+hai_eco2,bench_entry_lifetime_cycles,147
+hai_eco2,bench_req_lines_per_kcycle,1000
+hai_eco2,bench_round_trip_cycles,160
+hai_eco2,bench_rsp_idle_per_kcycle,0
+hai_eco2,bench_rsp_lines_per_kcycle,1000
+hai_eco2,bench_rsp_starts_held_per_kcycle,0
+hai_eco2,bench_short128_entries_in_use,36.5
+hai_eco2,bench_short128_entry_lifetime_cycles,73
+hai_eco2,bench_short128_req_lines_per_kcycle,1000
+hai_eco2,bench_short128_round_trip_cycles,80
+hai_eco2,bench_short128_rsp_idle_per_kcycle,0
+hai_eco2,bench_short128_rsp_lines_per_kcycle,1000
+hai_eco2,bench_short128_rsp_starts_held_per_kcycle,0
+hai_eco2,bench_short64_entries_in_use,36
+hai_eco2,bench_short64_entry_lifetime_cycles,36
+hai_eco2,bench_short64_req_lines_per_kcycle,1000
+hai_eco2,bench_short64_round_trip_cycles,40
+hai_eco2,bench_short64_rsp_idle_per_kcycle,0
+hai_eco2,bench_short64_rsp_lines_per_kcycle,1000
+hai_eco2,bench_short64_rsp_starts_held_per_kcycle,0
+hai_eco2,bench_spread40_entries_in_use,38.8
+hai_eco2,bench_spread40_entry_lifetime_cycles,155
+hai_eco2,bench_spread40_req_lines_per_kcycle,1000
+hai_eco2,bench_spread40_round_trip_cycles,168
+hai_eco2,bench_spread40_rsp_idle_per_kcycle,0
+hai_eco2,bench_spread40_rsp_lines_per_kcycle,1000
+hai_eco2,bench_spread40_rsp_starts_held_per_kcycle,0
+hai_eco2,bench_tracker_entries,40
+hai_eco2,bench_window_end_ns,5302.5
+hai_eco2,bench_window_start_ns,1552.5
+hai_eco2,bench_write_req_lines_per_kcycle,1000
+hai_eco2,cell_area_um2,9829.56
+hai_eco2,core_area_um2,46201.3
+hai_eco2,die_area_um2,48108.1
+hai_eco2,excepted_endpoints,4
+hai_eco2,exceptions,4
+hai_eco2,hold_slack_ns,0.004027
+hai_eco2,max_delays_ns,0.5
+hai_eco2,period_ns,1.25
+hai_eco2,power_mw,99.5947
+hai_eco2,setup_slack_ns,0.049599
+hai_eco2,synth_cells,52518
+hai_eco2,timed_endpoints,62916
+hai_eco2,wire_length_um,665308

@@ -28,43 +28,47 @@ commit 6127d8f; run r07 took r05's final database through the repair stage
 started each late change from it (runs/r07_revisions.rst). **The base
 revision is signed off**: `signoff run signoff/hai.toml -j 6 --record` at
 commit fa2fb3e gave SIGNOFF PASS with 28 checks passed and nothing pending.
-eco1's column comes from its sign-off run in r07. eco2's comes from its
-sign-off run in r08 (runs/r08_held_route.rst), which failed: its database
-was routed by the held route and breaks the routing rules, so eco2 is **not
-signed off**. Figures marked (sign-off) are from those runs, the others from the
-flow's reports or the project's scripts on the same database. Every path
+eco1's column comes from its sign-off run in r07. eco2's comes from run r09
+(runs/r09_eco2_full_route.rst): made again from the frozen database and
+routed on the whole block, **eco2 is signed off**, `signoff run
+signoff/hai_eco2.toml -j 4 --record` at commit b53dfe7 giving SIGNOFF PASS
+with 29 checks passed. Figures marked (sign-off) are from those runs, the
+others from the flow's reports or the project's scripts on the same
+database. Every path
 through a macro rests on its typical-only Liberty view, so those figures are
 estimates.
 
-| target | specification | base (r07, fa2fb3e) | eco1 (r07, fa2fb3e) | eco2 (r08, cf88fd5, SIGNOFF FAIL) |
+| target | specification | base (r07, fa2fb3e) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
 |---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +32.6 ps (sign-off) | +32.2 ps (sign-off) | setup +29.1 ps (sign-off) |
-| hold, both modes | not negative at any corner | +4.0 ps at FF, +10.6 at TT, +17.1 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +17.1 at SS (sign-off) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +32.6 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
+| hold, both modes | not negative at any corner | +4.0 ps at FF, +10.6 at TT, +17.1 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
 | scan shift | 10 ns | setup +453.7 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
-| issue loop margin for strict ordering | 40 ps | +74.0 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +79.6 ps (`make check-design`) |
+| issue loop margin for strict ordering | 40 ps | +74.0 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 61,536 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
-| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved; 26 resized by its threshold-voltage step (sign-off) |
+| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
 | outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | same outline (sign-off frozen check, 5 of 5) |
 | SLVT share | at most 25% of cells | 7.4% of 61,536 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.5% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 78 ps (`make check-design`) | 78 ps (`make check-design`) | 79 ps (`make check-design`) |
-| clock skew at the registers | reported | 60 ps at FF, 87 ps at SS (`make check-design`); clock slew at most 44.4 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 88 ps at SS; clock slew at most 44.4 ps (sign-off) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 78 ps (`make check-design`) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
+| clock skew at the registers | reported | 60 ps at FF, 87 ps at SS (`make check-design`); clock slew at most 44.4 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
 | data slew | 320 ps at SS | no pin over (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
-| static IR drop | 3% per rail | 1.77% worst rail (sign-off) | 1.77% (sign-off) | 1.77% (sign-off) |
+| static IR drop | 3% per rail | 1.77% worst rail (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
 | power | reported | 99.6 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
-| DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | **fail**: 310 router markers and 108 DRC deck markers, mostly corner spacing between held and newly routed wires, and 2 LVS shorts (sign-off) |
+| DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF FAIL, 26 passed, failed routing, drc, lvs (r08, `signoff run signoff/hai_eco2.toml` at commit cf88fd5) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
 
 The base revision's final database, `build/orfs/results/asap7/hai/repair`
 as built in r07, is declared frozen for the late changes. Both late changes
 were started from that database as it stood before its threshold-voltage
 step, which was added to the repair stage later in the same run; each late
 change then took the same step on its own routed wires (runs/r07_revisions.rst).
+eco2's signed-off database (r09) was started from the frozen database itself,
+after that step.
 
 ## Status
 
@@ -84,16 +88,13 @@ project's own checks passing on its final database and its views built; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
 r07: 70 cells added, 0 moved) with the project's checks passing on its final
-database and its views built.
+database and its views built; **eco2, signed off** (SIGNOFF PASS, run r09:
+55 cells added, 1 removed, 0 moved, routed on the whole block from the
+frozen database) with `make eco2-check` proved, SCAN PASS at the new chain
+length, the project's checks passing and its views built.
 
 Open:
 
-- eco2 is not signed off. Run r08 made it on the frozen database with the
-  held route (below), and its sign-off failed on the router's rules and the
-  DRC deck (corner spacing, end-of-line rules and three M2 shorts between
-  routed and held nets) and on two LVS shorts; every other check passed. No route of eco2 on
-  the whole block has run to its end (r07: stopped by the out-of-memory
-  killer; r08: stopped by hand after three passes).
 - The held route (`ECO_ROUTE = held`, `REPAIR_ROUTE = held`) routes only the
   changed nets, with every other net held as fixed special wiring, at 5 to
   13 GB instead of 33 GB. Its router did not judge corner spacing, the
