@@ -155,9 +155,79 @@ def wire_shapes(wire):
             found.append((kind, origin, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
     return found
 
+# the edit's new cells: those whose every signal pin, clock pins aside, is on
+# a net without wires. A held wire or via that reaches within CELL_MARGIN of
+# such a cell's obstruction, or of a pin of another net, on the same layer,
+# was drawn before the cell stood there and may short it or break a spacing
+# rule (run r09's trial: M2 wires of two held nets across a new flop's
+# inner M2, two LVS shorts). The held session's router cannot see it, since
+# both the cell and the held shape are fixed, so each such net is released.
+# A clock net can't be: one that overlaps such geometry stops the script, and
+# one within the margin is named.
+CELL_MARGIN = 40  # database units: about the M1 and M2 spacing
+cell_shapes = {}
+new_cells = 0
+
+
+def add_cell_shape(layer, transform, master_box, nets):
+    # the master's box in the block: its two corners through the instance's
+    # transform (the binding takes points, not rectangles)
+    corners = []
+    for x, y in ((master_box.xMin(), master_box.yMin()), (master_box.xMax(), master_box.yMax())):
+        point = odb.Point(x, y)
+        transform.apply(point)
+        corners.append((point.getX(), point.getY()))
+    (x1, y1), (x2, y2) = corners
+    box = (layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2), nets)
+    for bx in range((box[1] - CELL_MARGIN) // BIN, (box[3] + CELL_MARGIN) // BIN + 1):
+        for by in range((box[2] - CELL_MARGIN) // BIN, (box[4] + CELL_MARGIN) // BIN + 1):
+            cell_shapes.setdefault((bx, by), []).append(box)
+
+
+for inst in block.getInsts():
+    nets = [iterm.getNet() for iterm in inst.getITerms()
+            if iterm.getNet() is not None and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+    data = [net for net in nets if net.getSigType() != "CLOCK"]
+    if not data or any(net.getWire() is not None for net in data):
+        continue
+    new_cells += 1
+    transform = inst.getTransform()
+    for box in inst.getMaster().getObstructions():
+        if box.getTechLayer() is not None:
+            add_cell_shape(box.getTechLayer().getName(), transform, box, frozenset())
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        own = frozenset([net.getName()]) if net is not None else frozenset()
+        for mpin in iterm.getMTerm().getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer() is not None:
+                    add_cell_shape(box.getTechLayer().getName(), transform, box, own)
+
+
+def shape_layers(kind):
+    if isinstance(kind, odb.dbTechLayer):
+        return (kind.getName(),)
+    return (kind.getBottomLayer().getName(), kind.getTopLayer().getName())
+
+
+def over_changed_cell(name, shape, margin):
+    kind, _, x1, y1, x2, y2 = shape
+    layers = shape_layers(kind)
+    for bx in range(x1 // BIN, x2 // BIN + 1):
+        for by in range(y1 // BIN, y2 // BIN + 1):
+            for layer, cx1, cy1, cx2, cy2, own in cell_shapes.get((bx, by), ()):
+                if (layer in layers and name not in own and x1 < cx2 + margin and x2 > cx1 - margin
+                        and y1 < cy2 + margin and y2 > cy1 - margin):
+                    return True
+    return False
+
+
 held = 0
 shapes = 0
 patches = 0
+over_cells = 0
+fixed_over_cells = []
+near_fixed = []
 to_route = []
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND") or net.isSpecial():
@@ -171,6 +241,15 @@ for net in block.getNets():
     if (net.getName() not in released and marker_boxes and releasable(net)
             and any(near_marker(shape) for shape in shapes_here)):
         released.add(net.getName())
+    if net.getName() not in released and any(over_changed_cell(net.getName(), shape, CELL_MARGIN)
+                                             for shape in shapes_here):
+        if releasable(net):
+            released.add(net.getName())
+            over_cells += 1
+        elif any(over_changed_cell(net.getName(), shape, 0) for shape in shapes_here):
+            fixed_over_cells.append(net.getName())
+        else:
+            near_fixed.append(net.getName())
     if net.getName() in released:
         odb.dbWire.destroy(wire)
         to_route.append(net.getName())
@@ -189,6 +268,12 @@ for net in block.getNets():
 
 if not to_route:
     sys.exit("route_hold: no net without wires in %s" % source)
+if fixed_over_cells:
+    sys.exit("route_hold: %d clock or non-default-rule nets have wiring over a new cell's geometry, which"
+             " this route may not release: %s" % (len(fixed_over_cells), " ".join(fixed_over_cells[:10])))
+if near_fixed:
+    print("route_hold: %d clock or non-default-rule nets are held within %d units of a new cell's geometry,"
+          " not released: %s" % (len(near_fixed), CELL_MARGIN, " ".join(near_fixed[:10])))
 
 odb.write_def(block, held_def)
 with open(nets_file, "w") as channel:
@@ -196,5 +281,6 @@ with open(nets_file, "w") as channel:
 with open(release_file, "w") as channel:
     channel.write("".join(name + "\n" for name in sorted(released)))
 print("route_hold: %d nets held as special wiring (%d shapes, %d of them patches), %d nets to route,"
-      " %d of them released (%d named by %s)" % (held, shapes, patches, len(to_route), len(released),
-                                                 len(marker_nets), markers_file or "no earlier round"))
+      " %d of them released (%d named by %s, %d for wiring over one of %d new cells)"
+      % (held, shapes, patches, len(to_route), len(released), len(marker_nets),
+         markers_file or "no earlier round", over_cells, new_cells))
