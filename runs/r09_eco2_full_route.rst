@@ -134,16 +134,53 @@ eco2's final steps and sign-off:
 
    * - round
      - nets routed
-     - markers of the held session's router
+     - markers of the held session's router after each pass
+     - time, peak memory
    * - 1 (every wired net held, patches included)
      - 83
-     - 23 at the end
+     - 434, 79, 55, 39, 39, 30, 30, 24, 24, 23, 23, 23
+     - 46 min 10 s, 14.8 GB
    * - 2 (38 nets named, 691 released)
      - 754
-     - 7 at the end
+     - 3451, 418, 270, 18, 10, 10, 7, 7, 7, 7, 7
+     - 31 min 51 s, 12.2 GB
    * - 3 (4 nets named, 778 released)
      - 841
-     - see below
+     - 3624, 432, 281, 11, 1, 1, 0
+     - 25 min 49 s, 12.7 GB
 
-With the patches held, the held session's own router now reports markers
-that it did not see in r08.
+Round 1 ended much as r08's had (442 down to 29), so the held patches
+changed little in the router's own count. The splice copied 841 wires (211,686 wire operations), and the whole target
+took 1 h 49 min at 6 threads and 15.1 GB, against 1 h 21 min at 12 threads
+and 32.7 GB for the route of the whole block above. ``make eco2-finish``:
+worst hold 1.86 to 4.03 ps with 20 swaps, setup 31.4 ps in the flow.
+
+``signoff run signoff/hai_eco2.toml -j 4 --only routing,drc,lvs`` on it
+(a partial run, no sign-off)::
+
+    FAIL  lvs          6 of 7 items passed, 300 s
+            fail shorts: 2 shorts: net8202 to the inside of u_cfg.poisoned_count_q[0]$_SDFFE_PP0P_, _14941_ to _37285_ to scan_en_l1_97_net
+    FAIL  routing      3 of 9 items passed, 1855 s
+            fail rules/Corner_Spacing/M2: 72 ...
+            fail rules/Corner_Spacing/M3: 171 ...
+            fail rules/Corner_Spacing/M4: 2 ...
+            fail rules/Lef58EolKeepOut/M2: 6 ... inst:u_cfg.poisoned_count_q[0]$_SDFFE_PP0P_ and net8202 ...
+            fail rules/Short/M2: 3 ... _14941_ and scan_en_l1_97_net at 118.719 46.395 um, _37285_ and scan_en_l1_97_net ...
+
+So the missing patches were not the cause of the corner-spacing class: it
+stays, between routed and held nets, and the held session's router does not
+judge corner spacing against the held special wiring even with the patches
+there. The two LVS shorts are r08's two, at the new flop
+``u_cfg.poisoned_count_q[0]``: held nets ``net8202`` and ``_37285_`` have M2
+wires across it, and the flop's master has M2 obstructions. The cell and
+the held shapes are both fixed in the held session, so its router did not
+judge them either.
+
+``route_hold.py`` now releases every held net with a wire or via within 40
+units of a new cell's obstruction, or of a pin of another net, on the same
+layer (commit f0dca74). On r08's edited eco2 database it finds the 55 new
+cells and releases 44 held nets for them, ``net8202``, ``_14941_`` and
+``_37285_`` among them, and names three clock nets that lie within the
+margin. The held route has not run with this change, and the corner-spacing
+class still needs a rule check of the spliced result that feeds the next
+round. The flow keeps routing the whole block by default.

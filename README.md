@@ -97,13 +97,16 @@ Open:
 
 - The held route (`ECO_ROUTE = held`, `REPAIR_ROUTE = held`) routes only the
   changed nets, with every other net held as fixed special wiring, at 5 to
-  13 GB instead of 33 GB. Its router did not judge corner spacing, the
-  end-of-line rules and some shorts against the held wiring, so its results
-  failed the sign-off's routing check on both late changes (r08). Its own
-  checks' bad-input cases pass (`make case-held-markers case-held-splice`).
-  It needs a check of its result with `drt::check_drc`, in strips, that
-  feeds the next round; until then the flow routes the whole block again by
-  default.
+  15 GB instead of 33 GB, but not faster (eco2: 1 h 49 min at 6 threads).
+  Its results fail the sign-off's routing rules: its router does not judge
+  corner spacing between new and held wires (r08; again in r09's trial with
+  the router's patches now held, 245 corner-spacing markers), nor held
+  wires that cross a new cell (two LVS shorts at a new flop in r08 and in
+  r09's trial). Held nets over new cells are now released (commit f0dca74,
+  not yet run in a route). The corner-spacing class still needs a rule
+  check of the spliced result that feeds the next round; until then the flow
+  routes the whole block by default. Its own checks' bad inputs fail as
+  they should (`make case-held-markers case-held-splice`).
 - eco1's signed-off database (r07) was started from the base's final database
   before its threshold-voltage step existed; r08's rebuild from the frozen
   database itself used the held route and failed on the routing rules.
@@ -115,13 +118,25 @@ Open:
 - `make signoff` from a clean checkout has not run through. Its estimate
   from measured steps is about 9 h 40 min, against the requirement of about
   six hours: each of the four detailed routes visits the whole die in every
-  pass and needs about 33 GB, so they run one after another (r07). With the
-  held route the late changes would run side by side, but that route is not
-  clean yet (r08).
-- Release 1.0 has not been made, since eco2 is not signed off.
+  pass and needs about 33 GB, so they run one after another (r07; eco2's
+  took 1 h 21 min and 32.7 GB in r09). With the held route the late changes
+  would run side by side, but that route is not clean yet (r08, r09).
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Signed off, each with SIGNOFF PASS
+on `signoff run ... --record`: the base (run r07, commit fa2fb3e, 28
+checks), eco1 (run r07, commit fa2fb3e, 29 checks) and eco2 (run r09, commit
+b53dfe7, 29 checks). Their views were built by `make views` from each one's
+final database, into `build/views/base`, `eco1` and `eco2`; the build folder
+is not committed, so they are rebuilt from the final databases. Not part of
+the release, and open: a clean-checkout `make signoff` (not run; its
+estimate is over the six hours asked), the base built by that target rather
+than in stages, eco1's database started before the base's threshold-voltage
+step, and the held route (above). `signoff run --release` was not run.
 
 ## Tools
 
@@ -141,9 +156,8 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-f36b0a3 (5 passed, 0 failed, 32 min) with an empty HOME, and before that on
-cf88fd5 (31 min, beside two sign-off runs). Later commits change documents
-and run records only.
+f5f9d17 (5 passed, 0 failed, 34 min) with an empty HOME, beside a partial
+sign-off run, and before that on f36b0a3 (32 min).
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
 two late changes on the base's final database one after the other, and then
