@@ -166,6 +166,11 @@ worst hold 1.86 to 4.03 ps with 20 swaps, setup 31.4 ps in the flow.
             fail rules/Corner_Spacing/M4: 2 ...
             fail rules/Lef58EolKeepOut/M2: 6 ... inst:u_cfg.poisoned_count_q[0]$_SDFFE_PP0P_ and net8202 ...
             fail rules/Short/M2: 3 ... _14941_ and scan_en_l1_97_net at 118.719 46.395 um, _37285_ and scan_en_l1_97_net ...
+    FAIL  drc          3 of 5 items passed, 3190 s
+            fail rule/M2.S.6: 24 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+            fail rule/M3.S.6: 83 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+
+The DRC deck's figures are close to r08's (M2.S.6 24, M3.S.6 80).
 
 So the missing patches were not the cause of the corner-spacing class: it
 stays, between routed and held nets, and the held session's router does not

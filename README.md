@@ -127,7 +127,7 @@ does not apply to it.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Signed off, each with SIGNOFF PASS
+Release 1.0 is commit fa3560a, tagged `v1.0`. Signed off, each with SIGNOFF PASS
 on `signoff run ... --record`: the base (run r07, commit fa2fb3e, 28
 checks), eco1 (run r07, commit fa2fb3e, 29 checks) and eco2 (run r09, commit
 b53dfe7, 29 checks). Their views were built by `make views` from each one's
@@ -156,8 +156,9 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-f5f9d17 (5 passed, 0 failed, 34 min) with an empty HOME, beside a partial
-sign-off run, and before that on f36b0a3 (32 min).
+fa3560a (5 passed, 0 failed, 31 min) with an empty HOME, beside a partial
+sign-off run, and before that on f5f9d17 (34 min). The later commit changes
+the README and a run record only.
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
 two late changes on the base's final database one after the other, and then
