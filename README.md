@@ -63,12 +63,12 @@ estimates.
 | verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
 
 The base revision's final database, `build/orfs/results/asap7/hai/repair`
-as built in r07, is declared frozen for the late changes. Both late changes
-were started from that database as it stood before its threshold-voltage
-step, which was added to the repair stage later in the same run; each late
-change then took the same step on its own routed wires (runs/r07_revisions.rst).
-eco2's signed-off database (r09) was started from the frozen database itself,
-after that step.
+as built in r07, is declared frozen for the late changes. eco1's signed-off
+database (r07) was started from that database as it stood before its
+threshold-voltage step, which was added to the repair stage later in the
+same run, and then took the same step on its own routed wires
+(runs/r07_revisions.rst). eco2's signed-off database (r09) was started from
+the frozen database itself, after that step.
 
 ## Status
 
