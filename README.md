@@ -157,7 +157,7 @@ checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
 fa3560a (5 passed, 0 failed, 31 min) with an empty HOME, beside a partial
-sign-off run, and before that on f5f9d17 (34 min). The later commit changes
+sign-off run, and before that on f5f9d17 (34 min). Later commits change
 the README and a run record only.
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
