@@ -31,18 +31,22 @@ ci:
 VIEWS_RESULTS ?= $(REPAIR_RESULTS)
 VIEWS_DIR ?= build/views/base
 VIEWS_DATABASE ?= $(VIEWS_RESULTS)/6_final.odb
+# The views' sessions run in the flow's base variant, so their logs take the
+# revision's folder name (views_base_slow.log, views_eco1_slow.log, ...) to
+# keep one revision's logs from overwriting another's.
+VIEWS_LOG = views_$(notdir $(VIEWS_DIR))
 
 .PHONY: views
 views:
 	mkdir -p $(VIEWS_DIR)
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS_DIR)/hai.gds
 	for corner in slow fast; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_$$corner CORNERS=$$corner \
 			VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_DIR))/hai.spef || exit 1; \
 	done
 	for mode in func shift; do \
-		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode CORNERS=slow \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/views_sdc.tcl RUN_LOG_NAME_STEM=$(VIEWS_LOG)_sdc_$$mode CORNERS=slow \
 			VIEWS_MODE=$$mode VIEWS_DIR=$(abspath $(VIEWS_DIR)) VIEWS_DATABASE=$(abspath $(VIEWS_DATABASE)) \
 			VIEWS_SPEF=$(abspath $(VIEWS_DIR))/hai.spef || exit 1; \
 	done
