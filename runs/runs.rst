@@ -137,3 +137,25 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS
      - 9,830 (sign-off: 9,829.6; 61,590 cells; 55 added, 1 removed, 0 moved)
+   * - r10 base
+     - 9c3a62c
+     - ``make signoff`` from an empty build folder: synthesis to the final
+       report and GDS (3 h 10 min 39 s)
+     - +18.50 (flow), +3.29 at global route
+     - 0
+     - -10.12 (flow, against the flow constraints' 10 ps input margin)
+     - 0
+     - 0 router markers after the 7th pass (1 h 50 min, 33.3 GB); no
+       sign-off
+     - 9,868 (flow, 62,185 cells)
+   * - r10 repair
+     - 9c3a62c
+     - repair stage on r10's final database: edit (84 hold buffers, 1 slew
+       driver upsized); detailed route stopped twice on DRT-1231, third
+       attempt stopped by hand
+     - not reached
+     -
+     - +4.04 (the edit's own, per-corner parasitics)
+     - 0
+     - not routed to the end
+     - not measured
