@@ -7,8 +7,9 @@ step of the base revision is rebuilt from committed files alone, at the
 flow's pinned 12 threads. It was to be stopped after the repair stage, before the
 late changes, and the base revision signed off on the repair stage's final
 database. The repair stage's detailed route stopped twice on DRT-1231, each time at
-an untouched flop's scan pin, and its third and last attempt was still in
-its first pass when the working session's six hours ran out. The repair
+an untouched flop's scan pin, and its third and last attempt was stopped
+by hand in its first pass, since it could not end within the working
+session. The repair
 stage therefore has no final database, and nothing of this run is signed
 off.
 
@@ -120,6 +121,44 @@ database is neither signed off nor declared frozen. With this flow, the base and
 3 h 10 min and then 1 h 50 min for a repair route that passes at its first
 attempt (r07), and about an hour more for each DRT-1231 stop, before the
 sign-off (about 35 minutes at 8 jobs, r05) can start.
+
+A partial run judged the flow's own final database instead, with the
+machine free once the repair route had been stopped:
+``signoff run signoff/hai.toml -D variant=base --only
+timing,clocks,electrical --out build/signoff/hai_r10_base -j 12`` at commit
+9c3a62c (not a sign-off)::
+
+    PASS  parasitics   3 of 3 items passed, 221 s
+    FAIL  electrical   11 of 13 items passed, 222 s
+            fail slew/func/SS: 1 pins over; worst _77831_/B1 0.333 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed, 225 s
+            fail hold/func/FF: -0.007653 ns (at least 0), u_cpl.rdbuf_write_data[271]$_DFF_P_/QN to u_rdbuf.g_bank[2].second_data[271]$_DFF_P_/D; 12 of 30310 endpoints miss, by 0.03837 ns in all
+    PASS  corners      11 of 11 items passed, 225 s
+CLOCKS_LINES
+
+(the ``shift`` lines repeat the ``func`` ones). Worst slack per mode and
+corner from its reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS / TT / FF (ps)
+     - hold SS / TT / FF (ps)
+   * - ``func``
+     - +18.5 / +229.6 / +325.0
+     - +6.5 / +4.4 / -7.7
+   * - ``shift``
+     - +453.2 / +467.6 / +474.6
+     - +6.5 / +4.4 / -7.7
+
+The sign-off reads the same misses as the repair stage's edit did on the
+same parasitics (hold -7.65 ps at the same read-buffer slot register, the
+one 333 ps slew pin), so the edit aimed at the right endpoints; had its
+route ended, its 84 hold buffers and the upsized driver were meant to close
+both. Setup at SS is +18.5 ps, from a read-buffer slot-valid register into
+a read-buffer macro (a path through a typical-only macro view, so an
+estimate), against r05's +35.2 ps.
 
 The flow's own figures point to less setup margin than r05 (flow final
 report +18.50 ps against +36.9 ps, global route +3.29 ps against +10.2 ps),

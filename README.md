@@ -68,7 +68,8 @@ database (r07) was started from that database as it stood before its
 threshold-voltage step, which was added to the repair stage later in the
 same run, and then took the same step on its own routed wires
 (runs/r07_revisions.rst). eco2's signed-off database (r09) was started from
-the frozen database itself, after that step.
+the frozen database itself, after that step. Run r10's rebuild of the base
+from a clean checkout (under Open below) is neither signed off nor frozen.
 
 ## Status
 
@@ -110,17 +111,33 @@ Open:
 - eco1's signed-off database (r07) was started from the base's final database
   before its threshold-voltage step existed; r08's rebuild from the frozen
   database itself used the held route and failed on the routing rules.
-- The base's database was built in stages at several commits (r05, r07), not
-  by one `make signoff` from a clean checkout. A clean rebuild with the later
-  flow fixes, judged at global route (r06), placed differently and ended with
-  7 ps less setup and three times the hold buffers at global route; it was
-  not routed.
-- `make signoff` from a clean checkout has not run through. Its estimate
-  from measured steps is about 9 h 40 min, against the requirement of about
-  six hours: each of the four detailed routes visits the whole die in every
-  pass and needs about 33 GB, so they run one after another (r07; eco2's
-  took 1 h 21 min and 32.7 GB in r09). With the held route the late changes
-  would run side by side, but that route is not clean yet (r08, r09).
+- The base's signed-off database was built in stages at several commits
+  (r05, r07), not by one `make signoff` from a clean checkout, so it cannot
+  be made again from committed files. Run r10 (runs/r10_clean_rebuild.rst)
+  started `make signoff` at commit 9c3a62c on an empty build folder and
+  rebuilt the base to its final database (3 h 10 min 39 s; detailed route 0
+  violations after the 7th pass, 1 h 50 min, 33.3 GB; flow setup +18.50 ps
+  against r05's +36.9 ps) and then its repair stage (84 hold buffers for
+  -7.65 ps at FF on the extracted parasitics). Its route stopped twice on
+  DRT-1231 at untouched flops' scan pins (52 and 63 minutes lost), and its
+  third and last attempt was stopped by hand, as it could not end in
+  time, so r10 has no repaired database, no sign-off and no project checks;
+  the base's column stays r07's. A partial run (`--only
+  timing,clocks,electrical`, `-D variant=base`) on r10's unrepaired final
+  database read setup +18.5 ps at SS and the misses that the repair stage's
+  edit had aimed at: hold -7.7 ps at FF on 12 endpoints, one pin at 333 ps
+  slew.
+- `make signoff` from a clean checkout has not run through. Measured in r10,
+  the base to its final database took 3 h 10 min 39 s; the repair stage
+  takes about 1 h 50 min when its route passes at the first attempt (r07)
+  and about an hour more per DRT-1231 stop; with the late changes (1 h 47
+  min to 1 h 55 min each, r07 and r09) and the sign-offs (about 1 h 20 min
+  side by side), a whole run is about 10 hours, against the requirement of
+  about six hours. Each of the four detailed routes visits the whole die in
+  every pass and needs about 33 GB, so they run one after another; preloading another allocator (jemalloc) lowered
+  the resting memory between batches but not the 25 to 32 GB peak (r10's
+  record). With the held route the late changes would run side by side, but
+  that route is not clean yet (r08, r09).
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
@@ -133,10 +150,13 @@ checks), eco1 (run r07, commit fa2fb3e, 29 checks) and eco2 (run r09, commit
 b53dfe7, 29 checks). Their views were built by `make views` from each one's
 final database, into `build/views/base`, `eco1` and `eco2`; the build folder
 is not committed, so they are rebuilt from the final databases. Not part of
-the release, and open: a clean-checkout `make signoff` (not run; its
-estimate is over the six hours asked), the base built by that target rather
+the release, and open: a clean-checkout `make signoff` (not run through;
+its estimate, about 10 hours, is over the six hours asked), the base built by that target rather
 than in stages, eco1's database started before the base's threshold-voltage
-step, and the held route (above). `signoff run --release` was not run.
+step, and the held route (above). `signoff run --release` was not run. The
+release's databases were built in stages (r05, r07, r09) and the build
+folder that held them is gone with the machine it was on; a clean rebuild places differently (r06, r10), so they
+cannot be made again exactly from committed files.
 
 ## Tools
 
@@ -156,16 +176,18 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-fa3560a (5 passed, 0 failed, 31 min) with an empty HOME, beside a partial
-sign-off run, and before that on f5f9d17 (34 min). Later commits change
-the README and a run record only.
+9c3a62c (5 passed, 0 failed, 30 min 29 s of steps) with an empty HOME,
+beside run r10's synthesis and placement, and before that on fa3560a
+(31 min). Later commits change the README and run records only.
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
 two late changes on the base's final database one after the other, and then
 runs the project's checks, the views and the sign-off of the three revisions
 side by side, writing the steps' times to `build/signoff_times.txt`. It is
-outside CI and has not been run through in one go; its estimate from the
-measured steps is about 9 h 40 min (runs/r07_revisions.rst).
+outside CI and has not been run through in one go: run r10 rebuilt the base
+from a clean checkout to its final database in 3 h 10 min 39 s, and its repair
+stage had not finished after two DRT-1231 stops; the whole run is estimated
+at about 10 hours (runs/r10_clean_rebuild.rst).
 
 ## Layout of the repository
 
