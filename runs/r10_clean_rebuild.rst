@@ -134,7 +134,9 @@ timing,clocks,electrical --out build/signoff/hai_r10_base -j 12`` at commit
     FAIL  slack        34 of 36 items passed, 225 s
             fail hold/func/FF: -0.007653 ns (at least 0), u_cpl.rdbuf_write_data[271]$_DFF_P_/QN to u_rdbuf.g_bank[2].second_data[271]$_DFF_P_/D; 12 of 30310 endpoints miss, by 0.03837 ns in all
     PASS  corners      11 of 11 items passed, 225 s
-CLOCKS_LINES
+    FAIL  clocks       8 of 10 items passed, 1505 s
+            fail slew/func/TT: 100.2 ps (at most 60), u_rdbuf.g_bank[0].second_data[263]$_DFF_P_/CLK; 2 of 13952 pins over
+    SIGNOFF FAIL hai (not signed off): 5 passed; failed: slack, clocks, electrical; not run: ...
 
 (the ``shift`` lines repeat the ``func`` ones). Worst slack per mode and
 corner from its reports:
@@ -159,6 +161,13 @@ route ended, its 84 hold buffers and the upsized driver were meant to close
 both. Setup at SS is +18.5 ps, from a read-buffer slot-valid register into
 a read-buffer macro (a path through a typical-only macro view, so an
 estimate), against r05's +35.2 ps.
+
+The clock-slew miss (100.2 ps at TT on 2 register clock pins, 25 minutes
+into the run) is the class that r05 had (108 ps on 3 pins), but the repair
+stage's edit moved no register off a trunk net here ("Registers moved from
+clock trunk nets to leaf nets: 0"), so these two pins are not on trunk nets
+and the repair stage, had its route ended, would not have mended them. Their
+net was not read in this run; it is the first thing to trace in the next.
 
 The flow's own figures point to less setup margin than r05 (flow final
 report +18.50 ps against +36.9 ps, global route +3.29 ps against +10.2 ps),
@@ -187,9 +196,10 @@ attempt, the stage takes about 1 h 50 min (r07). Measured in r09 for eco2 alone 
 1 h 55 min. The three sign-offs side by side at 4 jobs each took about 1 h 20
 min (r09: eco2's alone 1 h 20 min 32 s). A whole ``make signoff`` is
 therefore about 10 hours when no route stops, and about an hour more for
-each DRT-1231 stop, against the six hours asked. Four detailed
-routes of the whole block (base, repair, eco1, eco2) take 6 h 40 min to 7 h
-of it, one after another at 33 GB each.
+each DRT-1231 stop, against the six hours asked. The four detailed
+routes of the whole block (base 1 h 50 min here, the repair stage's 1 h 22
+min in r07, eco1's 1 h 24 min in r07, eco2's 1 h 21 min in r09) take about
+6 hours of it, one after another at 33 GB each.
 
 Also measured before this run
 -----------------------------

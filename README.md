@@ -126,7 +126,10 @@ Open:
   timing,clocks,electrical`, `-D variant=base`) on r10's unrepaired final
   database read setup +18.5 ps at SS and the misses that the repair stage's
   edit had aimed at: hold -7.7 ps at FF on 12 endpoints, one pin at 333 ps
-  slew.
+  slew; and a clock slew of 100.2 ps at TT on 2 register clock pins, which
+  the repair stage would not have mended (it moved no register off a trunk
+  net), so the flow from a clean checkout does not yet give a database that
+  passes.
 - `make signoff` from a clean checkout has not run through. Measured in r10,
   the base to its final database took 3 h 10 min 39 s; the repair stage
   takes about 1 h 50 min when its route passes at the first attempt (r07)
