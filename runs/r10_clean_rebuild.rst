@@ -166,8 +166,11 @@ The clock-slew miss (100.2 ps at TT on 2 register clock pins, 25 minutes
 into the run) is the class that r05 had (108 ps on 3 pins), but the repair
 stage's edit moved no register off a trunk net here ("Registers moved from
 clock trunk nets to leaf nets: 0"), so these two pins are not on trunk nets
-and the repair stage, had its route ended, would not have mended them. Their
-net was not read in this run; it is the first thing to trace in the next.
+and the repair stage, had its route ended, would not have mended them. The
+named pin sits on a leaf net of a gated subtree,
+``clknet_leaf_43_u_rdbuf.g_bank[0].second_clk``, 8 clock pins driven by a
+BUFx12 (read from r10's final database with OpenROAD); why that leaf's slew
+is 100 ps (wire length, placement of its loads) was not traced.
 
 The flow's own figures point to less setup margin than r05 (flow final
 report +18.50 ps against +36.9 ps, global route +3.29 ps against +10.2 ps),
