@@ -182,7 +182,7 @@ The DRT-1231 stops
 
 Both stops came in the third pass, at a scan pin of a flop that the repair
 edit neither moved nor connected to anything new, as r05's one stop did in
-r07's repair stage. An OpenROAD issue with the same message ("DRT: [ERROR
+r07's repair stage. A public OpenROAD bug report with the same message ("DRT: [ERROR
 DRT-1231] Pin _22197_/B does not have access point") reports an access point
 that pin access found and detailed routing then lacked. Here the cause was
 not traced; the restart that strips the named flop's nets works, but each
