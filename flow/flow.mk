@@ -57,7 +57,7 @@ timing-report:
 # with that instance's nets stripped, at most three times.
 REPAIR_VARIANT ?= repair
 REPAIR_ARGS = FLOW_VARIANT=$(REPAIR_VARIANT) REPAIR_BASE=$(abspath $(FLOW_RESULTS)) \
-	REPAIR_HOLD_MARGIN=4 REPAIR_ROUTE_ITERATIONS=12
+	REPAIR_HOLD_MARGIN=4 $(if $(filter fresh,$(REPAIR_ROUTE)),ROUTE_FRESH=1 REPAIR_ROUTE_ITERATIONS=64,REPAIR_ROUTE_ITERATIONS=12)
 REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(REPAIR_VARIANT)
 
 REPAIR_LOGS = $(FLOW_WORK)/logs/asap7/hai/$(REPAIR_VARIANT)
@@ -167,14 +167,17 @@ case-held-splice:
 		$(HELD_PYTHON) tests/cases/splice_shifted_patch.py > $(HELD_CASE_WORK)/splice.log 2>&1
 	grep -q "shapes differ from the route's" $(HELD_CASE_WORK)/splice.log
 
-# REPAIR_ROUTE = full routes the whole block again with route_attempts, as
-# the repair stage of the frozen base did in r07; held routes the changed nets
-# alone, which left routing-rule violations against the held wires in r08
-# and is not the default.
-REPAIR_ROUTE ?= full
+# REPAIR_ROUTE = fresh (the default) removes every signal net's wires and
+# routes the whole block from the global route's guides, at the base route's
+# pass limit of 64; full routes the whole block again from the kept wires, as
+# the repair stage of the frozen base did in r07, and stopped on DRT-1231 in
+# r05 and twice in r10 (repair_route.tcl says why); held routes the changed
+# nets alone, which left routing-rule violations against the held wires in
+# r08. fresh and full both go through route_attempts.
+REPAIR_ROUTE ?= fresh
 
 repair-route:
-	$(call $(if $(filter full,$(REPAIR_ROUTE)),route_attempts,held_route),$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)
+	$(call $(if $(filter fresh full,$(REPAIR_ROUTE)),route_attempts,held_route),$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS),$(REPAIR_LOGS),repair_route)
 
 # clock arrivals by branch, one corner a session
 clock-report:

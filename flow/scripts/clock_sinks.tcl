@@ -127,3 +127,93 @@ proc move_trunk_sinks {block} {
   utl::info FLW 947 "Registers moved from clock trunk nets to leaf nets: $moved."
   return [dict values $touched]
 }
+
+# registers far from their leaf's driver
+# The tree builder can also put a register into a leaf whose other loads stand
+# far away: in run r10, one read-buffer register of a gated tree sat 130 um
+# from the driver of its leaf, beside the drivers of other leaves of the same
+# tree, and its clock pin read 100 ps at TT against the limit of 60. A
+# register further than limit_um from its leaf's driver moves to the leaf of
+# the same subtree (below the same gate, or below the port) whose driver stands
+# nearest to it, when that driver is at most half as far. Returns the nets
+# whose pins changed.
+proc move_stray_sinks {block limit_um} {
+  lassign [clock_sink_nets $block] loads below
+  set dbu [$block getDbUnitsPerMicron]
+  # the net each buffer's or gate's output hangs from
+  set parent [dict create]
+  dict for {id entry} $loads {
+    lassign $entry net buffers registers
+    foreach buffer $buffers {
+      lassign $buffer inst output gate
+      dict set parent [$output getId] [list $net $gate]
+    }
+  }
+  set subtree_leaves [dict create]
+  set touched [dict create]
+  set moved 0
+  set far 0
+  dict for {id entry} $loads {
+    lassign $entry net buffers registers
+    set carrying 0
+    foreach buffer $buffers {
+      if {[dict get $below [[lindex $buffer 1] getId]] > 0} {
+        incr carrying
+      }
+    }
+    if {$carrying > 0 || [llength $registers] == 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$distance <= $limit_um * $dbu} {
+        continue
+      }
+      incr far
+      # the root of the subtree: up through buffers, to a gate's output or the port's net
+      set root $net
+      while {[dict exists $parent [$root getId]]} {
+        lassign [dict get $parent [$root getId]] up gate
+        if {$gate} {
+          break
+        }
+        set root $up
+      }
+      if {![dict exists $subtree_leaves [$root getId]]} {
+        dict set subtree_leaves [$root getId] [clock_leaves $loads $below $root]
+      }
+      set best ""
+      set best_distance 0
+      foreach leaf [dict get $subtree_leaves [$root getId]] {
+        set leaf_driver [$leaf getFirstOutput]
+        lassign [$leaf_driver getAvgXY] - lx ly
+        set leaf_distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $leaf_distance < $best_distance} {
+          set best $leaf
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best eq "" || $best eq $net || 2 * $best_distance > $distance} {
+        utl::warn FLW 948 [format "Register %s stays on %s, %.1f um from its driver: no leaf of its subtree is half as far." \
+          [[$iterm getInst] getName] [$net getName] [expr {double($distance) / $dbu}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      utl::info FLW 949 [format "Register %s moves from leaf net %s (%.1f um from its driver) to leaf net %s (%.1f um)." \
+        [[$iterm getInst] getName] [$net getName] [expr {double($distance) / $dbu}] \
+        [$best getName] [expr {double($best_distance) / $dbu}]]
+      dict set touched [$net getName] $net
+      dict set touched [$best getName] $best
+      incr moved
+    }
+  }
+  utl::info FLW 950 "Registers further than $limit_um um from their leaf's driver: $far; moved to a nearer leaf: $moved."
+  return [dict values $touched]
+}

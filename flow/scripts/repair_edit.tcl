@@ -45,6 +45,12 @@ global_route -start_incremental
 source $::env(CLOCK_SINKS_TCL)
 set clock_nets [move_trunk_sinks $block]
 
+# registers far from their leaf's driver
+# In r10's base every register of a leaf stood within 60 um of its driver
+# but five, at 79 to 132 um, one of which read 100 ps of clock slew at TT;
+# those move to a nearer leaf of the same subtree.
+lappend clock_nets {*}[move_stray_sinks $block 60]
+
 # scan-out port buffers
 # The chains are stitched after port buffering, so the last flop of most
 # chains drives its scan_out port directly.

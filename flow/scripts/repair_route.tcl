@@ -43,6 +43,27 @@ if {[info exists ::env(ROUTE_SPLICED)] && $::env(ROUTE_SPLICED) ne ""} {
   set touched [string trim [read $channel]]
   close $channel
 
+  # a fresh route
+  # Kept wires meet a pin access computed again on the edited database: in
+  # runs r05 and r10 the route then stopped with DRT-1231 on a scan pin of a
+  # register that the repairs did not touch, whose kept wire ends on a point of
+  # the pin that the new access points no longer hold, in a pass whose
+  # routing window leaves every access point of that pin outside. With
+  # ROUTE_FRESH set, every signal net loses its wires and the whole block is
+  # routed from the global route's guides, as the base's route is, which has
+  # not stopped so in any run.
+  if {[info exists ::env(ROUTE_FRESH)] && $::env(ROUTE_FRESH) eq "1"} {
+    set fresh 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr fresh
+      }
+    }
+    puts "nets whose wires are removed for a fresh route: $fresh"
+    set touched fresh
+  }
+
   # With no net changed, the base's wires stand and only the fill comes back.
   set failed 0
   if {$touched ne "" || [llength $stuck]} {
