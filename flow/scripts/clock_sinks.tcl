@@ -200,13 +200,13 @@ proc move_stray_sinks {block limit_um} {
         }
       }
       if {$best eq "" || $best eq $net || 2 * $best_distance > $distance} {
-        utl::warn FLW 948 [format "Register %s stays on %s, %.1f um from its driver: no leaf of its subtree is half as far." \
+        utl::warn FLW 951 [format "Register %s stays on %s, %.1f um from its driver: no leaf of its subtree is half as far." \
           [[$iterm getInst] getName] [$net getName] [expr {double($distance) / $dbu}]]
         continue
       }
       $iterm disconnect
       $iterm connect $best
-      utl::info FLW 949 [format "Register %s moves from leaf net %s (%.1f um from its driver) to leaf net %s (%.1f um)." \
+      utl::info FLW 952 [format "Register %s moves from leaf net %s (%.1f um from its driver) to leaf net %s (%.1f um)." \
         [[$iterm getInst] getName] [$net getName] [expr {double($distance) / $dbu}] \
         [$best getName] [expr {double($best_distance) / $dbu}]]
       dict set touched [$net getName] $net
@@ -214,6 +214,6 @@ proc move_stray_sinks {block limit_um} {
       incr moved
     }
   }
-  utl::info FLW 950 "Registers further than $limit_um um from their leaf's driver: $far; moved to a nearer leaf: $moved."
+  utl::info FLW 953 "Registers further than $limit_um um from their leaf's driver: $far; moved to a nearer leaf: $moved."
   return [dict values $touched]
 }
