@@ -70,6 +70,51 @@ proc candidates {path_end} {
   return $found
 }
 
+# macros' clock lead
+# The clock tree hook takes each macro's clock buffer from the tree net that
+# puts the macros about 60 ps ahead of the registers' mean at the fast corner
+# on placement estimates; extracted, r10's base and r11's repaired database
+# read 81 ps (the tree hook's own estimate was 56), over the 40 to 80 ps that
+# scripts/check_design.tcl allows. Over 70 ps, the macros' clock buffers take
+# their regular-threshold twin, which has the same footprint and needs no
+# routing; on r11's repaired database that read 77.1 ps, and setup rose from
+# +22.0 to +38.0 ps, since the worst setup path ends at a macro. Lead and
+# arrivals as the check reads them.
+proc macro_clock_lead {} {
+  set registers {}
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+          lappend macro_pins $pin
+        }
+      }
+    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers [get_pins [$inst getName]/CLK]
+    }
+  }
+  set arrivals [lmap pin $registers {get_property $pin arrival_min_rise}]
+  set macro_arrivals [lmap pin $macro_pins {get_property $pin arrival_min_rise}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]
+    - [tcl::mathop::+ {*}$macro_arrivals] / [llength $macro_arrivals]}]
+}
+report_worst_slack -max
+set lead [macro_clock_lead]
+set lead_swapped 0
+if {$lead > 70.0} {
+  foreach inst [$block getInsts] {
+    if {[string match macro_clock_buffer_* [$inst getName]]
+        && [regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]} {
+      $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+      incr lead_swapped
+    }
+  }
+}
+utl::info FLW 954 [format "Macros' clock lead at the fast corner %.1f ps; %d macro clock buffers to the regular threshold; lead now %.1f ps." \
+  $lead $lead_swapped [macro_clock_lead]]
+
 set worst_hold [sta::worst_slack_cmd min]
 set worst_setup [sta::worst_slack_cmd max]
 puts [format "before: worst hold %.2f ps, worst setup %.2f ps" [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}]]
@@ -113,6 +158,6 @@ while {$worst_hold < $margin} {
 puts [format "after: worst hold %.2f ps, worst setup %.2f ps, %d cells swapped" \
   [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}] [llength $swapped]]
 
-if {[llength $swapped]} {
+if {[llength $swapped] || $lead_swapped} {
   write_db $database
 }
