@@ -42,8 +42,8 @@ hai,exceptions,4
 hai,hold_slack_ns,0.004011
 hai,max_delays_ns,0.5
 hai,period_ns,1.25
-hai,power_mw,100.003
-hai,setup_slack_ns,0.022027
+hai,power_mw,100
+hai,setup_slack_ns,0.038044
 hai,synth_cells,52464
 hai,timed_endpoints,62896
 hai,wire_length_um,680019
