@@ -159,3 +159,27 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - not routed to the end
      - not measured
+   * - r11 repair
+     - ebb2b8b (sign-off at 16dff7b)
+     - repair stage on r10's final database with a fresh route of the
+       whole block (1 h 33 min, 32.6 GB, 0 markers after the 8th pass, no
+       DRT-1231); 85 hold buffers, 5 registers to a nearer clock leaf;
+       full sign-off
+     - +22.0 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS; macros'
+       clock lead 81 ps (project check, 40 to 80)
+     - 9,877 (sign-off: 9,876.5; 62,270 cells)
+   * - r11 lead
+     - 3b64d52
+     - r11's repaired database through the threshold-voltage step again:
+       the ten macros' clock buffers to the regular threshold (lead 77.1
+       ps); final report, GDS, full sign-off
+     - +38.0 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS; every project check passes
+     - 9,877 (sign-off: 9,876.5; 62,270 cells)

@@ -8,13 +8,13 @@ re-merges read data in eight SRAM macros and returns it to the I/O agent, at
 one line a cycle each way (51.2 GB/s at 800 MHz). It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed block](runs/hai_routed.png)
+![routed block](runs/r11_repair_routed.png)
 
-The base revision's final database (run r07) with the filler cells left out:
+The base revision's final database (run r11) with the filler cells left out:
 the four read buffer macro columns with their channels, the two register
 files at the centre, and the M7 stripes kept for the mesh (`make
 layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
-LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/hai_routed.png`).
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r11_repair_routed.png`).
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, the plan review's findings are in doc/design_review.rst,
@@ -22,54 +22,56 @@ and the three revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 3f64ce2. Run r05 routed it with the flow as of
-commit 6127d8f; run r07 took r05's final database through the repair stage
-(commits d989673 and 98c6060) into the base revision's final database, and
-started each late change from it (runs/r07_revisions.rst). **The base
-revision is signed off**: `signoff run signoff/hai.toml -j 6 --record` at
-commit fa2fb3e gave SIGNOFF PASS with 28 checks passed and nothing pending.
-eco1's column comes from its sign-off run in r07. eco2's comes from run r09
-(runs/r09_eco2_full_route.rst): made again from the frozen database and
-routed on the whole block, **eco2 is signed off**, `signoff run
-signoff/hai_eco2.toml -j 4 --record` at commit b53dfe7 giving SIGNOFF PASS
-with 29 checks passed. Figures marked (sign-off) are from those runs, the
-others from the flow's reports or the project's scripts on the same
-database. Every path
-through a macro rests on its typical-only Liberty view, so those figures are
-estimates.
+The RTL is frozen at commit 3f64ce2. Run r10 rebuilt the base from an
+empty build folder with `make signoff` at commit 9c3a62c to its routed final
+database (runs/r10_clean_rebuild.rst); run r11 took that database through
+the repair stage at commit ebb2b8b (a fresh route of the whole block) and
+its threshold-voltage step once more at commit 3b64d52
+(runs/r11_repair_fresh_route.rst). **The base revision is signed off**:
+`signoff run signoff/hai.toml -j 10 --record` at commit 3b64d52 gave
+SIGNOFF PASS with 28 checks passed and nothing pending, and the project's
+checks pass on the same database. The late changes' columns come from the
+older base database of run r07 (built in stages, gone with the machine it
+was on): eco1's from its sign-off run in r07, eco2's from run r09
+(runs/r09_eco2_full_route.rst), `signoff run signoff/hai_eco2.toml -j 4
+--record` at commit b53dfe7 giving SIGNOFF PASS with 29 checks passed. They
+have not been made again on r11's database. Figures marked (sign-off) are
+from those runs, the others from the flow's reports or the project's
+scripts on the same database. Every path through a macro rests on its
+typical-only Liberty view, so those figures are estimates.
 
-| target | specification | base (r07, fa2fb3e) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
+| target | specification | base (r11, 3b64d52) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
 |---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +32.6 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
-| hold, both modes | not negative at any corner | +4.0 ps at FF, +10.6 at TT, +17.1 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
-| scan shift | 10 ns | setup +453.7 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
-| issue loop margin for strict ordering | 40 ps | +74.0 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.0 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
+| hold, both modes | not negative at any corner | +4.0 ps at FF, +9.7 at TT, +17.4 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
+| scan shift | 10 ns | setup +453.2 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
+| issue loop margin for strict ordering | 40 ps | +66.1 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 61,536 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,270 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
 | late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
 | outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | same outline (sign-off frozen check, 5 of 5) |
-| SLVT share | at most 25% of cells | 7.4% of 61,536 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 78 ps (`make check-design`) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
-| clock skew at the registers | reported | 60 ps at FF, 87 ps at SS (`make check-design`); clock slew at most 44.4 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
-| data slew | 320 ps at SS | no pin over (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
-| static IR drop | 3% per rail | 1.77% worst rail (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
-| power | reported | 99.6 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
+| SLVT share | at most 25% of cells | 7.3% of 62,270 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.8% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 77 ps (`make check-design`; 81 ps before the repair stage's clock-lead step) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
+| clock skew at the registers | reported | 56 ps at FF, 83 ps at SS (`make check-design`); clock slew at most 43.0 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
+| data slew | 320 ps at SS | no pin over, worst 316.4 ps (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
+| static IR drop | 3% per rail | 1.77% VDD, 1.68% VSS (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
+| power | reported | 100 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
 | DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (r11, `signoff run signoff/hai.toml` at commit 3b64d52) | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
 
 The base revision's final database, `build/orfs/results/asap7/hai/repair`
-as built in r07, is declared frozen for the late changes. eco1's signed-off
-database (r07) was started from that database as it stood before its
-threshold-voltage step, which was added to the repair stage later in the
-same run, and then took the same step on its own routed wires
-(runs/r07_revisions.rst). eco2's signed-off database (r09) was started from
-the frozen database itself, after that step. Run r10's rebuild of the base
-from a clean checkout (under Open below) is neither signed off nor frozen.
+as built in r11, is declared frozen: the late changes start from it from
+now on. The databases of the eco1 and eco2 columns were started from r07's
+frozen base database instead, which the old machine took with it: eco1's
+(r07) from that database as it stood before its threshold-voltage step,
+which was added to the repair stage later in the same run, after which it
+took the same step on its own routed wires (runs/r07_revisions.rst); eco2's
+(r09) from the frozen database itself, after that step.
 
 ## Status
 
@@ -83,9 +85,11 @@ fixes (register-file grid, scan order by clock branch, scan_out buffers at
 stitching, a built scan-enable tree, x4 clock gates and a gated/free balance,
 input-port hold margin, registers moved off clock trunks, a 15% slew margin);
 the repair stage on the routed database (hold, slew and clock connections,
-then threshold-voltage swaps for hold on the new wires, restarts on
-DRT-1231); **the base revision, signed off** (SIGNOFF PASS, run r07) with the
-project's own checks passing on its final database and its views built; the
+registers far from their clock leaf moved to a nearer leaf, a fresh route of
+the whole block, then threshold-voltage swaps for hold and for the macros'
+clock lead on the new wires); **the base revision, signed off** (SIGNOFF
+PASS, run r11, commit 3b64d52) on a database rebuilt from committed files,
+with the project's own checks passing on it and its views built; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
 r07: 70 cells added, 0 moved) with the project's checks passing on its final
@@ -111,32 +115,39 @@ Open:
 - eco1's signed-off database (r07) was started from the base's final database
   before its threshold-voltage step existed; r08's rebuild from the frozen
   database itself used the held route and failed on the routing rules.
-- The base's signed-off database was built in stages at several commits
-  (r05, r07), not by one `make signoff` from a clean checkout, so it cannot
-  be made again from committed files. Run r10 (runs/r10_clean_rebuild.rst)
-  started `make signoff` at commit 9c3a62c on an empty build folder and
-  rebuilt the base to its final database (3 h 10 min 39 s; detailed route 0
-  violations after the 7th pass, 1 h 50 min, 33.3 GB; flow setup +18.50 ps
-  against r05's +36.9 ps) and then its repair stage (84 hold buffers for
-  -7.65 ps at FF on the extracted parasitics). Its route stopped twice on
-  DRT-1231 at untouched flops' scan pins (52 and 63 minutes lost), and its
-  third and last attempt was stopped by hand, as it could not end in
-  time, so r10 has no repaired database, no sign-off and no project checks;
-  the base's column stays r07's. A partial run (`--only
-  timing,clocks,electrical`, `-D variant=base`) on r10's unrepaired final
-  database read setup +18.5 ps at SS and the misses that the repair stage's
-  edit had aimed at: hold -7.7 ps at FF on 12 endpoints, one pin at 333 ps
-  slew; and a clock slew of 100.2 ps at TT on 2 register clock pins, which
-  the repair stage would not have mended (it moved no register off a trunk
-  net), so the flow from a clean checkout does not yet give a database that
-  passes.
-- `make signoff` from a clean checkout has not run through. Measured in r10,
-  the base to its final database took 3 h 10 min 39 s; the repair stage
-  takes about 1 h 50 min when its route passes at the first attempt (r07)
-  and about an hour more per DRT-1231 stop; with the late changes (1 h 47
-  min to 1 h 55 min each, r07 and r09) and the sign-offs (about 1 h 20 min
-  side by side), a whole run is about 10 hours, against the requirement of
-  about six hours. Each of the four detailed routes visits the whole die in
+- The signed-off base database (r11) was built from committed files, but in
+  three sessions rather than by one `make signoff`: the base flow at 9c3a62c
+  (r10), the repair stage at ebb2b8b, and its threshold-voltage step again
+  at 3b64d52 (that step took the macros' clock lead from 80.7 to 77.1 ps;
+  it found no hold to mend). A `make repair` from the start at 3b64d52
+  would take the clock-lead swap before the hold swaps in one session; that
+  order has not been run. The clock-lead step mends in the repair stage
+  what the tree hook sets: it aims the macros' clock 60 ps ahead on
+  placement estimates (56 ps in r10), and extraction adds about 25 ps (81
+  ps on r10's base); the tree hook's target has not been changed, since
+  that needs a rebuild of the base. Likewise the five registers that the
+  tree builder left 79 to 132 um from their leaf's driver (one read 100.2
+  ps of clock slew in r10) are moved by the repair stage, not by the tree
+  hook.
+- The repair stage's route is now a fresh route of the whole block from the
+  global route's guides (`REPAIR_ROUTE = fresh`): the route from the kept
+  wires stopped on DRT-1231 at untouched flops' scan pins in r05 and twice
+  in r10. On the second r10 stop's pin, the kept wire ended 0.97 um from
+  the pin's preferred access point; that the access points computed again
+  on the edited database no longer held the wire's end was not shown, since
+  the database keeps only each pin's preferred point
+  (runs/r11_repair_fresh_route.rst). The late changes' routes still start
+  from the kept wires (`ECO_ROUTE = full`); their sign-off freezes the
+  clock tree against the base, and whether a fresh route keeps that check
+  has not been tried.
+- eco1 and eco2 have not been made again on r11's base database; their
+  columns and signed-off databases are r07's and r09's, on the older base.
+- `make signoff` from a clean checkout has not run through. Measured in r10
+  and r11, the base to its final database took 3 h 10 min 39 s and the
+  repair stage with its fresh route 1 h 56 min 31 s; with the late changes
+  (1 h 47 min to 1 h 55 min each, r07 and r09) and the sign-offs (about 1 h
+  20 min side by side), a whole run is about 10 hours, against the
+  requirement of about six hours. Each of the four detailed routes visits the whole die in
   every pass and needs about 33 GB, so they run one after another; preloading another allocator (jemalloc) lowered
   the resting memory between batches but not the 25 to 32 GB peak (r10's
   record). With the held route the late changes would run side by side, but
