@@ -29,17 +29,20 @@ the reference for its behaviour at the ports and registers.
    * - base
      - none
      - the flow and ``make repair`` (variant ``repair``)
-     - routed, repaired and signed off: SIGNOFF PASS in run r07
+     - routed, repaired and signed off: SIGNOFF PASS in run r07 (built in
+       stages, now gone) and again in run r11 (rebuilt from committed files)
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
-     - routed on the base's final database and signed off: SIGNOFF PASS in
-       run r07, 70 cells added and 0 moved
+     - routed on the base's final database of run r07 and signed off:
+       SIGNOFF PASS in run r07, 70 cells added and 0 moved; not made again
+       on run r11's
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
-     - routed on the base's frozen final database and signed off: SIGNOFF
-       PASS in run r09, 55 cells added, 1 removed and 0 moved
+     - routed on the base's frozen final database of run r07 and signed
+       off: SIGNOFF PASS in run r09, 55 cells added, 1 removed and 0 moved;
+       not made again on run r11's
 
 Base
 ----
@@ -65,7 +68,25 @@ fa2fb3e gave SIGNOFF PASS with 28 checks passed and nothing pending: setup
 +32.6 ps at SS, hold +4.0 ps at FF, equivalence, LVS, DRC, routing, gate
 simulation (24 runs), IR drop (1.77%) and power (99.6 mW) all passing (Run
 r07: the base revision's repair stage and sign-off, and the late changes).
-That database is the one the late changes start from.
+The late changes' signed-off databases were started from that database,
+which was built in stages at several commits and did not survive the
+replacement of the machine.
+
+The base is signed off again on a database rebuilt from committed files.
+Run r10 rebuilt the base with ``make signoff`` from an empty build folder at
+commit 9c3a62c, and run r11 took its final database through the repair
+stage at commit ebb2b8b: 5 registers moved to a nearer leaf of their clock
+subtree, 1 slew driver upsized, 85 hold buffers added, a fresh route of the
+whole block, and 70 cells swapped to a slower threshold voltage for hold;
+at commit 3b64d52 the threshold-voltage step then gave the ten macros' clock
+buffers their regular-threshold twin for the macros' clock lead (80.7 to
+77.1 ps at FF). ``signoff run signoff/hai.toml`` on that database at commit
+3b64d52 gave SIGNOFF PASS with 28 checks passed and nothing pending: setup
++38.0 ps at SS, hold +4.0 ps at FF, equivalence, LVS, DRC, routing, gate
+simulation (24 runs), IR drop (1.77%) and power (100 mW) all passing (Run
+r11: the repair stage on r10's base, with a fresh route). That database is
+the one the late changes start from now; they have not yet been made on
+it.
 
 Strict ordering (eco1)
 ----------------------
