@@ -190,18 +190,20 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-9c3a62c (5 passed, 0 failed, 30 min 29 s of steps) with an empty HOME,
-beside run r10's synthesis and placement, and before that on fa3560a
-(31 min). Later commits change the README and run records only.
+3a9320e (5 passed, 0 failed, 33 min 6 s) with an empty HOME, beside run
+r11's release sign-off and a repair-stage route, and before that on
+9c3a62c (30 min 29 s) and fa3560a (31 min). Later commits change the README,
+the documents and the run records only.
 
 `make signoff` rebuilds the base to GDS and runs its repair stage, makes the
 two late changes on the base's final database one after the other, and then
 runs the project's checks, the views and the sign-off of the three revisions
 side by side, writing the steps' times to `build/signoff_times.txt`. It is
 outside CI and has not been run through in one go: run r10 rebuilt the base
-from a clean checkout to its final database in 3 h 10 min 39 s, and its repair
-stage had not finished after two DRT-1231 stops; the whole run is estimated
-at about 10 hours (runs/r10_clean_rebuild.rst).
+from a clean checkout to its final database in 3 h 10 min 39 s
+(runs/r10_clean_rebuild.rst), and run r11's repair stage on that database
+took 1 h 56 min 31 s (runs/r11_repair_fresh_route.rst); the whole run is
+estimated at about 10 hours.
 
 ## Layout of the repository
 
