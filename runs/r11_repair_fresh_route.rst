@@ -217,6 +217,16 @@ with the repair stage's final files passed every check (issue loop
 SCAN PASS), and ``make views`` wrote the base's views to
 ``build/views/base``.
 
+The release bars
+----------------
+
+``signoff run signoff/hai.toml --release -j 8 --out
+build/signoff/hai_release``, started at commit 3a9320e on the same database
+(49 min 36 s, beside a CI run and a repair-stage route)::
+
+    PASS  record       50 of 50 items passed, 0 s
+    SIGNOFF PASS hai: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What stands
 -----------
 

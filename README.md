@@ -167,10 +167,18 @@ is not committed, so they are rebuilt from the final databases. Not part of
 the release, and open: a clean-checkout `make signoff` (not run through;
 its estimate, about 10 hours, is over the six hours asked), the base built by that target rather
 than in stages, eco1's database started before the base's threshold-voltage
-step, and the held route (above). `signoff run --release` was not run. The
+step, and the held route (above). `signoff run --release` was not run on
+the release's databases. The
 release's databases were built in stages (r05, r07, r09) and the build
 folder that held them is gone with the machine it was on; a clean rebuild places differently (r06, r10), so they
 cannot be made again exactly from committed files.
+
+After the release, `signoff run signoff/hai.toml --release -j 8 --out
+build/signoff/hai_release`, started at commit 3a9320e on run r11's base
+database, gave SIGNOFF PASS with 29 checks passed (the 28 of the recorded
+run and the comparison of its 50 figures with runs/signoff.csv); no release
+has been made from r11's database, as the late changes have not been made
+on it.
 
 ## Tools
 
