@@ -227,6 +227,22 @@ build/signoff/hai_release``, started at commit 3a9320e on the same database
     PASS  record       50 of 50 items passed, 0 s
     SIGNOFF PASS hai: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+``make repair`` from the start at 3a9320e (variant ``repair_h``)
+--------------------------------------------------------------------
+
+To see whether the committed repair stage builds this database again in
+one session, ``make repair REPAIR_VARIANT=repair_h`` ran from r10's base at
+commit 3a9320e (its flow scripts as at 3b64d52), from 19:12 UTC, beside the
+release sign-off and a CI run for its first 50 minutes. Its edit and fresh
+route repeated r11's: violations after each pass 19,611, 1,967, 1,074, 10,
+8, 1, 1, 0, and the final report before the threshold-voltage step read
+setup +22.03 ps as r11's did. Its threshold-voltage step took the clock-lead
+swap first (80.7 to 77.1 ps) and then read hold +1.22 ps and setup
++38.04 ps (r11's first session: +1.28 ps before its hold swaps). The run was
+stopped by hand at 21:29 UTC inside the hold swaps, to end the working
+session, so it has no final database and no sign-off, and whether its hold
+swaps give r11's result was not seen.
+
 What stands
 -----------
 

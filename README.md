@@ -119,9 +119,11 @@ Open:
   three sessions rather than by one `make signoff`: the base flow at 9c3a62c
   (r10), the repair stage at ebb2b8b, and its threshold-voltage step again
   at 3b64d52 (that step took the macros' clock lead from 80.7 to 77.1 ps;
-  it found no hold to mend). A `make repair` from the start at 3b64d52
-  would take the clock-lead swap before the hold swaps in one session; that
-  order has not been run. The clock-lead step mends in the repair stage
+  it found no hold to mend). A `make repair` from the start at 3a9320e
+  repeated r11's edit and route marker for marker and read the same setup,
+  and its threshold-voltage step took the clock-lead swap first (77.1 ps);
+  it was stopped by hand inside the hold swaps to end the session, so that
+  one-session order has no final database yet (r11's record). The clock-lead step mends in the repair stage
   what the tree hook sets: it aims the macros' clock 60 ps ahead on
   placement estimates (56 ps in r10), and extraction adds about 25 ps (81
   ps on r10's base); the tree hook's target has not been changed, since
