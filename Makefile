@@ -60,14 +60,95 @@ views-all:
 	done
 
 # whole rebuild and sign-off, outside CI
-# The base is built and repaired first, then each late change is made on the
-# base's final database, one after the other: a detailed route on the whole
-# block takes about 33 GB, and in run r07 the kernel stopped eco2's route
-# when eco1's final report and the base's sign-off ran beside it on a
-# machine of 48 GB. (The held route, at 5 to 13 GB, would let them run side
-# by side, but its results failed the sign-off's routing check in r08.) The
-# three revisions' checks, views and sign-offs then run side by side (-j1
-# inside each branch). The times of the steps go to build/signoff_times.txt.
+# Every step is keyed by the content of its inputs (scripts/stage.sh): a step
+# whose inputs equal those of its last success is kept, so a make signoff in a
+# new checkout of the same sources resumes at the step that did not end. The
+# base flow runs stage by stage through the flow's do- targets, which check no
+# dates. After the repair stage, the base's checks, views and sign-offs run
+# beside the late changes, which are made one after the other: a detailed
+# route of the whole block takes about 33 GB at 12 threads. Events, times and
+# peak memory go to build/signoff_times.txt.
+STAGE = scripts/stage.sh
+SIGNOFF_TIMES = build/signoff_times.txt
+stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
+
+BASE_RESULTS = $(FLOW_RESULTS)
+FLOW_TEXT = --text "cores $(FLOW_CORES); dont use $(FLOW_DONT_USE); $(shell openroad -version 2>&1); $(shell yosys -V 2>&1)"
+FLOW_INPUTS = flow/config.mk flow/hai_flow.sdc constraints flow/scripts/layer_rc.tcl
+stage_results = $(foreach file,$(2),$(BASE_RESULTS)/$(1).$(file))
+
+.PHONY: signoff signoff-flow signoff-repair signoff-late signoff-base signoff-eco1 signoff-eco2
+signoff:
+	mkdir -p build
+	$(call stamp,make signoff at $$(git rev-parse --short HEAD))
+	$(MAKE) signoff-flow
+	$(MAKE) signoff-repair
+	$(MAKE) -k -j2 signoff-base signoff-late
+
+signoff-flow:
+	$(STAGE) synth --in "rtl $(FLOW_INPUTS)" $(FLOW_TEXT) --out "$(call stage_results,1_synth,odb sdc)" \
+		-- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(STAGE) floorplan --in "$(call stage_results,1_synth,odb sdc) $(FLOW_INPUTS) \
+		$(addprefix flow/scripts/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl)" $(FLOW_TEXT) \
+		--out "$(call stage_results,2_floorplan,odb sdc)" -- $(ORFS) do-floorplan
+	$(STAGE) place --in "$(call stage_results,2_floorplan,odb sdc) $(FLOW_INPUTS) \
+		$(addprefix flow/scripts/,global_place_post.tcl scan_stitch.tcl scan_enable_tree.tcl)" $(FLOW_TEXT) \
+		--out "$(call stage_results,3_place,odb sdc)" -- $(ORFS) do-place
+	$(STAGE) cts --in "$(call stage_results,3_place,odb sdc) $(FLOW_INPUTS) \
+		$(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_sinks.tcl)" $(FLOW_TEXT) \
+		--out "$(call stage_results,4_cts,odb sdc)" -- $(ORFS) do-cts
+	$(STAGE) grt --in "$(call stage_results,4_cts,odb sdc) $(FLOW_INPUTS)" $(FLOW_TEXT) \
+		--out "$(call stage_results,5_1_grt,odb sdc)" -- $(ORFS) do-5_1_grt
+	$(STAGE) route --in "$(call stage_results,5_1_grt,odb sdc) $(FLOW_INPUTS)" $(FLOW_TEXT) \
+		--out "$(call stage_results,5_route,odb sdc)" -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) finish --in "$(call stage_results,5_route,odb sdc) $(FLOW_INPUTS) flow/scripts/final_pre.tcl" $(FLOW_TEXT) \
+		--out "$(call stage_results,6_final,odb sdc spef def v gds)" -- $(ORFS) do-finish do-gds
+
+# repair stage
+REPAIR_TEXT = $(FLOW_TEXT) --text "$(REPAIR_ROUTE) $(filter-out REPAIR_BASE=%,$(REPAIR_ARGS))"
+signoff-repair:
+	$(STAGE) repair-edit --in "$(call stage_results,6_final,odb sdc spef) $(FLOW_INPUTS) \
+		$(addprefix flow/scripts/,repair_edit.tcl clock_sinks.tcl)" $(REPAIR_TEXT) \
+		--out "$(REPAIR_RESULTS)/6_0_repair_placed.odb $(REPAIR_RESULTS)/6_0_repair_nets.txt" \
+		-- $(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) RUN_LOG_NAME_STEM=repair_edit
+	$(STAGE) repair-route --in "$(REPAIR_RESULTS)/6_0_repair_placed.odb $(REPAIR_RESULTS)/6_0_repair_nets.txt \
+		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(REPAIR_TEXT) \
+		--out "$(REPAIR_RESULTS)/6_1_fill.odb" -- $(MAKE) --no-print-directory repair-route
+	$(STAGE) repair-finish --in "$(REPAIR_RESULTS)/6_1_fill.odb $(FLOW_INPUTS) \
+		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(REPAIR_TEXT) \
+		--out "$(addprefix $(REPAIR_RESULTS)/6_final.,odb sdc spef def v gds)" -- $(MAKE) --no-print-directory repair-finish
+
+# late changes
+# Each is keyed on the repaired base's final files, the change's own sources
+# and the flow's scripts that it runs.
+ECO_INPUTS = $(addprefix $(REPAIR_RESULTS)/6_final.,odb sdc spef def v) $(call stage_results,1_2_yosys,v) \
+	$(call stage_results,1_synth,odb) $(BASE_REPORTS)/scan_chains.rpt eco rtl tb model doc design.json $(FLOW_INPUTS)
+ECO_TEXT = $(FLOW_TEXT) --text "$(ECO_ROUTE) $(ECO_CORES)"
+BASE_REPORTS = $(FLOW_WORK)/reports/asap7/hai/base
+late_results = $(addprefix $(FLOW_WORK)/results/asap7/hai/$(1)/,$(2))
+
+define late_change
+	$(STAGE) $(1)-edit --in "$(ECO_INPUTS)" $(ECO_TEXT) \
+		--out "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt)" \
+		-- $(MAKE) --no-print-directory -j1 eco-gold $(ECO_NETLIST) $(1)-synth $(1)-reference $(1)-locate $(1)-edit-run
+	$(STAGE) $(1)-route --in "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt) \
+		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(ECO_TEXT) \
+		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
+	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) \
+		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(ECO_TEXT) \
+		--out "$(call late_results,$(1),6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds)" \
+		-- $(MAKE) --no-print-directory -j1 $(1)-finish $(2)
+endef
+
+signoff-late:
+	$(call late_change,eco1,eco1-check)
+	$(call late_change,eco2,eco2-check eco2-scan)
+	$(MAKE) -k -j2 signoff-eco1 signoff-eco2
+
+# sign-off of each revision
+# The checks, views and both sign-off runs are keyed on the revision's final
+# files and on everything that the checks and the sign-off read. A run counts
+# only when it ends in SIGNOFF PASS.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
@@ -75,35 +156,34 @@ REVISION_CHECKS = SCAN_STITCHED=1 CHECK_WORK=build/checks/$(1) FINAL_DATABASE=$(
 	FINAL_SDC=$(REVISION_RESULTS)/6_final.sdc FINAL_DEF=$(REVISION_RESULTS)/6_final.def \
 	FINAL_SPEF=$(REVISION_RESULTS)/6_final.spef
 SIGNOFF_CORES = 4
-SIGNOFF_TIMES = build/signoff_times.txt
-stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
+SIGNOFF_LOCK = build/signoff.lock
+SIGNOFF_TEXT = --text "$(shell $(SIGNOFF) --version 2>&1) $(SIGNOFF_CORES)"
+SIGNOFF_INPUTS = $(call stage_results,1_2_yosys,v) $(call stage_results,3_3_place_gp,odb) \
+	rtl tb model design.json models signoff constraints scripts tests $(FLOW_INPUTS)
 
-.PHONY: signoff signoff-base signoff-eco1 signoff-eco2
-signoff:
-	mkdir -p build
-	$(call stamp,start)
-	$(MAKE) final
-	$(call stamp,final database)
-	$(MAKE) repair
-	$(call stamp,repair stage)
-	$(MAKE) eco-gold $(ECO_NETLIST)
-	$(MAKE) -j1 eco1
-	$(call stamp,eco1 database)
-	$(MAKE) -j1 eco2
-	$(call stamp,eco2 database)
-	$(MAKE) -k -j3 signoff-base signoff-eco1 signoff-eco2
+# Runs that record write the same runs table, so they and the release runs,
+# which compare with it, take turns. Arguments: the revision, its results folder, its configuration, the
+# checks' settings, the views' settings and its own inputs.
+define revision_signoff
+	$(STAGE) $(1)-checks --in "$(addprefix $(2)/6_final.,odb sdc spef def v) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
+		-- $(MAKE) --no-print-directory -j1 checks $(4)
+	$(STAGE) $(1)-views --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS)" $(SIGNOFF_TEXT) \
+		--out "build/views/$(1)/hai.gds" -- $(MAKE) --no-print-directory -j1 views $(5)
+	$(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
+		--pass "SIGNOFF PASS" -- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record
+	$(STAGE) $(1)-release --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
+		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
+		-- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release
+endef
 
 signoff-base:
-	$(MAKE) -j1 checks $(FINAL_CHECKS)
-	$(MAKE) -j1 views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,base signed off with status $$status); exit $$status
+	$(call revision_signoff,base,$(REPAIR_RESULTS),$(CONFIG),$(FINAL_CHECKS),,)
 
 signoff-eco1:
-	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco1)
-	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco1) VIEWS_DIR=build/views/eco1
-	$(SIGNOFF) run signoff/hai_eco1.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco1 signed off with status $$status); exit $$status
+	$(call revision_signoff,eco1,$(call REVISION_RESULTS,eco1),signoff/hai_eco1.toml,$(call REVISION_CHECKS,eco1),\
+		VIEWS_RESULTS=$(call REVISION_RESULTS,eco1) VIEWS_DIR=build/views/eco1,eco $(REPAIR_RESULTS)/6_final.odb)
 
 signoff-eco2:
-	$(MAKE) -j1 checks $(call REVISION_CHECKS,eco2) SCAN_TABLE=$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt
-	$(MAKE) -j1 views VIEWS_RESULTS=$(call REVISION_RESULTS,eco2) VIEWS_DIR=build/views/eco2
-	$(SIGNOFF) run signoff/hai_eco2.toml -j $(SIGNOFF_CORES) --record; status=$$?; $(call stamp,eco2 signed off with status $$status); exit $$status
+	$(call revision_signoff,eco2,$(call REVISION_RESULTS,eco2),signoff/hai_eco2.toml,\
+		$(call REVISION_CHECKS,eco2) SCAN_TABLE=$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt,\
+		VIEWS_RESULTS=$(call REVISION_RESULTS,eco2) VIEWS_DIR=build/views/eco2,eco $(REPAIR_RESULTS)/6_final.odb)

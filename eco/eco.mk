@@ -74,7 +74,7 @@ ECO_GOLD = ECO_LIBERTY="$(ECO_MACRO_LIBERTY) $(wildcard $(ECO_LIBRARY)/asap7sc7p
 ECO_LOCATE = python3 eco/locate.py --liberty $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY)
 ECO_PROVE = ECO_LIBERTY="$(ECO_LIBERTY)" yosys -c eco/prove.tcl
 
-.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-route eco2-route eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
+.PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-edit-run eco2-edit-run eco1-route eco2-route eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
 	eco2-scan eco2-reference
 
 # The RTL's nets come from Yosys with every register as a latch, so that both
@@ -111,12 +111,14 @@ eco1-locate: eco-gold $(ECO_NETLIST)
 		--or-into u_tracker.hazard)
 	ECO_MITER=build/eco1/locate/hazard.miter.v $(call eco_prove,build/eco1/locate/hazard)
 
-eco1-edit:
+eco1-edit: eco1-edit-run
+	$(MAKE) --no-print-directory eco1-route
+	$(MAKE) --no-print-directory eco1-finish
+
+eco1-edit-run:
 	rm -rf build/eco1/edit && mkdir -p build/eco1/edit
 	$(ECO_RUN) FLOW_VARIANT=eco1 ECO_LOCATED=$(CURDIR)/build/eco1/locate/hazard.nets ECO_WORK=$(CURDIR)/build/eco1/edit \
 		RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=eco1_edit run
-	$(MAKE) --no-print-directory eco1-route
-	$(MAKE) --no-print-directory eco1-finish
 
 eco1-route:
 	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
@@ -172,13 +174,15 @@ eco2-locate: eco-gold $(ECO_NETLIST) eco2-src
 		--new-gold build/eco2/locate/gold.blif $(ECO2_LOCATE))
 	ECO_MITER=build/eco2/locate/status.miter.v $(call eco_prove,build/eco2/locate/status)
 
-eco2-edit:
+eco2-edit: eco2-edit-run
+	$(MAKE) --no-print-directory eco2-route
+	$(MAKE) --no-print-directory eco2-finish
+
+eco2-edit-run:
 	rm -rf build/eco2/edit && mkdir -p build/eco2/edit
 	$(ECO_RUN) FLOW_VARIANT=eco2 ECO_LOCATED=$(CURDIR)/build/eco2/locate/status.nets ECO_WORK=$(CURDIR)/build/eco2/edit \
 		ECO_SCAN_TABLE=$(abspath $(FLOW_WORK)/reports/asap7/hai/base/scan_chains.rpt) \
 		RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2_edit run
-	$(MAKE) --no-print-directory eco2-route
-	$(MAKE) --no-print-directory eco2-finish
 
 eco2-route:
 	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)

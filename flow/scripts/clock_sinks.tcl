@@ -217,3 +217,44 @@ proc move_stray_sinks {block limit_um} {
   utl::info FLW 953 "Registers further than $limit_um um from their leaf's driver: $far; moved to a nearer leaf: $moved."
   return [dict values $touched]
 }
+
+# distances of the registers from their leaf's driver, in bins
+proc report_sink_distances {block label} {
+  lassign [clock_sink_nets $block] loads below
+  set dbu [$block getDbUnitsPerMicron]
+  set edges {10 20 30 45 60 90}
+  set counts [lrepeat [expr {[llength $edges] + 1}] 0]
+  set worst 0.0
+  dict for {id entry} $loads {
+    lassign $entry net buffers registers
+    set carrying 0
+    foreach buffer $buffers {
+      if {[dict get $below [[lindex $buffer 1] getId]] > 0} {
+        incr carrying
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$carrying > 0 || $driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] - dx dy
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] - x y
+      set distance [expr {double(abs($dx - $x) + abs($dy - $y)) / $dbu}]
+      set worst [expr {max($worst, $distance)}]
+      set bin 0
+      while {$bin < [llength $edges] && $distance > [lindex $edges $bin]} {
+        incr bin
+      }
+      lset counts $bin [expr {[lindex $counts $bin] + 1}]
+    }
+  }
+  set text {}
+  set low 0
+  foreach edge $edges count [lrange $counts 0 end-1] {
+    lappend text "$low-$edge um: $count"
+    set low $edge
+  }
+  lappend text "over $low um: [lindex $counts end]"
+  utl::info FLW 955 [format "Register distance from its leaf's driver, %s: %s; worst %.1f um." $label [join $text ", "] $worst]
+}

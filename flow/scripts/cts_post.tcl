@@ -52,7 +52,17 @@ set_propagated_clock [all_clocks]
 
 # registers that the tree builder left on trunk nets go to a leaf first
 source $::env(CLOCK_SINKS_TCL)
+report_sink_distances $block "as built"
 move_trunk_sinks $block
+
+# registers far from their leaf's driver
+# The tree builder's clusters can hold a register far from the rest of its
+# leaf: in run r10 five stood 79 to 132 um from their leaf's driver (one read
+# 100 ps of clock slew at TT once routed) and 118 more over 30 um. Each one
+# over 30 um moves to a leaf of the same subtree whose driver is at most half
+# as far.
+move_stray_sinks $block 30
+report_sink_distances $block "after the moves"
 estimate_parasitics -placement
 
 # The registers behind the small gates lag the free ones, at the slow corner
@@ -153,8 +163,8 @@ utl::info FLW 933 "$::delay_buffers delay buffers balance the gated and free reg
 
 # early macro clock
 # Each macro gets a clock buffer of its own at its clock pin, fed from the
-# ungated tree net whose loads see the clock closest to 60 ps ahead of the
-# registers' mean at the fast corner, which covers the macros' input hold.
+# ungated tree net whose loads see the clock closest to a set lead ahead of
+# the registers' mean at the fast corner, which covers the macros' input hold.
 # Nets further from the pin are taken only when no near one comes within
 # 10 ps. The buffer keeps the macro pins' 25 fF off the tree's own nets.
 proc tree_net_at {tree_nets x y target} {
@@ -187,7 +197,10 @@ estimate_parasitics -placement
 set register_pins [all_registers -edge_triggered -clock_pins]
 set arrivals [lmap pin $register_pins {get_property $pin arrival_min_rise}]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set target [expr {$register_mean - 60.0}]
+# The lead is aimed at 35 ps on these estimates: in run r10 the hook read
+# 56 ps and the extracted database 81, against the design's window of 40 to
+# 80 ps, so the routed lead lands near 60.
+set target [expr {$register_mean - 35.0}]
 
 set tree_nets {}
 set queue [list [[$block findBTerm clk] getNet]]

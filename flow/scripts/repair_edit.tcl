@@ -112,24 +112,35 @@ foreach inst [dict values $drivers] {
 puts "slew drivers upsized: $upsized"
 repair_design -verbose
 
+# new and changed cells
+# Only these are legalized, and their nets are routed again.
+proc changed_insts {block before} {
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend changed $inst
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return $changed
+}
+
 # hold at the fast corner
 # Sign-off missed by up to 6 ps on input ports where the flow's own view with
 # its global-route parasitics had 2 ps to spare. On the extracted parasitics
-# the flow reads 3 ps worse than sign-off, so a small margin covers it.
-repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
-
-# new and changed cells
-# Only these are legalized, and their nets are routed again.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    $inst setPlacementStatus PLACED
-  }
+# the flow reads 3 ps worse than sign-off, so a small margin covers it. Hold
+# buffers need a route, so with nothing else changed and no endpoint below
+# zero the margin is left to the threshold-voltage step, which needs none.
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength [changed_insts $block $before]] || [llength $clock_nets] || $worst_hold < 0} {
+  repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+} else {
+  puts [format "worst hold %.2f ps with nothing else changed: no hold buffers" $worst_hold]
 }
+set changed [changed_insts $block $before]
 puts "new or changed instances: [llength $changed]"
 
 detailed_placement

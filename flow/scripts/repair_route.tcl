@@ -51,8 +51,8 @@ if {[info exists ::env(ROUTE_SPLICED)] && $::env(ROUTE_SPLICED) ne ""} {
   # routing window leaves every access point of that pin outside. With
   # ROUTE_FRESH set, every signal net loses its wires and the whole block is
   # routed from the global route's guides, as the base's route is, which has
-  # not stopped so in any run.
-  if {[info exists ::env(ROUTE_FRESH)] && $::env(ROUTE_FRESH) eq "1"} {
+  # not stopped so in any run. With no net changed, nothing is routed.
+  if {[info exists ::env(ROUTE_FRESH)] && $::env(ROUTE_FRESH) eq "1" && ($touched ne "" || [llength $stuck])} {
     set fresh 0
     foreach net [$block getNets] {
       if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
