@@ -108,9 +108,9 @@ signoff-flow:
 REPAIR_TEXT = $(FLOW_TEXT) --text "$(REPAIR_ROUTE) $(filter-out REPAIR_BASE=%,$(REPAIR_ARGS))"
 signoff-repair:
 	$(STAGE) repair-edit --in "$(call stage_results,6_final,odb sdc spef) $(FLOW_INPUTS) \
-		$(addprefix flow/scripts/,repair_edit.tcl clock_sinks.tcl)" $(REPAIR_TEXT) \
+		$(addprefix flow/scripts/,repair_vt.tcl repair_edit.tcl clock_sinks.tcl)" $(REPAIR_TEXT) \
 		--out "$(REPAIR_RESULTS)/6_0_repair_placed.odb $(REPAIR_RESULTS)/6_0_repair_nets.txt" \
-		-- $(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) RUN_LOG_NAME_STEM=repair_edit
+		-- $(MAKE) --no-print-directory repair-edit
 	$(STAGE) repair-route --in "$(REPAIR_RESULTS)/6_0_repair_placed.odb $(REPAIR_RESULTS)/6_0_repair_nets.txt \
 		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(REPAIR_TEXT) \
 		--out "$(REPAIR_RESULTS)/6_1_fill.odb" -- $(MAKE) --no-print-directory repair-route

@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hai/base
 
-.PHONY: synth floorplan place cts grt route final repair repair-route repair-finish flow-clean ci-flow layout-image timing-report clock-report \
+.PHONY: synth floorplan place cts grt route final repair repair-edit repair-route repair-finish flow-clean ci-flow layout-image timing-report clock-report \
 	congestion-image ir-maps
 
 synth floorplan place cts grt route:
@@ -62,8 +62,17 @@ REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(REPAIR_VARIANT)
 
 REPAIR_LOGS = $(FLOW_WORK)/logs/asap7/hai/$(REPAIR_VARIANT)
 
-repair:
+# The threshold-voltage step runs first on a copy of the base's final
+# database and parasitics: its swaps need no route, and an edit that finds
+# nothing left to mend changes no net, so that nothing is routed again.
+repair-edit:
+	mkdir -p $(REPAIR_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(REPAIR_RESULTS)/6_final.spef
+	$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) RUN_LOG_NAME_STEM=repair_vt_base
 	$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) RUN_LOG_NAME_STEM=repair_edit
+
+repair: repair-edit
 	$(MAKE) --no-print-directory repair-route
 	$(MAKE) --no-print-directory repair-finish
 

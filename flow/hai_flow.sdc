@@ -7,7 +7,11 @@ unset_case_analysis [get_ports scan_en]
 # In r03, hold from the input ports read 7.3 ps worse after extraction than at
 # global route, and 14 endpoints missed by up to 5.6 ps. The flow sees these
 # paths 10 ps earlier, so that its repair leaves them that much more margin.
-set_input_delay {*}$outside -min -10 [concat $ioa_inputs $mesh_inputs [get_ports scan_in[*]]]
+# The repair stage reads extracted wires and sets ::extracted_parasitics, so
+# that it mends only what sign-off would see.
+if {![info exists ::extracted_parasitics]} {
+  set_input_delay {*}$outside -min -10 [concat $ioa_inputs $mesh_inputs [get_ports scan_in[*]]]
+}
 
 # scan enable budget
 # Both signed-off modes hold scan_en constant, and it changes only between

@@ -1,9 +1,12 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # routed base database and its parasitics
-set base $::env(REPAIR_BASE)
+# The make target copies the base's final database and parasitics into the
+# stage's folder and runs the threshold-voltage step on them first, so that
+# the edit sees only what swaps could not mend.
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $base/6_final.odb
+read_db $::env(RESULTS_DIR)/6_1_fill.odb
+set ::extracted_parasitics 1
 
 # The port delays count from the registers' mean clock arrival only once the
 # flag is set and the clock wires have their parasitics, so the constraints
@@ -15,7 +18,7 @@ source $::env(LAYER_PARASITICS_FILE)
 # Read once, the parasitics serve the slow corner only and the fast corner's
 # hold reads about 6 ps off, so each corner reads them.
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $base/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
@@ -129,11 +132,9 @@ proc changed_insts {block before} {
 }
 
 # hold at the fast corner
-# Sign-off missed by up to 6 ps on input ports where the flow's own view with
-# its global-route parasitics had 2 ps to spare. On the extracted parasitics
-# the flow reads 3 ps worse than sign-off, so a small margin covers it. Hold
-# buffers need a route, so with nothing else changed and no endpoint below
-# zero the margin is left to the threshold-voltage step, which needs none.
+# The threshold-voltage step has mended what swaps can. Hold buffers need a
+# route, so they come only when something else changed or an endpoint is
+# still below zero, and then keep a small margin for the route's changes.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {[llength [changed_insts $block $before]] || [llength $clock_nets] || $worst_hold < 0} {
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose

@@ -1,8 +1,7 @@
 # hold on the routed database by threshold voltage
-# The repair stage's route changes wires after its hold repair: the clock nets
-# whose registers moved off a trunk are routed again, and the router moves
-# neighbouring wires. A hold miss found on the new parasitics is mended here
-# without routing: a cell swaps to its twin of the next slower threshold
+# The step runs on the base's routed database before the repair stage's edit,
+# and again on the final wires, since a route moves neighbouring wires. A
+# hold miss is mended here without routing: a cell swaps to its twin of the next slower threshold
 # voltage, which has the same footprint and pins. For each endpoint below the
 # margin, worst first, the candidates are the launching register, the clock
 # buffer that drives it and the capturing register; a swap stays only if the
