@@ -92,12 +92,12 @@ signoff-flow:
 		$(addprefix flow/scripts/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,2_floorplan,odb sdc)" -- $(ORFS) do-floorplan
 	$(STAGE) place --in "$(call stage_results,2_floorplan,odb sdc) $(FLOW_INPUTS) \
-		$(addprefix flow/scripts/,global_place_post.tcl scan_stitch.tcl scan_enable_tree.tcl)" $(FLOW_TEXT) \
+		$(addprefix flow/scripts/,global_place_post.tcl scan_stitch.tcl scan_enable_tree.tcl resize_post.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,3_place,odb sdc)" -- $(ORFS) do-place
 	$(STAGE) cts --in "$(call stage_results,3_place,odb sdc) $(FLOW_INPUTS) \
 		$(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_sinks.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,4_cts,odb sdc)" -- $(ORFS) do-cts
-	$(STAGE) grt --in "$(call stage_results,4_cts,odb sdc) $(FLOW_INPUTS)" $(FLOW_TEXT) \
+	$(STAGE) grt --in "$(call stage_results,4_cts,odb sdc) $(FLOW_INPUTS) flow/scripts/global_route_post.tcl" $(FLOW_TEXT) \
 		--out "$(call stage_results,5_1_grt,odb sdc)" -- $(ORFS) do-5_1_grt
 	$(STAGE) route --in "$(call stage_results,5_1_grt,odb sdc) $(FLOW_INPUTS)" $(FLOW_TEXT) \
 		--out "$(call stage_results,5_route,odb sdc)" -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -54,6 +54,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_post.tcl
 export SCAN_STITCH_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_ENABLE_TREE_TCL = $(FLOW_DIR)/scripts/scan_enable_tree.tcl
 
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/resize_post.tcl
+
 # Standard cells fill about a quarter of the free core, so the target density
 # holds the logic of each unit together instead of spreading it to the edges.
 export PLACE_DENSITY = 0.60
@@ -69,13 +71,25 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/cts_post.tcl
 export CLOCK_SINKS_TCL = $(FLOW_DIR)/scripts/clock_sinks.tcl
+
+# The hold repairs keep 5 ps, about the 99th percentile of the estimate's
+# error against extraction on r11's base (6.2 ps over the endpoints under
+# 15 ps). The tail beyond it, up to 18 ps, is mended by the repair stage's
+# threshold-voltage swaps, which need no route; a 14 ps margin would have
+# cost 5,580 buffers and still left 11 endpoints.
 export HOLD_SLACK_MARGIN = 5
 
 # slew margin of the repairs at placement and global route
 # In run r05 a read-buffer select net of 97 loads passed both repairs and read
 # 343 ps at SS once extracted, 7% over the limit of 320; the repairs keep
-# twice that in hand.
+# twice that in hand. The margin covers wires up to 100 um, which read at
+# most 281 ps once extracted in r11's base. Longer wires are split at
+# placement and again after the global route's setup repair, since no margin
+# covers their extraction error.
 export SLEW_MARGIN = 15
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_pre.tcl

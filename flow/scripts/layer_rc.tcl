@@ -1,7 +1,9 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The platform estimates clock wires at 51 ohm/um, but the tree is routed on
-# M5 and above, where M5 has 19.
+# Clock wires take the M5 values, although r11's tree was routed mostly on M2
+# to M4 (81% of its length). With them the registers' clock arrival at FF
+# came within 4.8 ps (one sigma) of the extracted one on r11's base, against
+# 19 ps with the routed average of 49 ohm/um, near the platform's 51.
 set_wire_rc -clock -layer M5
 
 # The platform gives M8 and M9 no resistance, which stops power-grid analysis
