@@ -1,0 +1,103 @@
+Run r13: one make signoff from an empty build folder, keyed by content
+======================================================================
+
+Run r13 is ``make signoff`` from an empty build folder at commit a01054d,
+the build meant for release 1.1: the base flow, its repair stage, the late
+changes eco1 and eco2 made on the repaired base, and the checks, views and
+sign-off runs of all three revisions. Every step is keyed by the content of
+its inputs (scripts/stage.sh), so that a stop of the session ends only the
+step that was running and the next ``make signoff`` at a commit with the
+same inputs resumes there. Times, keys and peak memory are in
+``build/signoff_times.txt``; this record copies them.
+
+Changes to the base flow before the run
+---------------------------------------
+
+Each mends at its cause what the repair stage had to mend in r11 with a
+second route of the whole block.
+
+Far registers (589dec2). The clock-tree hook (cts_post.tcl) moves every
+register more than 30 um from its leaf's driver to the leaf of the same
+subtree whose driver is at most half as far, before the gated/free balance.
+On r11's placed database (the same placement as r10's) the hook reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance from the leaf's driver
+     - 0-10 um
+     - 10-20
+     - 20-30
+     - 30-45
+     - 45-60
+     - 60-90
+     - over 90
+     - worst
+   * - as built by the tree builder
+     - 12,331
+     - 1,371
+     - 130
+     - 97
+     - 16
+     - 3
+     - 2
+     - 132.3 um
+   * - after the move (19 registers moved)
+     - 12,347
+     - 1,373
+     - 133
+     - 89
+     - 10
+     - 0
+     - 0
+     - 49.6 um
+
+The 99 registers still over 30 um sit in small gated trees (tracker entries
+with two to four leaves) with no leaf half as far.
+
+Macros' clock lead (589dec2). The hook aimed the macros' clock 60 ps ahead
+of the registers' mean on placement estimates and read 56 ps in r10;
+extraction read 81 ps, against the design's window of 40 to 80 ps. The
+target is now 35 ps, from that 25 ps offset; on r11's placed database the
+hook read 33 ps.
+
+Hold after extraction. OpenRCX's values fitted on r11's base SPEF (50,663
+signal nets) match the flow's within 8% in capacitance on M2 to M6; the
+flow's M2 to M4 resistance is 56%, 16% and 13% above the extractor's. With
+the fitted values, estimated setup became up to 45 ps optimistic and slew
+estimates lower, with no gain in hold, so the per-layer values stay. The
+estimate's hold error over the endpoints under 15 ps has its 99th
+percentile at 6.2 ps and its worst at 17.7 ps; the margin stays at 5 ps,
+and the tail is left to the repair stage's threshold-voltage swaps, which
+need no route (232e45b): run first on r10's base, they took hold from
+-7.46 to +4.03 ps with 87 swaps and the macros' clock lead from 80.7 to
+77.2 ps, with setup at +34.5 ps. A 14 ps margin would have cost 5,580
+buffers and still left 11 endpoints below zero.
+
+Data slew (a01054d). The worst pins sit on straight runs of 120 to 165 um
+on M3 or M5 behind placement's repeaters. OpenRCX writes such a run as one
+resistor with 79 to 85% of the net's coupling on its far node, so the
+extracted slew is up to 1.9 times the estimate (``_77831_/B1``: 333 ps
+extracted, 232 estimated), beyond any margin; no wire under 100 um read
+over 281 ps. Wires over 100 um are now split after placement's resize
+(resize_post.tcl) and again after the global route's setup repair, which
+had merged 43 loads onto one read-buffer select net
+(global_route_post.tcl). Trials on r11's databases: 728 and 754 buffers
+(+0.6% and +0.7% of area), estimated setup +15.1 ps after the hook's own
+setup repair.
+
+Repair stage (232e45b). The threshold-voltage step runs first, on a copy
+of the base's final database and parasitics; the edit then reads the flow
+constraints without the estimate's input-hold margin, adds hold buffers
+only when something else changed or an endpoint is still below zero, and
+the route runs only when a net changed.
+
+Route memory at 6 threads
+-------------------------
+
+One pass of a fresh route of the whole block at 6 threads (r11's repair
+stage's edited database, every signal wire removed): pass 0 took 53 min
+35 s with a peak of 27.4 GB, against 33 min 19 s and 29.6 GB at 12 threads
+(r10's base route). Two routes side by side need about 55 GB, more than
+the machine's 48, so eco1 and eco2 are made one after the other at 12
+threads, and the base's checks, views and sign-off runs beside them.

@@ -205,15 +205,18 @@ r11's release sign-off and a repair-stage route, and before that on
 9c3a62c (30 min 29 s) and fa3560a (31 min). Later commits change the README,
 the documents and the run records only.
 
-`make signoff` rebuilds the base to GDS and runs its repair stage, makes the
-two late changes on the base's final database one after the other, and then
-runs the project's checks, the views and the sign-off of the three revisions
-side by side, writing the steps' times to `build/signoff_times.txt`. It is
-outside CI and has not been run through in one go: run r10 rebuilt the base
-from a clean checkout to its final database in 3 h 10 min 39 s
-(runs/r10_clean_rebuild.rst), and run r11's repair stage on that database
-took 1 h 56 min 31 s (runs/r11_repair_fresh_route.rst); the whole run is
-estimated at about 10 hours.
+`make signoff` rebuilds everything from the sources: the base flow stage by
+stage (synthesis, floorplan, placement, clock tree, global route, detailed
+route, final report and GDS), its repair stage, the two late changes on the
+repaired base one after the other, and then the project's checks, the views
+and both sign-off runs (`--record`, then `--release`) of each revision, the
+base's beside the late changes. Each step is keyed by the content of its
+inputs (`scripts/stage.sh`): a step whose inputs equal those of its last
+success is kept, so a `make signoff` in a new checkout with the build folder
+kept resumes at the step that did not end. The steps' keys, times and peak
+memory go to `build/signoff_times.txt`. It is outside CI. Run r13
+(runs/r13_release_build.rst) is the first such run, from an empty build
+folder at commit a01054d.
 
 ## Layout of the repository
 
