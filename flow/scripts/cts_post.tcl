@@ -165,8 +165,12 @@ utl::info FLW 933 "$::delay_buffers delay buffers balance the gated and free reg
 # Each macro gets a clock buffer of its own at its clock pin, fed from the
 # ungated tree net whose loads see the clock closest to a set lead ahead of
 # the registers' mean at the fast corner, which covers the macros' input hold.
-# Nets further from the pin are taken only when no near one comes within
-# 10 ps. The buffer keeps the macro pins' 25 fF off the tree's own nets.
+# A net with a load within 30 um is taken when it comes within 10 ps, else
+# the nearest in time with a load within 60 um, and further nets only when
+# none is that near. In r13's first build, taking the nearest in time from
+# anywhere put four macros' buffers 87 to 209 um from their pins, on trunk
+# nets at the die's centre, and their clock arrived at 156 to 257 ps. The
+# buffer keeps the macro pins' 25 fF off the tree's own nets.
 proc tree_net_at {tree_nets x y target} {
   set best ""
   foreach reach {30 60 120 1000} {
@@ -183,7 +187,7 @@ proc tree_net_at {tree_nets x y target} {
         }
       }
     }
-    if {$best ne "" && abs([lindex $best 1] - $target) <= 10.0} {
+    if {$best ne "" && (abs([lindex $best 1] - $target) <= 10.0 || $reach >= 60)} {
       break
     }
   }
