@@ -165,12 +165,8 @@ utl::info FLW 933 "$::delay_buffers delay buffers balance the gated and free reg
 # Each macro gets a clock buffer of its own at its clock pin, fed from the
 # ungated tree net whose loads see the clock closest to a set lead ahead of
 # the registers' mean at the fast corner, which covers the macros' input hold.
-# A net with a load within 30 um is taken when it comes within 10 ps, else
-# the nearest in time with a load within 60 um, and further nets only when
-# none is that near. In r13's first build, taking the nearest in time from
-# anywhere put four macros' buffers 87 to 209 um from their pins, on trunk
-# nets at the die's centre, and their clock arrived at 156 to 257 ps. The
-# buffer keeps the macro pins' 25 fF off the tree's own nets.
+# Nets further from the pin are taken only when no near one comes within
+# 10 ps. The buffer keeps the macro pins' 25 fF off the tree's own nets.
 proc tree_net_at {tree_nets x y target} {
   set best ""
   foreach reach {30 60 120 1000} {
@@ -187,7 +183,7 @@ proc tree_net_at {tree_nets x y target} {
         }
       }
     }
-    if {$best ne "" && (abs([lindex $best 1] - $target) <= 10.0 || $reach >= 60)} {
+    if {$best ne "" && abs([lindex $best 1] - $target) <= 10.0} {
       break
     }
   }
@@ -201,10 +197,14 @@ estimate_parasitics -placement
 set register_pins [all_registers -edge_triggered -clock_pins]
 set arrivals [lmap pin $register_pins {get_property $pin arrival_min_rise}]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-# The lead is aimed at 35 ps on these estimates: in run r10 the hook read
-# 56 ps and the extracted database 81, against the design's window of 40 to
-# 80 ps, so the routed lead lands near 60.
-set target [expr {$register_mean - 35.0}]
+# The lead is aimed at 60 ps on these estimates, although extraction read
+# 25 ps more in r10 (56 and 81 ps, against the design's window of 40 to 80).
+# Aimed at 35 ps in r13, the buffers of the macros at the die's edges found
+# no tree net of that time within 60 um: the nets near them are the fifth
+# level (about 205 ps) and the leaves (about 224), the nearer levels sit at
+# the centre, and the macros' clock then spread over 156 to 260 ps. The
+# repair stage's threshold-voltage step trims a lead over 70 ps.
+set target [expr {$register_mean - 60.0}]
 
 set tree_nets {}
 set queue [list [[$block findBTerm clk] getNet]]
