@@ -55,11 +55,12 @@ On r11's placed database (the same placement as r10's) the hook reported:
 The 99 registers still over 30 um sit in small gated trees (tracker entries
 with two to four leaves) with no leaf half as far.
 
-Macros' clock lead (589dec2). The hook aimed the macros' clock 60 ps ahead
-of the registers' mean on placement estimates and read 56 ps in r10;
-extraction read 81 ps, against the design's window of 40 to 80 ps. The
-target is now 35 ps, from that 25 ps offset; on r11's placed database the
-hook read 33 ps.
+Macros' clock lead. The hook aims the macros' clock 60 ps ahead of the
+registers' mean on placement estimates; it read 56 ps in r10, and
+extraction 81 ps, against the design's window of 40 to 80 ps. Aiming at 35
+ps from that 25 ps offset was tried twice in this run and dropped (see
+"Three builds of the clock tree" below); the lead stays with the repair
+stage's threshold-voltage step, which trims a lead over 70 ps.
 
 Hold after extraction. OpenRCX's values fitted on r11's base SPEF (50,663
 signal nets) match the flow's within 8% in capacitance on M2 to M6; the
@@ -96,8 +97,65 @@ Route memory at 6 threads
 -------------------------
 
 One pass of a fresh route of the whole block at 6 threads (r11's repair
-stage's edited database, every signal wire removed): pass 0 took 53 min
-35 s with a peak of 27.4 GB, against 33 min 19 s and 29.6 GB at 12 threads
-(r10's base route). Two routes side by side need about 55 GB, more than
-the machine's 48, so eco1 and eco2 are made one after the other at 12
-threads, and the base's checks, views and sign-off runs beside them.
+stage's edited database, every signal wire removed, ``detailed_route
+-droute_end_iter 0`` under ``/usr/bin/time -v``): pass 0 took 54 min 56 s,
+and the process peaked at 28.2 GB (the router's own figure 27.5 GB),
+against 33 min 19 s and 29.6 GB at 12 threads (r10's base route). The
+memory follows the block's route data, not the threads. Two routes side by
+side would need about 56 GB, more than the machine's 48, so eco1 and eco2
+are made one after the other at 12 threads, and the base's checks, views
+and sign-off runs beside them. The pass reproduced r11's 19,611 markers
+exactly. (``-droute_end_iter 1`` runs two passes, 0 and 1.)
+
+The first pass's markers
+------------------------
+
+Read from that pass's report (19,611 markers): 64% on M2 and 26% on M3;
+58% between routes, 40% on a pin of one of their nets (within 20 nm of the
+pin's shape), 2.5% on a cell's own blockage. Per 10 um bin the count
+follows the cell area (correlation 0.83); only 178 markers lie within 2 um
+of a macro and 17 over tap cells. Bins dense with scan flops have the
+fewest markers per um2 of cells. One group is tied to cell type: OA211x2,
+AO221x1, AO32x1 and OR5x1, about 4% of the cells, carry 2,150 pin-access
+markers (11%), 77 to 163 per 100 cells against 6 to 14 for NAND2 or
+OA21x2. Wider padding for those four would remove at most that share of
+the first pass, which the second pass already clears by 90%, so placement
+was left as it is: the markers are routing-bound and spread with the
+logic.
+
+Three builds of the clock tree
+------------------------------
+
+The run was started at a01054d, and stopped by hand twice in its global
+route step to change the tree hook; each restart kept synthesis,
+floorplan and placement by their keys and built the tree again
+(``build/signoff_times.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - macros' clock (hook's estimate, FF)
+     - what happened
+   * - a01054d
+     - 156 to 257 ps, lead 36 ps on the mean
+     - aimed at 35 ps; the edge macros' buffers went 87 to 209 um from
+       their pins, on trunk nets at the die's centre
+   * - 03dc768
+     - 160 to 260 ps, lead 23 ps
+     - nets with a load within 60 um taken first: near the edge macros
+       those are only the fifth level of the register tree (about 205 ps)
+       and its leaves (about 224 ps), so two macros came 40 ps after the
+       registers
+   * - ece5e52
+     - 133 to 220 ps, lead 53 ps
+     - aimed at 60 ps with the original choice of net, as in r10 (144 to
+       171 ps, lead 56 ps); the run went on from here
+
+The tree's levels near the centre come at about 160 ps (second level) and
+183 ps (third), so a target of 35 ps (183 ps) matches no level near the
+read-buffer macros, which stand at the die's edges. A lead near 60 ps after
+extraction would need a delay element in the macros' branch, which was not
+tried. The far-register move gave the same counts in all three builds: 108
+registers over 30 um before, 19 moved, 89 left over 30 um (worst 49.1 um,
+in small gated trees with no leaf half as far), none over 60 um.
