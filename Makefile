@@ -64,10 +64,11 @@ views-all:
 # whose inputs equal those of its last success is kept, so a make signoff in a
 # new checkout of the same sources resumes at the step that did not end. The
 # base flow runs stage by stage through the flow's do- targets, which check no
-# dates. After the repair stage, the base's checks, views and sign-offs run
-# beside the late changes, which are made one after the other: a detailed
-# route of the whole block takes about 33 GB at 12 threads. Events, times and
-# peak memory go to build/signoff_times.txt.
+# dates. The late changes are made one after the other, since a detailed
+# route of the whole block takes about 33 GB at 12 threads and 28 GB at 6,
+# and beside each route runs one revision's checks, views and sign-off: the
+# base's beside eco1, eco1's beside eco2. Events, times and peak memory go to
+# build/signoff_times.txt.
 STAGE = scripts/stage.sh
 SIGNOFF_TIMES = build/signoff_times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
@@ -77,13 +78,16 @@ FLOW_TEXT = --text "cores $(FLOW_CORES); dont use $(FLOW_DONT_USE); $(shell open
 FLOW_INPUTS = flow/config.mk flow/hai_flow.sdc constraints flow/scripts/layer_rc.tcl
 stage_results = $(foreach file,$(2),$(BASE_RESULTS)/$(1).$(file))
 
-.PHONY: signoff signoff-flow signoff-repair signoff-late signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-flow signoff-repair late-eco1 late-eco2 signoff-base signoff-eco1 signoff-eco2
 signoff:
 	mkdir -p build
 	$(call stamp,make signoff at $$(git rev-parse --short HEAD))
 	$(MAKE) signoff-flow
 	$(MAKE) signoff-repair
-	$(MAKE) -k -j2 signoff-base signoff-late
+	$(MAKE) -k -j2 signoff-base late-eco1; first=$$?; \
+	$(MAKE) -k -j2 signoff-eco1 late-eco2; second=$$?; \
+	$(MAKE) signoff-eco2 SIGNOFF_CORES=10; third=$$?; \
+	[ "$$first$$second$$third" = 000 ]
 
 signoff-flow:
 	$(STAGE) synth --in "rtl $(FLOW_INPUTS)" $(FLOW_TEXT) --out "$(call stage_results,1_synth,odb sdc)" \
@@ -140,10 +144,11 @@ define late_change
 		-- $(MAKE) --no-print-directory -j1 $(1)-finish $(2)
 endef
 
-signoff-late:
+late-eco1:
 	$(call late_change,eco1,eco1-check)
+
+late-eco2:
 	$(call late_change,eco2,eco2-check eco2-scan)
-	$(MAKE) -k -j2 signoff-eco1 signoff-eco2
 
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final

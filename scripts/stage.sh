@@ -28,6 +28,14 @@ while [ $# -gt 0 ]; do
 done
 [ $# -gt 0 ] || { echo "stage $name: no command" >&2; exit 2; }
 
+# make -n runs recipe lines that name $(MAKE), as these do
+flags=${MAKEFLAGS:-}
+flags=${flags%% *}
+if [[ $flags != -* && $flags == *n* ]]; then
+    echo "stage $name: $*"
+    exit 0
+fi
+
 keys=build/stages
 times=build/signoff_times.txt
 mkdir -p "$keys"
