@@ -114,6 +114,51 @@ if {$lead > 70.0} {
 utl::info FLW 954 [format "Macros' clock lead at the fast corner %.1f ps; %d macro clock buffers to the regular threshold; lead now %.1f ps." \
   $lead $lead_swapped [macro_clock_lead]]
 
+# registers' clock earlier
+# The macros' clock buffers stand at the tree net's load nearest each macro,
+# up to 180 um from it, and the placement estimates read those long branches
+# about twice as slow as extraction does (r13's base: 160 ps against 75 ps
+# for 162 um), so the tree hook's 60 ps became 84.9 ps once routed and 81.0
+# after the swap above. Over 75 ps, every clock buffer whose subtree holds no
+# macro clock buffer takes its super-low-threshold twin, which has the same
+# footprint and brings the registers' clock earlier; on r13's base 1,566
+# buffers took the lead to 72.6 ps and setup from +40.0 to +33.8 ps, with
+# hold unchanged. The balance's delay buffers keep their cells.
+set lead [macro_clock_lead]
+set tree_swapped 0
+if {$lead > 75.0} {
+  set feeds_macro [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match macro_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set up [$driver getInst]
+      if {[dict exists $feeds_macro [$up getName]]} {
+        break
+      }
+      dict set feeds_macro [$up getName] 1
+      set input [expr {[string match ICG* [[$up getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$up findITerm $input] getNet]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [dict exists $feeds_macro $name] || [string match clock_delay_* $name]
+        || [string match macro_clock_buffer_* $name]
+        || ![regexp {^(BUF\w+)_ASAP7_75t_L$} [[$inst getMaster] getName] -> base]
+        || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+    incr tree_swapped
+  }
+}
+utl::info FLW 956 [format "Macros' clock lead %.1f ps; %d register clock buffers to the super-low threshold; lead now %.1f ps." \
+  $lead $tree_swapped [macro_clock_lead]]
+
 set worst_hold [sta::worst_slack_cmd min]
 set worst_setup [sta::worst_slack_cmd max]
 puts [format "before: worst hold %.2f ps, worst setup %.2f ps" [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}]]
@@ -157,6 +202,6 @@ while {$worst_hold < $margin} {
 puts [format "after: worst hold %.2f ps, worst setup %.2f ps, %d cells swapped" \
   [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}] [llength $swapped]]
 
-if {[llength $swapped] || $lead_swapped} {
+if {[llength $swapped] || $lead_swapped || $tree_swapped} {
   write_db $database
 }

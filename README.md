@@ -118,19 +118,25 @@ Open:
 - The signed-off base database (r11) was built from committed files, but in
   three sessions rather than by one `make signoff`: the base flow at 9c3a62c
   (r10), the repair stage at ebb2b8b, and its threshold-voltage step again
-  at 3b64d52 (that step took the macros' clock lead from 80.7 to 77.1 ps;
-  it found no hold to mend). A `make repair` from the start at 3a9320e
-  repeated r11's edit and route marker for marker and read the same setup,
-  and its threshold-voltage step took the clock-lead swap first (77.1 ps);
-  it was stopped by hand inside the hold swaps to end the session, so that
-  one-session order has no final database yet (r11's record). The clock-lead step mends in the repair stage
-  what the tree hook sets: it aims the macros' clock 60 ps ahead on
-  placement estimates (56 ps in r10), and extraction adds about 25 ps (81
-  ps on r10's base); the tree hook's target has not been changed, since
-  that needs a rebuild of the base. Likewise the five registers that the
-  tree builder left 79 to 132 um from their leaf's driver (one read 100.2
-  ps of clock slew in r10) are moved by the repair stage, not by the tree
-  hook.
+  at 3b64d52. Run r13 is the one-run build meant for release 1.1: `make
+  signoff` from an empty build folder, keyed step by step, started at
+  a01054d and resumed at ece5e52 after two changes of the tree hook
+  (runs/r13_release_build.rst). STATUS_R13
+- What r11's repair stage mended is now mended at its cause in the base
+  flow, as far as r13 shows so far: registers over 30 um from their clock
+  leaf's driver move to a nearer leaf in the tree hook (none over 60 um
+  after it, worst 49.1 um, against 110.8 um as built); wires over 100 um
+  are split after placement's resize and after the global route's setup
+  repair, since extraction lumps a long run's coupling at its far end (r11's
+  worst data slew, 333 ps on a 148 um run estimated at 232); and the repair
+  stage runs its threshold-voltage swaps first, which need no route (on
+  r10's base they took hold from -7.46 to +4.03 ps), then edits and routes
+  only when something is left. The macros' clock lead is not mended at its
+  cause: aimed at 35 ps on estimates (extraction added 25 ps in r10), the
+  edge macros found no tree net of that time near them and their clock
+  spread over 156 to 260 ps, so the hook aims at 60 ps again and the repair
+  stage's threshold-voltage step trims a lead over 70 ps (r11: 80.7 to 77.1
+  ps). A delay element in the macros' branch was not tried.
 - The repair stage's route is now a fresh route of the whole block from the
   global route's guides (`REPAIR_ROUTE = fresh`): the route from the kept
   wires stopped on DRT-1231 at untouched flops' scan pins in r05 and twice
@@ -142,18 +148,17 @@ Open:
   from the kept wires (`ECO_ROUTE = full`); their sign-off freezes the
   clock tree against the base, and whether a fresh route keeps that check
   has not been tried.
-- eco1 and eco2 have not been made again on r11's base database; their
-  columns and signed-off databases are r07's and r09's, on the older base.
-- `make signoff` from a clean checkout has not run through. Measured in r10
-  and r11, the base to its final database took 3 h 10 min 39 s and the
-  repair stage with its fresh route 1 h 56 min 31 s; with the late changes
-  (1 h 47 min to 1 h 55 min each, r07 and r09) and the sign-offs (about 1 h
-  20 min side by side), a whole run is about 10 hours, against the
-  requirement of about six hours. Each of the four detailed routes visits the whole die in
-  every pass and needs about 33 GB, so they run one after another; preloading another allocator (jemalloc) lowered
-  the resting memory between batches but not the 25 to 32 GB peak (r10's
-  record). With the held route the late changes would run side by side, but
-  that route is not clean yet (r08, r09).
+- eco1 and eco2 have not been made again since r07 and r09; their columns
+  and signed-off databases are on the older base. r13 makes them on its
+  repaired base.
+- The whole `make signoff` is longer than one session. Its three detailed
+  routes of the whole block (the base's, eco1's and eco2's) need 28 to 33
+  GB each, at 6 threads as at 12 (r13's record: pass 0 at 6 threads took 54
+  min 56 s and 28.2 GB), so they cannot run side by side in 48 GB; one
+  revision's sign-off runs beside each late change's route instead. The
+  first pass's 19,611 markers follow the cell area and sit mostly on M2 and
+  M3, between routes or at pins, so placement was left as it is. ESTIMATE_R13
+  The keyed steps carry the run over a session's end.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
