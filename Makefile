@@ -84,7 +84,7 @@ signoff:
 	$(call stamp,make signoff at $$(git rev-parse --short HEAD))
 	$(MAKE) signoff-flow
 	$(MAKE) signoff-repair
-	$(MAKE) -k -j2 signoff-base late-eco1; first=$$?; \
+	$(MAKE) -k -j2 signoff-base late-eco1 SIGNOFF_CORES=6; first=$$?; \
 	$(MAKE) -k -j2 signoff-eco1 late-eco2; second=$$?; \
 	$(MAKE) signoff-eco2 SIGNOFF_CORES=10; third=$$?; \
 	[ "$$first$$second$$third" = 000 ]
@@ -153,7 +153,8 @@ late-eco2:
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final
 # files and on everything that the checks and the sign-off read. A run counts
-# only when it ends in SIGNOFF PASS.
+# only when it ends in SIGNOFF PASS. The sign-off runs come first, since they
+# take longest, and the checks and views run whatever their verdict.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
@@ -162,7 +163,7 @@ REVISION_CHECKS = SCAN_STITCHED=1 CHECK_WORK=build/checks/$(1) FINAL_DATABASE=$(
 	FINAL_SPEF=$(REVISION_RESULTS)/6_final.spef
 SIGNOFF_CORES = 4
 SIGNOFF_LOCK = build/signoff.lock
-SIGNOFF_TEXT = --text "$(shell $(SIGNOFF) --version 2>&1) $(SIGNOFF_CORES)"
+SIGNOFF_TEXT = --text "$(shell $(SIGNOFF) --version 2>&1)"
 SIGNOFF_INPUTS = $(call stage_results,1_2_yosys,v) $(call stage_results,3_3_place_gp,odb) \
 	rtl tb model design.json models signoff constraints scripts tests $(FLOW_INPUTS)
 
@@ -170,15 +171,16 @@ SIGNOFF_INPUTS = $(call stage_results,1_2_yosys,v) $(call stage_results,3_3_plac
 # which compare with it, take turns. Arguments: the revision, its results folder, its configuration, the
 # checks' settings, the views' settings and its own inputs.
 define revision_signoff
-	$(STAGE) $(1)-checks --in "$(addprefix $(2)/6_final.,odb sdc spef def v) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
-		-- $(MAKE) --no-print-directory -j1 checks $(4)
-	$(STAGE) $(1)-views --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS)" $(SIGNOFF_TEXT) \
-		--out "build/views/$(1)/hai.gds" -- $(MAKE) --no-print-directory -j1 views $(5)
 	$(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
-		--pass "SIGNOFF PASS" -- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record
-	$(STAGE) $(1)-release --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
+		--pass "SIGNOFF PASS" -- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record; \
+	record=$$?; [ $$record = 0 ] && $(STAGE) $(1)-release --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
 		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
-		-- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release
+		-- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release; \
+	release=$$?; $(STAGE) $(1)-checks --in "$(addprefix $(2)/6_final.,odb sdc spef def v) $(SIGNOFF_INPUTS) $(6)" \
+		$(SIGNOFF_TEXT) -- $(MAKE) --no-print-directory -j1 checks $(4); \
+	checks=$$?; $(STAGE) $(1)-views --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS)" $(SIGNOFF_TEXT) \
+		--out "build/views/$(1)/hai.gds" -- $(MAKE) --no-print-directory -j1 views $(5); \
+	[ "$$record$$release$$checks$$?" = 0000 ]
 endef
 
 signoff-base:
