@@ -159,3 +159,96 @@ extraction would need a delay element in the macros' branch, which was not
 tried. The far-register move gave the same counts in all three builds: 108
 registers over 30 um before, 19 moved, 89 left over 30 um (worst 49.1 um,
 in small gated trees with no leaf half as far), none over 60 um.
+
+Steps and times
+---------------
+
+From ``build/signoff_times.txt`` (each step's elapsed time and the largest
+resident memory of any one of its processes). All at the flow's 12 threads;
+the CI run of 83a5f67 ran beside the first half of the route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - time
+     - peak memory
+     - figures
+   * - synthesis
+     - a01054d
+     - 3 min 24 s
+     - 0.8 GB
+     - netlist identical to r10's (``cmp`` of ``1_2_yosys.v``)
+   * - floorplan
+     - a01054d
+     - 3 min 34 s
+     - 1.0 GB
+     -
+   * - placement
+     - a01054d
+     - 26 min 46 s
+     - 1.7 GB
+     - 711 wires over 100 um split with 728 buffers after the resize
+   * - clock tree
+     - ece5e52
+     - 7 min 55 s
+     - 1.7 GB
+     - 19 far registers moved; macros' clock 133 to 220 ps, lead 53 ps
+       (estimate); 4,115 hold buffers (r10: 3,553)
+   * - global route
+     - ece5e52
+     - 16 min 47 s
+     - 2.6 GB
+     - 0 overflow; 792 hold buffers (r10: 1,387); the hook split 69 long
+       wires with 72 buffers and found no setup miss after; setup +4.89
+       ps, hold +4.24 ps, slew 48 ps under the limit (estimates)
+   * - detailed route
+     - ece5e52
+     - 1 h 25 min 11 s
+     - 33.1 GB
+     - markers after each pass 20,048, 2,083, 1,088, 23, 2, 2, 0 (router's
+       own time 1 h 22 min 12 s; r10: 1 h 50 min, 7 passes)
+   * - final report and GDS
+     - ece5e52
+     - 9 min 28 s
+     - 3.1 GB
+     - flow's own report (flow constraints): setup +33.99 ps, hold -8.04
+       ps, slew 29.9 ps under the limit; 68,262 instances, 10,177.9 um2 of
+       cells
+   * - **base to its final database**
+     -
+     - **2 h 33 min 5 s**
+     -
+     - r10: 3 h 10 min 39 s
+   * - repair stage: threshold-voltage step, edit
+     - 6d3b18e
+     - 5 min 7 s
+     - 2.7 GB
+     - macros' clock lead 84.9 ps, 81.0 after their buffers' swap, 72.6
+       after 1,566 register clock buffers took the super-low threshold;
+       hold -7.42 to +3.71 ps with 74 swaps; setup +33.77 ps; the edit
+       found no far register, no slew miss and no hold below zero, changed
+       no cell and listed no net
+   * - repair stage: route
+     - 6d3b18e
+     - 24 s
+     - 1.1 GB
+     - nothing routed; fill and supply connections only
+
+The repair stage at ece5e52 had found the same (lead 84.9 and 81.0 ps,
+hold -8.80 to +1.90 ps, nothing to edit or route), and was stopped in its
+final report to add the register-tree step: the lead of 81.0 ps is over
+the design's 80.
+
+The repaired base needed no second route of the whole block: every repair
+was a threshold-voltage swap, which keeps each cell's footprint and pins.
+
+Resume
+------
+
+The keyed steps were seen both ways in this run. Each restart after a
+change of the tree hook kept synthesis, floorplan and placement (``kept``)
+and built the tree again, its key having changed with cts_post.tcl; the
+restart at 6d3b18e after the change of repair_vt.tcl kept every step of the
+base flow, down to its final report, and ran the repair stage again.
