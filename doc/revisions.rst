@@ -30,19 +30,22 @@ the reference for its behaviour at the ports and registers.
      - none
      - the flow and ``make repair`` (variant ``repair``)
      - routed, repaired and signed off: SIGNOFF PASS in run r07 (built in
-       stages, now gone) and again in run r11 (rebuilt from committed files)
+       stages, now gone), in run r11 (rebuilt from committed files over
+       three sessions) and in run r13 (built by ``make signoff`` from an
+       empty build folder, repaired without a second route)
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
      - routed on the base's final database of run r07 and signed off:
-       SIGNOFF PASS in run r07, 70 cells added and 0 moved; not made again
-       on run r11's
+       SIGNOFF PASS in run r07, 70 cells added and 0 moved; in run r13 its
+       edit on r13's base added 70 cells and moved none, and its route and
+       sign-off are still to run
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
      - routed on the base's frozen final database of run r07 and signed
        off: SIGNOFF PASS in run r09, 55 cells added, 1 removed and 0 moved;
-       not made again on run r11's
+       not made yet on run r13's base
 
 Base
 ----
@@ -84,9 +87,18 @@ buffers their regular-threshold twin for the macros' clock lead (80.7 to
 3b64d52 gave SIGNOFF PASS with 28 checks passed and nothing pending: setup
 +38.0 ps at SS, hold +4.0 ps at FF, equivalence, LVS, DRC, routing, gate
 simulation (24 runs), IR drop (1.77%) and power (100 mW) all passing (Run
-r11: the repair stage on r10's base, with a fresh route). That database is
-the one the late changes start from now; they have not yet been made on
-it.
+r11: the repair stage on r10's base, with a fresh route).
+
+Run r13 built the base again with one ``make signoff`` from an empty build
+folder, whose steps are keyed by their inputs' content: the tree hook now
+moves far registers, long wires are split after placement and after global
+route, and the repair stage mends hold and the macros' clock lead by
+threshold-voltage swaps alone, so its database needed no second route.
+``signoff run signoff/hai.toml`` on it at commit 1e4edca gave SIGNOFF PASS
+with 27 checks passed and nothing pending: setup +38.3 ps at SS, hold +3.8
+ps at FF, worst data slew 290.1 ps, IR drop 1.77%, power 101.1 mW, 62,966
+cells (Run r13: one make signoff from an empty build folder, keyed by
+content). That database is the one the late changes start from now.
 
 Strict ordering (eco1)
 ----------------------

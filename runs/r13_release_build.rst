@@ -235,6 +235,28 @@ the CI run of 83a5f67 ran beside the first half of the route.
      - 24 s
      - 1.1 GB
      - nothing routed; fill and supply connections only
+   * - repair stage: final report, threshold-voltage step, final report,
+       GDS
+     - 6d3b18e
+     - 17 min 38 s
+     - 3.0 GB
+     - lead 72.6 ps, nothing to trim; hold +3.71 to +3.81 ps with 9 swaps
+   * - eco1's edit (resynthesis, reference, located nets and proof, edit)
+     - 6d3b18e
+     - 4 min 59 s
+     - 1.8 GB
+     - 70 cells added, 0 moved (r07: the same)
+   * - base's sign-off (``signoff run signoff/hai.toml -j 12 --record``)
+     - 1e4edca
+     - 27 min 5 s
+     - 10.1 GB
+     - SIGNOFF PASS, 27 passed
+   * - base's project checks (``make checks`` with the repair stage's
+       final files)
+     - 1e4edca
+     - 5 min 47 s
+     - 2.0 GB
+     - every check passes
 
 The repair stage at ece5e52 had found the same (lead 84.9 and 81.0 ps,
 hold -8.80 to +1.90 ps, nothing to edit or route), and was stopped in its
@@ -252,3 +274,78 @@ change of the tree hook kept synthesis, floorplan and placement (``kept``)
 and built the tree again, its key having changed with cts_post.tcl; the
 restart at 6d3b18e after the change of repair_vt.tcl kept every step of the
 base flow, down to its final report, and ran the repair stage again.
+eco1's route was started at 02:56 beside the base's sign-off at 4 cores and
+stopped by hand two minutes in, since it could not end within the session;
+the sign-off was started again alone at 12 cores. The sign-off run's
+``lock`` check is not applicable in this build, whose checkout has no
+locked limits beside it, so 27 checks passed where r11's run counted 28.
+
+The base's sign-off
+-------------------
+
+``signoff run signoff/hai.toml -j 12 --record`` on the repair stage's final
+database (``build/stages/base-record.log``)::
+
+    PASS  slack        36 of 36 items passed, 248 s
+    PASS  electrical   13 of 13 items passed, 241 s
+    PASS  routing      5 of 5 items passed, 1116 s
+    PASS  drc          3 of 3 items passed, 1337 s
+    PASS  clocks       10 of 10 items passed, 1610 s
+    SIGNOFF PASS hai: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r13
+     - r11
+   * - setup, ``func``, SS / TT / FF (ps)
+     - +38.3 / +220.4 / +318.6
+     - +38.0 / +231.4 / +323.4
+   * - hold, SS / TT / FF (ps)
+     - +15.2 / +8.2 / +3.8
+     - +17.4 / +9.7 / +4.0
+   * - setup, ``shift``, SS (ps)
+     - +453.1
+     - +453.2
+   * - data slew, worst at SS (ps, limit 320)
+     - 290.1 (``_49157_/A``)
+     - 316.4
+   * - clock slew, worst (ps, limit 60)
+     - 40.8
+     - 43.0
+   * - clock skew / port skew (ps)
+     - 77.2 / 33.4
+     - 34.1 (port)
+   * - IR drop (%)
+     - 1.77
+     - 1.77
+   * - power on the workload (mW)
+     - 101.1
+     - 100
+   * - cells, cell area (um2)
+     - 62,966, 10,023.5
+     - 62,270, 9,876.5
+   * - wire length (um)
+     - 683,678
+     - 680,019
+
+The project's checks on the same database: utilization 47.6% at placement,
+1.600 ratio, M7 34.0% kept, 16 chains of 872 flops (SCAN PASS), SLVT 9.7% of
+62,966, insertion 205 ps at FF and 375 ps at SS, skew 48 ps at FF and 82 ps
+at SS, macros' clock lead 73 ps, issue loop +94.1 ps (r11: +66.1), M7 80.6%
+free.
+
+The routed base after its repair stage, filler cells left out:
+``runs/r13_repair_routed.png`` (``make layout-image
+FLOW_RESULTS=build/orfs/results/asap7/hai/repair LAYOUT_STAGE=6_final
+LAYOUT_IMAGE=runs/r13_repair_routed.png``).
+
+Not done in this session
+------------------------
+
+The base's release run (``--release``) was started after the record and
+was stopped at the session's end; its views were not built. eco1's route
+and final steps, eco2, and their checks, views and sign-off runs have not
+run. ``make signoff`` at a commit with the same inputs resumes at the
+base's release run and at eco1's route, keeping every step above.

@@ -183,3 +183,28 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS; every project check passes
      - 9,877 (sign-off: 9,876.5; 62,270 cells)
+   * - r13 base
+     - a01054d (tree at ece5e52)
+     - ``make signoff`` from an empty build folder, keyed by step:
+       synthesis to the final report and GDS in 2 h 33 min (route 1 h 25
+       min, 33.1 GB, 7 passes); long wires split at 100 um; far registers
+       moved by the tree hook
+     - +33.99 (flow), +4.89 at global route
+     - 0
+     - -8.04 (flow, against the flow constraints' 10 ps input margin)
+     - 0
+     - 0 router markers after the 7th pass
+     - 10,178 (flow, 68,262 instances)
+   * - r13 repair
+     - 6d3b18e (sign-off at 1e4edca)
+     - repair stage on r13's final database without a route:
+       threshold-voltage swaps only (macros' clock buffers, 1,566 register
+       clock buffers, 83 hold swaps); the edit changed nothing; full
+       sign-off
+     - +38.3 (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 27 passed;
+       every project check passes (macros' clock lead 73 ps)
+     - 10,023 (sign-off: 10,023.5; 62,966 cells)

@@ -34,19 +34,19 @@ hai,bench_tracker_entries,40
 hai,bench_window_end_ns,5302.5
 hai,bench_window_start_ns,1552.5
 hai,bench_write_req_lines_per_kcycle,1000
-hai,cell_area_um2,9876.52
+hai,cell_area_um2,10023.5
 hai,core_area_um2,46201.3
 hai,die_area_um2,48108.1
 hai,excepted_endpoints,4
 hai,exceptions,4
-hai,hold_slack_ns,0.004011
+hai,hold_slack_ns,0.003806
 hai,max_delays_ns,0.5
 hai,period_ns,1.25
-hai,power_mw,100
-hai,setup_slack_ns,0.038044
+hai,power_mw,101.116
+hai,setup_slack_ns,0.038322
 hai,synth_cells,52464
 hai,timed_endpoints,62896
-hai,wire_length_um,680019
+hai,wire_length_um,683678
 hai_eco1,bench_bank0_rsp_lines_per_kcycle,500
 hai_eco1,bench_bank_worst_first_beat_cycles,5
 hai_eco1,bench_cycles,5296

@@ -8,13 +8,13 @@ re-merges read data in eight SRAM macros and returns it to the I/O agent, at
 one line a cycle each way (51.2 GB/s at 800 MHz). It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed block](runs/r11_repair_routed.png)
+![routed block](runs/r13_repair_routed.png)
 
-The base revision's final database (run r11) with the filler cells left out:
+The base revision's final database (run r13) with the filler cells left out:
 the four read buffer macro columns with their channels, the two register
 files at the centre, and the M7 stripes kept for the mesh (`make
 layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
-LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r11_repair_routed.png`).
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r13_repair_routed.png`).
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, the plan review's findings are in doc/design_review.rst,
@@ -22,56 +22,57 @@ and the three revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 3f64ce2. Run r10 rebuilt the base from an
-empty build folder with `make signoff` at commit 9c3a62c to its routed final
-database (runs/r10_clean_rebuild.rst); run r11 took that database through
-the repair stage at commit ebb2b8b (a fresh route of the whole block) and
-its threshold-voltage step once more at commit 3b64d52
-(runs/r11_repair_fresh_route.rst). **The base revision is signed off**:
-`signoff run signoff/hai.toml -j 10 --record` at commit 3b64d52 gave
-SIGNOFF PASS with 28 checks passed and nothing pending, and the project's
-checks pass on the same database. The late changes' columns come from the
-older base database of run r07 (built in stages, gone with the machine it
-was on): eco1's from its sign-off run in r07, eco2's from run r09
+The RTL is frozen at commit 3f64ce2. Run r13 rebuilt the base from an empty
+build folder with `make signoff`, keyed step by step: the base flow (started
+at commit a01054d, its clock tree built again at ece5e52) and its repair
+stage (6d3b18e), which needed no route (runs/r13_release_build.rst). **The
+base revision is signed off** on that database: `signoff run
+signoff/hai.toml -j 12 --record` at commit 1e4edca gave SIGNOFF PASS with 27
+checks passed and nothing pending (the `lock` check is not applicable in
+that build's checkout), and the project's checks pass on it. The base was
+signed off before on run r11's database (commit 3b64d52, 28 passed), built
+in three sessions. The late changes' columns come from the older base
+database of run r07 (built in stages, gone with the machine it was on):
+eco1's from its sign-off run in r07, eco2's from run r09
 (runs/r09_eco2_full_route.rst), `signoff run signoff/hai_eco2.toml -j 4
 --record` at commit b53dfe7 giving SIGNOFF PASS with 29 checks passed. They
-have not been made again on r11's database. Figures marked (sign-off) are
-from those runs, the others from the flow's reports or the project's
+have not been made again on r13's database yet. Figures marked (sign-off)
+are from those runs, the others from the flow's reports or the project's
 scripts on the same database. Every path through a macro rests on its
 typical-only Liberty view, so those figures are estimates.
 
-| target | specification | base (r11, 3b64d52) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
+| target | specification | base (r13, 1e4edca) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
 |---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.0 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
-| hold, both modes | not negative at any corner | +4.0 ps at FF, +9.7 at TT, +17.4 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
-| scan shift | 10 ns | setup +453.2 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
-| issue loop margin for strict ordering | 40 ps | +66.1 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.3 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
+| hold, both modes | not negative at any corner | +3.8 ps at FF, +8.2 at TT, +15.2 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
+| scan shift | 10 ns | setup +453.1 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
+| issue loop margin for strict ordering | 40 ps | +94.1 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,270 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,966 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
 | late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
 | outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | same outline (sign-off frozen check, 5 of 5) |
-| SLVT share | at most 25% of cells | 7.3% of 62,270 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.8% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 77 ps (`make check-design`; 81 ps before the repair stage's clock-lead step) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
-| clock skew at the registers | reported | 56 ps at FF, 83 ps at SS (`make check-design`); clock slew at most 43.0 ps at TT (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
-| data slew | 320 ps at SS | no pin over, worst 316.4 ps (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
-| static IR drop | 3% per rail | 1.77% VDD, 1.68% VSS (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
-| power | reported | 100 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
+| SLVT share | at most 25% of cells | 9.7% of 62,966 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 80.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`; 84.9 ps before the repair stage's threshold-voltage step) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
+| clock skew at the registers | reported | 48 ps at FF, 82 ps at SS (`make check-design`); clock slew at most 40.8 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
+| data slew | 320 ps at SS | no pin over, worst 290.1 ps (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
+| static IR drop | 3% per rail | 1.77% (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
+| power | reported | 101.1 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
 | DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (r11, `signoff run signoff/hai.toml` at commit 3b64d52) | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
+| mutants | 85% of 30, 70% of 20 in control | 100% and 100% in control (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed (r13, `signoff run signoff/hai.toml --record` at commit 1e4edca) | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
 
 The base revision's final database, `build/orfs/results/asap7/hai/repair`
-as built in r11, is declared frozen: the late changes start from it from
-now on. The databases of the eco1 and eco2 columns were started from r07's
-frozen base database instead, which the old machine took with it: eco1's
-(r07) from that database as it stood before its threshold-voltage step,
-which was added to the repair stage later in the same run, after which it
-took the same step on its own routed wires (runs/r07_revisions.rst); eco2's
-(r09) from the frozen database itself, after that step.
+as built in r13, is the one the late changes start from. The databases of
+the eco1 and eco2 columns were started from r07's frozen base database
+instead, which the old machine took with it: eco1's (r07) from that
+database as it stood before its threshold-voltage step, which was added to
+the repair stage later in the same run, after which it took the same step
+on its own routed wires (runs/r07_revisions.rst); eco2's (r09) from the
+frozen database itself, after that step.
 
 ## Status
 
@@ -87,9 +88,14 @@ input-port hold margin, registers moved off clock trunks, a 15% slew margin);
 the repair stage on the routed database (hold, slew and clock connections,
 registers far from their clock leaf moved to a nearer leaf, a fresh route of
 the whole block, then threshold-voltage swaps for hold and for the macros'
-clock lead on the new wires); **the base revision, signed off** (SIGNOFF
-PASS, run r11, commit 3b64d52) on a database rebuilt from committed files,
-with the project's own checks passing on it and its views built; the
+clock lead on the new wires); the base flow's own fixes for what that
+stage mended (far registers moved by the tree hook, long wires split at
+placement and after global route, threshold-voltage swaps before any edit,
+a route only for changed nets); `make signoff` keyed step by step, so that
+it resumes over a session's end; **the base revision, signed off**
+(SIGNOFF PASS, run r13, commit 1e4edca) on a database built by that target
+from an empty build folder without a second route, with the project's own
+checks passing on it; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
 r07: 70 cells added, 0 moved) with the project's checks passing on its final
@@ -121,7 +127,14 @@ Open:
   at 3b64d52. Run r13 is the one-run build meant for release 1.1: `make
   signoff` from an empty build folder, keyed step by step, started at
   a01054d and resumed at ece5e52 after two changes of the tree hook
-  (runs/r13_release_build.rst). STATUS_R13
+  (runs/r13_release_build.rst). At this commit's session's end r13 had
+  built the base to its final database in 2 h 33 min, repaired it without
+  a route in 23 min, and made eco1's edit (70 cells added, 0 moved); the
+  project's checks pass on the repaired base (macros' clock lead 73 ps,
+  issue loop +94.1 ps, SLVT 9.7%, SCAN PASS), and its `--record` sign-off
+  passed. The base's release run and views, eco1's route, eco2, and the
+  late changes' checks, views and sign-offs are not made yet; `make
+  signoff` resumes them. Until they are, release 1.1 is not made.
 - What r11's repair stage mended is now mended at its cause in the base
   flow, as far as r13 shows so far: registers over 30 um from their clock
   leaf's driver move to a nearer leaf in the tree hook (none over 60 um
@@ -131,12 +144,19 @@ Open:
   worst data slew, 333 ps on a 148 um run estimated at 232); and the repair
   stage runs its threshold-voltage swaps first, which need no route (on
   r10's base they took hold from -7.46 to +4.03 ps), then edits and routes
-  only when something is left. The macros' clock lead is not mended at its
-  cause: aimed at 35 ps on estimates (extraction added 25 ps in r10), the
-  edge macros found no tree net of that time near them and their clock
-  spread over 156 to 260 ps, so the hook aims at 60 ps again and the repair
-  stage's threshold-voltage step trims a lead over 70 ps (r11: 80.7 to 77.1
-  ps). A delay element in the macros' branch was not tried.
+  only when something is left; in r13 it found nothing to edit or route.
+  The macros' clock lead is not mended at its cause. Aimed at 35 ps on
+  estimates (extraction had added 25 ps in r10), the edge macros found no
+  tree net of that time near them and their clock spread over 156 to 260
+  ps, so the hook aims at 60 ps again. Its macros' clock buffers stand up
+  to 180 um from their macros, and the placement estimate reads those long
+  branches about twice as slow as extraction (160 against 75 ps for 162
+  um), so the routed lead read 84.9 ps in r13. The repair stage's
+  threshold-voltage step trims it without a route: the macros' buffers take
+  the regular threshold (81.0 ps), and then 1,566 register clock buffers
+  the super-low threshold (72.6 ps, setup +40.0 to +33.8 ps at that step's
+  view). Buffers near the macros, or a delay element in their branches,
+  were not tried.
 - The repair stage's route is now a fresh route of the whole block from the
   global route's guides (`REPAIR_ROUTE = fresh`): the route from the kept
   wires stopped on DRT-1231 at untouched flops' scan pins in r05 and twice
@@ -157,7 +177,13 @@ Open:
   min 56 s and 28.2 GB), so they cannot run side by side in 48 GB; one
   revision's sign-off runs beside each late change's route instead. The
   first pass's 19,611 markers follow the cell area and sit mostly on M2 and
-  M3, between routes or at pins, so placement was left as it is. ESTIMATE_R13
+  M3, between routes or at pins, so placement was left as it is. From
+  r13's measured steps (base 2 h 33 min, repair stage 23 min, eco1's edit
+  5 min, the repair stage's final steps 18 min), the late changes' earlier
+  routes (1 h 21 min and 1 h 24 min, r07 and r09) and eco2's sign-off
+  alone at the end (about 1 h 30 min), a whole run is about 8 hours
+  against the seven hours aimed at, an hour over, set by the three routes
+  one after another.
   The keyed steps carry the run over a session's end.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
@@ -205,17 +231,18 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-3a9320e (5 passed, 0 failed, 33 min 6 s) with an empty HOME, beside run
-r11's release sign-off and a repair-stage route, and before that on
-9c3a62c (30 min 29 s) and fa3560a (31 min). Later commits change the README,
-the documents and the run records only.
+83a5f67 (5 passed, 0 failed, 25 min 40 s) with an empty HOME, beside run
+r13's detailed route, and before that on a01054d (30 min 45 s) and 3a9320e
+(33 min 6 s). Later commits change the repair stage's threshold-voltage
+script and the order of `make signoff`'s sign-off steps, which CI does not
+run (`make -n ci` reads the changed Makefile), and the documents.
 
 `make signoff` rebuilds everything from the sources: the base flow stage by
 stage (synthesis, floorplan, placement, clock tree, global route, detailed
 route, final report and GDS), its repair stage, the two late changes on the
-repaired base one after the other, and then the project's checks, the views
-and both sign-off runs (`--record`, then `--release`) of each revision, the
-base's beside the late changes. Each step is keyed by the content of its
+repaired base one after the other, and both sign-off runs (`--record`, then
+`--release`), the project's checks and the views of each revision, the
+base's beside eco1's edit and route and eco1's beside eco2's. Each step is keyed by the content of its
 inputs (`scripts/stage.sh`): a step whose inputs equal those of its last
 success is kept, so a `make signoff` in a new checkout with the build folder
 kept resumes at the step that did not end. The steps' keys, times and peak
