@@ -251,6 +251,13 @@ the CI run of 83a5f67 ran beside the first half of the route.
      - 27 min 5 s
      - 10.1 GB
      - SIGNOFF PASS, 27 passed
+   * - base's release run (``signoff run signoff/hai.toml -j 12 --release
+       --out build/signoff/base_release``)
+     - 1e4edca
+     - 24 min 5 s
+     - 10.1 GB
+     - SIGNOFF PASS, 28 passed (the 27 and its 50 figures against
+       runs/signoff.csv)
    * - base's project checks (``make checks`` with the repair stage's
        final files)
      - 1e4edca
@@ -344,8 +351,9 @@ LAYOUT_IMAGE=runs/r13_repair_routed.png``).
 Not done in this session
 ------------------------
 
-The base's release run (``--release``) was started after the record and
-was stopped at the session's end; its views were not built. eco1's route
+The base's views were started after its release run and stopped at the
+session's end. eco1's route
 and final steps, eco2, and their checks, views and sign-off runs have not
 run. ``make signoff`` at a commit with the same inputs resumes at the
-base's release run and at eco1's route, keeping every step above.
+base's views and at eco1's route, keeping every step above (after the
+release run, the base's checks were already ``kept``).

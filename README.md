@@ -131,8 +131,9 @@ Open:
   built the base to its final database in 2 h 33 min, repaired it without
   a route in 23 min, and made eco1's edit (70 cells added, 0 moved); the
   project's checks pass on the repaired base (macros' clock lead 73 ps,
-  issue loop +94.1 ps, SLVT 9.7%, SCAN PASS), and its `--record` sign-off
-  passed. The base's release run and views, eco1's route, eco2, and the
+  issue loop +94.1 ps, SLVT 9.7%, SCAN PASS), its `--record` sign-off
+  passed and so did its `--release` run (28 passed, with its 50 figures
+  against runs/signoff.csv). The base's views, eco1's route, eco2, and the
   late changes' checks, views and sign-offs are not made yet; `make
   signoff` resumes them. Until they are, release 1.1 is not made.
 - What r11's repair stage mended is now mended at its cause in the base
