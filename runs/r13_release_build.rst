@@ -351,9 +351,9 @@ LAYOUT_IMAGE=runs/r13_repair_routed.png``).
 Not done in this session
 ------------------------
 
-The base's views were started after its release run and stopped at the
-session's end. eco1's route
+The base's views were built after its release run (``make views``, 3 min
+59 s). eco1's route
 and final steps, eco2, and their checks, views and sign-off runs have not
 run. ``make signoff`` at a commit with the same inputs resumes at the
-base's views and at eco1's route, keeping every step above (after the
-release run, the base's checks were already ``kept``).
+eco1's route, keeping every step above (after the release run, the base's
+checks were already ``kept``).

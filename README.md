@@ -95,7 +95,7 @@ a route only for changed nets); `make signoff` keyed step by step, so that
 it resumes over a session's end; **the base revision, signed off**
 (SIGNOFF PASS, run r13, commit 1e4edca) on a database built by that target
 from an empty build folder without a second route, with the project's own
-checks passing on it; the
+checks passing on it, its release run passing and its views built; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
 r07: 70 cells added, 0 moved) with the project's checks passing on its final
@@ -133,8 +133,9 @@ Open:
   project's checks pass on the repaired base (macros' clock lead 73 ps,
   issue loop +94.1 ps, SLVT 9.7%, SCAN PASS), its `--record` sign-off
   passed and so did its `--release` run (28 passed, with its 50 figures
-  against runs/signoff.csv). The base's views, eco1's route, eco2, and the
-  late changes' checks, views and sign-offs are not made yet; `make
+  against runs/signoff.csv), and `make views` built its views. eco1's
+  route, eco2, and the late changes' checks, views and sign-offs are not
+  made yet; `make
   signoff` resumes them. Until they are, release 1.1 is not made.
 - What r11's repair stage mended is now mended at its cause in the base
   flow, as far as r13 shows so far: registers over 30 um from their clock
