@@ -118,15 +118,18 @@ signoff-repair:
 	$(STAGE) repair-route --in "$(REPAIR_RESULTS)/6_0_repair_placed.odb $(REPAIR_RESULTS)/6_0_repair_nets.txt \
 		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(REPAIR_TEXT) \
 		--out "$(REPAIR_RESULTS)/6_1_fill.odb" -- $(MAKE) --no-print-directory repair-route
+	$(call routed_back,$(REPAIR_RESULTS))
 	$(STAGE) repair-finish --in "$(REPAIR_RESULTS)/6_1_fill.odb $(FLOW_INPUTS) \
 		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(REPAIR_TEXT) \
 		--out "$(addprefix $(REPAIR_RESULTS)/6_final.,odb sdc spef def v gds)" -- $(MAKE) --no-print-directory repair-finish
 
 # late changes
 # Each is keyed on the repaired base's final files, the change's own sources
-# and the flow's scripts that it runs.
+# and the flow's scripts that it runs. Of the documents, the late changes read
+# the two that their patches edit (the specification and the interface).
 ECO_INPUTS = $(addprefix $(REPAIR_RESULTS)/6_final.,odb sdc spef def v) $(call stage_results,1_2_yosys,v) \
-	$(call stage_results,1_synth,odb) $(BASE_REPORTS)/scan_chains.rpt eco rtl tb model doc design.json $(FLOW_INPUTS)
+	$(call stage_results,1_synth,odb) $(BASE_REPORTS)/scan_chains.rpt eco rtl tb model doc/spec.rst doc/interface.rst \
+	design.json $(FLOW_INPUTS)
 ECO_TEXT = $(FLOW_TEXT) --text "$(ECO_ROUTE) $(ECO_CORES)"
 BASE_REPORTS = $(FLOW_WORK)/reports/asap7/hai/base
 late_results = $(addprefix $(FLOW_WORK)/results/asap7/hai/$(1)/,$(2))
@@ -138,6 +141,7 @@ define late_change
 	$(STAGE) $(1)-route --in "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt) \
 		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
+	$(call routed_back,$(FLOW_WORK)/results/asap7/hai/$(1))
 	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) \
 		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds)" \

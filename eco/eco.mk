@@ -124,7 +124,7 @@ eco1-route:
 	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1,$(FLOW_WORK)/logs/asap7/hai/eco1,eco1_route)
 
 eco1-finish:
-	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco1)
+	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco1,$(FLOW_WORK)/results/asap7/hai/eco1)
 
 ECO1_CHECK = --netlist build/eco1/check/eco1.v --gold build/eco1/check/gold.blif \
 	--next 'u_tracker.g_entry*valid_q' --next u_tracker.free_any_q --next 'u_issue.*'
@@ -188,7 +188,7 @@ eco2-route:
 	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
 
 eco2-finish:
-	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2)
+	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2)
 
 ECO2_CHECK = --netlist build/eco2/check/eco2.v --gold build/eco2/check/gold.blif \
 	--next 'u_cfg.poisoned_*' --next 'u_cfg.cfg_rsp_data[[]3]' --next 'u_cfg.cfg_rsp_data[[]2[0-3]]' \

@@ -78,16 +78,26 @@ repair: repair-edit
 
 # The final report extracts the routed wires; hold misses on them are mended
 # by threshold-voltage swaps, which need no routing, and the report and the
-# stream are then made again. Argument: the flow's call with the variant's
-# settings.
+# stream are then made again. The swaps are written into the routed database
+# that the flow's final report reads (6_1_fill.odb), which is also the finish
+# step's keyed input in make signoff: the route's copy is set aside first and
+# put back at the end, whether the step passed or failed, so that a restart
+# finds its input as the route left it. Arguments: the flow's call with the
+# variant's settings, and the variant's results folder.
 define report_with_vt
 	$(1) do-6_report
-	$(1) run RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) RUN_LOG_NAME_STEM=repair_vt REPAIR_HOLD_MARGIN=4
-	$(1) do-6_report do-gds
+	cp $(2)/6_1_fill.odb $(2)/6_1_routed.odb; \
+	$(1) run RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) RUN_LOG_NAME_STEM=repair_vt REPAIR_HOLD_MARGIN=4 && \
+	$(1) do-6_report do-gds; status=$$?; \
+	mv $(2)/6_1_routed.odb $(2)/6_1_fill.odb; exit $$status
 endef
 
+# After a stop inside that step, the route's copy is put back before the
+# step's key is computed. Argument: the variant's results folder.
+routed_back = if [ -f $(1)/6_1_routed.odb ]; then mv $(1)/6_1_routed.odb $(1)/6_1_fill.odb; fi
+
 repair-finish:
-	$(call report_with_vt,$(ORFS) $(REPAIR_ARGS))
+	$(call report_with_vt,$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS))
 
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
 # to the list whose nets the next attempt strips. Arguments: the flow's call
