@@ -84,8 +84,8 @@ signoff:
 	$(call stamp,make signoff at $$(git rev-parse --short HEAD))
 	$(MAKE) signoff-flow
 	$(MAKE) signoff-repair
-	$(MAKE) -k -j2 signoff-base late-eco1 SIGNOFF_CORES=6; first=$$?; \
-	$(MAKE) -k -j2 signoff-eco1 late-eco2; second=$$?; \
+	$(MAKE) -k -j2 signoff-base late-eco1 SIGNOFF_CORES=10; first=$$?; \
+	$(MAKE) -k -j2 signoff-eco1 late-eco2 SIGNOFF_CORES=10; second=$$?; \
 	$(MAKE) signoff-eco2 SIGNOFF_CORES=10; third=$$?; \
 	[ "$$first$$second$$third" = 000 ]
 
@@ -166,13 +166,18 @@ REVISION_CHECKS = SCAN_STITCHED=1 CHECK_WORK=build/checks/$(1) FINAL_DATABASE=$(
 	FINAL_SDC=$(REVISION_RESULTS)/6_final.sdc FINAL_DEF=$(REVISION_RESULTS)/6_final.def \
 	FINAL_SPEF=$(REVISION_RESULTS)/6_final.spef
 SIGNOFF_CORES = 4
-SIGNOFF_LOCK = build/signoff.lock
+# A route of the whole block takes 28 to 33 GB and a sign-off run at six
+# jobs about 17 GB; side by side they went over the machine's 48 GB (r13:
+# eco1's route was killed for memory beside the base's sign-off), so the
+# sign-off runs take the routes' lock, and only the lighter steps (edits,
+# final reports, checks, views) run beside a route or a sign-off.
+SIGNOFF_LOCK = $(ROUTE_LOCK)
 SIGNOFF_TEXT = --text "$(shell $(SIGNOFF) --version 2>&1)"
 SIGNOFF_INPUTS = $(call stage_results,1_2_yosys,v) $(call stage_results,3_3_place_gp,odb) \
 	rtl tb model design.json models signoff constraints scripts tests $(FLOW_INPUTS)
 
 # Runs that record write the same runs table, so they and the release runs,
-# which compare with it, take turns. Arguments: the revision, its results folder, its configuration, the
+# which compare with it, take turns (under the routes' lock). Arguments: the revision, its results folder, its configuration, the
 # checks' settings, the views' settings and its own inputs.
 define revision_signoff
 	$(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
