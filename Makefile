@@ -176,20 +176,24 @@ SIGNOFF_TEXT = --text "$(shell $(SIGNOFF) --version 2>&1)"
 SIGNOFF_INPUTS = $(call stage_results,1_2_yosys,v) $(call stage_results,3_3_place_gp,odb) \
 	rtl tb model design.json models signoff constraints scripts tests $(FLOW_INPUTS)
 
-# Runs that record write the same runs table, so they and the release runs,
-# which compare with it, take turns (under the routes' lock). Arguments: the revision, its results folder, its configuration, the
-# checks' settings, the views' settings and its own inputs.
+# The project's checks and the views come first: they are light, and run
+# while a route holds the lock. Runs that record write the same runs table,
+# so they and the release runs, which compare with it, take turns, under the
+# routes' lock; the lock is taken outside the step, so that its time and
+# memory are the run's own. Arguments: the revision, its results folder, its
+# configuration, the checks' settings, the views' settings and its own
+# inputs.
 define revision_signoff
-	$(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) \
-		--pass "SIGNOFF PASS" -- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record; \
-	record=$$?; [ $$record = 0 ] && $(STAGE) $(1)-release --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
-		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
-		-- flock $(SIGNOFF_LOCK) $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release; \
-	release=$$?; $(STAGE) $(1)-checks --in "$(addprefix $(2)/6_final.,odb sdc spef def v) $(SIGNOFF_INPUTS) $(6)" \
+	$(STAGE) $(1)-checks --in "$(addprefix $(2)/6_final.,odb sdc spef def v) $(SIGNOFF_INPUTS) $(6)" \
 		$(SIGNOFF_TEXT) -- $(MAKE) --no-print-directory -j1 checks $(4); \
 	checks=$$?; $(STAGE) $(1)-views --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS)" $(SIGNOFF_TEXT) \
 		--out "build/views/$(1)/hai.gds" -- $(MAKE) --no-print-directory -j1 views $(5); \
-	[ "$$record$$release$$checks$$?" = 0000 ]
+	views=$$?; flock $(SIGNOFF_LOCK) $(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
+		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" -- $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record; \
+	record=$$?; [ $$record = 0 ] && flock $(SIGNOFF_LOCK) $(STAGE) $(1)-release \
+		--in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
+		-- $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release; \
+	[ "$$checks$$views$$record$$?" = 0000 ]
 endef
 
 signoff-base:
