@@ -348,6 +348,53 @@ The routed base after its repair stage, filler cells left out:
 FLOW_RESULTS=build/orfs/results/asap7/hai/repair LAYOUT_STAGE=6_final
 LAYOUT_IMAGE=runs/r13_repair_routed.png``).
 
+Resumed in the project checkout
+-------------------------------
+
+The next session ran ``make signoff`` in a new checkout of the project at
+d6bd335, with the build folder kept (events from
+``build/signoff_times.txt``).
+
+- 04:20, d6bd335: every step of the base flow, the repair stage's edit and
+  its route were ``kept``; the repair stage's finish step started again
+  under a new key (b666fd35e31d7199 against 83b36610ffe693f1). Cause: that
+  step's threshold-voltage swaps (9 cells) were written into the routed
+  database that the flow's final report reads, ``6_1_fill.odb``, which is
+  also the step's keyed input, so its key changed once it had run. It was
+  stopped by hand a minute in. It had already written the final database
+  again, byte for byte the same (sha256 20aab2b2...), and the SPEF, the
+  same but for its ``*DATE`` line: putting back the first run's date
+  (02:44:21) gives the first SPEF's hash again.
+- 6d96583: the finish step (``report_with_vt`` in flow/flow.mk, for the
+  repair stage and both late changes) sets the route's copy aside and puts
+  it back at its end, also after a failure; after a stop inside the step,
+  ``make signoff`` puts it back before computing the key. The late changes
+  are keyed on the two documents their patches edit instead of the whole
+  doc folder. The repair route's key was removed by hand so that the route
+  wrote its output again: the finish step then had its first key again
+  (83b36610ffe693f1), so the route's output was the same as at 6d3b18e,
+  and it gave the same final database (9 swaps, hold +3.81 ps, setup +38.70
+  ps at that step's view; 18 min 8 s, 3.0 GB). eco1's edit ran again (the
+  SPEF's date and the doc folder had changed) and handed its route the same
+  key as at 6d3b18e (4ba7f8663ccec7f4), that is the same edited database.
+  The new GDS differs from the first in the times of writing in its header,
+  so the base's sign-off runs, checks and views ran again at this commit.
+- 04:46 to 05:24, 6d96583: ``signoff run signoff/hai.toml -j 6 --record``
+  on the base: SIGNOFF PASS, 28 passed (the ``lock`` check applies in this
+  checkout), 38 min 4 s, every figure as in the 1e4edca record
+  (runs/signoff.csv unchanged). eco1's route, started beside it at 04:51,
+  was killed by the kernel for memory at 05:04 (29.8 GB resident; the
+  rest of the machine's 47 GB was taken by the sign-off at six jobs).
+- 6cd0929 and 34ff69f: sign-off runs take the routes' lock, so that a
+  route and a sign-off run never run side by side, and at 10 jobs; each
+  revision's checks and views come before its sign-off runs, so that they
+  run beside a route; the lock is taken outside the keyed step, so that a
+  step's time is its own. The restarts at 05:25 and 05:27 kept every step
+  down to the base's record, the repair stage's finish step included.
+- 05:27, 34ff69f: eco1's route started; the base's checks (4 min 47 s, 2.0
+  GB, every check passes as before) and views (3 min 9 s, 1.4 GB) ran
+  beside it.
+
 Not done in this session
 ------------------------
 
