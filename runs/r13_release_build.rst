@@ -395,12 +395,98 @@ d6bd335, with the build folder kept (events from
   GB, every check passes as before) and views (3 min 9 s, 1.4 GB) ran
   beside it.
 
-Not done in this session
-------------------------
+- 05:27 to 06:34: eco1's route of the whole block from the kept wires,
+  alone with the lock: 67 min 13 s, 32.4 GB, markers after each pass
+  1,204, 583, 566, 43, 0 (r07: 1 h 24 min).
+- 06:34 to 07:02: the base's release run (``signoff run signoff/hai.toml
+  -j 10 --release --out build/signoff/base_release``) beside eco1's finish
+  step: SIGNOFF PASS, 28 min 6 s, 10.1 GB. eco1's finish step (final
+  report, threshold-voltage step, final report again, GDS, then ``make
+  eco1-check``): 21 min 25 s, 3.0 GB; 1 swap (hold +3.85 ps, setup +40.05
+  ps at that step's view); the registers that the hazard reaches proved
+  against the patched RTL.
+- 07:03 to 07:13: eco2's edit (4 min 26 s, 1.8 GB) beside eco1's checks
+  (5 min 18 s, every check passes) and views (5 min 15 s).
+- 07:07 to 08:00: eco2's route, first attempt: markers 845 and 488 after
+  passes 0 and 1, then the router stopped on DRT-1231 in its third pass
+  (``u_issue.line_q[0]$_SDFFE_PP0P_/SE``, a flop that the edit did not
+  touch, as in r10's repair routes). The route's rule started a second
+  attempt with that instance's nets stripped.
+- 08:00 to 08:30: eco1's sign-off (``signoff run signoff/hai_eco1.toml -j
+  10 --record``, HEAD at 9827628) took the lock between the two attempts:
+  **SIGNOFF PASS, 29 passed**, 29 min 39 s, 11.6 GB.
+- 08:30: eco2's second route attempt started (markers 856, 494, 484 after
+  its first three passes); eco1's release run waits for the lock.
 
-The base's views were built after its release run (``make views``, 3 min
-59 s). eco1's route
-and final steps, eco2, and their checks, views and sign-off runs have not
-run. ``make signoff`` at a commit with the same inputs resumes at the
-eco1's route, keeping every step above (after the release run, the base's
-checks were already ``kept``).
+eco1's sign-off, against the base in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - eco1
+     - base
+   * - setup, ``func``, SS / TT / FF (ps)
+     - +37.9 / +220.4 / +320.5
+     - +38.3 / +220.4 / +318.6
+   * - hold, SS / TT / FF (ps)
+     - +15.0 / +8.0 / +3.9
+     - +15.2 / +8.2 / +3.8
+   * - setup, ``shift``, SS (ps)
+     - +453.1
+     - +453.1
+   * - data slew, worst at SS (ps, limit 320)
+     - 290.1 (``_49157_/A``)
+     - 290.1 (``_49157_/A``)
+   * - clock slew, worst (ps, limit 60)
+     - 41.0
+     - 40.8
+   * - clock skew / port skew (ps)
+     - 77.4 / 33.6
+     - 77.2 / 33.4
+   * - IR drop (%)
+     - 1.77
+     - 1.77
+   * - power on the workload (mW)
+     - 101.1
+     - 101.1
+   * - cells, cell area (um2)
+     - 63,036, 10,029
+     - 62,966, 10,023.5
+   * - late change: added / removed / moved / resized
+     - 70 / 0 / 0 / 1 (limits 150 added, 400 moved)
+     - not a late change
+
+The project's checks on eco1's final database: SLVT 9.8% of 63,036, skew
+48 ps at FF and 82 ps at SS, macros' clock lead 73 ps, issue loop +94.7
+ps, M7 80.4% free; every check passes.
+
+eco1's routed database, filler cells left out: ``runs/r13_eco1_routed.png``
+(``make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/eco1
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r13_eco1_routed.png``).
+
+Where the run stands
+--------------------
+
+- 09:55: eco2's second attempt ended clean: markers 856, 494, 484, 5, 2,
+  2, 0 after its seven passes, with the 5 nets of the stopped flop
+  stripped; 167 min 43 s for the step, both attempts and the 30 minutes'
+  wait for the lock between them included, 32.5 GB. eco2's edit: 55 cells
+  new, 1 removed, 0 moved.
+- 09:55: eco1's release run and eco2's finish step (with ``make
+  eco2-check`` and ``make eco2-scan``) started side by side. The run was
+  stopped at the session's end, before they finished; neither has a result
+  here.
+
+Not done: eco1's release run, eco2's finish step, checks, views and both
+sign-off runs. ``make signoff`` at a commit with the same inputs resumes
+there and keeps every step above (from 6d96583, the finish steps no longer
+write into their keyed input). From here about 1 h 30 min remain: eco1's
+release run and eco2's finish (about 30 min side by side), eco2's checks
+and views (about 10 min), its record and release runs (about 30 min
+each).
+
+Time measured so far from an empty build folder: base flow 2 h 33 min,
+repair stage 23 min, base's sign-off runs 38 and 28 min (record at six
+jobs), eco1's edit, route and finish 1 h 33 min, its record run 30 min,
+eco2's edit and route 2 h 52 min (one DRT-1231 stop, about 53 min lost).

@@ -208,3 +208,16 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 27 passed;
        every project check passes (macros' clock lead 73 ps)
      - 10,023 (sign-off: 10,023.5; 62,966 cells)
+   * - r13 eco1
+     - 34ff69f (edit at 6d96583; sign-off at 9827628 and later)
+     - eco1 on r13's repaired base by ``make signoff``: edit (70 added, 0
+       moved), route of the whole block from the kept wires (1 h 7 min,
+       32.4 GB, 5 passes), threshold-voltage step (1 swap), ``make
+       eco1-check`` proved; full sign-off
+     - +37.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed;
+       every project check passes (issue loop +94.7 ps)
+     - 10,029 (sign-off; 63,036 cells)

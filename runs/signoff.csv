@@ -82,19 +82,19 @@ hai_eco1,bench_tracker_entries,40
 hai_eco1,bench_window_end_ns,5302.5
 hai_eco1,bench_window_start_ns,1552.5
 hai_eco1,bench_write_req_lines_per_kcycle,1000
-hai_eco1,cell_area_um2,9828.93
+hai_eco1,cell_area_um2,10029.1
 hai_eco1,core_area_um2,46201.3
 hai_eco1,die_area_um2,48108.1
 hai_eco1,excepted_endpoints,4
 hai_eco1,exceptions,4
-hai_eco1,hold_slack_ns,0.004021
+hai_eco1,hold_slack_ns,0.003852
 hai_eco1,max_delays_ns,0.5
 hai_eco1,period_ns,1.25
-hai_eco1,power_mw,99.5823
-hai_eco1,setup_slack_ns,0.032215
+hai_eco1,power_mw,101.117
+hai_eco1,setup_slack_ns,0.037861
 hai_eco1,synth_cells,52534
 hai_eco1,timed_endpoints,62896
-hai_eco1,wire_length_um,664587
+hai_eco1,wire_length_um,684635
 hai_eco2,bench_bank0_rsp_lines_per_kcycle,500
 hai_eco2,bench_bank_worst_first_beat_cycles,5
 hai_eco2,bench_cycles,5296

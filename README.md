@@ -25,54 +25,56 @@ and the three revisions are described in doc/revisions.rst.
 The RTL is frozen at commit 3f64ce2. Run r13 rebuilt the base from an empty
 build folder with `make signoff`, keyed step by step: the base flow (started
 at commit a01054d, its clock tree built again at ece5e52) and its repair
-stage (6d3b18e), which needed no route (runs/r13_release_build.rst). **The
-base revision is signed off** on that database: `signoff run
-signoff/hai.toml -j 12 --record` at commit 1e4edca gave SIGNOFF PASS with 27
-checks passed and nothing pending (the `lock` check is not applicable in
-that build's checkout), and the project's checks pass on it. The base was
-signed off before on run r11's database (commit 3b64d52, 28 passed), built
-in three sessions. The late changes' columns come from the older base
-database of run r07 (built in stages, gone with the machine it was on):
-eco1's from its sign-off run in r07, eco2's from run r09
-(runs/r09_eco2_full_route.rst), `signoff run signoff/hai_eco2.toml -j 4
---record` at commit b53dfe7 giving SIGNOFF PASS with 29 checks passed. They
-have not been made again on r13's database yet. Figures marked (sign-off)
+stage (6d3b18e, its final step again at 6d96583), which needed no route,
+then eco1 on that base (runs/r13_release_build.rst). **The base revision is
+signed off** on that database: `signoff run signoff/hai.toml -j 12
+--record` at commit 1e4edca gave SIGNOFF PASS with 27 checks passed and
+nothing pending (the `lock` check is not applicable in that build's
+checkout), and again at 6d96583 in the project checkout with 28 passed and
+the same figures; its `--release` run passed at 1e4edca and again at
+9827628, and the project's checks pass on it. **eco1 made by the same run
+is signed off**: `signoff run signoff/hai_eco1.toml -j 10 --record` at
+9827628 gave SIGNOFF PASS with 29 checks passed (70 cells added, 0 moved);
+its `--release` run had not ended when this commit was made. eco2's
+column still comes from run r09 on the older base database of run r07
+(built in stages, gone with the machine it was on;
+runs/r09_eco2_full_route.rst), `signoff run signoff/hai_eco2.toml -j 4
+--record` at commit b53dfe7 giving SIGNOFF PASS with 29 checks passed. r13
+has routed eco2 on its base (0 markers), but its final step and sign-off
+runs have not run yet. Figures marked (sign-off)
 are from those runs, the others from the flow's reports or the project's
 scripts on the same database. Every path through a macro rests on its
 typical-only Liberty view, so those figures are estimates.
 
-| target | specification | base (r13, 1e4edca) | eco1 (r07, fa2fb3e) | eco2 (r09, b53dfe7) |
+| target | specification | base (r13, 1e4edca) | eco1 (r13, 9827628) | eco2 (r09, b53dfe7) |
 |---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.3 ps (sign-off) | +32.2 ps (sign-off) | setup +49.6 ps (sign-off) |
-| hold, both modes | not negative at any corner | +3.8 ps at FF, +8.2 at TT, +15.2 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
-| scan shift | 10 ns | setup +453.1 ps (sign-off); hold as `func` | setup +453.7 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
-| issue loop margin for strict ordering | 40 ps | +94.1 ps (`make check-design`) | +71.9 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.3 ps (sign-off) | +37.9 ps (sign-off) | setup +49.6 ps (sign-off) |
+| hold, both modes | not negative at any corner | +3.8 ps at FF, +8.2 at TT, +15.2 at SS (sign-off) | +3.9 ps at FF, +8.0 at TT, +15.0 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
+| scan shift | 10 ns | setup +453.1 ps (sign-off); hold as `func` | setup +453.1 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
+| issue loop margin for strict ordering | 40 ps | +94.1 ps (`make check-design`) | +94.7 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,966 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 61,606 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
-| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 6 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,966 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 63,036 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
+| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 1 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
 | outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | same outline (sign-off frozen check, 5 of 5) |
-| SLVT share | at most 25% of cells | 9.7% of 62,966 (`make check-design`) | 7.4% of 61,606 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 80.6% free of any M7 shape after routing | 81.3% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`; 84.9 ps before the repair stage's threshold-voltage step) | 78 ps (`make check-design`) | 78 ps (`make check-design`) |
-| clock skew at the registers | reported | 48 ps at FF, 82 ps at SS (`make check-design`); clock slew at most 40.8 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
-| data slew | 320 ps at SS | no pin over, worst 290.1 ps (sign-off) | no pin over (sign-off) | no pin over (sign-off) |
+| SLVT share | at most 25% of cells | 9.7% of 62,966 (`make check-design`) | 9.8% of 63,036 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 80.6% free of any M7 shape after routing | 80.4% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`; 84.9 ps before the repair stage's threshold-voltage step) | 73 ps (`make check-design`) | 78 ps (`make check-design`) |
+| clock skew at the registers | reported | 48 ps at FF, 82 ps at SS (`make check-design`); clock slew at most 40.8 ps (sign-off) | 48 ps at FF, 82 ps at SS; clock slew at most 41.0 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
+| data slew | 320 ps at SS | no pin over, worst 290.1 ps (sign-off) | no pin over, worst 290.1 ps (sign-off) | no pin over (sign-off) |
 | static IR drop | 3% per rail | 1.77% (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
-| power | reported | 101.1 mW on the workload (sign-off) | 99.6 mW (sign-off) | 99.6 mW (sign-off) |
+| power | reported | 101.1 mW on the workload (sign-off) | 101.1 mW (sign-off) | 99.6 mW (sign-off) |
 | DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 100% and 100% in control (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed (r13, `signoff run signoff/hai.toml --record` at commit 1e4edca) | SIGNOFF PASS, 29 passed (r07, `signoff run signoff/hai_eco1.toml` at commit fa2fb3e) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed (r13, `signoff run signoff/hai.toml --record` at commit 1e4edca) | SIGNOFF PASS, 29 passed (r13, `signoff run signoff/hai_eco1.toml --record` at commit 9827628) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
 
 The base revision's final database, `build/orfs/results/asap7/hai/repair`
-as built in r13, is the one the late changes start from. The databases of
-the eco1 and eco2 columns were started from r07's frozen base database
-instead, which the old machine took with it: eco1's (r07) from that
-database as it stood before its threshold-voltage step, which was added to
-the repair stage later in the same run, after which it took the same step
-on its own routed wires (runs/r07_revisions.rst); eco2's (r09) from the
-frozen database itself, after that step.
+as built in r13, is the one the late changes start from; eco1's column
+comes from r13's eco1 on it. The database of the eco2 column was started
+from r07's frozen base database instead, which the old machine took with
+it (runs/r09_eco2_full_route.rst).
 
 ## Status
 
@@ -98,8 +100,9 @@ from an empty build folder without a second route, with the project's own
 checks passing on it, its release run passing and its views built; the
 late changes' RTL patches, benches, coverage and mutants (eco1 strict
 ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
-r07: 70 cells added, 0 moved) with the project's checks passing on its final
-database and its views built; **eco2, signed off** (SIGNOFF PASS, run r09:
+r13 on the base above, commit 9827628: 70 cells added, 0 moved; before that
+run r07) with `make eco1-check` proved, the project's checks passing on its
+final database and its views built; **eco2, signed off** (SIGNOFF PASS, run r09:
 55 cells added, 1 removed, 0 moved, routed on the whole block from the
 frozen database) with `make eco2-check` proved, SCAN PASS at the new chain
 length, the project's checks passing and its views built.
@@ -118,25 +121,21 @@ Open:
   check of the spliced result that feeds the next round; until then the flow
   routes the whole block by default. Its own checks' bad inputs fail as
   they should (`make case-held-markers case-held-splice`).
-- eco1's signed-off database (r07) was started from the base's final database
-  before its threshold-voltage step existed; r08's rebuild from the frozen
-  database itself used the held route and failed on the routing rules.
-- The signed-off base database (r11) was built from committed files, but in
-  three sessions rather than by one `make signoff`: the base flow at 9c3a62c
-  (r10), the repair stage at ebb2b8b, and its threshold-voltage step again
-  at 3b64d52. Run r13 is the one-run build meant for release 1.1: `make
-  signoff` from an empty build folder, keyed step by step, started at
-  a01054d and resumed at ece5e52 after two changes of the tree hook
-  (runs/r13_release_build.rst). At this commit's session's end r13 had
-  built the base to its final database in 2 h 33 min, repaired it without
-  a route in 23 min, and made eco1's edit (70 cells added, 0 moved); the
-  project's checks pass on the repaired base (macros' clock lead 73 ps,
-  issue loop +94.1 ps, SLVT 9.7%, SCAN PASS), its `--record` sign-off
-  passed and so did its `--release` run (28 passed, with its 50 figures
-  against runs/signoff.csv), and `make views` built its views. eco1's
-  route, eco2, and the late changes' checks, views and sign-offs are not
-  made yet; `make
-  signoff` resumes them. Until they are, release 1.1 is not made.
+- Release 1.1 is not made. Run r13 is the one-run build meant for it:
+  `make signoff` from an empty build folder, keyed step by step, started at
+  a01054d and resumed over session ends (runs/r13_release_build.rst). At
+  this commit it had made and signed off the base (record and release
+  runs, checks, views) and eco1 (record run, checks, views; its release run
+  was running), and routed eco2 on the same base (0 markers after one
+  DRT-1231 stop). eco1's release run, eco2's final step, its checks, views
+  and both sign-off runs remain (about 1 h 30 min); `make signoff` resumes
+  them. Restarts in the project checkout found one fault of the keyed
+  steps, fixed at 6d96583: a finish step wrote its threshold-voltage swaps
+  into its own keyed input, so a restart redid it; and one of memory,
+  fixed at 6cd0929: a route beside a sign-off run at six jobs went over
+  the machine's 48 GB, so the two now share a lock.
+- Release 1.0's signed-off databases (r07, r09) were built in stages and
+  are gone; eco2's column is still r09's.
 - What r11's repair stage mended is now mended at its cause in the base
   flow, as far as r13 shows so far: registers over 30 um from their clock
   leaf's driver move to a nearer leaf in the tree hook (none over 60 um
@@ -170,9 +169,6 @@ Open:
   from the kept wires (`ECO_ROUTE = full`); their sign-off freezes the
   clock tree against the base, and whether a fresh route keeps that check
   has not been tried.
-- eco1 and eco2 have not been made again since r07 and r09; their columns
-  and signed-off databases are on the older base. r13 makes them on its
-  repaired base.
 - The whole `make signoff` is longer than one session. Its three detailed
   routes of the whole block (the base's, eco1's and eco2's) need 28 to 33
   GB each, at 6 threads as at 12 (r13's record: pass 0 at 6 threads took 54
@@ -232,19 +228,22 @@ It runs `signoff run signoff/hai.toml --only lock,design,bench,coverage,mutants`
 the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan and scan check. `bash .ci/run` passed on a clean clone of commit
-83a5f67 (5 passed, 0 failed, 25 min 40 s) with an empty HOME, beside run
-r13's detailed route, and before that on a01054d (30 min 45 s) and 3a9320e
-(33 min 6 s). Later commits change the repair stage's threshold-voltage
-script and the order of `make signoff`'s sign-off steps, which CI does not
-run (`make -n ci` reads the changed Makefile), and the documents.
+floorplan and scan check. `env -i PATH=$PATH bash .ci/run` passed on a
+clean clone of commit 6d96583 (5 passed, 0 failed, 21 min 30 s) with an
+empty HOME, beside run r13's repair stage, and before that on 83a5f67 (25
+min 40 s) and a01054d (30 min 45 s). Later commits change the order and
+locking of `make signoff`'s sign-off steps, which CI does not run, and the
+run records.
 
 `make signoff` rebuilds everything from the sources: the base flow stage by
 stage (synthesis, floorplan, placement, clock tree, global route, detailed
 route, final report and GDS), its repair stage, the two late changes on the
 repaired base one after the other, and both sign-off runs (`--record`, then
 `--release`), the project's checks and the views of each revision, the
-base's beside eco1's edit and route and eco1's beside eco2's. Each step is keyed by the content of its
+base's beside eco1's edit and route and eco1's beside eco2's. A route of
+the whole block (28 to 33 GB) and a sign-off run never run side by side:
+they take one lock, and the checks, views, edits and final steps run beside
+either. Each step is keyed by the content of its
 inputs (`scripts/stage.sh`): a step whose inputs equal those of its last
 success is kept, so a `make signoff` in a new checkout with the build folder
 kept resumes at the step that did not end. The steps' keys, times and peak
