@@ -121,7 +121,13 @@ Open:
   check of the spliced result that feeds the next round; until then the flow
   routes the whole block by default. Its own checks' bad inputs fail as
   they should (`make case-held-markers case-held-splice`).
-- Release 1.1 is not made. Run r13 is the one-run build meant for it:
+- Release 1.1 is not made. Run r13's build folder was lost with the
+  machine it ran on, before eco1's release run and eco2's final steps
+  ended, so its databases (the base's, eco1's and eco2's) are gone and its
+  sign-offs stand on a build that no longer exists. Run r14
+  (runs/r14_release_build.rst) is `make signoff` again from an empty build
+  folder, started at 089b685. Run r13 was the first one-run build meant for
+  it:
   `make signoff` from an empty build folder, keyed step by step, started at
   a01054d and resumed over session ends (runs/r13_release_build.rst). At
   this commit it had made and signed off the base (record and release
