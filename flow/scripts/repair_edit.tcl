@@ -1,3 +1,7 @@
+# The repair stage's edit on the routed base: it writes the edited database
+# (6_0_repair_placed.odb) and the list of nets whose wires it changed
+# (6_0_repair_nets.txt), which repair_route.tcl routes again; an empty list
+# means that nothing is routed.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # routed base database and its parasitics
