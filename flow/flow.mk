@@ -65,12 +65,22 @@ REPAIR_LOGS = $(FLOW_WORK)/logs/asap7/hai/$(REPAIR_VARIANT)
 # The threshold-voltage step runs first on a copy of the base's final
 # database and parasitics: its swaps need no route, and an edit that finds
 # nothing left to mend changes no net, so that nothing is routed again.
+# Both run in a working variant of their own (repair_edit), and only the
+# edit's two outputs are copied into the repair stage's folder: the copies
+# they work on bear the names of the route's output (6_1_fill.odb) and of
+# the final step's parasitics (6_final.spef), so that an edit made again
+# beside a kept route overwrote that route's output (run r14's restart).
+REPAIR_EDIT_VARIANT = $(REPAIR_VARIANT)_edit
+REPAIR_EDIT_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(REPAIR_EDIT_VARIANT)
 repair-edit:
-	mkdir -p $(REPAIR_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(REPAIR_RESULTS)/6_1_fill.odb
-	cp $(FLOW_RESULTS)/6_final.spef $(REPAIR_RESULTS)/6_final.spef
-	$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) RUN_LOG_NAME_STEM=repair_vt_base
-	$(ORFS) run $(REPAIR_ARGS) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) RUN_LOG_NAME_STEM=repair_edit
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_EDIT_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(REPAIR_EDIT_RESULTS)/6_1_fill.odb
+	cp $(FLOW_RESULTS)/6_final.spef $(REPAIR_EDIT_RESULTS)/6_final.spef
+	$(ORFS) run $(REPAIR_ARGS) FLOW_VARIANT=$(REPAIR_EDIT_VARIANT) RUN_SCRIPT=$(abspath flow/scripts/repair_vt.tcl) \
+		RUN_LOG_NAME_STEM=repair_vt_base
+	$(ORFS) run $(REPAIR_ARGS) FLOW_VARIANT=$(REPAIR_EDIT_VARIANT) RUN_SCRIPT=$(abspath flow/scripts/repair_edit.tcl) \
+		RUN_LOG_NAME_STEM=repair_edit
+	cp $(REPAIR_EDIT_RESULTS)/6_0_repair_placed.odb $(REPAIR_EDIT_RESULTS)/6_0_repair_nets.txt $(REPAIR_RESULTS)/
 
 repair: repair-edit
 	$(MAKE) --no-print-directory repair-route
