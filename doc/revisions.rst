@@ -30,22 +30,21 @@ the reference for its behaviour at the ports and registers.
      - none
      - the flow and ``make repair`` (variant ``repair``)
      - routed, repaired and signed off: SIGNOFF PASS in run r07 (built in
-       stages, now gone), in run r11 (rebuilt from committed files over
-       three sessions) and in run r13 (built by ``make signoff`` from an
-       empty build folder, repaired without a second route)
+       stages, now gone), in run r11 (rebuilt over three sessions), in run
+       r13 (built by ``make signoff``, gone with its machine) and in run
+       r14, release 1.1 (record and release runs)
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
-     - routed on the base's final database of run r07 and signed off:
-       SIGNOFF PASS in run r07, 70 cells added and 0 moved; in run r13 its
-       edit on r13's base added 70 cells and moved none, and its route and
-       sign-off are still to run
+     - routed on the base's final database and signed off: SIGNOFF PASS in
+       run r07 and in run r13, and in run r14, release 1.1 (record and
+       release runs); 70 cells added, 0 moved
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
-     - routed on the base's frozen final database of run r07 and signed
-       off: SIGNOFF PASS in run r09, 55 cells added, 1 removed and 0 moved;
-       not made yet on run r13's base
+     - routed on the base's final database and signed off: SIGNOFF PASS in
+       run r09 (on run r07's base) and in run r14, release 1.1 (record and
+       release runs); 55 cells added, 1 removed, 0 moved
 
 Base
 ----
@@ -99,6 +98,16 @@ with 27 checks passed and nothing pending: setup +38.3 ps at SS, hold +3.8
 ps at FF, worst data slew 290.1 ps, IR drop 1.77%, power 101.1 mW, 62,966
 cells (Run r13: one make signoff from an empty build folder, keyed by
 content). That database is the one the late changes start from now.
+
+Run r14 made every revision again with one ``make signoff`` from an empty
+build folder at commit 089b685, run through in 4 h 28 min, after r13's build
+folder was lost with its machine. The base came out byte for byte as in r13
+(final database sha256 20aab2b2), and ``signoff run signoff/hai.toml -j 10
+--record`` gave SIGNOFF PASS with 28 checks passed and the same figures;
+the ``--release`` run gave SIGNOFF PASS with 29. That database is release
+1.1's base and the one both late changes start from; its views are in
+``build/views/base`` (Run r14: make signoff again from an empty build
+folder).
 
 Strict ordering (eco1)
 ----------------------
@@ -256,6 +265,16 @@ spacings on M2 and M3 between the routed and the held nets, which the DRC
 deck also finds (M2.S.6 and M3.S.6). Every other check passed. The
 revision's signed-off database therefore stays the one of run r07 (Run r08:
 held routes for the late changes, and their sign-off).
+
+In run r14 the change was made on r14's base with the same result as in
+r13: 70 cells added and 0 moved, a route of the whole block from the kept
+wires (32 min 30 s, markers 1,204, 583, 566, 43, 0), 1 threshold-voltage
+swap, ``make eco1-check`` proved, the project's checks passing (issue loop
++94.7 ps), and ``signoff run signoff/hai_eco1.toml -j 10 --record`` SIGNOFF
+PASS with 29 checks passed: setup +37.9 ps at SS, hold +3.9 ps at FF,
+``frozen`` 4 of 4, 70 added and 0 moved; the ``--release`` run passed with
+30. Its views are in ``build/views/eco1`` (Run r14: make signoff again from
+an empty build folder). This is release 1.1's eco1.
 
 Not run: a model check of the ordering hold. The Murphi issue model has no
 relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
@@ -457,8 +476,23 @@ signoff/hai_eco2.toml -j 4 --record`` at commit b53dfe7 gave **SIGNOFF
 PASS** with 29 checks passed: setup +49.6 ps at SS, hold +4.0 ps at FF in
 both modes, 0 router markers, the DRC deck and LVS clean, the frozen layout
 unchanged, 55 cells added and 0 moved (Run r09: eco2 routed on the whole
-block, and its sign-off). Its views in ``build/views/eco2`` come from that
-database.
+block, and its sign-off). Its views were built from that
+database then.
+
+Run r14 made the same edit on r14's base (55 cells new, 1 removed, 0
+moved). Its route of the whole block stopped once on DRT-1231 at
+``u_issue.line_q[0]$_SDFFE_PP0P_/SE``, a flop the edit does not touch, as in
+r13, and the second attempt with that flop's five nets stripped ended with
+0 markers (856, 494, 484, 5, 2, 2, 0). The threshold-voltage step found no
+hold to mend (hold +3.60 ps, setup +37.21 ps at its view). ``make
+eco2-check`` proved the changed registers, ``make eco2-scan`` gave SCAN
+PASS with chain 5 at 877 flops and the other fifteen at 872, and the
+project's checks passed (issue loop +90.2 ps). ``signoff run
+signoff/hai_eco2.toml -j 10 --record`` gave **SIGNOFF PASS** with 29 checks
+passed: setup +35.2 ps at SS, hold +3.6 ps at FF, ``frozen`` 5 of 5, 55
+added and 0 moved, 0 router markers; the ``--release`` run passed with 30.
+Its views are in ``build/views/eco2`` (Run r14: make signoff again from an
+empty build folder). This is release 1.1's eco2.
 
 Not run: a hold figure of the new scan hops alone. The sign-off's
 shift-mode hold at FF, +4.0 ps, is the worst over every endpoint, these

@@ -221,3 +221,41 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed;
        every project check passes (issue loop +94.7 ps)
      - 10,029 (sign-off; 63,036 cells)
+   * - r14 base and repair
+     - 089b685 (sign-off at cd0c43d, same inputs)
+     - ``make signoff`` from an empty build folder, run through: the base
+       flow in 1 h 8 min (route 36 min 53 s, 31.6 GB, the same 7 passes as
+       r13), the repair stage without a route; byte for byte r13's final
+       database; record and release runs
+     - +38.3 (sign-off)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 passed,
+       release run 29; every project check passes
+     - 10,023 (sign-off; 62,966 cells)
+   * - r14 eco1
+     - 089b685 (sign-off at cd0c43d)
+     - eco1 on r14's repaired base: edit (70 added, 0 moved), route from
+       the kept wires (32 min 30 s, 32.6 GB), 1 swap, ``make eco1-check``
+       proved; record and release runs
+     - +37.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; every project check passes (issue loop +94.7 ps)
+     - 10,029 (sign-off; 63,036 cells)
+   * - r14 eco2
+     - 089b685 (sign-off at cd0c43d)
+     - eco2 on r14's repaired base: edit (55 new, 1 removed, 0 moved),
+       route from the kept wires (one DRT-1231 stop, second attempt clean;
+       66 min 30 s with the wait, 31.8 GB), no swap, ``make eco2-check``
+       proved, ``make eco2-scan`` SCAN PASS; record and release runs
+     - +35.2 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; every project check passes (issue loop +90.2 ps)
+     - 10,030 (sign-off; 63,020 cells)

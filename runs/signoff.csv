@@ -130,16 +130,16 @@ hai_eco2,bench_tracker_entries,40
 hai_eco2,bench_window_end_ns,5302.5
 hai_eco2,bench_window_start_ns,1552.5
 hai_eco2,bench_write_req_lines_per_kcycle,1000
-hai_eco2,cell_area_um2,9829.56
+hai_eco2,cell_area_um2,10029.8
 hai_eco2,core_area_um2,46201.3
 hai_eco2,die_area_um2,48108.1
 hai_eco2,excepted_endpoints,4
 hai_eco2,exceptions,4
-hai_eco2,hold_slack_ns,0.004027
+hai_eco2,hold_slack_ns,0.003601
 hai_eco2,max_delays_ns,0.5
 hai_eco2,period_ns,1.25
-hai_eco2,power_mw,99.5947
-hai_eco2,setup_slack_ns,0.049599
+hai_eco2,power_mw,101.13
+hai_eco2,setup_slack_ns,0.035166
 hai_eco2,synth_cells,52518
 hai_eco2,timed_endpoints,62916
-hai_eco2,wire_length_um,665308
+hai_eco2,wire_length_um,685346

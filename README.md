@@ -10,7 +10,7 @@ built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![routed block](runs/r13_repair_routed.png)
 
-The base revision's final database (run r13) with the filler cells left out:
+The base revision's final database (runs r13 and r14, the same database) with the filler cells left out:
 the four read buffer macro columns with their channels, the two register
 files at the centre, and the M7 stripes kept for the mesh (`make
 layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
@@ -22,59 +22,57 @@ and the three revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 3f64ce2. Run r13 rebuilt the base from an empty
-build folder with `make signoff`, keyed step by step: the base flow (started
-at commit a01054d, its clock tree built again at ece5e52) and its repair
-stage (6d3b18e, its final step again at 6d96583), which needed no route,
-then eco1 on that base (runs/r13_release_build.rst). **The base revision is
-signed off** on that database: `signoff run signoff/hai.toml -j 12
---record` at commit 1e4edca gave SIGNOFF PASS with 27 checks passed and
-nothing pending (the `lock` check is not applicable in that build's
-checkout), and again at 6d96583 in the project checkout with 28 passed and
-the same figures; its `--release` run passed at 1e4edca and again at
-9827628, and the project's checks pass on it. **eco1 made by the same run
-is signed off**: `signoff run signoff/hai_eco1.toml -j 10 --record` at
-9827628 gave SIGNOFF PASS with 29 checks passed (70 cells added, 0 moved);
-its `--release` run had not ended when this commit was made. eco2's
-column still comes from run r09 on the older base database of run r07
-(built in stages, gone with the machine it was on;
-runs/r09_eco2_full_route.rst), `signoff run signoff/hai_eco2.toml -j 4
---record` at commit b53dfe7 giving SIGNOFF PASS with 29 checks passed. r13
-has routed eco2 on its base (0 markers), but its final step and sign-off
-runs have not run yet. Figures marked (sign-off)
-are from those runs, the others from the flow's reports or the project's
-scripts on the same database. Every path through a macro rests on its
-typical-only Liberty view, so those figures are estimates.
+The RTL is frozen at commit 3f64ce2. Every column below comes from run r14
+(runs/r14_release_build.rst): one `make signoff` from an empty build folder,
+started at commit 089b685 and run through without a stop in 4 h 28 min. It
+built the base flow, its repair stage (threshold-voltage swaps only, no
+second route), eco1 and eco2 on the repaired base, and for each revision the
+project's checks, the views, `signoff run ... -j 10 --record` and then
+`signoff run ... -j 10 --release`. The sign-off runs ran with HEAD at
+cd0c43d, whose inputs are those of 089b685 (only the run records and the
+README differ). **All three revisions are signed off**: each record and
+each release run gave SIGNOFF PASS. Figures marked (sign-off) are from the
+record runs, the others from the flow's reports or the project's checks on
+the same database. Every path through a macro rests on its typical-only
+Liberty view, so those figures are estimates.
 
-| target | specification | base (r13, 1e4edca) | eco1 (r13, 9827628) | eco2 (r09, b53dfe7) |
+| target | specification | base (r14) | eco1 (r14) | eco2 (r14) |
 |---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.3 ps (sign-off) | +37.9 ps (sign-off) | setup +49.6 ps (sign-off) |
-| hold, both modes | not negative at any corner | +3.8 ps at FF, +8.2 at TT, +15.2 at SS (sign-off) | +3.9 ps at FF, +8.0 at TT, +15.0 at SS (sign-off) | +4.0 ps at FF, +10.6 at TT, +16.8 at SS (sign-off) |
-| scan shift | 10 ns | setup +453.1 ps (sign-off); hold as `func` | setup +453.1 ps (sign-off) | setup +453.7 ps (sign-off); chain 6 at 877 flops, SCAN PASS (`make eco2-scan`) |
-| issue loop margin for strict ordering | 40 ps | +94.1 ps (`make check-design`) | +94.7 ps with the ordering term (`make check-design`) | +73.1 ps (`make check-design`) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +38.3 ps (sign-off) | +37.9 ps (sign-off) | +35.2 ps (sign-off) |
+| hold, both modes | not negative at any corner | +3.8 ps at FF, +8.2 at TT, +15.2 at SS (sign-off) | +3.9 ps at FF, +8.0 at TT, +15.0 at SS (sign-off) | +3.6 ps at FF, +8.0 at TT, +14.9 at SS (sign-off) |
+| scan shift | 10 ns | setup +453.1 ps (sign-off); hold as `func` | setup +453.1 ps (sign-off) | setup +453.1 ps (sign-off); chain 5 at 877 flops, the others at 872, SCAN PASS (`make eco2-scan`) |
+| issue loop margin for strict ordering | 40 ps | +94.1 ps (`make check-design`) | +94.7 ps with the ordering term (`make check-design`) | +90.2 ps (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,966 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 63,036 after routing (sign-off) | 40; 52,518 in the patched base netlist, 61,590 after routing (sign-off) |
-| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 1 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved (sign-off); 3 resized by its threshold-voltage step |
-| outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check) | same outline (sign-off frozen check, 5 of 5) |
-| SLVT share | at most 25% of cells | 9.7% of 62,966 (`make check-design`) | 9.8% of 63,036 (`make check-design`) | 7.4% of 61,590 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 80.6% free of any M7 shape after routing | 80.4% free after routing (`make check-design`) | 81.6% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`; 84.9 ps before the repair stage's threshold-voltage step) | 73 ps (`make check-design`) | 78 ps (`make check-design`) |
-| clock skew at the registers | reported | 48 ps at FF, 82 ps at SS (`make check-design`); clock slew at most 40.8 ps (sign-off) | 48 ps at FF, 82 ps at SS; clock slew at most 41.0 ps (sign-off) | 60 ps at FF, 87 ps at SS; clock slew at most 44.4 ps (sign-off) |
-| data slew | 320 ps at SS | no pin over, worst 290.1 ps (sign-off) | no pin over, worst 290.1 ps (sign-off) | no pin over (sign-off) |
-| static IR drop | 3% per rail | 1.77% (sign-off) | 1.77% (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
-| power | reported | 101.1 mW on the workload (sign-off) | 101.1 mW (sign-off) | 99.6 mW (sign-off) |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 62,966 after routing with the tree and repairs (sign-off) | 40; 52,534 in the patched base netlist, 63,036 after routing (sign-off) | 40; 52,518 in the patched base netlist, 63,020 after routing (sign-off) |
+| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved, 0 removed; 1 resized by its threshold-voltage step (sign-off) | 55 added, 1 removed, 0 moved, 0 resized (sign-off) |
+| outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.6% at placement | same outline (sign-off frozen check, 4 of 4) | same outline (sign-off frozen check, 5 of 5) |
+| SLVT share | at most 25% of cells | 9.7% of 62,966 (`make check-design`) | 9.8% of 63,036 (`make check-design`) | 9.7% of 63,020 (`make check-design`) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 80.6% free of any M7 shape after routing | 80.4% free after routing (`make check-design`) | 80.6% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`; 84.9 ps before the repair stage's threshold-voltage step) | 73 ps (`make check-design`) | 73 ps (`make check-design`) |
+| clock skew at the registers | reported | 48 ps at FF, 82 ps at SS (`make check-design`); clock slew at most 40.8 ps (sign-off) | 48 ps at FF, 82 ps at SS; clock slew at most 41.0 ps (sign-off) | 48 ps at FF, 82 ps at SS; clock slew at most 41.0 ps (sign-off) |
+| data slew | 320 ps at SS | no pin over, worst 290.1 ps (sign-off) | no pin over, worst 290.1 ps (sign-off) | no pin over, worst 290.1 ps (sign-off) |
+| static IR drop | 3% per rail | 1.77% VDD, 1.69% VSS (sign-off) | 1.77% VDD, 1.69% VSS (sign-off) | 1.77% VDD, 1.69% VSS (sign-off) |
+| power | reported | 101.1 mW on the workload (sign-off) | 101.1 mW (sign-off) | 101.1 mW (sign-off) |
 | DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) |
-| mutants | 85% of 30, 70% of 20 in control | 100% and 100% in control (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed (r13, `signoff run signoff/hai.toml --record` at commit 1e4edca) | SIGNOFF PASS, 29 passed (r13, `signoff run signoff/hai_eco1.toml --record` at commit 9827628) | SIGNOFF PASS, 29 passed (r09, `signoff run signoff/hai_eco2.toml` at commit b53dfe7) |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`); release run SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed |
 
-The base revision's final database, `build/orfs/results/asap7/hai/repair`
-as built in r13, is the one the late changes start from; eco1's column
-comes from r13's eco1 on it. The database of the eco2 column was started
-from r07's frozen base database instead, which the old machine took with
-it (runs/r09_eco2_full_route.rst).
+The base and eco1 came out of r14 byte for byte as in run r13 (the same
+final database, sha256 20aab2b2 for the base, and the same figures), so
+their rows of runs/signoff.csv did not change. eco2's rows were renewed: its
+earlier column came from run r09 on run r07's base (setup +49.6 ps, 61,590
+cells), a database that is gone.
+
+![eco2's routed database](runs/r14_eco2_routed.png)
+
+eco2's final database in r14, filler cells left out (`make layout-image
+FLOW_RESULTS=build/orfs/results/asap7/hai/eco2 LAYOUT_STAGE=6_final
+LAYOUT_IMAGE=runs/r14_eco2_routed.png`). The picture at the top is the base
+of r13, made again from r14's base database byte for byte the same, as is
+runs/r13_eco1_routed.png for eco1.
 
 ## Status
 
@@ -94,18 +92,13 @@ clock lead on the new wires); the base flow's own fixes for what that
 stage mended (far registers moved by the tree hook, long wires split at
 placement and after global route, threshold-voltage swaps before any edit,
 a route only for changed nets); `make signoff` keyed step by step, so that
-it resumes over a session's end; **the base revision, signed off**
-(SIGNOFF PASS, run r13, commit 1e4edca) on a database built by that target
-from an empty build folder without a second route, with the project's own
-checks passing on it, its release run passing and its views built; the
-late changes' RTL patches, benches, coverage and mutants (eco1 strict
-ordering, eco2 poison reporting); **eco1, signed off** (SIGNOFF PASS, run
-r13 on the base above, commit 9827628: 70 cells added, 0 moved; before that
-run r07) with `make eco1-check` proved, the project's checks passing on its
-final database and its views built; **eco2, signed off** (SIGNOFF PASS, run r09:
-55 cells added, 1 removed, 0 moved, routed on the whole block from the
-frozen database) with `make eco2-check` proved, SCAN PASS at the new chain
-length, the project's checks passing and its views built.
+it resumes over a session's end; **Release 1.1** (below): the base, **eco1**
+(strict ordering, 70 cells added, 0 moved) and **eco2** (poison reporting,
+55 added, 1 removed, 0 moved) built by one `make signoff` from an empty
+build folder (run r14) and each signed off there with SIGNOFF PASS on its
+record and its release run, `make eco1-check` and `make eco2-check` proved,
+SCAN PASS at eco2's chain length, the project's checks passing on every
+final database and every revision's views built.
 
 Open:
 
@@ -121,29 +114,29 @@ Open:
   check of the spliced result that feeds the next round; until then the flow
   routes the whole block by default. Its own checks' bad inputs fail as
   they should (`make case-held-markers case-held-splice`).
-- Release 1.1 is not made. Run r13's build folder was lost with the
-  machine it ran on, before eco1's release run and eco2's final steps
-  ended, so its databases (the base's, eco1's and eco2's) are gone and its
-  sign-offs stand on a build that no longer exists. Run r14
-  (runs/r14_release_build.rst) is `make signoff` again from an empty build
-  folder, started at 089b685. Run r13 was the first one-run build meant for
-  it:
-  `make signoff` from an empty build folder, keyed step by step, started at
-  a01054d and resumed over session ends (runs/r13_release_build.rst). At
-  this commit it had made and signed off the base (record and release
-  runs, checks, views) and eco1 (record run, checks, views; its release run
-  was running), and routed eco2 on the same base (0 markers after one
-  DRT-1231 stop). eco1's release run, eco2's final step, its checks, views
-  and both sign-off runs remain (about 1 h 30 min); `make signoff` resumes
-  them. Restarts in the project checkout found one fault of the keyed
-  steps, fixed at 6d96583: a finish step wrote its threshold-voltage swaps
-  into its own keyed input, so a restart redid it; and one of memory,
-  fixed at 6cd0929: a route beside a sign-off run at six jobs went over
-  the machine's 48 GB, so the two now share a lock.
+- Resume, seen both ways in r14 (runs/r14_release_build.rst). A restart in
+  a new checkout at 0272d9b, with a copy of the build folder and a comment
+  added to flow/scripts/repair_edit.tcl, kept every step of the base flow
+  and made the repair stage's edit again, which gave the same edited
+  database, so its route was kept; but the edit's working copies bore the
+  names of the route's output and of the final step's parasitics, so the
+  edit overwrote the kept route's output and the final step was re-keyed.
+  Fixed at 426c7d8 (the edit works in a variant folder of its own): the
+  same restart in a new checkout at 426c7d8 with a fresh copy made the edit
+  again and kept all 27 other steps, and so did `make signoff` at 426c7d8
+  in the run's own build folder (3 min 19 s for the edit, then 13 s). Left
+  open: the SDC that a step writes may list its derates in another order
+  from one run to the next (seen on the floorplan's), so a redone step
+  whose SDC is the next step's input re-keys every later step; the keys do
+  not sort SDC lines.
+- eco2's route stops once on DRT-1231 at `u_issue.line_q[0]$_SDFFE_PP0P_/SE`,
+  a flop that the edit does not touch, in r13 and r14 alike (the run is
+  repeatable); the second attempt with that flop's nets stripped routes
+  clean. The cause was not worked out; it costs about 23 minutes a run.
 - Release 1.0's signed-off databases (r07, r09) were built in stages and
-  are gone; eco2's column is still r09's.
+  are gone (Release 1.0, below).
 - What r11's repair stage mended is now mended at its cause in the base
-  flow, as far as r13 shows so far: registers over 30 um from their clock
+  flow, as r13 and r14 show: registers over 30 um from their clock
   leaf's driver move to a nearer leaf in the tree hook (none over 60 um
   after it, worst 49.1 um, against 110.8 um as built); wires over 100 um
   are split after placement's resize and after the global route's setup
@@ -151,7 +144,8 @@ Open:
   worst data slew, 333 ps on a 148 um run estimated at 232); and the repair
   stage runs its threshold-voltage swaps first, which need no route (on
   r10's base they took hold from -7.46 to +4.03 ps), then edits and routes
-  only when something is left; in r13 it found nothing to edit or route.
+  only when something is left; in r13 and r14 it found nothing to edit or
+  route.
   The macros' clock lead is not mended at its cause. Aimed at 35 ps on
   estimates (extraction had added 25 ps in r10), the edge macros found no
   tree net of that time near them and their clock spread over 156 to 260
@@ -175,27 +169,58 @@ Open:
   from the kept wires (`ECO_ROUTE = full`); their sign-off freezes the
   clock tree against the base, and whether a fresh route keeps that check
   has not been tried.
-- The whole `make signoff` is longer than one session. Its three detailed
-  routes of the whole block (the base's, eco1's and eco2's) need 28 to 33
-  GB each, at 6 threads as at 12 (r13's record: pass 0 at 6 threads took 54
-  min 56 s and 28.2 GB), so they cannot run side by side in 48 GB; one
-  revision's sign-off runs beside each late change's route instead. The
-  first pass's 19,611 markers follow the cell area and sit mostly on M2 and
-  M3, between routes or at pins, so placement was left as it is. From
-  r13's measured steps (base 2 h 33 min, repair stage 23 min, eco1's edit
-  5 min, the repair stage's final steps 18 min), the late changes' earlier
-  routes (1 h 21 min and 1 h 24 min, r07 and r09) and eco2's sign-off
-  alone at the end (about 1 h 30 min), a whole run is about 8 hours
-  against the seven hours aimed at, an hour over, set by the three routes
-  one after another.
-  The keyed steps carry the run over a session's end.
+- Time and memory. r14's whole `make signoff` took 4 h 28 min from an
+  empty build folder on this machine (15 cores, 48 GiB), within one
+  session; the same steps took about 2.5 times as long on r13's machine
+  (about 8 hours with its stop, from r13's measured steps). Its three
+  detailed routes of the whole block (36 min 53 s, 32 min 30 s, and 66 min
+  30 s for eco2's with one DRT-1231 stop and a 15 minute wait) peak at 31.6
+  to 32.6 GB, at 6 threads as at 12 (r13: pass 0 at 6 threads, 28.2 GB);
+  the memory grows within the first pass from 3 to 23 GB as the router's
+  workers run, and stays. A sign-off run at 10 jobs took the machine to
+  about 21 GB in all, so a route and a sign-off run do not fit side by side
+  and share a lock; steps waited for it about 1 h 30 min in all, while
+  other work ran beside.
+  The first pass's markers follow the cell area and sit mostly on M2 and
+  M3, between routes or at pins, so placement was left as it is (r13).
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
 
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. It is the frozen RTL (3f64ce2) and the two
+late changes, built and signed off by run r14: one `make signoff` from an
+empty build folder, started at commit 089b685 and run through in one go
+(runs/r14_release_build.rst). Signed off, each with SIGNOFF PASS on
+`signoff run ... -j 10 --record` and then on `signoff run ... -j 10
+--release`: the base (28 and 29 checks passed), eco1 (29 and 30) and eco2
+(29 and 30), with nothing pending. On each final database the project's
+checks pass (`make checks`), and `make views` built the views into
+`build/views/base`, `eco1` and `eco2`, each timing model in a session of
+its own corner. `make eco1-check` and `make eco2-check` proved the changed
+registers against the patched RTL, and `make eco2-scan` gave SCAN PASS at
+eco2's chain length. The base needed no second route of the whole block:
+its repair stage made threshold-voltage swaps only and routed nothing.
+
+The build folder is not committed; `make signoff` at the tag rebuilds the
+same databases from an empty folder (the base and eco1 came out of r14 byte
+for byte as in r13). After the run's start, two commits changed a step's
+inputs or recipe: a comment in flow/scripts/repair_edit.tcl (0272d9b) and
+the edit's working folder (426c7d8). `make signoff` at 426c7d8 in r14's
+build folder made the repair stage's edit again, with the same output, and
+kept every other step, so the release databases are those that the run
+made, and they stand for the tagged commit.
+
+Not in the release, and open: the held route (above), the macros' clock
+lead mended only by threshold-voltage swaps, eco2's DRT-1231 stop and
+restart, and the derate order of a written SDC (above).
+
 ## Release 1.0
 
-Release 1.0 is commit fa3560a, tagged `v1.0`. Signed off, each with SIGNOFF PASS
+Release 1.0 is commit fa3560a, tagged `v1.0`. It does not rebuild: its
+databases were built in stages over several commits and are gone (below),
+and Release 1.1 replaces it. Signed off, each with SIGNOFF PASS
 on `signoff run ... --record`: the base (run r07, commit fa2fb3e, 28
 checks), eco1 (run r07, commit fa2fb3e, 29 checks) and eco2 (run r09, commit
 b53dfe7, 29 checks). Their views were built by `make views` from each one's
@@ -254,8 +279,10 @@ inputs (`scripts/stage.sh`): a step whose inputs equal those of its last
 success is kept, so a `make signoff` in a new checkout with the build folder
 kept resumes at the step that did not end. The steps' keys, times and peak
 memory go to `build/signoff_times.txt`. It is outside CI. Run r13
-(runs/r13_release_build.rst) is the first such run, from an empty build
-folder at commit a01054d.
+(runs/r13_release_build.rst) was the first such run, from an empty build
+folder at commit a01054d, carried over three sessions and lost with its
+machine; run r14 (runs/r14_release_build.rst), from an empty build folder
+at 089b685, ran through in 4 h 28 min and made Release 1.1.
 
 ## Layout of the repository
 
