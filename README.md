@@ -260,11 +260,9 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `env -i PATH=$PATH bash .ci/run` passed on a
-clean clone of commit 6d96583 (5 passed, 0 failed, 21 min 30 s) with an
-empty HOME, beside run r13's repair stage, and before that on 83a5f67 (25
-min 40 s) and a01054d (30 min 45 s). Later commits change the order and
-locking of `make signoff`'s sign-off steps, which CI does not run, and the
-run records.
+clean clone of commit 426c7d8 (5 passed, 0 failed, 682 s) with an empty
+HOME, and before that on 6d96583 (21 min 30 s on r13's machine). Later
+commits change only the run records and the documents.
 
 `make signoff` rebuilds everything from the sources: the base flow stage by
 stage (synthesis, floorplan, placement, clock tree, global route, detailed
