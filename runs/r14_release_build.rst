@@ -315,6 +315,8 @@ the run's own folder):
   of the other 27 steps was ``kept``.
 - The same ``make signoff`` at 426c7d8 in the run's own build folder, 19:59
   to 20:03: the edit again (3 min 19 s), every other step ``kept``.
+- ``make signoff`` at e44ad84 (tagged ``v1.1``) in the run's own build
+  folder, 20:23: all 28 steps ``kept``.
 
 Not made to show: that a redone step whose written SDC feeds the next
 keeps that next step. A floorplan made again from r14's synthesis in a
