@@ -25,6 +25,7 @@ ci:
 -include flow/flow.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+-include eco/eco12.mk
 
 # hand-off views
 # The base revision's views come from its repair stage's final database.
@@ -55,7 +56,7 @@ views:
 .PHONY: views-all
 views-all:
 	$(MAKE) views
-	for revision in eco1 eco2; do \
+	for revision in eco1 eco2 eco12; do \
 		$(MAKE) views VIEWS_RESULTS=$(FLOW_WORK)/results/asap7/hai/$$revision VIEWS_DIR=build/views/$$revision || exit 1; \
 	done
 
@@ -78,7 +79,8 @@ FLOW_TEXT = --text "cores $(FLOW_CORES); dont use $(FLOW_DONT_USE); $(shell open
 FLOW_INPUTS = flow/config.mk flow/hai_flow.sdc constraints flow/scripts/layer_rc.tcl
 stage_results = $(foreach file,$(2),$(BASE_RESULTS)/$(1).$(file))
 
-.PHONY: signoff signoff-flow signoff-repair late-eco1 late-eco2 signoff-base signoff-eco1 signoff-eco2
+.PHONY: signoff signoff-flow signoff-repair late-eco1 late-eco2 late-eco12 signoff-base signoff-eco1 signoff-eco2 \
+	signoff-eco12
 signoff:
 	mkdir -p build
 	$(call stamp,make signoff at $$(git rev-parse --short HEAD))
@@ -86,14 +88,15 @@ signoff:
 	$(MAKE) signoff-repair
 	$(MAKE) -k -j2 signoff-base late-eco1 SIGNOFF_CORES=10; first=$$?; \
 	$(MAKE) -k -j2 signoff-eco1 late-eco2 SIGNOFF_CORES=10; second=$$?; \
-	$(MAKE) signoff-eco2 SIGNOFF_CORES=10; third=$$?; \
-	[ "$$first$$second$$third" = 000 ]
+	$(MAKE) -k -j2 signoff-eco2 late-eco12 SIGNOFF_CORES=10; third=$$?; \
+	$(MAKE) signoff-eco12 SIGNOFF_CORES=10; fourth=$$?; \
+	[ "$$first$$second$$third$$fourth" = 0000 ]
 
 signoff-flow:
 	$(STAGE) synth --in "rtl $(FLOW_INPUTS)" $(FLOW_TEXT) --out "$(call stage_results,1_synth,odb sdc)" \
 		-- $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	$(STAGE) floorplan --in "$(call stage_results,1_synth,odb sdc) $(FLOW_INPUTS) \
-		$(addprefix flow/scripts/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl)" $(FLOW_TEXT) \
+		$(addprefix flow/scripts/,pins.tcl scan_swap.tcl macros.tcl pdn.tcl spares.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,2_floorplan,odb sdc)" -- $(ORFS) do-floorplan
 	$(STAGE) place --in "$(call stage_results,2_floorplan,odb sdc) $(FLOW_INPUTS) \
 		$(addprefix flow/scripts/,global_place_post.tcl scan_stitch.tcl scan_enable_tree.tcl resize_post.tcl)" $(FLOW_TEXT) \
@@ -135,14 +138,14 @@ BASE_REPORTS = $(FLOW_WORK)/reports/asap7/hai/base
 late_results = $(addprefix $(FLOW_WORK)/results/asap7/hai/$(1)/,$(2))
 
 define late_change
-	$(STAGE) $(1)-edit --in "$(ECO_INPUTS)" $(ECO_TEXT) \
+	$(STAGE) $(1)-edit --in "$(ECO_INPUTS) $(3)" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt)" \
 		-- $(MAKE) --no-print-directory -j1 eco-gold $(ECO_NETLIST) $(1)-synth $(1)-reference $(1)-locate $(1)-edit-run
 	$(STAGE) $(1)-route --in "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt) \
 		$(FLOW_INPUTS) flow/scripts/repair_route.tcl" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
 	$(call routed_back,$(FLOW_WORK)/results/asap7/hai/$(1))
-	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) \
+	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) $(3) \
 		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds)" \
 		-- $(MAKE) --no-print-directory -j1 $(1)-finish $(2)
@@ -153,6 +156,11 @@ late-eco1:
 
 late-eco2:
 	$(call late_change,eco2,eco2-check eco2-scan)
+
+# Poison reporting on strict ordering starts from eco1's final database and
+# reads eco2's located nets on the synthesized netlist for its reference.
+late-eco12:
+	$(call late_change,eco12,eco12-check eco12-scan,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v))
 
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final
@@ -204,6 +212,9 @@ signoff-eco1:
 		VIEWS_RESULTS=$(call REVISION_RESULTS,eco1) VIEWS_DIR=build/views/eco1,eco $(REPAIR_RESULTS)/6_final.odb)
 
 signoff-eco2:
-	$(call revision_signoff,eco2,$(call REVISION_RESULTS,eco2),signoff/hai_eco2.toml,\
-		$(call REVISION_CHECKS,eco2) SCAN_TABLE=$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt,\
+	$(call revision_signoff,eco2,$(call REVISION_RESULTS,eco2),signoff/hai_eco2.toml,$(call REVISION_CHECKS,eco2),\
 		VIEWS_RESULTS=$(call REVISION_RESULTS,eco2) VIEWS_DIR=build/views/eco2,eco $(REPAIR_RESULTS)/6_final.odb)
+
+signoff-eco12:
+	$(call revision_signoff,eco12,$(call REVISION_RESULTS,eco12),signoff/hai_eco12.toml,$(call REVISION_CHECKS,eco12),\
+		VIEWS_RESULTS=$(call REVISION_RESULTS,eco12) VIEWS_DIR=build/views/eco12,eco $(call REVISION_RESULTS,eco1)/6_final.odb)

@@ -178,17 +178,22 @@ eco2-edit: eco2-edit-run
 	$(MAKE) --no-print-directory eco2-route
 	$(MAKE) --no-print-directory eco2-finish
 
+# Poison reporting is a metal-only change: its logic is mapped onto the spare
+# kinds and made from the base's spare cells (eco/eco2_spares.tcl).
+ECO_SPARE_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ECO_LIBRARY)/asap7sc7p5t_$(group)_LVT_SS_nldm_*.lib*))
+
 eco2-edit-run:
 	rm -rf build/eco2/edit && mkdir -p build/eco2/edit
 	$(ECO_RUN) FLOW_VARIANT=eco2 ECO_LOCATED=$(CURDIR)/build/eco2/locate/status.nets ECO_WORK=$(CURDIR)/build/eco2/edit \
-		ECO_SCAN_TABLE=$(abspath $(FLOW_WORK)/reports/asap7/hai/base/scan_chains.rpt) \
-		RUN_SCRIPT=$(CURDIR)/eco/eco2.tcl RUN_LOG_NAME_STEM=eco2_edit run
+		ECO_SPARES=1 ECO_LIBERTY="$(ECO_SPARE_LIBERTY)" \
+		RUN_SCRIPT=$(CURDIR)/eco/eco2_spares.tcl RUN_LOG_NAME_STEM=eco2_edit run
 
 eco2-route:
 	$(call $(ECO_ROUTE_MACRO),$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2,$(FLOW_WORK)/logs/asap7/hai/eco2,eco2_route)
 
+# no threshold-voltage swap in a metal-only change
 eco2-finish:
-	$(call report_with_vt,$(ECO_RUN) FLOW_VARIANT=eco2,$(FLOW_WORK)/results/asap7/hai/eco2)
+	$(ECO_RUN) FLOW_VARIANT=eco2 do-6_report do-gds
 
 ECO2_CHECK = --netlist build/eco2/check/eco2.v --gold build/eco2/check/gold.blif \
 	--next 'u_cfg.poisoned_*' --next 'u_cfg.cfg_rsp_data[[]3]' --next 'u_cfg.cfg_rsp_data[[]2[0-3]]' \
@@ -205,10 +210,9 @@ eco2-check: eco2-src
 	$(call eco_locate,build/eco2/check/next,$(ECO2_CHECK))
 	ECO_MITER=build/eco2/check/next.miter.v $(call eco_prove,build/eco2/check/next)
 
-# scan shift through every chain at the revision's lengths
+# scan shift through every chain, whose lengths the spare flops keep
 eco2-scan:
-	SCAN_OUT=build/eco2/scan scripts/scan_shift.sh $(ECO2_RESULTS)/6_final.odb \
-		$(FLOW_WORK)/reports/asap7/hai/eco2/scan_chains.rpt
+	SCAN_OUT=build/eco2/scan scripts/scan_shift.sh $(ECO2_RESULTS)/6_final.odb $(BASE_REPORTS)/scan_chains.rpt
 
 eco2-reference: eco-gold eco2-src
 	mkdir -p build/eco2/reference build/eco2/synth
@@ -284,3 +288,37 @@ eco2-cones:
 	done
 	eco/changed_cones.py $(ECO2_CONES)/base.json $(ECO2_CONES)/eco2-synth.json > $(ECO2_CONES)/changed.txt
 	cat $(ECO2_CONES)/changed.txt
+
+# spare cells on a copy of the routed base
+# The islands of flow/scripts/spares.tcl are placed in the free sites of the
+# repaired base's final database, their flops are hung on the nearest
+# ungated clock leaf and follow that leaf's register in its scan chain, and
+# the block is routed again from its kept wires. The sign-off's logic checks,
+# LVS and the frozen check then read the result, and the chains are shifted.
+SPARE_TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/hai/spare_trial
+SPARE_TRIAL_REPORTS = $(FLOW_WORK)/reports/asap7/hai/spare_trial
+SPARE_TRIAL_RUN = $(ECO_RUN) FLOW_VARIANT=spare_trial SPARES_TCL=$(CURDIR)/flow/scripts/spares.tcl
+
+.PHONY: spare-trial spare-trial-edit spare-trial-route spare-trial-finish spare-trial-signoff spare-trial-scan
+spare-trial: spare-trial-edit
+	$(MAKE) --no-print-directory spare-trial-route
+	$(MAKE) --no-print-directory spare-trial-finish
+	$(MAKE) --no-print-directory -k spare-trial-signoff spare-trial-scan
+
+spare-trial-edit:
+	$(SPARE_TRIAL_RUN) ECO_SCAN_TABLE=$(abspath $(BASE_REPORTS))/scan_chains.rpt \
+		RUN_SCRIPT=$(CURDIR)/eco/spare_trial.tcl RUN_LOG_NAME_STEM=spare_trial_edit run
+
+spare-trial-route:
+	$(call route_attempts,$(SPARE_TRIAL_RUN),$(SPARE_TRIAL_RESULTS),$(FLOW_WORK)/logs/asap7/hai/spare_trial,spare_trial_route)
+
+spare-trial-finish:
+	$(SPARE_TRIAL_RUN) do-6_report do-gds
+
+spare-trial-signoff:
+	$(SIGNOFF) run signoff/hai_spare_trial.toml -j $(SIGNOFF_CORES) --only structure,equiv,rtl,gatesim,lvs,frozen \
+		--out build/signoff/spare_trial
+
+spare-trial-scan:
+	SCAN_OUT=build/spare_trial/scan scripts/scan_shift.sh $(SPARE_TRIAL_RESULTS)/6_final.odb \
+		$(SPARE_TRIAL_REPORTS)/scan_chains.rpt

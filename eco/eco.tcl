@@ -337,3 +337,177 @@ proc eco_unclash_names {block} {
   }
   puts "nets renamed apart from cells: $renamed"
 }
+
+# metal-only changes
+# The new logic is mapped onto the spare islands' gate kinds alone, each
+# temporary cell then takes the nearest free spare of its kind, and the
+# change reconnects only pins of cells that stand in the start database.
+
+proc eco_map_spares {name verilog work} {
+  set source [file join $work $name.v]
+  set mapped [file join $work ${name}_mapped.v]
+  set channel [open $source w]
+  puts $channel $verilog
+  close $channel
+
+  set script [file join $work $name.ys]
+  set channel [open $script w]
+  foreach file $::env(ECO_LIBERTY) {
+    puts $channel "read_liberty -lib $file"
+  }
+  puts $channel "read_verilog $source"
+  puts $channel "synth -flatten -top $name"
+  puts $channel "abc -g NAND,NOR,XOR,AOI4,OAI4"
+  puts $channel "techmap -map [file join [file dirname [info script]] spare_cells.v]"
+  puts $channel "opt_clean -purge"
+  puts $channel "stat"
+  puts $channel "check -assert -mapped"
+  puts $channel "write_verilog -noattr -noexpr $mapped"
+  close $channel
+  exec yosys -q -l [file join $work $name.log] $script
+  return $mapped
+}
+
+proc eco_spare_free {inst} {
+  # A spare is free while every input is on its island's tie net and its
+  # output is open.
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [[$iterm getMTerm] getName] ne "QN"} {
+      return 0
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {D A A1 A2 B B1 B2}
+        && ($net eq "NULL" || ![string match spare_*_low [$net getName]])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_free_spares {block} {
+  # Free spares by master, with their places.
+  set free [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]
+        && [eco_spare_free $inst]} {
+      dict lappend free [[$inst getMaster] getName] [list $inst {*}[$inst getLocation]]
+    }
+  }
+  return $free
+}
+
+proc eco_take_spare {free_name master x y} {
+  # The nearest free spare of a master to x, y, taken from the list.
+  upvar $free_name free
+  if {![dict exists $free $master] || [llength [dict get $free $master]] == 0} {
+    utl::error ECO 40 "no free spare $master left"
+  }
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry [dict get $free $master] {
+    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set spare [lindex [dict get $free $master] $best 0]
+  dict set free $master [lreplace [dict get $free $master] $best $best]
+  return [list $spare $best_distance]
+}
+
+proc eco_release_pin {iterm} {
+  # Takes a pin off its net, whose dont_touch (a spare tie) is lifted for it.
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $net setDoNotTouch $held
+  return $net
+}
+
+proc eco_use_spares {block insts free_name} {
+  # Each temporary cell, placed first by eco_place_near, hands its
+  # connections to the nearest free spare of its master and is removed.
+  # Returns the spares used and the nets whose pins changed.
+  upvar $free_name free
+  set used {}
+  set nets [dict create]
+  set total 0
+  foreach inst [lsort -command eco_by_name $insts] {
+    lassign [$inst getLocation] x y
+    lassign [eco_take_spare free [[$inst getMaster] getName] $x $y] spare distance
+    set total [expr {$total + $distance}]
+    $spare setDoNotTouch 0
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] $net
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach {pin net} $connections {
+      set tie [eco_release_pin [$spare findITerm $pin]]
+      if {$tie ne "NULL"} {
+        dict set nets [$tie getName] $tie
+      }
+      [$spare findITerm $pin] connect $net
+      dict set nets [$net getName] $net
+    }
+    lappend used $spare
+  }
+  if {[llength $used]} {
+    utl::info ECO 41 [format "%d spares used, %.1f um on average from the cells' estimated places" \
+      [llength $used] [expr {$total / 1000.0 / [llength $used]}]]
+  }
+  return [list $used $nets]
+}
+
+proc eco_by_name {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+proc eco_tie_off {block inst free_name} {
+  # A cell that the change leaves without a reader stays in place with its
+  # output open and its inputs on the nearest spare island's tie.
+  upvar $free_name free
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+      lassign [[[$net getFirstOutput] getInst] getLocation] tie_x tie_y
+      set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set nets [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set nets [$net getName] $net
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $best setDoNotTouch 0
+      $iterm connect $best
+      $best setDoNotTouch 1
+    }
+  }
+  dict set nets [$best getName] $best
+  return $nets
+}

@@ -1,5 +1,16 @@
 set db [ord::get_db]
 
+# A metal-only change (ECO_SPARES = 1) maps onto the spare kinds and takes
+# spare flops from the free list that its script made.
+set spares [expr {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) eq "1"}]
+proc map_logic {name verilog} {
+  if {$::spares} {
+    return [eco_map_spares $name $verilog $::env(ECO_WORK)]
+  }
+  return [eco_map $name $verilog $::env(ECO_WORK)]
+}
+set spare_nets [dict create]
+
 # located nets
 set located [dict create]
 foreach line [eco_located $::env(ECO_LOCATED)] {
@@ -59,9 +70,13 @@ set expression [string map {* & + |} [string map {! ~} $function]]
 set verilog "module eco2_error ([join $inputs {, }], error);\n  input [join $inputs {, }];\n  output error;\n"
 append verilog "  assign error = $expression;\nendmodule\n"
 puts "error bit: [$error_cell getName] ([[$error_cell getMaster] getName]) becomes $expression"
-odb::dbInst_destroy $error_cell
+if {$spares} {
+  set spare_nets [dict merge $spare_nets [eco_tie_off $block $error_cell free]]
+} else {
+  odb::dbInst_destroy $error_cell
+}
 dict set ports error $error_net
-set new_insts [eco_insert $block [eco_map eco2_error $verilog $::env(ECO_WORK)] eco2_error_ $ports]
+set new_insts [eco_insert $block [map_logic eco2_error $verilog] eco2_error_ $ports]
 
 # status flops
 # The new flops sit on the clock leaf, scan-enable leaf and chain of the read
@@ -77,7 +92,21 @@ set flop_names [list {u_cfg.poisoned_q$_SDFF_PP0_}]
 for {set bit 0} {$bit < 4} {incr bit} {
   lappend flop_names "u_cfg.poisoned_count_q\\\[$bit\\\]\$_SDFFE_PP0P_"
 }
+# Spare flops keep their clock leaf, scan-enable net and place in their
+# chain, and the logic reads their QN net, which also carries the chain on.
+# Each takes the register's name.
+lassign [$anchor getLocation] anchor_x anchor_y
 foreach name $flop_names {
+  if {$spares} {
+    lassign [eco_take_spare free [$flop_master getName] $anchor_x $anchor_y] flop distance
+    set tie [eco_release_pin [$flop findITerm D]]
+    dict set spare_nets [$tie getName] $tie
+    puts [format "%s on spare %s, %.1f um from the read data flop" $name [$flop getName] [expr {$distance / 1000.0}]]
+    $flop rename $name
+    $flop setDoNotTouch 0
+    lappend flops $flop
+    continue
+  }
   set flop [odb::dbInst_create $block $flop_master $name]
   [$flop findITerm CLK] connect $clock
   if {$scan} {
@@ -87,7 +116,9 @@ foreach name $flop_names {
   [$flop findITerm QN] connect $state
   lappend flops $flop
 }
-puts "clock leaf [$clock getName]"
+if {!$spares} {
+  puts "clock leaf [$clock getName]"
+}
 
 # next state and read data
 # poisoned_q and poisoned_count_q follow the status register's rules, and
@@ -154,7 +185,7 @@ append verilog "endmodule\n"
 foreach port $outputs {
   dict set ports $port [odb::dbNet_create $block eco2_$port]
 }
-lappend new_insts {*}[eco_insert $block [eco_map eco2_status $verilog $::env(ECO_WORK)] eco2_status_ $ports]
+lappend new_insts {*}[eco_insert $block [map_logic eco2_status $verilog] eco2_status_ $ports]
 
 foreach flop $flops port {poisoned_next count_next_0 count_next_1 count_next_2 count_next_3} {
   [$flop findITerm D] connect [dict get $ports $port]
@@ -164,13 +195,15 @@ dict for {bit flop} $data_flops {
   $data disconnect
   $data connect [dict get $ports data_next_$bit]
 }
-lappend new_insts {*}$flops
+if {!$spares} {
+  lappend new_insts {*}$flops
+}
 
 # scan chain
 # The five flops follow the anchor in its chain. The chain's row in the
 # table grows by five flops and five inversions, since SDFH has QN only.
 set anchor_out [[$anchor findITerm QN] getNet]
-if {$scan} {
+if {$scan && !$spares} {
   lassign [eco_scan_next $anchor_out] successor chain
   set previous $anchor_out
   foreach flop $flops {
@@ -183,4 +216,6 @@ if {$scan} {
     [$anchor getName] [[lindex $flops end] getName] [llength $flops]
   puts "scan chain $chain: [llength $flops] flops after [$anchor getName]"
 }
-puts "cells added: [expr {[llength $new_insts] - 1}] ([llength $new_insts] new, 1 removed)"
+if {!$spares} {
+  puts "cells added: [expr {[llength $new_insts] - 1}] ([llength $new_insts] new, 1 removed)"
+}

@@ -47,6 +47,11 @@ export FOOTPRINT_TCL = $(FLOW_DIR)/scripts/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/macros.tcl
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Spare islands take fixed sites once the taps and the grid stand, before
+# global placement: 78 islands of 12 cells and 20 second flops, 956 cells and
+# about 120 um2, which take placed utilization from 47.6% to about 47.85%.
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/spares.tcl
 export MAX_ROUTING_LAYER = M7
 
 # placement

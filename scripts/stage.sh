@@ -45,11 +45,23 @@ log_event() {
 }
 
 # key
+# OpenSTA writes a design's set_timing_derate lines in an order that changes
+# from run to run (the floorplan's SDC in r14), so an SDC that a step wrote
+# is hashed with those lines sorted, after the rest in their own order.
+# Sources keep their plain hash, since their order can matter.
+written_sdc() {
+    local path=$1
+    [ -r "$path" ] || return 1
+    { grep -v '^set_timing_derate' "$path" || true; grep '^set_timing_derate' "$path" | LC_ALL=C sort || true; } \
+        | sha256sum | sed "s#-\$#$path (derate lines sorted)#"
+}
 listing=$(mktemp)
 trap 'rm -f "$listing"' EXIT
 for path in "${inputs[@]}"; do
     if [ -d "$path" ]; then
         find "$path" -type f -print0 | sort -z | xargs -0 -r sha256sum >> "$listing" || exit 1
+    elif [ -f "$path" ] && [[ $path == build/*.sdc ]]; then
+        written_sdc "$path" >> "$listing" || exit 1
     elif [ -f "$path" ]; then
         sha256sum "$path" >> "$listing" || exit 1
     else

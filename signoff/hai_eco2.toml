@@ -3,7 +3,8 @@ patience = 4
 
 # make eco2-src writes the patched sources and their design.json to
 # build/eco2/src, and tree = cross runs the revision's bench on the frozen RTL
-# (make eco2-cross). The change is made on the routed base database, start.
+# (make eco2-cross). The change is made from the spare cells of the routed
+# base database, start.
 # The reference for equivalence is the base revision's synthesized netlist
 # with the same change (make eco2-reference); reference = "hai" takes the
 # patched RTL resynthesized by the flow (make eco2-synth).
@@ -19,13 +20,12 @@ synth = "build/eco2/synth/$reference.v"
 odb = "build/orfs/results/asap7/hai/eco2/6_final.odb"
 gds = "build/orfs/results/asap7/hai/eco2/6_final.gds"
 
-# The status bit and the count are the only new registers, and their five
-# flops are added as sinks of an existing clock leaf.
+# A metal-only change: the status bit and the count are spare flops of the
+# base, already on an ungated clock leaf and in a scan chain, and the logic is
+# made of spare gates, so no cell of the start changes.
 [frozen]
 start = "build/orfs/results/asap7/hai/$start/6_final.odb"
-keep = ["clock_tree", "pins", "outline", "ports"]
-except = ["u_cfg.poisoned_q*", "u_cfg.poisoned_count_q*"]
-reason = "the poisoned_read status bit and the four-bit poisoned_reads count are new flops of this revision, hung on an existing clock leaf and scan chain"
+keep = ["base_layers", "clock_tree", "pins", "outline", "ports"]
 
 [[goal]]
 figure = "cells_added"
