@@ -24,6 +24,7 @@ ci:
 
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/masks.mk
 -include eco/eco.mk
 -include eco/eco12.mk
 
@@ -146,7 +147,7 @@ define late_change
 		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
 	$(call routed_back,$(FLOW_WORK)/results/asap7/hai/$(1))
 	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) $(3) \
-		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl)" $(ECO_TEXT) \
+		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl) scripts/mask_layers.py scripts/masks.mk" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds)" \
 		-- $(MAKE) --no-print-directory -j1 $(1)-finish $(2)
 endef
@@ -155,12 +156,12 @@ late-eco1:
 	$(call late_change,eco1,eco1-check)
 
 late-eco2:
-	$(call late_change,eco2,eco2-check eco2-scan)
+	$(call late_change,eco2,eco2-check eco2-scan eco2-masks)
 
 # Poison reporting on strict ordering starts from eco1's final database and
 # reads eco2's located nets on the synthesized netlist for its reference.
 late-eco12:
-	$(call late_change,eco12,eco12-check eco12-scan,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v))
+	$(call late_change,eco12,eco12-check eco12-scan eco12-masks,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v))
 
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final

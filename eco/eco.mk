@@ -75,7 +75,7 @@ ECO_LOCATE = python3 eco/locate.py --liberty $(ECO_LIBERTY) $(ECO_MACRO_LIBERTY)
 ECO_PROVE = ECO_LIBERTY="$(ECO_LIBERTY)" yosys -c eco/prove.tcl
 
 .PHONY: eco-gold eco1 eco1-locate eco1-edit eco1-edit-run eco2-edit-run eco1-route eco2-route eco1-finish eco2-finish eco1-check eco1-reference eco2 eco2-locate eco2-edit eco2-check \
-	eco2-scan eco2-reference
+	eco2-scan eco2-masks eco2-reference
 
 # The RTL's nets come from Yosys with every register as a latch, so that both
 # sides of a proof meet at register outputs. The frozen RTL serves both
@@ -209,6 +209,11 @@ eco2-check: eco2-src
 		$(ECO_GOLD) -l build/eco2/check/gold.log
 	$(call eco_locate,build/eco2/check/next,$(ECO2_CHECK))
 	ECO_MITER=build/eco2/check/next.miter.v $(call eco_prove,build/eco2/check/next)
+
+# the mask layers that the change remade, against the base's GDS
+eco2-masks:
+	$(MAKE) --no-print-directory mask-layers MASK_START=$(REPAIR_RESULTS)/6_final.gds \
+		MASK_REVISION=$(ECO2_RESULTS)/6_final.gds MASK_REPORT=build/masks/eco2.rpt
 
 # scan shift through every chain, whose lengths the spare flops keep
 eco2-scan:

@@ -44,7 +44,7 @@ eco12-cross: eco12-src
 ECO12_RESULTS = $(FLOW_WORK)/results/asap7/hai/eco12
 ECO1_RESULTS = $(FLOW_WORK)/results/asap7/hai/eco1
 
-.PHONY: eco12-synth eco12-reference eco12-locate eco12-edit-run eco12-route eco12-finish eco12-check eco12-scan eco12
+.PHONY: eco12-synth eco12-reference eco12-locate eco12-edit-run eco12-route eco12-finish eco12-check eco12-scan eco12-masks eco12
 
 eco12-synth: eco12-src
 	$(ECO_SYNTH) FLOW_VARIANT=eco12-synth clean_synth
@@ -100,6 +100,10 @@ eco12-check: eco12-src
 	$(call eco_locate,build/eco12/check/next,$(subst eco2/check/eco2.v,eco12/check/eco12.v,$(subst eco2/check/gold,eco12/check/gold,$(ECO2_CHECK))))
 	ECO_MITER=build/eco12/check/next.miter.v $(call eco_prove,build/eco12/check/next)
 
+eco12-masks:
+	$(MAKE) --no-print-directory mask-layers MASK_START=$(ECO1_RESULTS)/6_final.gds \
+		MASK_REVISION=$(ECO12_RESULTS)/6_final.gds MASK_REPORT=build/masks/eco12.rpt
+
 eco12-scan:
 	SCAN_OUT=build/eco12/scan scripts/scan_shift.sh $(ECO12_RESULTS)/6_final.odb $(BASE_REPORTS)/scan_chains.rpt
 
@@ -109,3 +113,4 @@ eco12: eco12-synth eco12-reference eco12-locate
 	$(MAKE) eco12-finish
 	$(MAKE) eco12-check
 	$(MAKE) eco12-scan
+	$(MAKE) eco12-masks

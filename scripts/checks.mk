@@ -45,7 +45,7 @@ check-design:
 
 # bad inputs
 # Each case passes only when its check fails for the reason the case plants.
-check-cases: case-fourstate case-scan case-floorplan case-design
+check-cases: case-fourstate case-scan case-floorplan case-design case-mask-layers
 
 case-fourstate:
 	! FOURSTATE_OUT=$(CHECK_WORK)/case_fourstate scripts/fourstate.sh \
