@@ -48,8 +48,9 @@ proc spare_inside_macro {block x y} {
 
 # free sites
 # Rows are indexed by their y, each with the intervals that placed cells take.
-# A spare keeps one free site each side, as the flow's detailed placement
-# pads every cell, so that its M1 pins stay reachable.
+# The flow's detailed placement pads every cell by a site each side and
+# checks that no two padded cells overlap, so a spare keeps two free sites
+# from any placed cell (one site failed 419 spares in that check).
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set spare_rows [dict create]
 foreach row [$block getRows] {
@@ -84,7 +85,7 @@ proc spare_fits {y x0 x1} {
 proc spare_first_fit {row_y row_x0 row_x1 width x} {
   # The free place in one row segment nearest to x, searched a site at a
   # time outward, or nothing within 40 um.
-  set pad $::site_width
+  set pad [expr {2 * $::site_width}]
   set start [expr {$row_x0 + $pad}]
   set end [expr {$row_x1 - $pad - $width}]
   if {$end < $start} {
