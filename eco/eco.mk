@@ -203,7 +203,7 @@ ECO2_CHECK = --netlist build/eco2/check/eco2.v --gold build/eco2/check/gold.blif
 # patched RTL on the revision's final database.
 eco2-check: eco2-src
 	mkdir -p build/eco2/check
-	DATABASE=$(ECO2_RESULTS)/6_final.odb NETLIST=build/eco2/check/eco2.v \
+	DATABASE=$(ECO2_RESULTS)/6_final.odb NETLIST=build/eco2/check/eco2.v ECO_REGISTERS=$(ECO2_RESULTS)/6_0_spare_registers.txt \
 		$(ECO_OPENROAD) eco/netlist.tcl > build/eco2/check/netlist.log
 	ECO_RTL="$(addprefix $(CURDIR)/$(ECO2_SRC)/,$(ECO_RTL_FILES))" ECO_BLIF=build/eco2/check/gold.blif \
 		$(ECO_GOLD) -l build/eco2/check/gold.log

@@ -93,7 +93,7 @@ eco12-finish:
 
 eco12-check: eco12-src
 	mkdir -p build/eco12/check
-	DATABASE=$(ECO12_RESULTS)/6_final.odb NETLIST=build/eco12/check/eco12.v \
+	DATABASE=$(ECO12_RESULTS)/6_final.odb NETLIST=build/eco12/check/eco12.v ECO_REGISTERS=$(ECO12_RESULTS)/6_0_spare_registers.txt \
 		$(ECO_OPENROAD) eco/netlist.tcl > build/eco12/check/netlist.log
 	ECO_RTL="$(addprefix $(CURDIR)/$(ECO12_SOURCE)/,$(ECO_RTL_FILES))" ECO_BLIF=build/eco12/check/gold.blif \
 		$(ECO_GOLD) -l build/eco12/check/gold.log

@@ -10,6 +10,7 @@ proc map_logic {name verilog} {
   return [eco_map $name $verilog $::env(ECO_WORK)]
 }
 set spare_nets [dict create]
+set spare_registers {}
 
 # located nets
 set located [dict create]
@@ -94,7 +95,8 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 # Spare flops keep their clock leaf, scan-enable net and place in their
 # chain, and the logic reads their QN net, which also carries the chain on.
-# Each takes the register's name.
+# They keep their names too, since the sign-off's frozen clock tree names its
+# sinks, and the register each one holds is listed in spare_registers.
 lassign [$anchor getLocation] anchor_x anchor_y
 foreach name $flop_names {
   if {$spares} {
@@ -102,7 +104,7 @@ foreach name $flop_names {
     set tie [eco_release_pin [$flop findITerm D]]
     dict set spare_nets [$tie getName] $tie
     puts [format "%s on spare %s, %.1f um from the read data flop" $name [$flop getName] [expr {$distance / 1000.0}]]
-    $flop rename $name
+    lappend spare_registers [$flop getName] $name
     $flop setDoNotTouch 0
     lappend flops $flop
     continue

@@ -55,11 +55,11 @@ foreach inst [$block getInsts] {
       incr changed
     }
     dict unset before $name
-  } elseif {[lsearch -exact $flops $inst] < 0} {
+  } else {
     utl::error ECO 42 "cell $name is new"
   }
 }
-if {$changed || [dict size $before] != [llength $flops]} {
+if {$changed || [dict size $before] != 0} {
   utl::error ECO 43 "$changed cells changed and [dict size $before] names left the start"
 }
 puts "cells added 0, removed 0, moved 0, resized 0"
@@ -76,4 +76,11 @@ global_route -end_incremental
 write_db $::env(RESULTS_DIR)/6_0_repair_placed.odb
 set channel [open $::env(RESULTS_DIR)/6_0_repair_nets.txt w]
 puts $channel [join [dict keys $touched] \n]
+close $channel
+
+# spare flop and the register it now holds, for the proofs
+set channel [open $::env(RESULTS_DIR)/6_0_spare_registers.txt w]
+foreach {spare register} $spare_registers {
+  puts $channel [list $spare $register]
+}
 close $channel
