@@ -145,3 +145,63 @@ required, so the retire path has no cycle to spare at that size. No change
 was made, because the requirement is met. The block is built at 40 entries,
 and ``test=workload`` at a 160-cycle round trip gives 1000 request and 1000
 response lines per 1000 cycles.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The plan's section on spare cells and metal-only changes, added for release
+1.2, was reviewed once before work on it began, with the requirements, the
+whole plan and the built project. Four serious faults were shown, each with
+its failing case, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With dont_touch on every spare, scan stitching and the scan-enable
+       tree cannot reconnect the spare flops' SI and SE pins after global
+       placement, nor the clock tree their CLK pins, since OpenROAD refuses
+       to change a dont_touch instance's connections. The base build stops
+       at placement, and a trial on a routed copy runs none of these steps.
+     - serious
+     - Only spare gates and ties are dont_touch (set after the supplies are
+       connected, since ``global_connect`` skips dont_touch cells). Spare
+       flops stay free, and a change clears the flag on each spare that it
+       connects.
+     - The base's build (run r15): stitching, the scan-enable tree and the
+       clock tree take the 98 spare flops, and ``make check-floorplan`` and
+       the scan shift pass at the new chain lengths
+   * - S2
+     - 110 islands of two flops add about 199 um2 to a 46,300 um2 core and
+       take placed utilization from 47.6% to 48.0 or 48.1%, past the
+       floorplan check's 46 +- 2%, and the outline is locked.
+     - serious
+     - A 25 um grid of islands with one flop, and 20 islands with two where
+       the changes land: 956 cells and 119.9 um2.
+     - ``make check-floorplan`` on the base's placement (run r15)
+   * - S3
+     - Routing only the changed nets uses the held route, whose router does
+       not judge corner spacing against held wires. eco2's held route failed
+       the routing check with 254 and 245 corner-spacing markers (runs r08
+       and r09).
+     - serious
+     - Both metal-only changes are routed again from the kept wires of the
+       whole block (``ECO_ROUTE = full``), and their mask reports say that
+       any routing or via layer may change.
+     - The routing check of eco2 and eco12 (run r15)
+   * - S4
+     - If strict ordering is approved before tape-out, the first stepping is
+       cut from eco1's database, which has 70 more cells and other fill.
+       Poison reporting made from the base's spares then fails base_layers
+       against the masks already made, and drops strict ordering.
+     - serious
+     - Poison reporting is also made from spares on eco1's final database,
+       as revision eco12, frozen against that database.
+     - Sign-off of eco12, whose frozen check keeps base_layers against eco1
+       (run r15)

@@ -117,6 +117,85 @@ and 2 mW for each of the two 64x64 macros (52 mW in all). The drop of the
 chip's grid down to the straps adds to it and must be budgeted at the chip
 level.
 
+Spare cells
+-----------
+
+A later stepping keeps the base layers' masks of the one before it, so a
+change for it is made on metal and via layers only, from spare cells that the
+base carries. The spares stand in islands. Each island holds two INVx2, two
+NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx4, one
+SDFHx1 and one TIELOx1, all of the low threshold: twelve cells and
+1.443 um2. The TIELO drives every spare input of its island.
+
+The mix follows the cells that the two late changes map to when only these
+kinds are allowed (Yosys with ABC's gate mapping onto NAND, NOR, XOR, AOI22
+and OAI22, and inverters):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - change
+     - INVx2
+     - NAND2x1
+     - NOR2x1
+     - AOI22x1
+     - OAI22x1
+     - XOR2x1
+   * - strict ordering (121 gates)
+     - 41
+     - 41
+     - 19
+     - 3
+     - 17
+     - 0
+   * - poison reporting (65 gates, 5 flops)
+     - 18
+     - 25
+     - 17
+     - 3
+     - 0
+     - 2
+   * - spares in the base
+     - 156
+     - 156
+     - 156
+     - 78
+     - 78
+     - 78
+
+Either change fits about three times over. A change draws its gates from
+the islands nearest to where it lands, so the pitch and the extra islands
+matter more than the total. Islands stand on a 25 um grid over the core,
+less the points inside a macro (58 islands), so that a place in the core
+away from the macros lies within about 18 um of an island. Twenty more islands, each with a
+second SDFHx1, stand beside the tracker's hazard logic and the issue stage,
+the configuration block's read data and status registers, and the response
+output registers, where the changes land: poison reporting needs five
+flops, and its gates took spares 10.2 um on average from their estimated
+places in the trial of run r15. In all, 78 islands hold 956 cells (98
+flops) and 119.9 um2, which takes placed utilization from 47.6% to 47.9%,
+inside the floorplan's 46 +- 2% with the outline unchanged.
+
+The islands are placed in the flow once the taps and the grid stand, before
+global placement, and keep two free sites from any other cell. The gates
+and ties are fixed and dont_touch, so that no repair sizes, buffers or
+removes them. The flops are fixed in place but free to connect: scan
+stitching puts them in the chains by place (each chain grows by about six
+flops), the scan-enable tree reaches their SE pins, and the clock tree hangs
+them on ungated leaves. Their D pins are tied low, so they shift scan data
+like any flop and hold zero in functional operation. The spare gates'
+outputs are open.
+
+A metal-only change maps its changed cones onto these kinds only, places
+each gate on the nearest free spare of its kind, takes spare flops for its
+registers and ties the inputs of any cell that it leaves without a reader.
+No cell is added, removed, moved, resized or swapped to another threshold,
+fill included, and the spare flops keep their names. The block is then
+routed again from the kept wires of the whole block, so any routing or via
+layer can change. Each change's report names the layers whose shapes
+changed against its start (``make mask-layers``).
+
 Revisions
 ---------
 
