@@ -27,10 +27,22 @@ foreach line [eco_located $::env(ECO_LOCATED)] {
 }
 
 proc located_net {signal} {
+  # A port's net is read behind its input buffer, so that the new loads and
+  # their wire stay off the port's own long net (eco2 from spares in run r15
+  # put two NANDs 22 um from ioa_rsp_ready's buffer and took the port's slew
+  # from 84 to 138 ps).
   if {![dict exists $::located $signal]} {
     utl::error ECO 21 "$signal was not located"
   }
-  return [lindex [dict get $::located $signal] 0]
+  set net [lindex [dict get $::located $signal] 0]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength [$net getBTerms]] == 1 && [llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      set net [[$buffer findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
 proc located_value {port signal} {
