@@ -259,3 +259,29 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
        release run 30; every project check passes (issue loop +90.2 ps)
      - 10,030 (sign-off; 63,020 cells)
+   * - r15 trial
+     - bd52628
+     - 78 spare islands (956 cells) added to a copy of r14's repaired
+       base, route from the kept wires (35 min 11 s, about 32 GB), final
+       report and GDS; no threshold-voltage swap. Sign-off structure,
+       equiv, rtl, gatesim and lvs pass, frozen names the added flops
+       (runs/r15_spare_trial.rst); SCAN PASS
+     - +40.5
+     - 0
+     - not read
+     - 0
+     - 0 router markers
+     - not read
+   * - r15 trial eco2
+     - 3ee47d8 (edit), held route
+     - eco2 from spares on the trial's database (65 spare gates, 5 spare
+       flops, 0 cells changed), the changed nets alone by the held route,
+       final report and GDS, to read the sign-off's frozen, equivalence and
+       timing checks before the release build
+     - +9.1 (sign-off; ``ioa_rsp_ready`` to ``u_tracker.free_any``)
+     - 0
+     - -23.3 (sign-off, FF; a trial spare flop's scan input, not hold-repaired)
+     - 0
+     - not checked (held route); frozen (base_layers, clock_tree, pins,
+       outline, ports) and equiv pass
+     - not read
