@@ -110,7 +110,9 @@ repair-finish:
 	$(call report_with_vt,$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS))
 
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
-# to the list whose nets the next attempt strips. Arguments: the flow's call
+# to the list whose nets the next attempt strips. Before that, the pin's
+# shapes, its access points and its kept wire's points near it are written
+# to the attempt's _stuck log (flow/scripts/route_stuck.tcl). Arguments: the flow's call
 # with the variant's settings, its results folder, its logs folder and the
 # stem of the attempts' logs. The late changes route the same way, at the
 # flow's thread count. A detailed route on the whole block takes about 25 GB
@@ -125,6 +127,11 @@ define route_attempts
 		sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]* does not have access point.*/\1/p' \
 			$(3)/$(4)_$$attempt.log > $(2)/6_0_repair_new.txt; \
 		[ -s $(2)/6_0_repair_new.txt ] || exit 1; \
+		STUCK_DATABASE=$(2)/6_0_repair_placed.odb STUCK_PINS="$$(sed -n -E \
+			's/^\[ERROR DRT-1231\] Pin (.*) does not have access point.*/\1/p' $(3)/$(4)_$$attempt.log)" \
+			openroad -no_init -no_splash -exit -threads 4 $(abspath flow/scripts/route_stuck.tcl) \
+			> $(3)/$(4)_$${attempt}_stuck.log 2>&1 || echo "pin report failed, see $(3)/$(4)_$${attempt}_stuck.log"; \
+		grep -E '^(pin|  )' $(3)/$(4)_$${attempt}_stuck.log; \
 		cat $(2)/6_0_repair_new.txt >> $(2)/6_0_repair_stuck.txt; \
 	done; exit 1
 endef
