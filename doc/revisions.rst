@@ -1,20 +1,21 @@
-Ceduna-HAI revisions
-====================
-
-Ceduna-HAI ships in three revisions. The base is the RTL frozen at commit
-3f64ce2, built by the flow and taken through its repair stage. Revisions eco1
-(strict ordering) and eco2 (poison reporting) each make one late change to
-the base's final database by a script, and carry the same change as an RTL
-patch that ``make eco1-src`` and ``make eco2-src`` apply to a copy of the
-frozen sources. Both changes start from the base alone, so eco2 does not
-contain strict ordering and no revision combines the two. Both patches apply
-to the frozen sources with no offset and no fuzz (checked by a dry run of
-``patch`` at fuzz 0).
+Ceduna-HAI ships in four revisions. The base is the RTL frozen at commit
+3f64ce2, built by the flow with its spare islands and taken through its
+repair stage. Revision eco1 (strict ordering) makes its late change on the
+base's final database with new cells. Poison reporting is made from spare
+cells on metal and via layers only, on each database that the first stepping
+can be cut from: eco2 on the base, and eco12 on eco1's final database, so
+that eco12 carries both changes. Each change is also an RTL patch that
+``make eco1-src``, ``make eco2-src`` or ``make eco12-src`` applies to a copy
+of the frozen sources (eco12's copy takes eco1's patch and then its own).
+Every patch applies with no offset and no fuzz.
 
 The revisions have the same ports, pin positions, outline, macro placement
 and clock buffers. The sign-off configuration of each late change holds its
-layout to the base's clock tree, pins, outline and ports in its ``frozen``
-table, and to at most 150 added and 400 moved cells. Each revision's own copy
+layout to its start's clock tree, pins, outline and ports in its ``frozen``
+table, and to at most 150 added and 400 moved cells. The two metal-only
+changes also keep ``base_layers`` (the same cells in the same places, fill
+included) against their start: the base's final database for eco2, eco1's
+for eco12. Each revision's own copy
 of Ceduna-HAI interface, written by ``make eco1-src`` or ``make eco2-src``, is
 the reference for its behaviour at the ports and registers.
 

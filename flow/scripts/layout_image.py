@@ -1,12 +1,15 @@
 import pya
 
-# die, cells, macros, the M7 ring keep-out and the pins, as dumped from the database
+# die, cells, macros, the M7 ring keep-out, the pins and the spare cells (free
+# and taken), as dumped from the database
 styles = {
     "die": (0x000000, 1),
     "keepout": (0xf0a000, 9),
     "cell": (0x2060c0, 0),
     "macro": (0x909090, 0),
     "pin": (0xd00000, 0),
+    "spare": (0x20a040, 0),
+    "spare_used": (0xff2080, 0),
 }
 
 layout = pya.Layout()
