@@ -119,9 +119,11 @@ repair-finish:
 # at 12 threads even when few nets changed, so the routes of one build folder
 # wait for each other.
 ROUTE_LOCK = $(abspath $(FLOW_WORK))/detailed_route.lock
+# instances stripped before the first attempt, by the attempts' log stem
+ROUTE_STRIP = flow/route_strip.txt
 
 define route_attempts
-	rm -f $(2)/6_0_repair_stuck.txt
+	sed -n -E 's/^$(4) +([^ ]+).*/\1/p' $(abspath $(ROUTE_STRIP)) > $(2)/6_0_repair_stuck.txt
 	for attempt in 1 2 3; do \
 		flock $(ROUTE_LOCK) $(1) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) RUN_LOG_NAME_STEM=$(4)_$$attempt && exit 0; \
 		sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]* does not have access point.*/\1/p' \

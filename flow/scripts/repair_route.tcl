@@ -27,7 +27,11 @@ if {[info exists ::env(ROUTE_SPLICED)] && $::env(ROUTE_SPLICED) ne ""} {
   foreach name $stuck {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      error "instance $name of $stuck_file not found"
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL"} {
+      puts "WARNING: instance $name of $stuck_file not found, its nets keep their wires"
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
