@@ -29,3 +29,24 @@ Starts and restarts
      - stopped one minute into synthesis, the build folder emptied, and
        started again at the commit that lists r15's stuck flop for eco1's
        first route attempt (flow/route_strip.txt).
+   * - 02:51:13
+     - 9f94046
+     - the clock tree step was stopped 2 min in by a kill by process group
+       that was meant for the demonstration below (another checkout's
+       ``make signoff-flow``, found by the same command line) and took this
+       run's; started again, synthesis, floorplan and placement kept by
+       their keys.
+
+The SDC's derate lines
+----------------------
+
+scripts/stage.sh hashes an SDC that a step wrote with its
+``set_timing_derate`` lines sorted, so that their order alone does not
+re-key the next step. Shown on a copy of this run's build folder after
+placement, in another checkout at c28de3c (the same flow inputs): with the
+floorplan's key removed, ``make signoff-flow`` made the floorplan again
+(1 min 20 s); 2_floorplan.odb came out the same (sha256 5b1ff196, as in
+r15) and so did its SDC (98f84b24), and placement was kept. The SDC's ten
+derate lines were then put in reverse order by hand (raw sha256 56963572),
+and ``make signoff-flow`` kept synthesis, the floorplan and placement. Both
+times the copy's clock tree step, which started next, was stopped.
