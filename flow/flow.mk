@@ -253,3 +253,44 @@ ir-maps:
 		klayout -zz -r flow/scripts/map_image.py -rd values=$(IR_WORK)/$$map.map \
 			-rd image=$(IR_IMAGES)_$$map.png -rd width=1400 -rd height=950 || exit 1; \
 	done
+
+# spare cells by kind
+# flow/scripts/spare_report.tcl counts a database's spares by kind, those
+# that a change connected, and their ties and dont_touch flags, and fails on
+# a spare input without a net. spare-reports runs it on each revision's final
+# database that the build folder holds.
+SPARE_DATABASE ?= $(REPAIR_RESULTS)/6_final.odb
+SPARE_REPORT ?= build/spares/base.rpt
+SPARE_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+.PHONY: spare-report spare-reports case-spare-report
+
+spare-report:
+	mkdir -p $(dir $(SPARE_REPORT))
+	SPARE_DATABASE=$(SPARE_DATABASE) SPARE_REPORT=$(SPARE_REPORT) \
+		$(SPARE_OPENROAD) flow/scripts/spare_report.tcl > $(SPARE_REPORT:.rpt=.log) 2>&1
+	cat $(SPARE_REPORT)
+
+spare-reports:
+	$(MAKE) --no-print-directory spare-report
+	for revision in eco1 eco2 eco12; do \
+		$(MAKE) --no-print-directory spare-report SPARE_DATABASE=$(FLOW_WORK)/results/asap7/hai/$$revision/6_final.odb \
+			SPARE_REPORT=build/spares/$$revision.rpt || exit 1; \
+	done
+
+# bad input: a floating spare input, a dont_touch spare flop and an unused
+# spare gate without dont_touch must each be named, and the report fail
+SPARE_CASE_DATABASE ?= $(SPARE_DATABASE)
+case-spare-report:
+	rm -rf build/spares/case && mkdir -p build/spares/case
+	DATABASE=$(SPARE_CASE_DATABASE) OUTPUT=build/spares/case/broken.odb \
+		$(SPARE_OPENROAD) flow/cases/spare_broken.tcl > build/spares/case/broken.log 2>&1
+	! SPARE_DATABASE=build/spares/case/broken.odb SPARE_REPORT=build/spares/case/broken.rpt \
+		$(SPARE_OPENROAD) flow/scripts/spare_report.tcl > build/spares/case/report.log 2>&1
+	grep -q "^problem: spare_0_nand2x1_[0-9]*/A: input without a net" build/spares/case/broken.rpt
+	grep -q "^problem: spare_0_flop_[0-9]*: spare flop is dont_touch" build/spares/case/broken.rpt
+	grep -q "^problem: spare_1_invx2_[0-9]*: unused spare gate is not dont_touch" build/spares/case/broken.rpt
+	grep -q "^SPARES FAIL 3 problems" build/spares/case/broken.rpt
+	! SPARE_DATABASE=build/spares/case/missing.odb SPARE_REPORT=build/spares/case/missing.rpt \
+		$(SPARE_OPENROAD) flow/scripts/spare_report.tcl > build/spares/case/missing.log 2>&1
+	grep -q "database build/spares/case/missing.odb not found" build/spares/case/missing.log
+	echo "case-spare-report: the report failed on each bad input"
