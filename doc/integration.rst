@@ -125,7 +125,9 @@ change for it is made on metal and via layers only, from spare cells that the
 base carries. The spares stand in islands. Each island holds two INVx2, two
 NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, one BUFx4, one
 SDFHx1 and one TIELOx1, all of the low threshold: twelve cells and
-1.443 um2. The TIELO drives every spare input of its island.
+1.443 um2. The TIELO drives every spare input of its island. (The plan's
+section on spare cells and metal-only changes lists the same cells and
+calls them thirteen; the list sums to twelve, and twelve are placed.)
 
 The mix follows the cells that the two late changes map to when only these
 kinds are allowed (Yosys with ABC's gate mapping onto NAND, NOR, XOR, AOI22
