@@ -277,8 +277,9 @@ spare-reports:
 			SPARE_REPORT=build/spares/$$revision.rpt || exit 1; \
 	done
 
-# bad input: a floating spare input, a dont_touch spare flop and an unused
-# spare gate without dont_touch must each be named, and the report fail
+# bad input: a floating spare input, a spare flop on a gated clock and
+# dont_touch, and an unused spare gate without dont_touch must each be named,
+# and the report fail
 SPARE_CASE_DATABASE ?= $(SPARE_DATABASE)
 case-spare-report:
 	rm -rf build/spares/case && mkdir -p build/spares/case
@@ -289,7 +290,8 @@ case-spare-report:
 	grep -q "^problem: spare_0_nand2x1_[0-9]*/A: input without a net" build/spares/case/broken.rpt
 	grep -q "^problem: spare_0_flop_[0-9]*: spare flop is dont_touch" build/spares/case/broken.rpt
 	grep -q "^problem: spare_1_invx2_[0-9]*: unused spare gate is not dont_touch" build/spares/case/broken.rpt
-	grep -q "^SPARES FAIL 3 problems" build/spares/case/broken.rpt
+	grep -q "^problem: spare_0_flop_[0-9]*: clock pin gated" build/spares/case/broken.rpt
+	grep -q "^SPARES FAIL 4 problems" build/spares/case/broken.rpt
 	! SPARE_DATABASE=build/spares/case/missing.odb SPARE_REPORT=build/spares/case/missing.rpt \
 		$(SPARE_OPENROAD) flow/scripts/spare_report.tcl > build/spares/case/missing.log 2>&1
 	grep -q "database build/spares/case/missing.odb not found" build/spares/case/missing.log

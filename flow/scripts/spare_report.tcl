@@ -6,7 +6,8 @@
 # those that a change has connected: a gate with an input on another net than
 # its island's tie, or an output that drives a net, and a flop whose D is not
 # on its tie net. Unused gates and ties must be dont_touch, no flop may be,
-# and no spare input may be without a net.
+# no spare input may be without a net, and each flop's clock must reach the
+# clock port through buffers and inverters alone, with no clock gate.
 #
 # SPARE_DATABASE: the database. SPARE_REPORT: the report file.
 # The last line is SPARES PASS or SPARES FAIL; on a failure, or with no
@@ -23,8 +24,47 @@ if {![file readable $::env(SPARE_DATABASE)]} {
 read_db $::env(SPARE_DATABASE)
 set block [ord::get_db_block]
 
+# The clock of a spare flop, traced from its CLK pin through the tree's
+# buffers and inverters: "port" when it reaches the clock port with no clock
+# gate on the way, "gated" at a clock gate, "open" at a pin without a net or
+# a driver.
+proc spare_clock_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return open
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return open
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return gated
+    }
+    set next ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        set next $candidate
+      }
+    }
+    if {$next eq "" || ![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return "through $master"
+    }
+    set iterm $next
+  }
+  return "deeper than 64 cells"
+}
+
 set kinds {}
 set islands [dict create]
+set clock_sources [dict create]
 set problems {}
 set floating 0
 set tied 0
@@ -82,6 +122,11 @@ foreach inst [$block getInsts] {
     dict set kinds $kind used [expr {[dict get $kinds $kind used] + 1}]
   }
   if {[string match flop_* $role]} {
+    set source [spare_clock_source [$inst findITerm CLK]]
+    dict incr clock_sources $source
+    if {$source ne "port"} {
+      lappend problems "$name: clock pin $source"
+    }
     if {$touch} {
       lappend problems "$name: spare flop is dont_touch"
     }
@@ -119,6 +164,11 @@ foreach flops [lsort -integer [dict keys $by_flops]] {
 }
 both "islands: [dict size $islands] ([join $shape {, }] flops)"
 both "spare inputs on their island's tie: $tied; without a net: $floating"
+set sources {}
+dict for {source count} $clock_sources {
+  lappend sources "$count $source"
+}
+both "spare flops' clocks, traced through the tree's buffers to: [join $sources {, }]"
 foreach problem [lrange $problems 0 19] {
   both "problem: $problem"
 }
