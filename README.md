@@ -8,17 +8,18 @@ re-merges read data in eight SRAM macros and returns it to the I/O agent, at
 one line a cycle each way (51.2 GB/s at 800 MHz). It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed block](runs/r13_repair_routed.png)
+![routed block](runs/r16_base_routed.png)
 
-The base revision's final database (runs r13 and r14, the same database) with the filler cells left out:
-the four read buffer macro columns with their channels, the two register
-files at the centre, and the M7 stripes kept for the mesh (`make
-layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
-LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r13_repair_routed.png`).
+The base revision's final database from run r16 (release 1.2), filler cells
+left out: the four read buffer macro columns with their channels, the two
+register files at the centre, the M7 stripes kept for the mesh, and the 78
+spare islands in green (`make layout-image
+FLOW_RESULTS=build/orfs/results/asap7/hai/repair LAYOUT_STAGE=6_final
+LAYOUT_IMAGE=runs/r16_base_routed.png`).
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, the plan review's findings are in doc/design_review.rst,
-and the three revisions are described in doc/revisions.rst.
+and the four revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
@@ -247,7 +248,8 @@ on it.
 The project needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform,
 OpenROAD, Yosys with its built-in SystemVerilog front end, Verilator, Icarus
-Verilog, KLayout, and Rumur for `make model` (Debian package `rumur`).
+Verilog, KLayout, jq (read by the late changes' make targets), and Rumur for
+`make model` (Debian package `rumur`).
 
 ## Test command
 
