@@ -44,10 +44,16 @@ proc pin_box {iterm} {
 }
 
 proc access_points {iterm} {
+  # An access point is kept in the placed cell's own frame: the instance's
+  # location is added, with no mirroring. (Mirrored as a master's point, the
+  # access points of r16's two MX pins fell 9 and 27 nm off the pin's
+  # shapes; unmirrored they lie on them.)
   set points {}
+  lassign [[$iterm getInst] getLocation] origin_x origin_y
   foreach point [$iterm getPrefAccessPoints] {
     lassign [$point getPoint] x y
-    lassign [place_point [$iterm getInst] $x $y] x y
+    set x [expr {$origin_x + $x}]
+    set y [expr {$origin_y + $y}]
     lappend points "[[$point getLayer] getName] ([microns $x] [microns $y])"
   }
   return $points
