@@ -37,6 +37,94 @@ Starts and restarts
        run's; started again, synthesis, floorplan and placement kept by
        their keys.
 
+Steps
+-----
+
+From ``build/signoff_times.txt``: each step's elapsed time and the largest
+resident memory of any one of its processes. Times in the route rows include
+the waits for the routes' lock between attempts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 10 46
+
+   * - step
+     - time
+     - peak memory
+     - figures
+   * - synthesis
+     - 1 min 03 s
+     - 0.8 GB
+     - 52,464 cells
+   * - floorplan with the spare islands
+     - 1 min 12 s
+     - 1.0 GB
+     - 2_floorplan.odb sha256 5b1ff196, as in r15
+   * - placement
+     - 8 min 12 s
+     - 1.6 GB
+     - placed utilization 47.9%
+   * - clock tree (after its restart)
+     - 3 min 39 s
+     - 1.7 GB
+     - the 98 spare flops on ungated leaves (``make spare-report``)
+   * - global route
+     - 6 min 57 s
+     - 2.7 GB
+     -
+   * - detailed route
+     - 38 min 21 s
+     - 31.9 GB
+     - markers after each pass 11,970, 1,397, 776, 20, 2, 2, 0, as in r15
+   * - final report and GDS
+     - 3 min 58 s
+     - 3.0 GB
+     -
+   * - repair stage: threshold-voltage step, edit
+     - 2 min 44 s
+     - 2.8 GB
+     - macros' clock lead 76.4 to 72.7 ps (10 macro clock buffers to the
+       regular threshold); hold to +3.72 ps with 116 swaps; nothing to edit
+   * - repair stage: route
+     - 11 s
+     - 1.1 GB
+     - fill and supply connections only
+   * - repair stage: final steps
+     - 7 min 51 s
+     - 3.0 GB
+     - no swap (hold +3.72 ps, setup +34.52 ps at that step's view); final
+       database sha256 7a56e8b1
+   * - base: project's checks, views
+     - 1 min 57 s, 2 min 02 s
+     - 2.0, 1.4 GB
+     - every check passes: utilization 47.9%, 63,740 cells, SLVT 7.1%,
+       issue loop +114.4 ps, macros' clock lead 73 ps, skew 60 ps at FF
+       and 85 ps at SS, 14 chains of 878 flops and 2 of 879, SCAN PASS,
+       FOURSTATE PASS
+   * - eco1: edit
+     - 1 min 57 s
+     - 1.8 GB
+     - 70 cells added, 0 moved, 192 nets to route again
+   * - eco1: route (three attempts and the waits between them)
+     - 80 min 19 s
+     - 31.9 GB
+     - attempt 1 (03:57 to 04:04), with r15's flop's 5 nets stripped,
+       stopped in its first pass on DRT-1231 at
+       ``u_issue.hdr_rf_wdata[52]$_DFF_P_/SE``; the base's record run took
+       the lock until 04:16; attempt 2 (04:16 to 04:38), 10 nets stripped
+       on 2 flops, stopped in its third pass (after 1,077 and 604 markers)
+       at ``u_tracker.g_entry[2].g_live.write_q$_DFF_P_/D``; the base's
+       release run took the lock until 04:51; attempt 3 (04:51 to 05:17),
+       14 nets stripped on 3 flops: 1,095, 604, 623, 1, 0
+   * - base: record run (``-j 10``)
+     - 12 min 03 s
+     - 10.2 GB
+     - SIGNOFF PASS, 28 passed
+   * - base: release run (``-j 10``)
+     - 12 min 36 s
+     - 10.5 GB
+     - SIGNOFF PASS, 29 passed
+
 The SDC's derate lines
 ----------------------
 
@@ -50,3 +138,33 @@ r15) and so did its SDC (98f84b24), and placement was kept. The SDC's ten
 derate lines were then put in reverse order by hand (raw sha256 56963572),
 and ``make signoff-flow`` kept synthesis, the floorplan and placement. Both
 times the copy's clock tree step, which started next, was stopped.
+
+Pins that stopped a route
+-------------------------
+
+Each stop's pin report (``eco1_route_<n>_stuck.log``, flow/scripts/
+route_stuck.tcl) was read before the next attempt. The report placed the
+access points as a master's points, mirrored for MX cells, which set them 9
+and 27 nm off the pins' shapes; since commit e5e15ae the report adds only
+the cell's location, and the figures below are from that version run again
+on eco1's edited database (6_0_repair_placed.odb).
+
+- ``u_issue.hdr_rf_wdata[52]$_DFF_P_/SE`` (SDFHx1, MX at 143.424, 48.330;
+  net ``scan_en_net_l1_109``): an M2 bar from x 143.635 to 144.653 um at
+  y 48.55 um, with an M1 foot and a V1 at each end; one access point, on M1
+  at (143.649, 48.483), in the database and as found again. The net's kept
+  M2 wire ends on the bar at (143.649, 48.555), over the west V1, 72 nm
+  above the access point.
+- ``u_tracker.g_entry[2].g_live.write_q$_DFF_P_/D`` (SDFHx1, MX at 172.422,
+  49.410; net ``net8320``): an M2 stub from x 172.706 to 172.858 um with an
+  M1 foot and a V1; one access point, on M2 at (172.737, 49.563), in the
+  database and as found again. The kept M2 wire ends on that point.
+- r15's ``u_rsp.g_skid[2].slot_beat[460]$_DFF_P_/SE`` (R0, so its reading
+  in r15 stands): one access point on M1 at (252.369, 158.805), at the
+  bar's east end; the kept M2 wire ends at x 251.370 and 251.397 um, at the
+  west end.
+
+Neither net was among the 192 that the edit changed. The kept wire's end
+does not explain the stop, since at the D pin it is the access point
+itself; the cause was not worked out, and each next attempt strips the
+named flop's nets.
