@@ -174,9 +174,13 @@ its failing case, and each is fixed in the plan.
        connected, since ``global_connect`` skips dont_touch cells). Spare
        flops stay free, and a change clears the flag on each spare that it
        connects.
-     - The base's build (run r15): stitching, the scan-enable tree and the
-       clock tree take the 98 spare flops, and ``make check-floorplan`` and
-       the scan shift pass at the new chain lengths
+     - The base's builds in runs r15 and r16: stitching, the scan-enable
+       tree and the clock tree took the 98 spare flops, each clocked from
+       the clock port through buffers alone and none dont_touch, while the
+       858 spare gates and ties are dont_touch and all 1,736 spare inputs
+       are tied (``make spare-report`` on r16's final database); ``make
+       check-floorplan`` passes and the scan shift gives SCAN PASS with 14
+       chains of 878 flops and 2 of 879 (``make checks``, r15 and r16)
    * - S2
      - 110 islands of two flops add about 199 um2 to a 46,300 um2 core and
        take placed utilization from 47.6% to 48.0 or 48.1%, past the
@@ -184,7 +188,8 @@ its failing case, and each is fixed in the plan.
      - serious
      - A 25 um grid of islands with one flop, and 20 islands with two where
        the changes land: 956 cells and 119.9 um2.
-     - ``make check-floorplan`` on the base's placement (run r15)
+     - ``make check-floorplan`` on the base's placement in runs r15 and
+       r16: 47.9%, with the outline unchanged (die 277.44 x 173.40 um)
    * - S3
      - Routing only the changed nets uses the held route, whose router does
        not judge corner spacing against held wires. eco2's held route failed

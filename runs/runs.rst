@@ -285,3 +285,28 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - not checked (held route); frozen (base_layers, clock_tree, pins,
        outline, ports) and equiv pass
      - not read
+   * - r15
+     - bd52628 to 2b7c65e
+     - release 1.2 build from an empty build folder: base with 78 spare
+       islands routed (40 min 08 s, 32.2 GB), repaired without a route,
+       project's checks and views; eco1's first route attempt stopped on
+       DRT-1231; lost with its machine before any sign-off run ended
+       (runs/r15_release_build.rst)
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 router markers at the base
+     - not read (63,740 cells)
+   * - r16
+     - 9f94046
+     - release 1.2 build, base: spare islands (956 cells, 98 flops), route
+       38 min 21 s at 31.9 GB, repair stage with threshold-voltage swaps
+       only; record and release runs (runs/r16_release_build.rst)
+     - +31.6 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 passed,
+       release run 29; every project check passes (issue loop +114.4 ps)
+     - 10,133 (sign-off; 63,740 cells)
