@@ -32,8 +32,9 @@ the reference for its behaviour at the ports and registers.
      - the flow and ``make repair`` (variant ``repair``)
      - routed, repaired and signed off: SIGNOFF PASS in run r07 (built in
        stages, now gone), in run r11 (rebuilt over three sessions), in run
-       r13 (built by ``make signoff``, gone with its machine) and in run
-       r14, release 1.1 (record and release runs)
+       r13 (built by ``make signoff``, gone with its machine), in run r14,
+       release 1.1, and with the 78 spare islands in run r16, release 1.2
+       (record and release runs each)
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
@@ -502,3 +503,48 @@ hops included.
 No mutant fell on the two new fields, so their faults rest on the directed
 ``poison`` test, the exact reference model and two altered copies of
 ``hai_cfg`` that the test was seen to catch.
+
+Poison reporting from spares (eco2 and eco12, release 1.2)
+-----------------------------------------------------------
+
+Release 1.2 makes poison reporting on metal and via layers only, so that a
+stepping keeps the base layers' masks of the one before it. The function is
+that of eco2 above; the RTL patch is the same (for eco12, applied on top of
+eco1's). The base carries 78 spare islands (Ceduna-HAI integration notes,
+Spare cells), and the change is made from them on each database that the
+first stepping can be cut from: eco2 on the base's final database, and eco12
+on eco1's, so that eco12 carries strict ordering and poison reporting.
+
+How the change is made
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2`` and ``make eco12`` run the same script (eco/eco2_spares.tcl)
+with ``ECO_SPARES = 1``:
+
+- The changed cones, found on the start's netlist by the net locator and
+  proved by SAT as before, are mapped by Yosys and ABC onto the spare kinds
+  alone (INV, NAND2, NOR2, AOI22, OAI22, XOR2 and BUF; eco/spare_cells.v).
+- Each mapped gate is placed at the mean of the cells it connects to and
+  then takes the nearest free spare of its kind; the script clears
+  dont_touch on each spare that it connects. The five new registers take
+  spare flops, which keep their names: a file beside the database
+  (``6_0_spare_registers.txt``) names the register that each now holds, and
+  the proof (``make eco2-check``, ``make eco12-check``) reads it.
+- A cell of the start that the change leaves without a reader (the OA21x2
+  on ``u_rsp.fetched_beat[543]`` in eco2's first form) stays in place with
+  its output open and its inputs on the nearest island's tie.
+- The script stops with an error if any cell of the start was added,
+  removed, moved, resized or changed orientation; the filler cells are
+  taken out and put back by the route step on the same free sites.
+- The whole block is routed again from its kept wires (``ECO_ROUTE = full``;
+  the held route fails corner spacing, review finding S3), and the final
+  step makes no threshold-voltage swap.
+- Each sign-off's ``frozen`` table keeps ``base_layers``, ``clock_tree``,
+  ``pins``, ``outline`` and ``ports`` against its start, with no except:
+  the spare flops already sit on ungated clock leaves and in the scan
+  chains, so the chains keep their lengths.
+- ``make eco2-masks`` and ``make eco12-masks`` compare the revision's GDS
+  with its start's, layer by layer (scripts/mask_layers.py), and list the
+  layers whose shapes differ: the masks that the stepping remakes.
+  ``make case-mask-layers`` sees that comparison fail on a file that is not
+  GDS and on a GDS with two top cells.
