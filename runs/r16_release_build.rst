@@ -124,6 +124,28 @@ the waits for the routes' lock between attempts.
      - 12 min 36 s
      - 10.5 GB
      - SIGNOFF PASS, 29 passed
+   * - eco1: final steps and ``make eco1-check``
+     - 9 min 46 s
+     - 3.0 GB
+     - 2 swaps (hold +3.27 to +3.54 ps, setup +34.76 ps at that step's
+       view); PROVED
+   * - eco2: edit
+     - 2 min 04 s
+     - 1.6 GB
+     - 65 spare gates (18 INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2
+       XOR2x1), 9.8 um on average from their estimated places, and 5 spare
+       flops; 0 cells of the base added, removed, moved or resized; the
+       OA21x2 ``_53781_`` left with its output open and its inputs tied;
+       127 nets to route again
+   * - eco1: project's checks, views
+     - 2 min 28 s, 2 min 12 s
+     - 2.0, 1.4 GB
+     - every check passes: 63,810 cells, SLVT 7.2%, issue loop +112.3 ps,
+       lead 73 ps, chains as the base's, SCAN PASS
+   * - eco1: record run (``-j 10``)
+     - 13 min 10 s
+     - 11.4 GB
+     - SIGNOFF PASS, 29 passed; ``frozen`` 4 of 4, 70 added and 0 moved
 
 The SDC's derate lines
 ----------------------
