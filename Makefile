@@ -143,7 +143,7 @@ define late_change
 		--out "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt)" \
 		-- $(MAKE) --no-print-directory -j1 eco-gold $(ECO_NETLIST) $(1)-synth $(1)-reference $(1)-locate $(1)-edit-run
 	$(STAGE) $(1)-route --in "$(call late_results,$(1),6_0_repair_placed.odb 6_0_repair_nets.txt) \
-		$(FLOW_INPUTS) flow/scripts/repair_route.tcl flow/route_strip.txt" $(ECO_TEXT) \
+		$(FLOW_INPUTS) flow/scripts/repair_route.tcl flow/route_strip.txt $(wildcard flow/route_strip_$(1).txt)" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
 	$(call routed_back,$(FLOW_WORK)/results/asap7/hai/$(1))
 	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) $(3) \

@@ -110,7 +110,9 @@ repair-finish:
 	$(call report_with_vt,$(ORFS) $(REPAIR_ARGS),$(REPAIR_RESULTS))
 
 # The instance of each pin that DRT-1231 names in a stopped attempt is added
-# to the list whose nets the next attempt strips. Before that, the pin's
+# to the list whose nets the next attempt strips, for up to five attempts
+# (r16's eco1 route needed three, and eco2's on the same base stopped on the
+# same pins in turn). Before that, the pin's
 # shapes, its access points and its kept wire's points near it are written
 # to the attempt's _stuck log (flow/scripts/route_stuck.tcl). Arguments: the flow's call
 # with the variant's settings, its results folder, its logs folder and the
@@ -119,12 +121,13 @@ repair-finish:
 # at 12 threads even when few nets changed, so the routes of one build folder
 # wait for each other.
 ROUTE_LOCK = $(abspath $(FLOW_WORK))/detailed_route.lock
-# instances stripped before the first attempt, by the attempts' log stem
+# instances stripped before the first attempt, by the attempts' log stem;
+# a late change's own list (flow/route_strip_<revision>.txt) keys its route
 ROUTE_STRIP = flow/route_strip.txt
 
 define route_attempts
-	sed -n -E 's/^$(4) +([^ ]+).*/\1/p' $(abspath $(ROUTE_STRIP)) > $(2)/6_0_repair_stuck.txt
-	for attempt in 1 2 3; do \
+	cat $(abspath $(ROUTE_STRIP) $(wildcard flow/route_strip_*.txt)) | sed -n -E 's/^$(4) +([^ ]+).*/\1/p' > $(2)/6_0_repair_stuck.txt
+	for attempt in 1 2 3 4 5; do \
 		flock $(ROUTE_LOCK) $(1) NUM_CORES=$(FLOW_CORES) run RUN_SCRIPT=$(abspath flow/scripts/repair_route.tcl) RUN_LOG_NAME_STEM=$(4)_$$attempt && exit 0; \
 		sed -n -E 's/^\[ERROR DRT-1231\] Pin (.*)\/[^/]* does not have access point.*/\1/p' \
 			$(3)/$(4)_$$attempt.log > $(2)/6_0_repair_new.txt; \
