@@ -36,6 +36,15 @@ Starts and restarts
        ``make signoff-flow``, found by the same command line) and took this
        run's; started again, synthesis, floorplan and placement kept by
        their keys.
+   * - 06:09:21
+     - c34f51e
+     - stopped 2 min into eco2's third route attempt, and started again at
+       the commit that lists, for eco2's route alone, the three flops that
+       stopped routes on this base (flow/route_strip_eco2.txt) and allows
+       five attempts: eco2's first two attempts had stopped on the two pins
+       that stopped eco1's first two, and its third would have been its
+       last. Every step up to eco2's edit and eco1's release run was kept
+       by its key; eco2's route started again from its first attempt.
 
 Steps
 -----
@@ -146,6 +155,20 @@ the waits for the routes' lock between attempts.
      - 13 min 10 s
      - 11.4 GB
      - SIGNOFF PASS, 29 passed; ``frozen`` 4 of 4, 70 added and 0 moved
+   * - eco2: route, first start (two attempts and a wait)
+     - 40 min (05:29 to 06:09, stopped)
+     - 31.9 GB
+     - attempt 1 (05:29 to 05:34) with no flop listed stopped in its first
+       pass on DRT-1231 at ``u_rsp.g_skid[2].slot_beat[460]$_DFF_P_/SE``,
+       r15's eco1 pin (the same readings); eco1's record run took the lock
+       until 05:47; attempt 2 (05:47 to 05:54) stopped at
+       ``u_issue.hdr_rf_wdata[52]$_DFF_P_/SE``, eco1's first pin in r16;
+       eco1's release run took the lock until 06:07; attempt 3 was stopped
+       with the run
+   * - eco1: release run (``-j 10``)
+     - 12 min 57 s
+     - 11.3 GB
+     - SIGNOFF PASS, 30 passed
 
 The SDC's derate lines
 ----------------------
