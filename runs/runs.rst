@@ -310,3 +310,16 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 passed,
        release run 29; every project check passes (issue loop +114.4 ps)
      - 10,133 (sign-off; 63,740 cells)
+   * - r16 eco1
+     - 9f94046
+     - eco1 on r16's repaired base: edit (70 added, 0 moved), route from
+       the kept wires (three attempts, two DRT-1231 stops; 80 min 19 s with
+       the waits, 31.9 GB), 2 swaps, ``make eco1-check`` proved; record and
+       release runs
+     - +31.4 (sign-off)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; every project check passes (issue loop +112.3 ps)
+     - 10,139 (sign-off; 63,810 cells)
