@@ -278,6 +278,21 @@ PASS with 29 checks passed: setup +37.9 ps at SS, hold +3.9 ps at FF,
 30. Its views are in ``build/views/eco1`` (Run r14: make signoff again from
 an empty build folder). This is release 1.1's eco1.
 
+Run r16 made the same edit on r16's base, which carries the spare islands
+(70 cells added, 0 moved, 192 nets to route again; the edit uses no spare).
+Its route of the whole block from the kept wires stopped twice on DRT-1231
+at flops that the edit does not touch (``u_issue.hdr_rf_wdata[52]/SE`` in the
+first pass, ``u_tracker.g_entry[2].g_live.write_q/D`` in the third), and
+the third attempt, with those flops' nets and r15's stopped flop's stripped,
+ended with 0 markers. The final step swapped 2 cells for hold (+3.27 to
++3.54 ps at its view). ``make eco1-check`` proved the changed registers,
+and the project's checks passed (63,810 cells, issue loop +112.3 ps, chains
+as the base's, SCAN PASS). ``signoff run signoff/hai_eco1.toml -j 10
+--record`` gave **SIGNOFF PASS** with 29 checks passed: setup +31.4 ps at SS,
+hold +3.5 ps at FF, ``frozen`` 4 of 4, 70 added and 0 moved, 0 router
+markers; the ``--release`` run passed with 30 (Run r16: Release 1.2 build).
+This is release 1.2's eco1, and the start of eco12.
+
 Not run: a model check of the ordering hold. The Murphi issue model has no
 relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
 estimate, Open).
