@@ -147,9 +147,9 @@ define late_change
 		--out "$(call late_results,$(1),6_1_fill.odb)" -- $(MAKE) --no-print-directory -j1 $(1)-route
 	$(call routed_back,$(FLOW_WORK)/results/asap7/hai/$(1))
 	$(STAGE) $(1)-finish --in "$(call late_results,$(1),6_1_fill.odb) $(ECO_INPUTS) $(3) \
-		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl) scripts/mask_layers.py scripts/masks.mk" $(ECO_TEXT) \
+		$(addprefix flow/scripts/,repair_vt.tcl final_pre.tcl) scripts/mask_layers.py scripts/masks.mk $(4)" $(ECO_TEXT) \
 		--out "$(call late_results,$(1),6_final.odb 6_final.sdc 6_final.spef 6_final.def 6_final.v 6_final.gds)" \
-		-- $(MAKE) --no-print-directory -j1 $(1)-finish $(2)
+		-- $(MAKE) --no-print-directory -j1 $(or $(FINISH_$(1)),$(1)-finish) $(2)
 endef
 
 late-eco1:
@@ -161,7 +161,28 @@ late-eco2:
 # Poison reporting on strict ordering starts from eco1's final database and
 # reads eco2's located nets on the synthesized netlist for its reference.
 late-eco12:
-	$(call late_change,eco12,eco12-check eco12-scan eco12-masks,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v))
+	$(call late_change,eco12,eco12-check eco12-scan eco12-masks,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v),\
+		flow/scripts/keep_fill.tcl)
+
+# eco12 keeps eco1's fill
+# The edit takes the fill out and the route fills every free site again with
+# regular-threshold fillers, but eco1's final step gave three fillers beside
+# its swapped cells the low threshold (r16: the LVT layer of eco12's first
+# GDS differed from eco1's by three fillers). The final step gives each
+# filler its start's master (flow/scripts/keep_fill.tcl) before the report
+# and the stream, setting the route's copy aside and putting it back as the
+# threshold-voltage step does (report_with_vt in flow/flow.mk). On eco2's
+# routed database the same script changes nothing (r16: 149,321 fillers as
+# in the base, none to change), so eco2 keeps its plain final step.
+FINISH_eco12 = eco12-finish-kept-fill
+.PHONY: eco12-finish-kept-fill
+eco12-finish-kept-fill:
+	cp $(ECO12_RESULTS)/6_1_fill.odb $(ECO12_RESULTS)/6_1_routed.odb
+	FILL_START=$(ECO1_RESULTS)/6_final.odb FILL_DATABASE=$(ECO12_RESULTS)/6_1_fill.odb \
+		openroad -no_init -no_splash -exit -threads 4 flow/scripts/keep_fill.tcl \
+		> $(FLOW_WORK)/logs/asap7/hai/eco12/keep_fill.log 2>&1 && tail -1 $(FLOW_WORK)/logs/asap7/hai/eco12/keep_fill.log && \
+		$(ECO12_RUN) do-6_report do-gds; status=$$?; \
+		mv $(ECO12_RESULTS)/6_1_routed.odb $(ECO12_RESULTS)/6_1_fill.odb; exit $$status
 
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final
