@@ -45,6 +45,14 @@ Starts and restarts
        that stopped eco1's first two, and its third would have been its
        last. Every step up to eco2's edit and eco1's release run was kept
        by its key; eco2's route started again from its first attempt.
+   * - 07:22:55
+     - f1f6fe9
+     - stopped 1 min into eco2's release run and started again at the
+       commit whose eco12 final step keeps eco1's fill
+       (flow/scripts/keep_fill.tcl): eco12's first final step had made a
+       GDS whose LVT layer differed from eco1's by three fillers (below).
+       Every step up to eco12's route and eco2's record run was kept;
+       eco2's release run and eco12's final step ran again.
 
 Steps
 -----
@@ -169,6 +177,51 @@ the waits for the routes' lock between attempts.
      - 12 min 57 s
      - 11.3 GB
      - SIGNOFF PASS, 30 passed
+   * - eco2: route, second start
+     - 24 min 47 s
+     - 31.8 GB
+     - one attempt, with the three listed flops' 15 nets stripped: 886,
+       505, 491, 0, 0
+   * - eco2: final steps, ``make eco2-check``, ``make eco2-scan``, ``make
+       eco2-masks``
+     - 8 min 40 s
+     - 3.0 GB
+     - no threshold-voltage step; PROVED; SCAN PASS, 14 chains of 878 and
+       2 of 879; changed layers M1 to M7 and V1 to V6 (the XOR areas in
+       the README's Release 1.2 section), every base layer the same
+   * - eco12: edit
+     - 1 min 52 s
+     - 1.6 GB
+     - on eco1's final database: the same 65 spare gates by kind (18
+       INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2 XOR2x1, 9.8 um on
+       average) and 5 spare flops; 0 cells of eco1 changed; 127 nets
+   * - eco2: project's checks, views
+     - 1 min 56 s, 2 min 00 s
+     - 2.0, 1.4 GB
+     - every check passes: 63,740 cells, SLVT 7.1%, issue loop +114.1 ps,
+       lead 73 ps, SCAN PASS
+   * - eco12: route
+     - 23 min 37 s
+     - 32.0 GB
+     - one attempt, no flop listed: 674, 313, 308, 0, 0
+   * - eco2: record run (``-j 10``)
+     - 13 min 00 s
+     - 11.3 GB
+     - SIGNOFF PASS, 29 passed; ``frozen`` 5 of 5 (base_layers, clock_tree,
+       pins, outline, ports: 0 changes each), 0 added and 0 moved
+   * - eco12: final steps, first run (at c34f51e)
+     - 10 min 45 s
+     - 3.0 GB
+     - PROVED; SCAN PASS at the chains' lengths; ``make eco12-masks``:
+       M1 to M7, V1 to V6, and the LVT layer (3 shapes fewer, 0.073 um2 of
+       XOR). The three fillers ``FILLER_232_1113``, ``FILLER_99_3926`` and
+       ``FILLER_99_3928`` are of the low threshold in eco1's final database,
+       where its final step had swapped 2 cells for hold beside them, and of
+       the regular threshold in eco12's, whose edit took the fill out and
+       whose route filled the free sites again. The same comparison of eco1
+       against the base (a change with new cells) lists the base layers too
+       (Active, GCut, LIG, LISD, V0, SDT, SLVT, LVT and the well and
+       substrate pins).
 
 The SDC's derate lines
 ----------------------
