@@ -53,6 +53,13 @@ Starts and restarts
        GDS whose LVT layer differed from eco1's by three fillers (below).
        Every step up to eco12's route and eco2's record run was kept;
        eco2's release run and eco12's final step ran again.
+   * - about 07:53
+     - f1f6fe9
+     - the machine was shut down while eco12's record run (started
+       07:39:23) was running; eco12's release run had not started. The
+       build folder under /var/cache was lost with the machine, so eco12
+       has no sign-off verdict from r16, and release 1.2 is built again as
+       run r17 from an empty folder.
 
 Steps
 -----
@@ -222,6 +229,22 @@ the waits for the routes' lock between attempts.
        against the base (a change with new cells) lists the base layers too
        (Active, GCut, LIG, LISD, V0, SDT, SLVT, LVT and the well and
        substrate pins).
+   * - eco2: release run (``-j 10``), after the restart
+     - 12 min 33 s
+     - 11.5 GB
+     - SIGNOFF PASS, 30 passed
+   * - eco12: final steps, ``make eco12-check``, ``make eco12-scan``,
+       ``make eco12-masks``, at f1f6fe9
+     - 9 min 20 s
+     - 3.0 GB
+     - three fillers given eco1's masters (149,366 as in eco1); PROVED;
+       SCAN PASS, 14 chains of 878 and 2 of 879; changed layers M1 to M7
+       and V1 to V6, every base layer the same as eco1's
+   * - eco12: project's checks
+     - 1 min 52 s
+     - 2.0 GB
+     - every check passes: 63,810 cells, SLVT 7.2%, issue loop +111.9 ps,
+       lead 73 ps, skew 60 ps at FF and 85 ps at SS, SCAN PASS
 
 The SDC's derate lines
 ----------------------

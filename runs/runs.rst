@@ -323,3 +323,19 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
        release run 30; every project check passes (issue loop +112.3 ps)
      - 10,139 (sign-off; 63,810 cells)
+   * - r16 eco2
+     - 9f94046 to c34f51e
+     - eco2 from the spares of r16's base: 65 spare gates and 5 spare flops
+       connected, 0 cells changed, route of the whole block from the kept
+       wires (two DRT-1231 stops in its first start; one clean attempt at
+       c34f51e, 24 min 47 s, 31.8 GB), no threshold-voltage step, ``make
+       eco2-check`` proved, ``make eco2-scan`` SCAN PASS; changed layers M1
+       to M7 and V1 to V6; record and release runs
+     - +22.6 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; ``frozen`` 5 of 5 against the base; every project
+       check passes (issue loop +114.1 ps)
+     - 10,133 (sign-off; 63,740 cells)
