@@ -339,3 +339,17 @@ says sign-off. Area is the standard-cell area without taps and fill.
        release run 30; ``frozen`` 5 of 5 against the base; every project
        check passes (issue loop +114.1 ps)
      - 10,133 (sign-off; 63,740 cells)
+   * - r16 eco12
+     - c34f51e to f1f6fe9
+     - eco12 from eco1's spares on r16's eco1: 65 spare gates and 5 spare
+       flops connected, 0 cells changed, route from the kept wires (one
+       attempt, 23 min 37 s, 32.0 GB), final step with eco1's fill kept,
+       ``make eco12-check`` proved, ``make eco12-scan`` SCAN PASS, changed
+       layers M1 to M7 and V1 to V6, project's checks pass; the machine
+       stopped during its record run, so no sign-off verdict
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0 router markers in the route's last pass; no sign-off run ended
+     - not read (63,810 cells)
