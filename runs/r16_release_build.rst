@@ -59,7 +59,11 @@ Starts and restarts
        07:39:23) was running; eco12's release run had not started. The
        build folder under /var/cache was lost with the machine, so eco12
        has no sign-off verdict from r16, and release 1.2 is built again as
-       run r17 from an empty folder.
+       run r17 from an empty folder. The clone's runs/signoff.csv, which
+       was kept, holds eco12's figures from that record run (setup +23.2
+       ps, hold +3.5 ps, 100.48 mW, cell area 10,138.8 um2), so the run got
+       as far as writing them; its verdict and report were in the lost
+       folder.
 
 Steps
 -----
