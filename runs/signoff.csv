@@ -34,19 +34,19 @@ hai,bench_tracker_entries,40
 hai,bench_window_end_ns,5302.5
 hai,bench_window_start_ns,1552.5
 hai,bench_write_req_lines_per_kcycle,1000
-hai,cell_area_um2,10023.5
+hai,cell_area_um2,10133.1
 hai,core_area_um2,46201.3
 hai,die_area_um2,48108.1
 hai,excepted_endpoints,4
 hai,exceptions,4
-hai,hold_slack_ns,0.003806
+hai,hold_slack_ns,0.003725
 hai,max_delays_ns,0.5
 hai,period_ns,1.25
-hai,power_mw,101.116
-hai,setup_slack_ns,0.038322
+hai,power_mw,100.47
+hai,setup_slack_ns,0.031601
 hai,synth_cells,52464
-hai,timed_endpoints,62896
-hai,wire_length_um,683678
+hai,timed_endpoints,63092
+hai,wire_length_um,680767
 hai_eco1,bench_bank0_rsp_lines_per_kcycle,500
 hai_eco1,bench_bank_worst_first_beat_cycles,5
 hai_eco1,bench_cycles,5296
@@ -82,19 +82,67 @@ hai_eco1,bench_tracker_entries,40
 hai_eco1,bench_window_end_ns,5302.5
 hai_eco1,bench_window_start_ns,1552.5
 hai_eco1,bench_write_req_lines_per_kcycle,1000
-hai_eco1,cell_area_um2,10029.1
+hai_eco1,cell_area_um2,10138.8
 hai_eco1,core_area_um2,46201.3
 hai_eco1,die_area_um2,48108.1
 hai_eco1,excepted_endpoints,4
 hai_eco1,exceptions,4
-hai_eco1,hold_slack_ns,0.003852
+hai_eco1,hold_slack_ns,0.003542
 hai_eco1,max_delays_ns,0.5
 hai_eco1,period_ns,1.25
-hai_eco1,power_mw,101.117
-hai_eco1,setup_slack_ns,0.037861
+hai_eco1,power_mw,100.473
+hai_eco1,setup_slack_ns,0.031379
 hai_eco1,synth_cells,52534
-hai_eco1,timed_endpoints,62896
-hai_eco1,wire_length_um,684635
+hai_eco1,timed_endpoints,63092
+hai_eco1,wire_length_um,681695
+hai_eco12,bench_bank0_rsp_lines_per_kcycle,500
+hai_eco12,bench_bank_worst_first_beat_cycles,5
+hai_eco12,bench_cycles,5296
+hai_eco12,bench_entries_in_use,36.8
+hai_eco12,bench_entry_lifetime_cycles,147
+hai_eco12,bench_req_lines_per_kcycle,1000
+hai_eco12,bench_round_trip_cycles,160
+hai_eco12,bench_rsp_idle_per_kcycle,0
+hai_eco12,bench_rsp_lines_per_kcycle,1000
+hai_eco12,bench_rsp_starts_held_per_kcycle,0
+hai_eco12,bench_short128_entries_in_use,36.5
+hai_eco12,bench_short128_entry_lifetime_cycles,73
+hai_eco12,bench_short128_req_lines_per_kcycle,1000
+hai_eco12,bench_short128_round_trip_cycles,80
+hai_eco12,bench_short128_rsp_idle_per_kcycle,0
+hai_eco12,bench_short128_rsp_lines_per_kcycle,1000
+hai_eco12,bench_short128_rsp_starts_held_per_kcycle,0
+hai_eco12,bench_short64_entries_in_use,36
+hai_eco12,bench_short64_entry_lifetime_cycles,36
+hai_eco12,bench_short64_req_lines_per_kcycle,1000
+hai_eco12,bench_short64_round_trip_cycles,40
+hai_eco12,bench_short64_rsp_idle_per_kcycle,0
+hai_eco12,bench_short64_rsp_lines_per_kcycle,1000
+hai_eco12,bench_short64_rsp_starts_held_per_kcycle,0
+hai_eco12,bench_spread40_entries_in_use,38.8
+hai_eco12,bench_spread40_entry_lifetime_cycles,155
+hai_eco12,bench_spread40_req_lines_per_kcycle,1000
+hai_eco12,bench_spread40_round_trip_cycles,168
+hai_eco12,bench_spread40_rsp_idle_per_kcycle,0
+hai_eco12,bench_spread40_rsp_lines_per_kcycle,1000
+hai_eco12,bench_spread40_rsp_starts_held_per_kcycle,0
+hai_eco12,bench_tracker_entries,40
+hai_eco12,bench_window_end_ns,5302.5
+hai_eco12,bench_window_start_ns,1552.5
+hai_eco12,bench_write_req_lines_per_kcycle,1000
+hai_eco12,cell_area_um2,10138.8
+hai_eco12,core_area_um2,46201.3
+hai_eco12,die_area_um2,48108.1
+hai_eco12,excepted_endpoints,4
+hai_eco12,exceptions,4
+hai_eco12,hold_slack_ns,0.003515
+hai_eco12,max_delays_ns,0.5
+hai_eco12,period_ns,1.25
+hai_eco12,power_mw,100.484
+hai_eco12,setup_slack_ns,0.023182
+hai_eco12,synth_cells,52588
+hai_eco12,timed_endpoints,63102
+hai_eco12,wire_length_um,683724
 hai_eco2,bench_bank0_rsp_lines_per_kcycle,500
 hai_eco2,bench_bank_worst_first_beat_cycles,5
 hai_eco2,bench_cycles,5296
@@ -130,16 +178,16 @@ hai_eco2,bench_tracker_entries,40
 hai_eco2,bench_window_end_ns,5302.5
 hai_eco2,bench_window_start_ns,1552.5
 hai_eco2,bench_write_req_lines_per_kcycle,1000
-hai_eco2,cell_area_um2,10029.8
+hai_eco2,cell_area_um2,10133.1
 hai_eco2,core_area_um2,46201.3
 hai_eco2,die_area_um2,48108.1
 hai_eco2,excepted_endpoints,4
 hai_eco2,exceptions,4
-hai_eco2,hold_slack_ns,0.003601
+hai_eco2,hold_slack_ns,0.003431
 hai_eco2,max_delays_ns,0.5
 hai_eco2,period_ns,1.25
-hai_eco2,power_mw,101.13
-hai_eco2,setup_slack_ns,0.035166
+hai_eco2,power_mw,100.482
+hai_eco2,setup_slack_ns,0.022617
 hai_eco2,synth_cells,52518
-hai_eco2,timed_endpoints,62916
-hai_eco2,wire_length_um,685346
+hai_eco2,timed_endpoints,63102
+hai_eco2,wire_length_um,682839
