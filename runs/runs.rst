@@ -353,3 +353,56 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0
      - 0 router markers in the route's last pass; no sign-off run ended
      - not read (63,810 cells)
+   * - r17
+     - 52c838a
+     - release 1.2 build from an empty folder, run through in 4 h 31 min
+       (runs/r17_release_build.rst); base: route 37 min 28 s at 31.8 GB,
+       repair stage with threshold-voltage swaps only, final database as
+       r16's (sha256 7a56e8b1); record and release runs
+     - +31.6 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 passed,
+       release run 29; every project check passes (issue loop +114.4 ps)
+     - 10,133 (sign-off; 63,740 cells)
+   * - r17 eco1
+     - 52c838a
+     - eco1 on r17's base: 70 added, 0 moved; route from the kept wires in
+       one attempt with the three listed flops stripped (27 min 03 s, 32.0
+       GB); ``make eco1-check`` proved; record and release runs
+     - +31.4 (sign-off)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; every project check passes (issue loop +112.3 ps)
+     - 10,139 (sign-off; 63,810 cells)
+   * - r17 eco2
+     - 52c838a
+     - eco2 from r17's base's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt (23 min 55 s, 32.3 GB); proved,
+       SCAN PASS; changed layers M1 to M7 and V1 to V6; record and release
+       runs
+     - +22.6 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; ``frozen`` 5 of 5 against the base; every project
+       check passes (issue loop +114.1 ps)
+     - 10,133 (sign-off; 63,740 cells)
+   * - r17 eco12
+     - 52c838a
+     - eco12 from r17's eco1's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt (22 min 57 s, 31.8 GB); eco1's
+       fill kept; proved, SCAN PASS; changed layers M1 to M7 and V1 to V6;
+       record and release runs
+     - +23.2 (sign-off)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed,
+       release run 30; ``frozen`` 5 of 5 against eco1; every project check
+       passes (issue loop +111.9 ps)
+     - 10,139 (sign-off; 63,810 cells)
