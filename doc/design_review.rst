@@ -199,7 +199,11 @@ its failing case, and each is fixed in the plan.
      - Both metal-only changes are routed again from the kept wires of the
        whole block (``ECO_ROUTE = full``), and their mask reports say that
        any routing or via layer may change.
-     - The routing check of eco2 and eco12 (run r15)
+     - The routing check of eco2 and eco12 in runs r16 and r17, each
+       routed from the kept wires of the whole block: 0 violations and 0
+       router markers, SIGNOFF PASS (r17 record and release runs); their
+       mask reports list M1 to M7 and V1 to V6. The held route stays open
+       (README, Status).
    * - S4
      - If strict ordering is approved before tape-out, the first stepping is
        cut from eco1's database, which has 70 more cells and other fill.
@@ -208,5 +212,8 @@ its failing case, and each is fixed in the plan.
      - serious
      - Poison reporting is also made from spares on eco1's final database,
        as revision eco12, frozen against that database.
-     - Sign-off of eco12, whose frozen check keeps base_layers against eco1
-       (run r15)
+     - Sign-off of eco12 in run r17, whose frozen check keeps
+       ``base_layers``, ``clock_tree``, ``pins``, ``outline`` and ``ports``
+       against eco1's final database: 0 changes each, SIGNOFF PASS, 29
+       passed, and 30 in the release run; ``make eco12-masks`` lists no
+       base layer changed against eco1's GDS

@@ -33,20 +33,29 @@ the reference for its behaviour at the ports and registers.
      - routed, repaired and signed off: SIGNOFF PASS in run r07 (built in
        stages, now gone), in run r11 (rebuilt over three sessions), in run
        r13 (built by ``make signoff``, gone with its machine), in run r14,
-       release 1.1, and with the 78 spare islands in run r16, release 1.2
-       (record and release runs each)
+       release 1.1, and with the 78 spare islands in runs r16 and r17,
+       release 1.2 (record and release runs each)
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
      - routed on the base's final database and signed off: SIGNOFF PASS in
-       run r07 and in run r13, and in run r14, release 1.1 (record and
-       release runs); 70 cells added, 0 moved
+       run r07 and in run r13, in run r14, release 1.1, and in runs r16 and
+       r17, release 1.2 (record and release runs each); 70 cells added, 0 moved
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
-     - routed on the base's final database and signed off: SIGNOFF PASS in
-       run r09 (on run r07's base) and in run r14, release 1.1 (record and
-       release runs); 55 cells added, 1 removed, 0 moved
+     - release 1.1: new cells on the base's final database (55 added, 1
+       removed, 0 moved), SIGNOFF PASS in run r09 (on run r07's base) and in
+       run r14. Release 1.2: from the base's spares on metal and via layers
+       only (65 spare gates, 5 spare flops, no cell changed), SIGNOFF PASS in
+       runs r16 and r17 with the base layers frozen (record and release runs)
+   * - eco12
+     - strict ordering and poison reporting
+     - ``make eco12`` on eco1's final database (variant ``eco12``)
+     - release 1.2: poison reporting from eco1's spares on metal and via
+       layers only (65 spare gates, 5 spare flops, no cell changed), SIGNOFF PASS in
+       run r17 with the base layers frozen against eco1 (record and release
+       runs)
 
 Base
 ----
@@ -291,7 +300,10 @@ as the base's, SCAN PASS). ``signoff run signoff/hai_eco1.toml -j 10
 --record`` gave **SIGNOFF PASS** with 29 checks passed: setup +31.4 ps at SS,
 hold +3.5 ps at FF, ``frozen`` 4 of 4, 70 added and 0 moved, 0 router
 markers; the ``--release`` run passed with 30 (Run r16: Release 1.2 build).
-This is release 1.2's eco1, and the start of eco12.
+Run r17 made eco1 again from an empty folder, routed clean in one attempt
+with the three flops listed, and gave the same record figures and verdicts
+(Run r17: Release 1.2 build). This is release 1.2's eco1, and the start of
+eco12.
 
 Not run: a model check of the ordering hold. The Murphi issue model has no
 relaxed-ordering bit (Strict ordering: the RTL patch, its bench and a size
@@ -563,3 +575,57 @@ with ``ECO_SPARES = 1``:
   layers whose shapes differ: the masks that the stepping remakes.
   ``make case-mask-layers`` sees that comparison fail on a file that is not
   GDS and on a GDS with two top cells.
+
+eco2 from the base's spares (run r16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On r16's repaired base the edit took 65 spare gates (18 INVx2, 25 NAND2x1,
+17 NOR2x1, 3 AOI22x1 and 2 XOR2x1), 9.8 um on average from the places
+estimated for them, and 5 spare flops for ``u_cfg.poisoned_q`` and
+``u_cfg.poisoned_count_q``; the OA21x2 ``_53781_`` that fed the error bit
+stays in place with its output open and its inputs tied; no cell of the base
+was added, removed, moved or resized, and 127 nets were routed again. Its
+route of the whole block from the kept wires stopped in its first start on
+DRT-1231 at ``u_rsp.g_skid[2].slot_beat[460]/SE`` and then at
+``u_issue.hdr_rf_wdata[52]/SE``, the pins that stopped eco1's route on the
+same base; started again with those flops and eco1's third one listed
+(flow/route_strip_eco2.txt), one attempt routed clean (886, 505, 491, 0, 0
+markers). ``make eco2-check`` proved the changed registers, ``make
+eco2-scan`` gave SCAN PASS with the chains' lengths unchanged (14 of 878
+flops, 2 of 879), and the project's checks passed (issue loop +114.1 ps).
+``make eco2-masks`` found shapes changed on M1 to M7 and V1 to V6 and on no
+other layer. ``signoff run signoff/hai_eco2.toml -j 10 --record`` gave **SIGNOFF
+PASS** with 29 checks passed: setup +22.6 ps at SS (``ioa_rsp_ready`` to
+``u_tracker.free_any``, through the spare gates), hold +3.4 ps at FF,
+``frozen`` 5 of 5 with ``base_layers``, ``clock_tree``, ``pins``, ``outline``
+and ``ports`` unchanged against the base, 0 cells added and 0 moved, 0
+router markers, the DRC deck and LVS clean; the ``--release`` run gave SIGNOFF PASS with 30
+(Run r16: Release 1.2 build). Run r17 made eco2 again with the same
+spares, nets, changed layers, record figures and verdicts (Run r17: Release
+1.2 build). This is release 1.2's eco2.
+
+eco12 from eco1's spares (run r16)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On eco1's final database from r16 the edit took the same spares by kind (65
+gates, 9.8 um on average, and 5 flops); no cell of eco1 was added, removed,
+moved or resized, and 127 nets were routed again. Its route of the whole block
+from the kept wires ended in one attempt with 0 markers (674, 313, 308, 0,
+0). The first final step's GDS differed from eco1's on the LVT layer by
+three fillers: eco1's final step had given them the low threshold beside the
+two cells it swapped for hold, and eco12's edit takes the fill out and its
+route fills the free sites again at the regular threshold. The final step
+now gives each filler its start's master before the report and the stream
+(flow/scripts/keep_fill.tcl; on eco2's routed database it changes nothing),
+and ``make eco12-masks`` then found shapes changed on M1 to M7 and V1 to V6
+alone. ``make eco12-check`` proved the changed registers against the RTL
+with both patches, ``make eco12-scan`` gave SCAN PASS at the chains'
+unchanged lengths, and the project's checks passed (63,810 cells, issue loop
++111.9 ps). r16's machine stopped during eco12's record run (Run r16:
+Release 1.2 build). Run r17 built all four revisions again from an empty
+folder at commit 52c838a and made eco12 with the same spares, nets and
+changed layers; its record run gave SIGNOFF PASS, 29 passed, with
+``frozen`` base_layers, clock_tree, pins, outline and ports at 0 changes
+against eco1's final database, setup +23.2 ps and hold +3.5 ps, and its
+release run SIGNOFF PASS, 30 passed (Run r17: Release 1.2 build). This is release 1.2's
+eco12.
