@@ -202,6 +202,10 @@ with it, and was started again 12 min into the base's detailed route), peaked at
 record run. The base's, eco1's and eco2's record runs wrote to
 runs/signoff.csv the same figures as r16's.
 
+After the run, ``make signoff`` in the same clone and build folder at commit
+9d28079 (52c838a with run records and documents added) kept every one of
+the 35 steps by its key and ended in under a minute with exit status 0.
+
 Masks that the metal-only changes remake
 ----------------------------------------
 

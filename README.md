@@ -207,6 +207,14 @@ and 2 of 879; 63,740 cells after routing.
 | frozen against the start (sign-off) | base_layers, clock_tree, pins, outline, ports: 0 changes each (SIGNOFF PASS, 29 passed) | base_layers, clock_tree, pins, outline, ports: 0 changes each against eco1 (SIGNOFF PASS, 29 passed) |
 | proof of the changed registers against the patched RTL | PROVED (`make eco2-check`) | PROVED (`make eco12-check`) |
 
+![eco12 routed](runs/r17_eco12_routed.png)
+
+eco12's final database from run r17, filler cells left out: the spare
+islands in green, and the spares that the poison change connected in
+magenta, beside the tracker and the issue stage below the register files
+(`make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/eco12
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r17_eco12_routed.png`).
+
 The mask lists come from `make eco2-masks` and `make eco12-masks`
 (scripts/mask_layers.py: each layer of the revision's GDS against its
 start's, by XOR), run in the late changes' final steps;
