@@ -211,7 +211,7 @@ and 2 of 879; 63,740 cells after routing.
 
 eco12's final database from run r17, filler cells left out: the spare
 islands in green, and the spares that the poison change connected in
-magenta, beside the tracker and the issue stage below the register files
+magenta, most of them below the register files at the centre
 (`make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/eco12
 LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r17_eco12_routed.png`).
 
