@@ -339,8 +339,9 @@ the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
 floorplan and scan check. `env -i PATH=$PATH bash .ci/run` passed on a
-clean clone of commit 52c838a (5 passed, 0 failed, 633 s, at nice 10 beside
-run r17's placement) with an empty HOME, and before that on 6aa209d (727 s)
+clean clone of commit a095129 (5 passed, 0 failed, 603 s) and of commit
+52c838a, run r17's (633 s, at nice 10 beside that run's placement), with an
+empty HOME, and before that on 6aa209d (727 s)
 and afee5fc (608 s). Later commits change only the run records and the
 documents.
 
