@@ -38,7 +38,7 @@
       "+test=reset",
       "+test=reset_hash",
       "+test=reset_packets",
-      "+test=errors,config,entry_reads"
+      "+test=errors,config,entry_reads,arrival"
     ]
   },
   "spec": "doc/spec.rst",

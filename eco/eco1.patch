@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index e0dbab6..89c468c 100644
+index 746af71..2529a16 100644
 --- a/design.json
 +++ b/design.json
 @@ -32,7 +32,7 @@
@@ -190,7 +190,7 @@ index 42178be..ede8739 100644
      end
      if (request.write) begin
 diff --git a/tb/hai_tb.sv b/tb/hai_tb.sv
-index f12ca74..60f370d 100644
+index 2cf0a74..04f26bc 100644
 --- a/tb/hai_tb.sv
 +++ b/tb/hai_tb.sv
 @@ -107,6 +107,7 @@ module hai_tb;
@@ -460,7 +460,7 @@ index f12ca74..60f370d 100644
    // With the tracker held full, two entries are freed at every position in turn, first
    // neighbours and then entry 0 with each other entry, and two one-line reads are offered back
    // to back. Both are uncontended, so each first line must leave exactly 4 cycles after
-@@ -2031,6 +2264,7 @@ module hai_tb;
+@@ -2181,6 +2414,7 @@ module hai_tb;
        "hazards": test_hazards();
        "credits": test_credits();
        "free_entries": test_free_entries();
@@ -468,7 +468,7 @@ index f12ca74..60f370d 100644
        "entry_reads": test_entry_reads();
        "hash_change": test_hash_change();
        "load_timing": test_load_timing();
-@@ -2073,6 +2307,8 @@ module hai_tb;
+@@ -2224,6 +2458,8 @@ module hai_tb;
      $display("NOTE same block: %0d read after write, %0d write after read, %0d write after write, %0d read after read",
               scoreboard.read_after_write, scoreboard.write_after_read, scoreboard.write_after_write,
               scoreboard.read_after_read);

@@ -1,13 +1,13 @@
 diff --git a/design.json b/design.json
-index 89c468c..6a03f1d 100644
+index 2529a16..bc08354 100644
 --- a/design.json
 +++ b/design.json
 @@ -38,7 +38,7 @@
        "+test=reset",
        "+test=reset_hash",
        "+test=reset_packets",
--      "+test=errors,config,entry_reads"
-+      "+test=errors,config,entry_reads,poison"
+-      "+test=errors,config,entry_reads,arrival"
++      "+test=errors,config,entry_reads,arrival,poison"
      ]
    },
    "spec": "doc/spec.rst",
@@ -111,7 +111,7 @@ index 3d13e27..d286dcf 100644
  Credits
  -------
 diff --git a/rtl/hai.sv b/rtl/hai.sv
-index 8a5dcde..fcfff65 100644
+index b741394..5fe15a0 100644
 --- a/rtl/hai.sv
 +++ b/rtl/hai.sv
 @@ -94,6 +94,7 @@ module hai #(
@@ -130,7 +130,7 @@ index 8a5dcde..fcfff65 100644
      .pipeline_idle        (pipeline_idle),
      .entry_valid          (entry_valid),
      .entry_write          (entry_write),
-@@ -419,7 +421,8 @@ module hai #(
+@@ -421,7 +423,8 @@ module hai #(
      .ioa_rsp_hdr         (ioa_rsp_hdr),
      .ioa_rsp_data        (ioa_rsp_data),
      .rsp_retire_valid    (rsp_retire_valid),
@@ -406,7 +406,7 @@ index ede8739..5ee4964 100644
        take_mesh_request();
        take_request_beat();
 diff --git a/tb/hai_tb.sv b/tb/hai_tb.sv
-index 60f370d..ae0a9bc 100644
+index 04f26bc..61877c6 100644
 --- a/tb/hai_tb.sv
 +++ b/tb/hai_tb.sv
 @@ -107,6 +107,7 @@ module hai_tb;
@@ -463,7 +463,7 @@ index 60f370d..ae0a9bc 100644
      config_sync();
    endtask
  
-@@ -1966,6 +1983,154 @@ module hai_tb;
+@@ -2116,6 +2133,154 @@ module hai_tb;
      if (scoreboard.poisoned_lines < 10) fail("fewer than 10 poisoned lines seen");
    endtask
  
@@ -618,7 +618,7 @@ index 60f370d..ae0a9bc 100644
    task automatic read_every_register();
      logic [63:0] value;
      for (int address = 0; address < 256; address++) begin
-@@ -2274,6 +2439,7 @@ module hai_tb;
+@@ -2425,6 +2590,7 @@ module hai_tb;
        "backpressure": test_backpressure();
        "errors": test_errors();
        "config": test_config();
@@ -626,7 +626,7 @@ index 60f370d..ae0a9bc 100644
        default: fail($sformatf("unknown test %s", name));
      endcase
    endtask
-@@ -2293,9 +2459,9 @@ module hai_tb;
+@@ -2444,9 +2610,9 @@ module hai_tb;
      $display("NOTE lines %0d, response beats %0d, config reads %0d, unexpected completions %0d, poisoned lines %0d",
               scoreboard.lines_issued, scoreboard.response_beats, scoreboard.config_reads_checked,
               scoreboard.unexpected_completions, scoreboard.poisoned_lines);
@@ -638,7 +638,7 @@ index 60f370d..ae0a9bc 100644
      $display("NOTE first-line latency checked %0d times, worst uncontended %0d; first-beat latency checked %0d times, worst %0d",
               scoreboard.first_line_checks, scoreboard.first_line_worst,
               scoreboard.first_beat_checks, scoreboard.first_beat_worst);
-@@ -2331,6 +2497,11 @@ module hai_tb;
+@@ -2482,6 +2648,11 @@ module hai_tb;
      errors = 0;
      request_taken = 0;
      last_accept_cycle = 0;

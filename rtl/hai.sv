@@ -353,6 +353,8 @@ module hai #(
     .entry_write         (entry_write),
     .entry_length        (entry_length),
     .entry_done          (entry_done),
+    .allocate            (allocate),
+    .allocate_entry      (free_entry),
     .cpl_done_valid      (cpl_done_valid),
     .cpl_done_entry      (cpl_done_entry),
     .cpl_done_line       (cpl_done_line),

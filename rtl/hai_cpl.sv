@@ -15,6 +15,8 @@ module hai_cpl (
   input  logic [63:0]      entry_write,
   input  logic [63:0][1:0] entry_length,
   input  logic [63:0][3:0] entry_done,
+  input  logic             allocate,
+  input  logic [5:0]       allocate_entry,
 
   output logic             cpl_done_valid,
   output logic [5:0]       cpl_done_entry,
@@ -52,6 +54,7 @@ module hai_cpl (
   logic [25:2]  header;
   logic [63:0]  entry_select;
   logic [511:0] data;
+  logic         fresh;
 
   // credit return pipes
   // These flops have no reset, so a packet dropped during reset still returns its credit.
@@ -80,6 +83,12 @@ module hai_cpl (
     header <= mesh_cpl_hdr[25:2];
     entry_select <= 64'd1 << mesh_cpl_hdr[7:2];
     data <= mesh_cpl_data;
+  end
+
+  // An entry allocated in the arrival cycle is not valid for this packet,
+  // though the tracker shows it valid by the time the packet is checked.
+  always_ff @(posedge clk) begin
+    fresh <= allocate && allocate_entry == mesh_cpl_hdr[7:2];
   end
 
   // configuration packets
@@ -128,7 +137,7 @@ module hai_cpl (
   assign lines_needed = {length == 2'd3, length >= 2'd2, length != 2'd0, 1'b1};
   assign lines_done_after = done | (4'b0001 << line);
 
-  assign expected = live && entry_is_write == write_ack && line <= length && !done[line];
+  assign expected = live && !fresh && entry_is_write == write_ack && line <= length && !done[line];
   assign read_accepted = data_valid && expected && !write_ack;
 
   // tracker update

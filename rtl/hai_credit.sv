@@ -32,6 +32,10 @@ module hai_credit (
   logic [47:0] hit;
   logic [47:0] give;
   logic [47:0] taken;
+  logic        fire_q;
+  logic [5:0]  fire_slice_q;
+  logic [2:0]  fire_channel_q;
+  logic [47:0] leaving;
 
   // returns registered at the port
   always_ff @(posedge clk) begin
@@ -49,6 +53,22 @@ module hai_credit (
     channel_return_id_q <= mesh_chn_crd_id;
   end
 
+  // A line issued in the arrival cycle is already counted in used when the
+  // return is checked a cycle later, but it was not yet on mesh_req_* when
+  // the return arrived, so it is left out of the check.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fire_q <= 1'b0;
+    end else begin
+      fire_q <= issue_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fire_slice_q <= issue_slice;
+    fire_channel_q <= issue_channel;
+  end
+
   // a return that no counter takes found used at zero or named no slice
   assign slice_return_error = slice_return_q & ~|slice_taken;
   assign channel_return_error = channel_return_q & ~|channel_taken;
@@ -63,11 +83,13 @@ module hai_credit (
   for (genvar s = 0; s < 40; s++) begin : g_slice
     assign hit[s] = issue_slice == 6'(s);
     assign give[s] = slice_return_q & (slice_return_id_q == 6'(s));
+    assign leaving[s] = fire_q & (fire_slice_q == 6'(s));
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_channel
     assign hit[40 + c] = issue_channel == 3'(c);
     assign give[40 + c] = channel_return_q & (channel_return_id_q == 3'(c));
+    assign leaving[40 + c] = fire_q & (fire_channel_q == 3'(c));
   end
 
   for (genvar n = 0; n < 48; n++) begin : g_counter
@@ -81,7 +103,7 @@ module hai_credit (
     logic       room_fire;
     logic       room_idle;
 
-    assign taken[n] = give[n] & (used_q[n] != 6'd0);
+    assign taken[n] = give[n] & (used_q[n] > {5'd0, leaving[n]});
 
     // room at used - 1, used and used + 1, ready before the issue decision
     assign used_below = {1'b0, used_q[n]} - 7'd1;

@@ -1141,6 +1141,156 @@ module hai_tb;
     wait_idle(3000);
   endtask
 
+  // packets that arrive beside a change of the state they are checked against
+  // A packet is judged against the state of its own arrival cycle, so an entry
+  // allocated in that cycle is not yet valid for it, and a line issued in that
+  // cycle is not yet counted in used.
+  function automatic int waiting_index(int entry, int line);
+    foreach (mesh.waiting[i]) begin
+      if (mesh.waiting[i].header[7:2] == 6'(entry) && mesh.waiting[i].header[9:8] == 2'(line)) return i;
+    end
+    return -1;
+  endfunction
+
+  // A line of this kind and entry must be on mesh_req_* in the cycle that ends at
+  // the next edge, or the case was not reached.
+  task automatic expect_line_next(logic [1:0] kind, int entry, string what);
+    @(posedge clk);
+    if (!mesh_req_valid || mesh_req_hdr[1:0] != kind || int'(mesh_req_hdr[16:11]) != entry) begin
+      fail($sformatf("%s: no line of entry %0d in the cycle after the duplicate, case not reached", what, entry));
+    end
+  endtask
+
+  // A duplicate acknowledge of W arrives in the cycle in which W2, a write to the
+  // same block, takes W's entry. It must be dropped, so that W2 waits for its own
+  // acknowledge and the read R behind it returns W2's data.
+  task automatic duplicate_in_write_allocation();
+    logic [45:0] block;
+    longint lines_before;
+    int entry;
+    int index;
+    logic [63:0] acknowledge;
+    wait_idle(1000);
+    block = random_block();
+    mesh.hold = 1;
+    lines_before = scoreboard.lines_issued;
+    send_write(block, 0);
+    send_write(block, 0);
+    send_read(block, 0);
+    wait_lines(int'(lines_before) + 1);
+    wait_cycles(10);
+    if (scoreboard.lines_issued != lines_before + 1) fail("write after write issued before the first write retired");
+    entry = live_entry(0);
+    index = waiting_index(entry, 0);
+    if (index < 0) begin
+      fail("first write's acknowledge not waiting");
+      return;
+    end
+    acknowledge = mesh.waiting[index].header;
+
+    // acknowledge in cycle t, duplicate in t + 2, the second write's line in t + 3
+    @(posedge clk);
+    release_completion(entry, 0);
+    repeat (2) @(posedge clk);
+    mesh.injected.push_back('{header: acknowledge, data: random.line(), due: 0, bank: 0});
+    @(posedge clk);
+    expect_line_next(MESH_WRITE, entry, "duplicate acknowledge");
+    expect_unexpected("a duplicate acknowledge in its entry's allocation cycle");
+
+    // the second write's own acknowledge 40 cycles on, then the read
+    wait_cycles(40);
+    if (scoreboard.lines_issued != lines_before + 2) fail("read issued before the second write was acknowledged");
+    release_completion(entry, 0);
+    mesh.hold = 0;
+    wait_idle(1000);
+  endtask
+
+  // A duplicate of read A's completion arrives in the cycle in which read B takes
+  // A's entry, the cycle after A's last beat is taken. It must be dropped, and B
+  // must return the data of its own completion.
+  task automatic duplicate_in_read_allocation();
+    int filled;
+    int entry;
+    int index;
+    logic [63:0] completion;
+    wait_idle(1000);
+    ready_mode = READY_LOW;
+    mesh.hold = 1;
+    for (int i = 0; i < 64; i++) send_read(random_block(), 0);
+    wait_tracker_settled(filled);
+    entry = live_entry(0);
+    index = waiting_index(entry, 0);
+    if (index < 0) begin
+      fail("first read's completion not waiting");
+      return;
+    end
+    completion = mesh.waiting[index].header;
+    release_completion(entry, 0);
+    wait_cycles(20);
+
+    // A's only beat taken in cycle T, the duplicate in T + 1, B's line in T + 2
+    ready_mode = READY_HIGH;
+    do @(posedge clk); while (!(ioa_rsp_valid && ioa_rsp_ready));
+    mesh.injected.push_back('{header: completion, data: random.line(), due: 0, bank: 0});
+    @(posedge clk);
+    expect_line_next(MESH_READ, entry, "duplicate read completion");
+    expect_unexpected("a duplicate read completion in its entry's allocation cycle");
+    mesh.hold = 0;
+    wait_idle(2000);
+  endtask
+
+  // A return arrives in the cycle in which the issue stage sends a line of the
+  // same slice or channel, whose used is zero. It must be dropped as a return at
+  // zero, and the line's own return later must be taken.
+  task automatic return_beside_issue(bit to_channel);
+    logic [45:0] block;
+    logic [63:0] value;
+    int id;
+    string counter;
+    counter = to_channel ? "channel" : "slice";
+    wait_idle(1000);
+    block = random_block();
+    send_read(block, 0);
+    do @(posedge clk); while (!(mesh_req_valid && mesh_req_hdr[1:0] == MESH_READ));
+    id = to_channel ? int'(mesh_req_hdr[10:8]) : int'(mesh_req_hdr[7:2]);
+    wait_idle(1000);
+    clear_status();
+
+    // accepted in cycle a, the return in a + 3, the line in a + 4
+    mesh.latency = 100;
+    send_read(block, 0);
+    do @(posedge clk); while (!(ioa_req_valid && ioa_req_ready));
+    repeat (2) @(posedge clk);
+    if (to_channel) mesh.extra_channel_returns.push_back(id);
+    else mesh.extra_slice_returns.push_back(id);
+    @(posedge clk);
+    if (!(to_channel ? mesh_chn_crd_valid : mesh_slc_crd_valid)) fail($sformatf("%s return not sent, case not reached", counter));
+    @(posedge clk);
+    if (!mesh_req_valid || (to_channel ? int'(mesh_req_hdr[10:8]) : int'(mesh_req_hdr[7:2])) != id) begin
+      fail($sformatf("no line of %s %0d in the cycle after the return, case not reached", counter, id));
+    end
+    wait_cycles(10);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != (to_channel ? 3'b100 : 3'b010)) begin
+      fail($sformatf("status %h after a return to %s %0d in the cycle before its line", value, counter, id));
+    end
+    clear_status();
+    mesh.latency = 20;
+    wait_idle(1000);
+    config_read(REGISTER_STATUS, value);
+    if (value[2:0] != 0) fail($sformatf("status %h after the line's own return to %s %0d", value, counter, id));
+  endtask
+
+  task automatic test_arrival();
+    set_limits(63, 63);
+    mesh.latency = 20;
+    mesh.latency_spread = 0;
+    duplicate_in_write_allocation();
+    duplicate_in_read_allocation();
+    return_beside_issue(0);
+    return_beside_issue(1);
+  endtask
+
   // The commit arrives one cycle before the request is accepted, in the same cycle or in the
   // cycle after. In each case the request must be hashed with the values from before it.
   task automatic commit_beside_request(logic [7:0] address, logic [63:0] value, int offset);
@@ -2036,6 +2186,7 @@ module hai_tb;
       "load_timing": test_load_timing();
       "reset": test_reset();
       "reset_hash": test_reset_hash();
+      "arrival": test_arrival();
       "reset_packets": test_reset_packets();
       "backpressure": test_backpressure();
       "errors": test_errors();
