@@ -201,11 +201,10 @@ changed against its start (``make mask-layers``).
 Revisions
 ---------
 
-The block ships in three revisions, and the chip takes one of them: the base,
-eco1 (strict ordering) or eco2 (poison reporting). Each late change is made on
-the base alone, so no revision has both. The three have the same ports, pin
-positions, outline, macro placement and clock buffers, so a change of
-revision needs no change to the chip's wiring or floorplan. Ceduna-HAI
+The block ships in four revisions, and the chip takes one of them: the base,
+eco1 (strict ordering), eco2 (poison reporting) or eco12 (both). The four have
+the same ports, pin positions, outline, macro placement and clock buffers, so
+a change of revision needs no change to the chip's wiring or floorplan. Ceduna-HAI
 revisions describes each one and where it stands.
 
 .. list-table::
@@ -228,6 +227,8 @@ revisions describes each one and where it stands.
        the sticky ``poisoned_read`` (bit 3) and the saturating count
        ``poisoned_reads`` (bits 23:20), cleared by a write with data bit 3
        or 20 set.
+   * - eco12
+     - those of eco1 and of eco2 together
 
 The base suits an I/O agent that keeps its own order between writes and later
 reads of other blocks. Revision eco1 suits one that relies on the block never
@@ -243,9 +244,9 @@ Hand-off
 
 Each revision ships its own set of views in a folder of its own: ``make
 views-all`` builds ``build/views/base`` from the repair stage's final database
-and ``build/views/eco1`` and ``build/views/eco2`` from each late change's
-final database (``make views`` with ``VIEWS_RESULTS`` and ``VIEWS_DIR`` builds
-one). Each timing model is written in a session that loads only its own
+and ``build/views/eco1``, ``build/views/eco2`` and ``build/views/eco12`` from
+each late change's final database (``make views`` with ``VIEWS_RESULTS`` and
+``VIEWS_DIR`` builds one). Each timing model is written in a session that loads only its own
 corner, so that the fast model never takes the slow corner's delays. Which
 folders were built, and from which run, is in Ceduna-HAI revisions.
 

@@ -231,7 +231,7 @@ Completion header
      - line within the request (kinds 0 and 1)
    * - 10
      - ``poison``
-     - the line's data is poisoned (kind 0)
+     - the line's data is poisoned (kind 0), ignored for kind 1
    * - 25:11
      - ``status``
      - the line's 15-bit completion status (kinds 0 and 1)
@@ -240,8 +240,8 @@ Completion header
      - ignored
 
 A configuration packet (kinds 2 and 3) uses bits 9:2 as the register address
-and bits 17:10 as its configuration tag. A configuration write carries its
-value in ``mesh_cpl_data[63:0]``.
+and bits 17:10 as its configuration tag, and ignores bits 25:18. A
+configuration write carries its value in ``mesh_cpl_data[63:0]``.
 
 Kinds 0 and 1 are the data class and use data credits. Kinds 2 and 3 are the
 configuration class and use the configuration credit.
@@ -280,7 +280,8 @@ Response header
      - zero
 
 A read returns ``length`` + 1 beats, in line order, back to back while
-``ioa_rsp_ready`` is high. Beats of different reads are never interleaved.
+``ioa_rsp_ready`` is high. Once offered, a beat stays on ``ioa_rsp_*``
+unchanged until it is taken. Beats of different reads are never interleaved.
 
 Credits
 -------
@@ -330,9 +331,9 @@ cycle in which its first beat was accepted. The first response
 beat of a read is offered at most 6 cycles after the cycle in which the last of
 its completions arrived, while ``ioa_rsp_ready`` is high, no earlier read's
 beats are still leaving, and at most two read-data completions of other
-entries write the banks of its lines from the cycle before its last completion
-until its first beat. Lines of one request issue in order, one per
-cycle.
+entries are taken for the banks of its lines, arriving from the cycle before
+its last completion until its first beat. Lines of one request issue in order,
+one per cycle.
 
 Issue timing
 ~~~~~~~~~~~~
@@ -484,7 +485,8 @@ address not listed returns zero, and a write to it is ignored.
      - read only
      - bit e is entry e's error bit
 
-Entries at or above ``TRACKER_ENTRIES`` read as zero in the entry vectors. An
+Bits that the table does not list are not stored and read zero. Entries at or
+above ``TRACKER_ENTRIES`` read as zero in the entry vectors. An
 entry that is not valid keeps the write, relaxed and error bits of its last
 request, and after reset every bit of the four vectors reads zero.
 A read of a shadowed register returns the value in use, not the shadow.
@@ -535,11 +537,19 @@ arrive from the cycle after it.
 A write to ``status`` clears each sticky bit whose data bit is 1, and clears
 ``dropped_beats`` when data bit 8 is 1. Other bits of the write are ignored.
 
+A read of ``status`` sees ``unexpected_cpl`` and the return errors for a
+completion or credit return that arrived in an earlier cycle, and a dropped
+beat of its own arrival cycle or earlier. A clear keeps a completion or return
+that arrives in the clearing write's arrival cycle or later, and a beat
+dropped in the cycle after that arrival or later.
+
 Configuration packets take effect in arrival order. A packet arrives in the
 cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
 takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
-second cycle after a commit or a write of 0 to ``enable`` arrives, and a write
-of 1 to ``enable`` raises it in the second cycle after it arrives, unless
+second cycle after a commit or a write of 0 to ``enable`` arrives. If a write
+whose first beat was accepted by the cycle after that arrival is still open,
+it is low from the cycle after the write's last beat instead. A write of 1 to
+``enable`` raises it in the second cycle after it arrives, unless
 ``pending`` is set or the ingress is full. A write to a shadowed
 register changes only the shadow, so a hash change may take several packets.
 A write to ``commit`` sets ``pending``. While ``pending`` is set the ingress
@@ -642,10 +652,11 @@ packet or credit therefore reaches the block while its logic is in reset.
 
 ``ioa_req_ready`` is low in every cycle in which ``mesh_hold`` is high, and
 then stays low until ``enable`` is set. A request taken before ``mesh_hold``
-rises is lost in the reset like any other tracked transaction. ``ioa_rsp_valid`` and
-``mesh_req_valid`` are low from the second reset cycle to the cycle after the
-last. A beat that they offer in the first reset cycle was formed before the
-reset and is a normal beat. Every
+rises is lost in the reset like any other tracked transaction.
+``ioa_rsp_valid`` is low from the first reset cycle and ``mesh_req_valid`` from
+the second, both to the cycle after the last. Only ``mesh_req_*`` can carry a
+beat in the first reset cycle, which was formed before the reset and is a
+normal beat. Every
 tracked transaction is lost, limits return to zero, ``enable`` to 0 and the
 masks to their reset values. Reset also clears the shadow registers and
 ``pending``. Every packet that arrived before the reset returns its credit two

@@ -140,9 +140,12 @@ The pipeline model leaves out reset, the completion credit classes, the read
 buffer banks and holding registers, and response beats (a read retires in the
 cycle its response is taken). Masks and cluster mode are one bit each, and
 the slice and channel arithmetic is not modelled. Requests are at most two
-lines long, so the FIFO reservation in it is two lines where the block
-reserves four. Latency and throughput are measured by the testbench, not
-here.
+lines long. The model keeps P2 in another form, in which ready stays high
+while a write is open and otherwise needs FIFO room for a whole write, and its
+agent sends every beat of a write back to back. A write line at issue
+therefore always finds its data, and neither the stall for missing write data
+nor ready falling inside a write is explored. Latency and throughput are
+measured by the testbench, not here.
 
 Both models have the ``commit`` register and the ingress ``enable``. In the
 message model the agent sends a mask write only while the shadow still holds
@@ -163,7 +166,7 @@ side of the mesh stop is not modelled: the agent sends nothing while
 
 The pipeline model now runs with two requests, so a request that waits while
 two more arrive behind it, and the three-request case that overflowed the FIFO
-without P2, are no longer explored. The FIFO reservation is checked by the
+without P2, are no longer explored. The FIFO rule of P2 is checked by the
 bench's back-to-back four-line writes (``test=hazards``). The ``BREAK_``
 constants were not set again in the current models.
 
@@ -207,14 +210,15 @@ specification must follow it.
      - Only beat 0 of a write takes a header slot. The other beats only push
        their data into the FIFO.
    * - P2
-     - ``ioa_req_ready`` for the next cycle is high while a write is open,
-       and otherwise when at most one header slot will be full, the FIFO
-       will have room for a whole four-line write and ``pending`` will be
-       clear. The FIFO therefore holds the lines accepted ahead of their
-       issue plus one whole write.
+     - ``ioa_req_ready`` for the next cycle is high when at most one header
+       slot and at most three FIFO slots will be full and the ingress is not
+       stopped. A stop (``pending`` set or ``enable`` clear) does not lower
+       it inside an open write, but full header slots or a full FIFO can.
    * - P3
-     - The I/O agent keeps ``ioa_req_valid`` high through every beat of a
-       write, because the issue has no stall for missing write data.
+     - The I/O agent sends the beats of a write back to back as far as
+       ``ioa_req_ready`` allows. A write line that reaches issue ahead of its
+       data waits there, as in the interface specification, section Issue
+       timing, and every request behind it waits with it.
    * - P4
      - The shadows load only when both header slots, both hash stages and
        the issue register are empty, no write is open and no entry is valid.

@@ -15,9 +15,9 @@ layout to its start's clock tree, pins, outline and ports in its ``frozen``
 table, and to at most 150 added and 400 moved cells. The two metal-only
 changes also keep ``base_layers`` (the same cells in the same places, fill
 included) against their start: the base's final database for eco2, eco1's
-for eco12. Each revision's own copy
-of Ceduna-HAI interface, written by ``make eco1-src`` or ``make eco2-src``, is
-the reference for its behaviour at the ports and registers.
+for eco12. Each revision's own copy of Ceduna-HAI interface, written by
+``make eco1-src``, ``make eco2-src`` or ``make eco12-src``, is the reference
+for its behaviour at the ports and registers.
 
 .. list-table::
    :header-rows: 1

@@ -12,9 +12,11 @@ The block carries one line per cycle in each direction at 800 MHz, which is
 51.2 GB/s each way. The number of requests it tracks is set by the parameter
 ``TRACKER_ENTRIES``, planned at 64 and allowed from 40 to 64. With 64 entries
 full rate holds up to an average read round trip of 250 cycles, and with 40
-entries up to 160 cycles. The block is one flat level, top module ``hai``, in
-ASAP7. It has one clock, ``clk``, timed in two modes: ``func`` at 1.25 ns and
-``shift`` (scan shift) at 10 ns.
+entries up to 160 cycles. The round trip is counted from the cycle in which a
+read is accepted to the cycle in which its last response beat is taken. The
+block is one flat level, top module ``hai``, in ASAP7. It has one clock,
+``clk``, timed in two modes: ``func`` at 1.25 ns and ``shift`` (scan shift) at
+10 ns.
 
 The ports, packet formats, registers and ordering rules are defined in
 Ceduna-HAI interface, and this document refers to its sections by name rather
@@ -138,6 +140,11 @@ stopped (see Configuration). The issue decision of a cycle is known only about
 cycle t + 1 is computed at the end of cycle t with that decision included.
 Since ready promises a free slot whatever issue decides in the cycle of
 acceptance, one-beat requests are accepted every cycle while issue keeps up.
+Beyond that and full-rate writes the timing of ready is free, and it is low
+whenever both header slots are held, as behind a multi-line request at issue.
+The rows of the pipeline table are cycles, and at most four requests wait
+ahead of egress (in the two header slots, the hash stage register and the
+issue register).
 
 Write data waits in the write-data FIFO until its line issues. The FIFO depth
 is the least at which writes at full rate never see ``ioa_req_ready`` low
@@ -249,7 +256,8 @@ line 0 of entry e + 3 often met on one bank at an entry boundary, the next
 start waited on the held write, and the response port lost the cycle. The
 table gives the testbench's workload run (256-byte reads, 160-cycle target
 round trip, seeds 1 to 3, 10,000-cycle window) against the spread of the line
-latency about its average.
+latency about its average. Each line's mesh latency is uniform over the
+average plus or minus the spread.
 
 .. list-table:: Response lines per 1000 cycles
    :header-rows: 1
@@ -338,7 +346,8 @@ The ``enable`` bit of ``control`` resets to 0 and stops the ingress in the
 same way while it is 0. Since ``ioa_req_ready`` is registered, its flip-flop
 is fed from the values that ``pending`` and ``enable`` take at the next edge.
 Ready is therefore low from the first cycle in which either stops the
-ingress, and it stays high until the last beat of a write already started.
+ingress. A stop does not lower it before the last beat of a write already
+started, while full header slots or a full FIFO can.
 
 A configuration read returns one beat on ``mesh_req_*`` ahead of any waiting
 line and needs no slice or channel credit. The per-entry valid, write,

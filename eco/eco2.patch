@@ -12,10 +12,10 @@ index e0dbab6..d8d9655 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index cdbc30f..ebabf77 100644
+index 6561e84..8546c1f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -273,14 +273,16 @@ Response header
+@@ -273,8 +273,8 @@ Response header
       - this line's completion status
     * - 31
       - ``error``
@@ -26,15 +26,16 @@ index cdbc30f..ebabf77 100644
     * - 63:32
       - reserved
       - zero
- 
+@@ -282,6 +282,8 @@ Response header
  A read returns ``length`` + 1 beats, in line order, back to back while
- ``ioa_rsp_ready`` is high. Beats of different reads are never interleaved.
+ ``ioa_rsp_ready`` is high. Once offered, a beat stays on ``ioa_rsp_*``
+ unchanged until it is taken. Beats of different reads are never interleaved.
 +The response starts only after every line of the read has completed, so when
 +any line is poisoned, ``error`` is set on every beat, the first included.
  
  Credits
  -------
-@@ -466,7 +468,7 @@ address not listed returns zero, and a write to it is ignored.
+@@ -467,7 +469,7 @@ address not listed returns zero, and a write to it is ignored.
     * - 0x20
       - ``status``
       - see below
@@ -43,7 +44,7 @@ index cdbc30f..ebabf77 100644
     * - 0x21
       - ``entry_valid``
       - read only
-@@ -521,6 +523,12 @@ arrive from the cycle after it.
+@@ -523,6 +525,12 @@ arrive from the cycle after it.
     * - 2
       - ``channel_return_error``
       - sticky: a channel credit return found used at zero
@@ -56,7 +57,7 @@ index cdbc30f..ebabf77 100644
     * - 15:8
       - ``dropped_beats``
       - saturating count of request beats dropped because they did not start
-@@ -528,12 +536,30 @@ arrive from the cycle after it.
+@@ -530,12 +538,20 @@ arrive from the cycle after it.
     * - 16
       - ``pending``
       - read only: a commit waits for its shadows to load
@@ -77,7 +78,13 @@ index cdbc30f..ebabf77 100644
 +A write to ``status`` clears each sticky bit whose data bit is 1, clears
 +``dropped_beats`` when data bit 8 is 1, and clears ``poisoned_reads`` when
 +data bit 20 is 1. Other bits of the write are ignored.
-+
+ 
+ A read of ``status`` sees ``unexpected_cpl`` and the return errors for a
+ completion or credit return that arrived in an earlier cycle, and a dropped
+@@ -543,6 +559,16 @@ beat of its own arrival cycle or earlier. A clear keeps a completion or return
+ that arrives in the clearing write's arrival cycle or later, and a beat
+ dropped in the cycle after that arrival or later.
+ 
 +A poisoned read is recorded at the end of the cycle in which its last beat is
 +taken, so a read of ``status`` that arrives in that cycle already returns
 +``poisoned_read`` set and ``poisoned_reads`` counted. A write to ``status``
@@ -87,14 +94,15 @@ index cdbc30f..ebabf77 100644
 +read recorded in the cycle after the write's arrival is kept, so a write that
 +clears both fields then leaves ``poisoned_read`` set and ``poisoned_reads`` at
 +1. One recorded in the write's arrival cycle is cleared with the rest.
- 
++
  Configuration packets take effect in arrival order. A packet arrives in the
  cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
+ takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 3d13e27..d286dcf 100644
+index 0d71f6d..be77e52 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -342,10 +342,11 @@ ingress, and it stays high until the last beat of a write already started.
+@@ -351,10 +351,11 @@ started, while full header slots or a full FIFO can.
  
  A configuration read returns one beat on ``mesh_req_*`` ahead of any waiting
  line and needs no slice or channel credit. The per-entry valid, write,
