@@ -292,7 +292,8 @@ Slice and channel credits
    only while its slice and its channel both have used below limit. Each cycle
    with ``mesh_slc_crd_valid`` high returns one credit of slice
    ``mesh_slc_crd_id``, and likewise for channels. A return that finds used
-   at zero, or names a slice above 39, is dropped and sets a status bit.
+   at zero in its arrival cycle, or names a slice above 39, is dropped and
+   sets a status bit.
    Lowering a limit below used only blocks issue until returns bring used
    below it. Limits reset to zero, so no line issues until configuration sets
    them.
@@ -629,7 +630,9 @@ last response beat is taken.
 Completions that name an entry that is not valid, whose kind does not match
 the entry's write bit, whose line is above the entry's length, or whose line
 is already done, are dropped and set ``unexpected_cpl``. Their credit is still
-returned.
+returned. Each check reads the entry as it stands in the completion's arrival
+cycle, so a completion that arrives in its entry's allocation cycle is
+dropped.
 
 Reset
 -----

@@ -12,7 +12,7 @@ index 746af71..2529a16 100644
        "+test=hash_change,load_timing",
        "+test=reset",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6561e84..eb864bb 100644
+index 49097b2..ee0eabd 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -142,7 +142,8 @@ Request header
@@ -25,7 +25,7 @@ index 6561e84..eb864bb 100644
     * - 3:2
       - ``length``
       - number of lines minus one (1 to 4 lines)
-@@ -325,9 +326,9 @@ Why 8 data credits
+@@ -326,9 +327,9 @@ Why 8 data credits
  Latency
  -------
  
@@ -38,7 +38,7 @@ index 6561e84..eb864bb 100644
  beat of a read is offered at most 6 cycles after the cycle in which the last of
  its completions arrived, while ``ioa_rsp_ready`` is high, no earlier read's
  beats are still leaving, and at most two read-data completions of other
-@@ -365,12 +366,17 @@ following holds it.
+@@ -366,12 +367,17 @@ following holds it.
     * - hazard (first line only)
       - no entry that is not free holds a request to the same block where
         either request is a write
@@ -59,7 +59,7 @@ index 6561e84..eb864bb 100644
  
  Read data of line k of entry e is kept in read-buffer bank (k + e) mod 4, and
  each bank does one read or one write a cycle. Each bank has two write holding
-@@ -586,7 +592,11 @@ Ordering and hazards
+@@ -587,7 +593,11 @@ Ordering and hazards
  --------------------
  
  The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
@@ -72,7 +72,7 @@ index 6561e84..eb864bb 100644
  
  .. list-table::
     :header-rows: 1
-@@ -605,7 +615,12 @@ The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
+@@ -606,7 +616,12 @@ The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
         in request order
     * - read after read, same block
       - no hazard, the order is free
@@ -86,7 +86,7 @@ index 6561e84..eb864bb 100644
       - no hazard, the order of completions and responses is free
     * - issue order
       - requests issue in acceptance order; a request that waits holds every
-@@ -624,7 +639,8 @@ The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
+@@ -625,7 +640,8 @@ The tracker holds up to ``TRACKER_ENTRIES`` requests. Two requests to the same
       - see Reset
  
  A write retires when its last line is acknowledged. A read retires when its

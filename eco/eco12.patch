@@ -12,7 +12,7 @@ index 2529a16..bc08354 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index eb864bb..075814f 100644
+index ee0eabd..36bcd8d 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -274,8 +274,8 @@ Response header
@@ -35,7 +35,7 @@ index eb864bb..075814f 100644
  
  Credits
  -------
-@@ -473,7 +475,7 @@ address not listed returns zero, and a write to it is ignored.
+@@ -474,7 +476,7 @@ address not listed returns zero, and a write to it is ignored.
     * - 0x20
       - ``status``
       - see below
@@ -44,7 +44,7 @@ index eb864bb..075814f 100644
     * - 0x21
       - ``entry_valid``
       - read only
-@@ -529,6 +531,12 @@ arrive from the cycle after it.
+@@ -530,6 +532,12 @@ arrive from the cycle after it.
     * - 2
       - ``channel_return_error``
       - sticky: a channel credit return found used at zero
@@ -57,7 +57,7 @@ index eb864bb..075814f 100644
     * - 15:8
       - ``dropped_beats``
       - saturating count of request beats dropped because they did not start
-@@ -536,12 +544,20 @@ arrive from the cycle after it.
+@@ -537,12 +545,20 @@ arrive from the cycle after it.
     * - 16
       - ``pending``
       - read only: a commit waits for its shadows to load
@@ -81,7 +81,7 @@ index eb864bb..075814f 100644
  
  A read of ``status`` sees ``unexpected_cpl`` and the return errors for a
  completion or credit return that arrived in an earlier cycle, and a dropped
-@@ -549,6 +565,16 @@ beat of its own arrival cycle or earlier. A clear keeps a completion or return
+@@ -550,6 +566,16 @@ beat of its own arrival cycle or earlier. A clear keeps a completion or return
  that arrives in the clearing write's arrival cycle or later, and a beat
  dropped in the cycle after that arrival or later.
  

@@ -12,7 +12,7 @@ index 746af71..7bcf7bf 100644
    },
    "spec": "doc/spec.rst",
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 6561e84..8546c1f 100644
+index 49097b2..85210d2 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -273,8 +273,8 @@ Response header
@@ -35,7 +35,7 @@ index 6561e84..8546c1f 100644
  
  Credits
  -------
-@@ -467,7 +469,7 @@ address not listed returns zero, and a write to it is ignored.
+@@ -468,7 +470,7 @@ address not listed returns zero, and a write to it is ignored.
     * - 0x20
       - ``status``
       - see below
@@ -44,7 +44,7 @@ index 6561e84..8546c1f 100644
     * - 0x21
       - ``entry_valid``
       - read only
-@@ -523,6 +525,12 @@ arrive from the cycle after it.
+@@ -524,6 +526,12 @@ arrive from the cycle after it.
     * - 2
       - ``channel_return_error``
       - sticky: a channel credit return found used at zero
@@ -57,7 +57,7 @@ index 6561e84..8546c1f 100644
     * - 15:8
       - ``dropped_beats``
       - saturating count of request beats dropped because they did not start
-@@ -530,12 +538,20 @@ arrive from the cycle after it.
+@@ -531,12 +539,20 @@ arrive from the cycle after it.
     * - 16
       - ``pending``
       - read only: a commit waits for its shadows to load
@@ -81,7 +81,7 @@ index 6561e84..8546c1f 100644
  
  A read of ``status`` sees ``unexpected_cpl`` and the return errors for a
  completion or credit return that arrived in an earlier cycle, and a dropped
-@@ -543,6 +559,16 @@ beat of its own arrival cycle or earlier. A clear keeps a completion or return
+@@ -544,6 +560,16 @@ beat of its own arrival cycle or earlier. A clear keeps a completion or return
  that arrives in the clearing write's arrival cycle or later, and a beat
  dropped in the cycle after that arrival or later.
  
