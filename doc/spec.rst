@@ -704,9 +704,12 @@ in the accepted range nearest 50,000 placed cells. The outline was then
 computed from the frozen netlist at 46% starting utilization of cells and
 macros over the core, with the die at 1.6:1. The second review's findings R11
 to R14 then changed the RTL, each with a failing bench case, and the fixes
-(commits cfb1c0a to 3f64ce2) add 2,083 flip-flops. The RTL is frozen again at
-commit 3f64ce2, and the outline was computed again from its netlist in the
-same way, because the old one gave 49.4% after placement. Run r02's figures
+(commits cfb1c0a to 3f64ce2) add 2,083 flip-flops. The outline was computed
+again from the netlist of commit 3f64ce2 in the same way, because the old one
+gave 49.4% after placement. The RTL in use is that of commit 2953804, whose
+checks of completions and credit returns against the state of their arrival
+cycle add 11 flip-flops (52,830 synthesized cells and 13,963 flip-flops, run
+r18), and the outline was kept. Run r02's figures
 come from its placed database (commit c74a31c), and run r04's from its placed
 database with the RTL of commit 0867da0, which differs from 3f64ce2 only in
 the reset of ``ioa_req_ready``. Both are counted with OpenROAD unless the

@@ -99,7 +99,7 @@ index ee0eabd..36bcd8d 100644
  cycle in which it is on ``mesh_cpl_*``. A write to a limit or to ``control``
  takes effect in the cycle after it arrives. ``ioa_req_ready`` is low from the
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 0d71f6d..be77e52 100644
+index ae18a59..b4010a8 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -351,10 +351,11 @@ started, while full header slots or a full FIFO can.
