@@ -68,9 +68,9 @@ views-all:
 # base flow runs stage by stage through the flow's do- targets, which check no
 # dates. The late changes are made one after the other, since a detailed
 # route of the whole block takes about 33 GB at 12 threads and 28 GB at 6,
-# and beside each route runs one revision's checks, views and sign-off: the
-# base's beside eco1, eco1's beside eco2. Events, times and peak memory go to
-# build/signoff_times.txt.
+# and beside each route runs one revision's checks, views and record run: the
+# base's beside eco1, eco1's beside eco2. The release runs follow once all four
+# are recorded. Events, times and peak memory go to build/signoff_times.txt.
 STAGE = scripts/stage.sh
 SIGNOFF_TIMES = build/signoff_times.txt
 stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
@@ -91,7 +91,8 @@ signoff:
 	$(MAKE) -k -j2 signoff-eco1 late-eco2 SIGNOFF_CORES=10; second=$$?; \
 	$(MAKE) -k -j2 signoff-eco2 late-eco12 SIGNOFF_CORES=10; third=$$?; \
 	$(MAKE) signoff-eco12 SIGNOFF_CORES=10; fourth=$$?; \
-	[ "$$first$$second$$third$$fourth" = 0000 ]
+	$(MAKE) signoff-releases SIGNOFF_CORES=10; fifth=$$?; \
+	[ "$$first$$second$$third$$fourth$$fifth" = 00000 ]
 
 signoff-flow:
 	$(STAGE) synth --in "rtl $(FLOW_INPUTS)" $(FLOW_TEXT) --out "$(call stage_results,1_synth,odb sdc)" \
@@ -187,8 +188,8 @@ eco12-finish-kept-fill:
 # sign-off of each revision
 # The checks, views and both sign-off runs are keyed on the revision's final
 # files and on everything that the checks and the sign-off read. A run counts
-# only when it ends in SIGNOFF PASS. The sign-off runs come first, since they
-# take longest, and the checks and views run whatever their verdict.
+# only when it ends in SIGNOFF PASS. The checks and views run whatever the
+# sign-off's verdict.
 FINAL_CHECKS = SCAN_STITCHED=1 FINAL_DATABASE=$(REPAIR_RESULTS)/6_final.odb FINAL_SDC=$(REPAIR_RESULTS)/6_final.sdc \
 	FINAL_DEF=$(REPAIR_RESULTS)/6_final.def FINAL_SPEF=$(REPAIR_RESULTS)/6_final.spef
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/hai/$(1)
@@ -220,11 +221,28 @@ define revision_signoff
 		--out "build/views/$(1)/hai.gds" -- $(MAKE) --no-print-directory -j1 views $(5); \
 	views=$$?; flock $(SIGNOFF_LOCK) $(STAGE) $(1)-record --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" \
 		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" -- $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --record; \
-	record=$$?; [ $$record = 0 ] && flock $(SIGNOFF_LOCK) $(STAGE) $(1)-release \
-		--in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(6)" $(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
-		-- $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release; \
-	[ "$$checks$$views$$record$$?" = 0000 ]
+	[ "$$checks$$views$$?" = 000 ]
 endef
+
+# The release runs come after every revision is recorded, so that no route
+# waits behind them. Arguments: the revision, its results folder, its
+# configuration and its own inputs.
+define revision_release
+	flock $(SIGNOFF_LOCK) $(STAGE) $(1)-release --in "$(addprefix $(2)/6_final.,odb gds) $(SIGNOFF_INPUTS) $(4)" \
+		$(SIGNOFF_TEXT) --pass "SIGNOFF PASS" \
+		-- $(SIGNOFF) run $(3) -j $(SIGNOFF_CORES) --release --out build/signoff/$(1)_release
+endef
+
+.PHONY: signoff-releases
+signoff-releases:
+	$(call revision_release,base,$(REPAIR_RESULTS),$(CONFIG),); base=$$?; \
+	$(call revision_release,eco1,$(call REVISION_RESULTS,eco1),signoff/hai_eco1.toml,eco $(REPAIR_RESULTS)/6_final.odb); \
+	eco1=$$?; \
+	$(call revision_release,eco2,$(call REVISION_RESULTS,eco2),signoff/hai_eco2.toml,eco $(REPAIR_RESULTS)/6_final.odb); \
+	eco2=$$?; \
+	$(call revision_release,eco12,$(call REVISION_RESULTS,eco12),signoff/hai_eco12.toml,\
+		eco $(call REVISION_RESULTS,eco1)/6_final.odb); \
+	[ "$$base$$eco1$$eco2$$?" = 0000 ]
 
 signoff-base:
 	$(call revision_signoff,base,$(REPAIR_RESULTS),$(CONFIG),$(FINAL_CHECKS),,)
