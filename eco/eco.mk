@@ -105,11 +105,20 @@ define eco_prove
 endef
 
 # strict ordering
+# The term goes into the hazard's last OR, or, where synthesis left no net to
+# OR it into, into the free-entry flag (eco/eco1_logic.tcl).
+define eco1_locate
+	rm -f $(1).nets $(1).miter.v $(1).proof.log
+	$(ECO_LOCATE) --netlist $(2) --gold build/eco/gold.blif --or-into u_tracker.hazard --out $(1) > $(1).log || \
+		$(ECO_LOCATE) --netlist $(2) --gold build/eco/gold.blif --signal u_tracker.free_any_q --out $(1) >> $(1).log || \
+		{ cat $(1).log; false; }
+	cat $(1).log
+	ECO_MITER=$(1).miter.v $(call eco_prove,$(1))
+endef
+
 eco1-locate: eco-gold $(ECO_NETLIST)
 	mkdir -p build/eco1/locate
-	$(call eco_locate,build/eco1/locate/hazard,--netlist $(ECO_NETLIST) --gold build/eco/gold.blif \
-		--or-into u_tracker.hazard)
-	ECO_MITER=build/eco1/locate/hazard.miter.v $(call eco_prove,build/eco1/locate/hazard)
+	$(call eco1_locate,build/eco1/locate/hazard,$(ECO_NETLIST))
 
 eco1-edit: eco1-edit-run
 	$(MAKE) --no-print-directory eco1-route
@@ -147,9 +156,7 @@ ECO_REFERENCE = $(abspath $(FLOW_WORK)/results/asap7/hai/base/1_synth.odb)
 
 eco1-reference: eco-gold
 	mkdir -p build/eco1/reference build/eco1/synth
-	$(call eco_locate,build/eco1/reference/hazard,--netlist $(ECO_SYNTHESIZED) --gold build/eco/gold.blif \
-		--or-into u_tracker.hazard)
-	ECO_MITER=build/eco1/reference/hazard.miter.v $(call eco_prove,build/eco1/reference/hazard)
+	$(call eco1_locate,build/eco1/reference/hazard,$(ECO_SYNTHESIZED))
 	$(ECO_RUN) FLOW_VARIANT=eco1-synth ECO_REFERENCE=$(ECO_REFERENCE) ECO_LOGIC=$(CURDIR)/eco/eco1_logic.tcl \
 		ECO_LOCATED=$(CURDIR)/build/eco1/reference/hazard.nets ECO_WORK=$(CURDIR)/build/eco1/reference \
 		ECO_REFERENCE_NETLIST=$(CURDIR)/build/eco1/synth/patched.v \

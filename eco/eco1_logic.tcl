@@ -1,13 +1,16 @@
 # the hazard's last OR
 # The locator gives the net that carries the tracker's hazard, or, where
 # synthesis merged the hazard's last OR into its loads, the one part of it
-# that every load reads.
+# that every load reads. Where the hazard is spread over the issue's gates
+# with no such part, it gives the free-entry flag instead, which the issue
+# reads only beside the hazard's complement, so free_any & ~ordered holds a
+# read as hazard | ordered does.
 lassign [lindex [eco_located $::env(ECO_LOCATED)] 0] signal part_name polarity relation
 set part [eco_net $block $part_name]
-if {$signal ne "u_tracker.hazard" || $part eq "NULL"} {
+if {$signal ni {u_tracker.hazard u_tracker.free_any_q} || $part eq "NULL"} {
   utl::error ECO 10 "no hazard net located: $signal $part_name"
 }
-puts "hazard: $part_name ($polarity, $relation)"
+puts "hazard: $signal at $part_name ($polarity, $relation)"
 
 # entry and request registers
 set valid [eco_register_outputs $block {u_tracker.g_entry\[*\].g_live.valid_q}]
@@ -50,8 +53,9 @@ dict for {register output} $valid {
 }
 set request_value [register_value request_write [dict get $request {u_hash.request_header[0]}]]
 
-# The term's output is taken in the polarity that the hazard part needs.
-set inverted [expr {$polarity eq "inverted"}]
+# The term's output is taken in the polarity that the hazard part needs, and
+# the free-entry flag needs the opposite.
+set inverted [expr {($polarity eq "inverted") != ($signal eq "u_tracker.free_any_q")}]
 set verilog "module eco1_ordered ([join $inputs {, }], ordered);\n"
 append verilog "  input [join $inputs {, }];\n  output ordered;\n"
 append verilog "  assign ordered = [expr {$inverted ? "~" : ""}](~$request_value & ([join $terms " |\n    "]));\n"
@@ -64,12 +68,19 @@ set new_insts [eco_insert $block $mapped eco1_ $ports]
 
 # hazard OR
 # A true part takes OR2 with the term, a complemented one AND2 with its
-# complement. Every load of the part then reads the new net.
+# complement. Every load of the part then reads the new net, but for a
+# flop's scan-in, which stays on the flag's own net.
 set db [ord::get_db]
 set master [$db findMaster [expr {$inverted ? "AND2x2_ASAP7_75t_SL" : "OR2x2_ASAP7_75t_SL"}]]
 set gate [odb::dbInst_create $block $master eco1_hazard_gate]
 set hazard [odb::dbNet_create $block eco1_hazard]
-set moved [eco_move_loads $part $hazard $new_insts]
+set skip $new_insts
+foreach iterm [$part getITerms] {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    lappend skip [$iterm getInst]
+  }
+}
+set moved [eco_move_loads $part $hazard $skip]
 [$gate findITerm A] connect $part
 [$gate findITerm B] connect $ordered
 [$gate findITerm Y] connect $hazard
