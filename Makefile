@@ -157,13 +157,29 @@ late-eco1:
 	$(call late_change,eco1,eco1-check)
 
 late-eco2:
-	$(call late_change,eco2,eco2-check eco2-scan eco2-masks)
+	$(call late_change,eco2,eco2-check eco2-scan eco2-masks,,flow/scripts/restore_fill.tcl)
 
 # Poison reporting on strict ordering starts from eco1's final database and
 # reads eco2's located nets on the synthesized netlist for its reference.
 late-eco12:
 	$(call late_change,eco12,eco12-check eco12-scan eco12-masks,$(addprefix $(call late_results,eco1,6_final.),odb sdc spef def v),\
 		flow/scripts/keep_fill.tcl)
+
+# eco2 takes the base's fill back
+# eco2's route fills the free sites again, and in r18 split 12 gaps other
+# than the base's fill did, which the sign-off's frozen base_layers check
+# counts as changes. The final step puts the base's fill back in place of the
+# route's (flow/scripts/restore_fill.tcl) before the report and the stream,
+# setting the route's copy aside and putting it back afterwards.
+FINISH_eco2 = eco2-finish-kept-fill
+.PHONY: eco2-finish-kept-fill
+eco2-finish-kept-fill:
+	cp $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_routed.odb
+	FILL_START=$(REPAIR_RESULTS)/6_final.odb FILL_DATABASE=$(ECO2_RESULTS)/6_1_fill.odb \
+		openroad -no_init -no_splash -exit -threads 4 flow/scripts/restore_fill.tcl \
+		> $(FLOW_WORK)/logs/asap7/hai/eco2/restore_fill.log 2>&1 && tail -1 $(FLOW_WORK)/logs/asap7/hai/eco2/restore_fill.log && \
+		$(ECO_RUN) FLOW_VARIANT=eco2 do-6_report do-gds; status=$$?; \
+	mv $(ECO2_RESULTS)/6_1_routed.odb $(ECO2_RESULTS)/6_1_fill.odb; exit $$status
 
 # eco12 keeps eco1's fill
 # The edit takes the fill out and the route fills every free site again with
