@@ -1,6 +1,8 @@
-Ceduna-HAI ships in four revisions. The base is the RTL frozen at commit
-3f64ce2, built by the flow with its spare islands and taken through its
-repair stage. Revision eco1 (strict ordering) makes its late change on the
+Ceduna-HAI ships in four revisions. The base is the RTL of commit 2953804,
+built by the flow with its spare islands and taken through its repair
+stage. That RTL is the one frozen at commit 3f64ce2 with every completion
+and credit return judged against the state of its arrival cycle; releases
+1.0 to 1.2 were built from 3f64ce2 and earlier. Revision eco1 (strict ordering) makes its late change on the
 base's final database with new cells. Poison reporting is made from spare
 cells on metal and via layers only, on each database that the first stepping
 can be cut from: eco2 on the base, and eco12 on eco1's final database, so
@@ -34,13 +36,15 @@ for its behaviour at the ports and registers.
        stages, now gone), in run r11 (rebuilt over three sessions), in run
        r13 (built by ``make signoff``, gone with its machine), in run r14,
        release 1.1, and with the 78 spare islands in runs r16 and r17,
-       release 1.2 (record and release runs each)
+       release 1.2 (record and release runs each); with the arrival-cycle
+       checks in run r18, release 1.3
    * - eco1
      - strict ordering
      - ``make eco1`` on the base's final database (variant ``eco1``)
      - routed on the base's final database and signed off: SIGNOFF PASS in
        run r07 and in run r13, in run r14, release 1.1, and in runs r16 and
-       r17, release 1.2 (record and release runs each); 70 cells added, 0 moved
+       r17, release 1.2 (record and release runs each), and in run r18,
+       release 1.3; 70 cells added, 0 moved
    * - eco2
      - poison reporting
      - ``make eco2`` on the base's final database (variant ``eco2``)
@@ -48,14 +52,15 @@ for its behaviour at the ports and registers.
        removed, 0 moved), SIGNOFF PASS in run r09 (on run r07's base) and in
        run r14. Release 1.2: from the base's spares on metal and via layers
        only (65 spare gates, 5 spare flops, no cell changed), SIGNOFF PASS in
-       runs r16 and r17 with the base layers frozen (record and release runs)
+       runs r16 and r17 with the base layers frozen (record and release
+       runs), and in run r18, release 1.3
    * - eco12
      - strict ordering and poison reporting
      - ``make eco12`` on eco1's final database (variant ``eco12``)
      - release 1.2: poison reporting from eco1's spares on metal and via
        layers only (65 spare gates, 5 spare flops, no cell changed), SIGNOFF PASS in
        run r17 with the base layers frozen against eco1 (record and release
-       runs)
+       runs), and in run r18, release 1.3
 
 Base
 ----
@@ -629,3 +634,51 @@ changed layers; its record run gave SIGNOFF PASS, 29 passed, with
 against eco1's final database, setup +23.2 ps and hold +3.5 ps, and its
 release run SIGNOFF PASS, 30 passed (Run r17: Release 1.2 build). This is release 1.2's
 eco12.
+
+The revisions with the arrival-cycle checks (run r18)
+-----------------------------------------------------
+
+Run r18 laid out the four revisions again with the RTL of commit 2953804
+(Run r18: the four revisions with the arrival-cycle checks). The base's
+repair stage upsized one slew driver and added 13 hold buffers, with a
+fresh route, and its record run gave SIGNOFF PASS with 28 checks passed:
+setup +29.3 ps at SS, hold +4.0 ps at FF, 49,165 cells at sign-off with
+buffers and ties aside, 63,717 after routing, issue loop +41.1 ps.
+
+Synthesis of the new RTL leaves no net that carries the tracker's hazard,
+and no part of it that every load reads, so eco1's term cannot be ORed into
+it. The issue reads the free-entry flag only in ``free_any & ~hazard``, so
+the edit gates the flag instead: ``eco1_hazard_gate`` (an OR2 on the flag's
+QN net, which carries its complement) takes the ordering term, and every
+load of that net but the next flop's scan-in moves to its output. The
+locator proved the net equal to the RTL's flag; 70 cells were added, 0
+moved and 192 nets routed again. The route of the whole block routed clean
+in one attempt with the three listed flops stripped, the final step swapped
+3 cells for hold, ``make eco1-check`` proved the registers that the hazard
+reaches against the patched RTL, and the record run gave SIGNOFF PASS with
+29 checks passed: setup +29.2 ps, hold +4.0 ps, ``frozen`` clock tree,
+pins, outline and ports unchanged, 70 added and 0 moved. The project's
+issue loop check fails on it at +38.9 ps against 40 ps.
+
+eco2 took the same spares by kind as in r17 (65 gates, 10.3 um on average,
+and 5 flops), changed no cell of the base and routed 128 nets again and
+then the whole block in one attempt. ``make eco2-check`` proved, ``make
+eco2-scan`` gave SCAN PASS and ``make eco2-masks`` found M1 to M7 and V1 to
+V6 changed and every base layer the same. Its route refilled the free sites and split 12 gaps other than the base's
+fill did, so the final step now puts the base's fill back
+(flow/scripts/restore_fill.tcl). The record run then gave SIGNOFF PASS with
+29 checks passed: setup +27.1 ps at SS, hold +4.1 ps at FF, ``frozen``
+base_layers, clock_tree, pins, outline and ports at 0 changes against the
+base, 0 cells added and 0 moved. The project's issue loop check fails on it
+at +38.0 ps.
+
+eco12 took the same spares on eco1's final database, changed no cell of
+eco1, routed 128 nets again and then the whole block in one attempt, and
+its final step gave 9 fillers back their eco1 masters. ``make eco12-check``
+proved, ``make eco12-scan`` gave SCAN PASS and ``make eco12-masks`` found
+M1 to M7 and V1 to V6 changed and every base layer the same as eco1's. The
+record run gave SIGNOFF PASS with 29 checks passed: setup +28.9 ps at SS,
+hold +3.9 ps at FF, ``frozen`` base_layers, clock_tree, pins, outline and
+ports at 0 changes against eco1's final database, 0 cells added and 0
+moved. The project's issue loop check fails on it at +38.1 ps.
+

@@ -406,3 +406,55 @@ says sign-off. Area is the standard-cell area without taps and fill.
        release run 30; ``frozen`` 5 of 5 against eco1; every project check
        passes (issue loop +111.9 ps)
      - 10,139 (sign-off; 63,810 cells)
+   * - r18
+     - 3519f16 to 3ba3f1a
+     - the four revisions with the arrival-cycle checks (RTL 2953804), from
+       an empty folder, resumed twice in the same folder
+       (runs/r18_arrival_build.rst); base: route 51 min 44 s at 32.1 GB,
+       repair stage with 1 slew driver, 13 hold buffers and a fresh route
+       (53 min 16 s); record run
+     - +29.3 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 passed;
+       every project check passes (issue loop +41.1 ps)
+     - 10,139 (sign-off; 63,717 cells)
+   * - r18 eco1
+     - 27adaf7
+     - eco1 on r18's base with the free-entry flag as change point: 70
+       added, 0 moved; route in one attempt with the three listed flops
+       stripped; ``make eco1-check`` proved; record run
+     - +29.2 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed;
+       issue loop check fails (+38.9 ps)
+     - 10,144 (sign-off; 63,787 cells)
+   * - r18 eco2
+     - 3ba3f1a
+     - eco2 from r18's base's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt; the base's fill put back by the
+       final step; proved, SCAN PASS; changed layers M1 to M7 and V1 to V6;
+       record run
+     - +27.1 (sign-off)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed
+       (the first record run, before the fill was put back, failed
+       ``frozen`` base_layers); issue loop check fails (+38.0 ps)
+     - 10,139 (sign-off; 63,717 cells)
+   * - r18 eco12
+     - 27adaf7
+     - eco12 from r18's eco1's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt; proved, SCAN PASS; changed
+       layers M1 to M7 and V1 to V6; record run
+     - +28.9 (sign-off)
+     - 0
+     - +3.9 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed;
+       ``frozen`` 5 of 5 against eco1; issue loop check fails (+38.1 ps)
+     - 10,144 (sign-off; 63,787 cells)

@@ -8,14 +8,13 @@ re-merges read data in eight SRAM macros and returns it to the I/O agent, at
 one line a cycle each way (51.2 GB/s at 800 MHz). It is one flat ASAP7 block,
 built with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![routed block](runs/r16_base_routed.png)
+![routed block](runs/r18_base_routed.png)
 
-The base revision's final database from run r16 (release 1.2; run r17 made
-the same database byte for byte, sha256 7a56e8b1), filler cells left out: the four read buffer macro columns with their channels, the two
-register files at the centre, the M7 stripes kept for the mesh, and the 78
-spare islands in green (`make layout-image
-FLOW_RESULTS=build/orfs/results/asap7/hai/repair LAYOUT_STAGE=6_final
-LAYOUT_IMAGE=runs/r16_base_routed.png`).
+The base revision's final database from run r18, filler cells left out: the
+four read buffer macro columns with their channels, the two register files
+at the centre, the M7 stripes kept for the mesh, and the 78 spare islands in
+green (`make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/repair
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r18_base_routed.png`).
 
 The specification is doc/spec.rst, the ports, packets and registers are in
 doc/interface.rst, the plan review's findings are in doc/design_review.rst,
@@ -23,42 +22,48 @@ and the four revisions are described in doc/revisions.rst.
 
 ## Targets and results
 
-The RTL is frozen at commit 3f64ce2. Every column below comes from run r17
-(runs/r17_release_build.rst): one `make signoff` from an empty build folder
-at commit 52c838a, run through without a restart, which built the base flow with its spare islands, its
-repair stage (threshold-voltage swaps only, no second route), eco1 with new
-cells on the repaired base, eco2 from the base's spares and eco12 from
-eco1's spares, and for each revision the project's checks, the views,
-`signoff run ... -j 10 --record` and then `signoff run ... -j 10 --release`.
-Figures marked (sign-off) are from the record runs, the others from the
-flow's reports or the project's checks on the same database. Every path
-through a macro rests on its typical-only Liberty view, so those figures are
+The RTL is that of commit 2953804: the RTL frozen at commit 3f64ce2, with
+every completion and credit return judged against the state of its arrival
+cycle. Every column below comes from run r18 (runs/r18_arrival_build.rst):
+`make signoff` from an empty build folder in a clean clone, started at
+commit 3519f16 and resumed in the same folder at 27adaf7, after eco1's edit
+stopped, and at 3ba3f1a, after eco2's first record run failed on its fill,
+which built the base flow with its spare islands, its
+repair stage (one slew driver upsized, 13 hold buffers and a fresh route),
+eco1 with new cells on the repaired base, eco2 from the base's spares and
+eco12 from eco1's spares, and for each revision the project's checks, the
+views and `signoff run ... -j 10 --record`. Every step that ran before a
+resumption and was not made again has the same inputs at 3ba3f1a and was
+kept by its key. Figures
+marked (sign-off) are from the record runs, the others from the flow's
+reports or the project's checks on the same database. Every path through a
+macro rests on its typical-only Liberty view, so those figures are
 estimates.
 
-| target | specification | base (r17) | eco1 (r17) | eco2 (r17) | eco12 (r17) |
+| target | specification | base (r18) | eco1 (r18) | eco2 (r18) | eco12 (r18) |
 |---|---|---|---|---|---|
-| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +31.6 ps (sign-off) | +31.4 ps (sign-off) | +22.6 ps (sign-off; `ioa_rsp_ready` to `u_tracker.free_any`, through spare gates) | +23.2 ps (sign-off; `ioa_rsp_ready` to `u_tracker.free_any`, through spare gates) |
-| hold, both modes | not negative at any corner | +3.7 ps at FF, +8.0 at TT, +16.4 at SS (sign-off) | +3.5 ps at FF, +9.6 at TT, +17.0 at SS (sign-off) | +3.4 ps at FF, +7.5 at TT, +15.6 at SS (sign-off) | +3.5 ps at FF, +9.8 at TT, +16.8 at SS (sign-off) |
-| scan shift | 10 ns | setup +453.2 ps (sign-off); hold as `func`; 14 chains of 878 flops and 2 of 879, SCAN PASS (`make check-scan`) | setup +453.2 ps (sign-off); chains as the base, SCAN PASS (`make check-scan`) | setup +453.2 ps (sign-off); 14 chains of 878 and 2 of 879 as the base, SCAN PASS (`make eco2-scan`) | setup +453.2 ps (sign-off); 14 chains of 878 and 2 of 879 as eco1, SCAN PASS (`make eco12-scan`) |
-| issue loop margin for strict ordering | 40 ps | +114.4 ps (`make check-design`) | +112.3 ps with the ordering term (`make check-design`) | +114.1 ps (`make check-design`) | +111.9 ps with the ordering term (`make check-design`) |
+| clock, `func` at SS 0.63 V 100 C | 1250 ps, 35/10 ps uncertainty, 5% OCV | setup +29.3 ps (sign-off) | +29.2 ps (sign-off) | +27.1 ps (sign-off) | +28.9 ps (sign-off) |
+| hold, both modes | not negative at any corner | +4.0 ps at FF, +9.0 at TT, +10.4 at SS (sign-off) | +4.0 ps at FF, +9.0 at TT, +10.4 at SS (sign-off) | +4.1 ps at FF, +8.9 at TT, +10.3 at SS (sign-off) | +3.9 ps at FF, +9.0 at TT, +10.5 at SS (sign-off) |
+| scan shift | 10 ns | setup +453.5 ps (sign-off); hold as `func`; 14 chains of 878 flops and 2 of 879, SCAN PASS (`make check-scan`) | setup +453.5 ps (sign-off); chains as the base, SCAN PASS (`make check-scan`) | setup +453.5 ps (sign-off); 14 chains of 878 and 2 of 879 as the base, SCAN PASS (`make eco2-scan`) | setup +453.5 ps (sign-off); 14 chains of 878 and 2 of 879 as eco1, SCAN PASS (`make eco12-scan`, and `make check-scan` run again alone) |
+| issue loop margin for strict ordering | 40 ps | +41.1 ps (`make check-design`) | **+38.9 ps with the ordering term: the check fails** (`make check-design`) | **+38.0 ps: the check fails** (`make check-design`) | **+38.1 ps with the ordering term: the check fails** (`make check-design`) |
 | request throughput | 1000 lines per 1000 cycles | 1000, also with each line's latency spread by +-40 cycles (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of both patches) |
 | response throughput | 1000 lines per 1000 cycles | 1000, and 1000 with the +-40 spread (sign-off bench) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of the patched RTL) | 1000, and 1000 with the spread (sign-off bench of both patches) |
-| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,464 synthesized cells, 63,740 after routing with the spares, the tree and repairs (`make check-design`) | 40; 63,810 after routing (`make check-design`) | 40; 63,740 after routing, the base's cells with 65 spare gates and 5 spare flops connected (`make check-design`) | 40; 63,810 after routing, eco1's cells with 65 spare gates and 5 spare flops connected (`make check-design`) |
-| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved (sign-off goals); 2 cells swapped by its final step for hold | 0 added, 0 moved (sign-off goals); 65 spare gates and 5 spare flops connected, no cell resized or swapped | 0 added, 0 moved (sign-off goals); 65 spare gates and 5 spare flops connected, no cell resized or swapped |
-| base layers | a metal-only change keeps its start's | not a late change | new cells: not metal-only | kept: `frozen` base_layers, clock_tree, pins, outline and ports, 0 changes each against the base (sign-off) | kept: `frozen` base_layers, clock_tree, pins, outline and ports, 0 changes each against eco1's final database (sign-off) |
+| tracker entries | 40 to 64, nearest 50,000 placed cells | 40; 52,820 synthesized cells, 49,165 at sign-off with buffers and ties aside (planned 50,000, at most 75,000), 63,717 after routing with the spares, the tree and repairs (`make check-design`) | 40; 49,235 at sign-off (sign-off `size`), 63,787 after routing (`make check-design`) | 40; 49,215 at sign-off, 63,717 after routing, the base's cells with 65 spare gates and 5 spare flops connected (`make check-design`) | 40; 49,285 at sign-off, 63,787 after routing, eco1's cells with 65 spare gates and 5 spare flops connected (`make check-design`) |
+| late change size | at most 150 cells added and 400 moved | not a late change | 70 added, 0 moved (sign-off goals); 3 cells swapped by its final step for hold | 0 added, 0 moved (sign-off goals); 65 spare gates and 5 spare flops connected, no cell resized or swapped | 0 added, 0 moved (sign-off goals); 65 spare gates and 5 spare flops connected, no cell resized or swapped |
+| base layers | a metal-only change keeps its start's | not a late change | new cells: not metal-only | kept: `frozen` base_layers, clock_tree, pins, outline and ports, 0 changes each against the base (sign-off), with the base's fill put back by the final step | kept: `frozen` base_layers, clock_tree, pins, outline and ports, 0 changes each against eco1's final database (sign-off) |
 | outline | 1.6:1 at 46% starting utilization | die 277.44 x 173.40 um (48,108 um2), 47.9% at placement with the spares | same outline (sign-off frozen check: clock tree, pins, outline and ports) | same outline (sign-off frozen check) | same outline (sign-off frozen check) |
-| SLVT share | at most 25% of cells | 7.1% of 63,740 (`make check-design`) | 7.2% of 63,810 (`make check-design`) | 7.1% of 63,740 (`make check-design`) | 7.2% of 63,810 (`make check-design`) |
-| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 81.6% free of any M7 shape after routing | 81.4% free after routing (`make check-design`) | 81.3% free after routing (`make check-design`) | 81.1% free after routing (`make check-design`) |
-| macros' clock lead at FF | about 60 ps, 40 to 80 | 73 ps (`make check-design`) | 73 ps (`make check-design`) | 73 ps (`make check-design`) | 73 ps (`make check-design`) |
-| clock skew at the registers | reported | 60 ps at FF, 85 ps at SS (`make check-design`); clock slew at most 45.4 ps (sign-off) | 60 ps at FF, 85 ps at SS; clock slew at most 46.2 ps (sign-off) | 60 ps at FF, 86 ps at SS (`make check-design`); clock slew at most 45.6 ps (sign-off) | 60 ps at FF, 85 ps at SS (`make check-design`); clock slew at most 46.3 ps (sign-off) |
-| data slew | 320 ps at SS | no pin over, worst 308.6 ps (sign-off) | no pin over, worst 308.6 ps (sign-off) | no pin over, worst 308.6 ps (sign-off) | no pin over, worst 308.6 ps (sign-off) |
+| SLVT share | at most 25% of cells | 9.4% of 63,717 (`make check-design`) | 9.5% of 63,787 (`make check-design`) | 9.4% of 63,717 (`make check-design`) | 9.5% of 63,787 (`make check-design`) |
+| M7 kept free | a third of the tracks | 34.0% kept by the floorplan, 79.9% free of any M7 shape after routing | 79.3% free after routing (`make check-design`) | 79.9% free after routing (`make check-design`) | 79.3% free after routing (`make check-design`) |
+| macros' clock lead at FF | about 60 ps, 40 to 80 | 69 ps (`make check-design`) | 69 ps (`make check-design`) | 69 ps (`make check-design`) | 69 ps (`make check-design`) |
+| clock skew at the registers | reported | 62 ps at FF, 103 ps at SS (`make check-design`); clock slew at most 41.1 ps (sign-off) | 62 ps at FF, 103 ps at SS; clock slew at most 41.1 ps (sign-off) | 62 ps at FF, 103 ps at SS (`make check-design`); clock slew at most 41.1 ps (sign-off) | 62 ps at FF, 103 ps at SS (`make check-design`); clock slew at most 41.1 ps (sign-off) |
+| data slew | 320 ps at SS | no pin over at any corner, worst 307.8 ps (sign-off) | no pin over, worst 307.8 ps (sign-off) | no pin over, worst 307.8 ps (sign-off) | no pin over, worst 307.8 ps (sign-off) |
 | static IR drop | 3% per rail | 1.77% VDD, 1.68% VSS (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) | 1.77% VDD, 1.68% VSS (sign-off) |
-| power | reported | 100.5 mW on the workload (sign-off) | 100.5 mW (sign-off) | 100.5 mW (sign-off) | 100.5 mW (sign-off) |
+| power | reported | 101.7 mW on the workload (sign-off) | 101.7 mW (sign-off) | 101.7 mW (sign-off) | 101.7 mW (sign-off) |
 | DRC, LVS, routing | no error class beyond a stock block's | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) | all pass, 0 router markers (sign-off) |
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with both changes; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the RTL with both patches (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`); release run SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`; the first record run, before the fill was put back, failed on `frozen` base_layers) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`) |
 
 ## Status
 
@@ -66,29 +71,45 @@ Closed: specification, interface with every timing rule that the bench
 checks exactly, and review table (R1 to R14, S1 to S4); the Murphi models of
 the messages and of the issue pipeline with the commit register, the
 ingress enable and (in the message model) `mesh_hold`, within five minutes
-each (`make model`); the RTL with the fixes of R11 to R14; the
-self-checking testbench with twelve runs, coverage and mutants in CI; the
-flow's closure fixes (register-file grid, scan order by clock branch,
-scan_out buffers at stitching, a built scan-enable tree, x4 clock gates and
-a gated/free balance, input-port hold margin, registers moved off clock
-trunks, a 15% slew margin, far registers moved by the tree hook, long wires
-split at placement and after global route); the repair stage on the routed
-database (threshold-voltage swaps for hold and for the macros' clock lead
-first, then edits and a route only when something is left); `make signoff`
+each (`make model`); the RTL with the fixes of R11 to R14 and with every
+completion and credit return judged against the state of its arrival cycle
+(commit 2953804, the bench's test `arrival`); the self-checking testbench
+with twelve runs, coverage and mutants in CI; the flow's closure fixes
+(register-file grid, scan order by clock branch, scan_out buffers at
+stitching, a built scan-enable tree, x4 clock gates and a gated/free
+balance, input-port hold margin, registers moved off clock trunks, a 15%
+slew margin, far registers moved by the tree hook, long wires split at
+placement and after global route); the repair stage on the routed database
+(threshold-voltage swaps for hold and for the macros' clock lead first,
+then edits and a fresh route only when something is left); `make signoff`
 keyed step by step, with a written SDC's derate lines hashed in sorted
 order; the spare islands in the base and the metal-only change flow (spare
-trial in run r15, runs/r15_spare_trial.rst); **Release 1.2** (below): the base with 78 spare islands,
-**eco1** (strict ordering, 70 cells added, 0 moved) and poison reporting on
-metal and via layers only, from the spares, as **eco2** on the base and
-**eco12** on eco1, built by one `make signoff` from an empty build folder
-at commit 52c838a (run r17, run through without a restart in 4 h 31 min):
-all four with SIGNOFF PASS on `--record` and on `--release`, their
-project's checks passing and their views built; eco2 and eco12 with the
-base layers, clock tree, pins, outline and ports frozen against their
-starts. signoff/pending lists nothing.
+trial in run r15, runs/r15_spare_trial.rst); the four revisions of
+**Release 1.3** (below): the base with 78 spare islands, **eco1** (strict
+ordering, 70 cells added, 0 moved) and poison reporting on metal and via
+layers only, from the spares, as **eco2** on the base and **eco12** on
+eco1, built by `make signoff` from an empty build folder in run r18: all four
+with SIGNOFF PASS on `--record`, the project's checks passing but for the
+late changes' issue loop margin (below), and their views built; eco2 and
+eco12 with the base layers, clock tree, pins, outline and ports frozen
+against their starts. signoff/pending lists nothing: the
+planned size of the locked limits (50,000 cells, at most 75,000) holds every
+revision (base: 49,165 cells with buffers and ties aside, sign-off `size`).
 
 Open:
 
+- The late changes miss the project's issue loop check: `make
+  check-design` on their final databases in r18 reads +38.9 ps (eco1),
+  +38.0 ps (eco2) and +38.1 ps (eco12) at the tracker entries' clock-gate
+  enables (`u_issue.line_q[0]` to `u_tracker.g_entry[27]`'s gate), against
+  the 40 ps that the specification keeps in the loop for strict ordering.
+  The base reads +41.1 ps (+114.4 ps in r17, before the arrival-cycle
+  checks, whose new flops take the allocation and the issue fire; the path's
+  loss of 73 ps was not traced further), and each late change's route of
+  the whole block from the kept wires moves it by 2 to 3 ps. Every revision
+  meets timing (setup +27.1 to +29.3 ps at SS, sign-off); the three checks
+  steps fail in `make signoff`, as runs/r18_arrival_build.rst lists. Not
+  mended: it needs the base laid out again with more room in the loop.
 - The held route (`ECO_ROUTE = held`, `REPAIR_ROUTE = held`, review finding
   S3) routes only the changed nets, with every other net held as fixed
   special wiring, at 5 to 15 GB instead of 32 GB, but not faster (eco2: 1 h
@@ -112,10 +133,10 @@ Open:
   with the three flops' 14 nets stripped, routed clean. eco2's route on the same base stopped in turn on r15's pin
   and on eco1's first, and with all three flops listed
   (flow/route_strip_eco2.txt) routed clean in one attempt, as eco12's did
-  on eco1's database with none listed. In r17, with the three flops listed
-  for eco1's route too, each of the three late changes routed clean in its
-  first attempt (eco1: 14 nets stripped on 3 flops, markers 1,153, 606,
-  625, 3, 0). The stops are worked round, not understood. An attempt
+  on eco1's database with none listed. In r17 and r18, with the three flops
+  listed for eco1's route too, each of the three late changes routed clean
+  in its first attempt (r18's eco1: 14 nets stripped on 3 flops, markers
+  1,355, 653, 600, 9, 2, 2, 0). The stops are worked round, not understood. An attempt
   with the named flops' nets stripped of their wires has so far always got
   past the pin that stopped the one before; each stop costs 7 to 25 minutes
   and a turn at the routes' lock (r16's eco1 route took 80 min with two
@@ -133,52 +154,59 @@ Open:
   buffers stand up to 180 um from them and the placement estimate reads
   those long branches about twice as slow as extraction, so the routed lead
   reads about 76 to 85 ps until the repair stage's threshold-voltage step
-  trims it (73 ps in r16 and r17). Buffers near the macros, or a delay element in
+  trims it (73 ps in r16 and r17, 69 ps in r18). Buffers near the macros, or a delay element in
   their branches, were not tried.
 - The repair stage's route, when it has one, is a fresh route of the whole
   block from the global route's guides (`REPAIR_ROUTE = fresh`), since the
-  route from kept wires stopped on DRT-1231 there too (r05, r10); in r13 to
-  r17 the stage routed nothing. The late changes still route from the kept
+  route from kept wires stopped on DRT-1231 there too (r05, r10). In r13 to
+  r17 the stage routed nothing. In r18 it upsized one driver whose slew was
+  over the limit on the extracted wires, which let its hold step add 13
+  buffers, and its fresh route took 53 min 16 s. The late changes still route from the kept
   wires, since their sign-off freezes the clock tree and, for eco2 and
   eco12, the base layers against their start; whether a fresh route keeps
   those checks has not been tried.
 - A build folder does not outlive its machine: r13's and r15's were lost
   with theirs, each before its last revision was signed off, and so was
-  r16's during eco12's record run; a release build has to end within the
-  session that starts it (r17: 4 h 31 min).
-- Time and memory. r17's `make signoff` ran from 08:04 to 12:35 on one
-  machine (15 cores, 48 GiB) without a restart (runs/r17_release_build.rst):
-  the base to its repaired final database in 1 h 18 min, its detailed route
-  37 min 28 s; the late changes' routes of the whole block, one attempt
-  each, took 22 min 57 s (eco12) to 27 min 03 s (eco1) and peaked at 31.8 to
-  32.3 GB; the eight sign-off runs at 10 jobs took 13 to 14.5 min each at
-  10.2 to 11.7 GB. The machine's whole memory in use, sampled every 30 s,
-  peaked at 33.3 GB. A route and a sign-off run take one lock, so the
-  routes and the eight sign-off runs, not the cores, set the run's length.
+  r16's during eco12's record run; a build has to end within the session
+  that starts it (r17: 4 h 31 min; r18: 20:47 to 02:17 for the build and the four record runs, 5 h 30 min with two restarts).
+- Time and memory. r18's `make signoff` ran from 20:47 to 02:17 for the build
+  and the four record runs on one machine (15 cores, 48 GiB), with its
+  top-level make stopped and started again twice
+  (runs/r18_arrival_build.rst): the base to its repaired final database in
+  2 h 30 min (detailed route 51 min 44 s, the repair stage's fresh route 53
+  min 16 s); the late changes' routes of the whole block, one attempt each,
+  24 to 28 min at 31.3 to 32.1 GB; the record runs at 10 jobs 14 to 15.5
+  min each at 10.1 to 11.6 GB. The machine's whole memory in use, sampled
+  every 30 s, peaked at 34.2 GB, during eco1's route beside a CI run. A
+  route and a sign-off run take one lock, so the routes and the sign-off
+  runs, not the cores, set the run's length.
 
 `hai` is one flat level, so the requirement of flat timing across a hierarchy
 does not apply to it.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is tagged `v1.2`: the frozen RTL (3f64ce2), the
-base with spare cells, strict ordering as a change with new cells (eco1),
-and poison reporting as a change on metal and via layers only, made from the
-spares on each database that the first stepping can be cut from: eco2 on the
-base, and eco12 on eco1's final database. All four were built by run r17,
-one `make signoff` from an empty build folder at commit 52c838a, run
-through without a restart (runs/r17_release_build.rst); later commits
-change only the run records and the documents. Signed off, each with
-SIGNOFF PASS on `signoff run ... -j 10 --record` and then on `signoff run
-... -j 10 --release`: the base (28 and 29 checks passed), eco1 (29 and 30),
-eco2 (29 and 30) and eco12 (29 and 30), with nothing pending. On each final
-database the project's checks pass, and the views were built into
-`build/views/base`, `eco1`, `eco2` and `eco12`, each timing model in a
-session of its own corner. r17's base final database came out byte for
-byte as run r16's (sha256 7a56e8b1), and every figure that the record runs
-of the base, eco1 and eco2 wrote to runs/signoff.csv equals r16's; the
-table's other figures for those three were read again from r17's reports
-and checks and are r16's too.
+Release 1.3 is tagged `v1.3`: the RTL of commit 2953804, the base with
+spare cells, strict ordering as a change with new cells (eco1), and poison
+reporting as a change on metal and via layers only, made from the spares on
+each database that the first stepping can be cut from: eco2 on the base,
+and eco12 on eco1's final database. All four were built by run r18 (above
+and runs/r18_arrival_build.rst) and signed off, each with SIGNOFF PASS on
+`signoff run ... -j 10 --record`: the base (28 checks passed), eco1 (29),
+eco2 (29) and eco12 (29), with nothing pending. The release runs (`make signoff-releases`, `--release`) started after
+the record runs at 02:17 and had not ended at this commit. On each final
+database the project's checks pass but for the late changes' issue loop
+margin (above, under Open), and the views were built into `build/views/base`,
+`eco1`, `eco2` and `eco12`, each timing model in a session of its own
+corner.
+
+With the new RTL, synthesis spreads the tracker's hazard over the issue's
+gates, so that no net carries it for eco1's ordering term. eco1's edit then
+gates the free-entry flag instead (`u_tracker.free_any`, which the issue
+reads only beside the hazard's complement), located on the netlist and
+proved equal to the RTL's flag before the edit; `make eco1-check` proved
+the registers that the hazard reaches against the patched RTL on the final
+database.
 
 The spare plan (Ceduna-HAI integration notes, Spare cells): 78 islands, 58
 on a 25 um grid over the standard-cell area outside the macros with one
@@ -186,34 +214,31 @@ SDFHx1 each, and 20 with two beside the tracker's hazard logic and the issue
 stage, the configuration block and the response output registers. Each
 island holds two INVx2, two NAND2x1, two NOR2x1, one AOI22x1, one OAI22x1,
 one XOR2x1, one BUFx4, its flops and one TIELOx1 that ties every spare
-input, all of the low threshold. On r16's base (`make spare-report`; r17's
-base is the same database): 956
-cells (119.9 um2 by the integration notes' count), of which 98 SDFHx1 (one given the regular threshold by
-the repair stage's hold step), 156 each of INVx2, NAND2x1 and NOR2x1, and
-78 each of AOI22x1, OAI22x1, XOR2x1, BUFx4 and TIELOx1; the 858 gates and
-ties are dont_touch, no flop is, all 98 flops are clocked from the clock
-port through the tree's buffers alone, and all 1,736 spare inputs are tied.
-Placed utilization 47.9% (47.6% in r14, without spares) with the outline unchanged;
-the spare flops stand in the scan chains by place, 14 chains of 878 flops
-and 2 of 879; 63,740 cells after routing.
+input, all of the low threshold. On r18's base (`make spare-report`): 956
+cells, of which 98 SDFHx1, 156 each of INVx2, NAND2x1 and NOR2x1, and 78
+each of AOI22x1, OAI22x1, XOR2x1, BUFx4 and TIELOx1, all of the low
+threshold; the 858 gates and ties are dont_touch, no flop is, all 98 flops
+are clocked from the clock port through the tree's buffers alone, and all
+1,736 spare inputs are tied. Placed utilization 47.9%
+with the outline unchanged; the spare flops stand in the scan chains by
+place, 14 chains of 878 flops and 2 of 879; 63,717 cells after routing.
 
 | | eco2 (on the base) | eco12 (on eco1) |
 |---|---|---|
-| spares used | 18 INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2 XOR2x1 and 5 SDFHx1 (65 gates, 9.8 um on average from their estimated places) | the same: 18 INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2 XOR2x1 and 5 SDFHx1 (65 gates, 9.8 um on average) |
-| cells of the start changed | none added, removed, moved, resized or swapped; the OA21x2 that drove the error bit stays in place, its output open and its inputs tied | none of eco1's cells added, removed, moved, resized or swapped; the same OA21x2 left open with its inputs tied |
-| nets routed again | 127, then the whole block from its kept wires | 127, then the whole block from its kept wires |
-| layers whose shapes changed against the start's GDS (the masks the stepping remakes) | M1 to M7 and V1 to V6: M1 drawing (0.11 um2 of XOR), M2 (15.1), M3 (24.1), M4 (26.5), M5 (10.8), M6 (11.7), M7 (11.8); V1, V2, V3, V4, V5, V6 (r17, build/masks/eco2.rpt; the same in r16) | the same thirteen: M1 (0.09 um2 of XOR), M2 (13.3), M3 (18.0), M4 (23.1), M5 (7.7), M6 (10.8), M7 (12.5); V1 to V6 (r17, build/masks/eco12.rpt; the same in r16, after the final step gave three fillers back their eco1 masters) |
+| spares used | 18 INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2 XOR2x1 and 5 SDFHx1 (65 gates, 10.3 um on average from their estimated places) | the same: 18 INVx2, 25 NAND2x1, 17 NOR2x1, 3 AOI22x1, 2 XOR2x1 and 5 SDFHx1 (65 gates, 10.3 um on average) |
+| cells of the start changed | none added, removed, moved, resized or swapped; the OA21x2 that drove the error bit stays in place, its output open and its inputs tied | none of eco1's cells added, removed, moved, resized or swapped; the same OA21x2 left open with its inputs tied; 9 fillers given back their eco1 masters by the final step |
+| nets routed again | 128, then the whole block from its kept wires | 128, then the whole block from its kept wires |
+| layers whose shapes changed against the start's GDS (the masks the stepping remakes) | M1 to M7 and V1 to V6: M1 drawing (0.11 um2 of XOR), M2 (13.9), M3 (26.1), M4 (33.3), M5 (19.7), M6 (2.7), M7 (0.02); V1 to V6 (build/masks/eco2.rpt) | the same thirteen: M1 (0.10 um2 of XOR), M2 (12.7), M3 (23.1), M4 (28.3), M5 (11.3), M6 (2.2), M7 (0.12); V1 to V6 (build/masks/eco12.rpt) |
 | layers the same as the start's | every base layer (well, fin, gate, GCut, active, select, LIG, LISD, V0, SDT, SLVT, LVT, boundary), the M1 and M2 pin layers, V7, M8, V8, M9 and their labels and pins | the same as eco2's |
 | frozen against the start (sign-off) | base_layers, clock_tree, pins, outline, ports: 0 changes each (SIGNOFF PASS, 29 passed) | base_layers, clock_tree, pins, outline, ports: 0 changes each against eco1 (SIGNOFF PASS, 29 passed) |
 | proof of the changed registers against the patched RTL | PROVED (`make eco2-check`) | PROVED (`make eco12-check`) |
 
-![eco12 routed](runs/r17_eco12_routed.png)
+![eco12 routed](runs/r18_eco12_routed.png)
 
-eco12's final database from run r17, filler cells left out: the spare
+eco12's final database from run r18, filler cells left out: the spare
 islands in green, and the spares that the poison change connected in
-magenta, most of them below the register files at the centre
-(`make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/eco12
-LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r17_eco12_routed.png`).
+magenta (`make layout-image FLOW_RESULTS=build/orfs/results/asap7/hai/eco12
+LAYOUT_STAGE=6_final LAYOUT_IMAGE=runs/r18_eco12_routed.png`).
 
 The mask lists come from `make eco2-masks` and `make eco12-masks`
 (scripts/mask_layers.py: each layer of the revision's GDS against its
@@ -221,14 +246,28 @@ start's, by XOR), run in the late changes' final steps;
 `make case-mask-layers` sees the comparison fail on a file that is not GDS
 and on a GDS with two top cells.
 
-Not in the release, and open: the held route (review finding S3; every
-late change routes the whole block from its kept wires), the DRT-1231
-stops, worked round by stripping the named flops' nets ahead of the first
-attempt (flow/route_strip.txt, flow/route_strip_eco2.txt) with their cause
-not worked out, and the macros' clock lead mended only by
-threshold-voltage swaps (all under Status, above). eco2's final step has no
-fill-keeping step as eco12's has; run by hand on r16's routed eco2 it
-changed nothing, and r17's eco2 mask report shows no base layer changed.
+Not in the release, and open: the late changes' issue loop margin, the held route
+(review finding S3; every late change routes the whole block from its kept
+wires), the DRT-1231 stops, worked round by stripping the named flops' nets
+ahead of the first attempt (flow/route_strip.txt,
+flow/route_strip_eco2.txt) with their cause not worked out, and the macros'
+clock lead mended only by threshold-voltage swaps (all under Status,
+above). eco2's final step has no fill-keeping step as eco12's has; r18's
+eco2 mask report shows no base layer changed.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. It is the RTL frozen at commit 3f64ce2 in the
+same four revisions, built by run r17, one `make signoff` from an empty
+build folder at commit 52c838a, run through without a restart in 4 h 31 min
+(runs/r17_release_build.rst). Each revision got SIGNOFF PASS on `signoff
+run ... -j 10 --record` and on `--release`: the base (28 and 29 checks
+passed; setup +31.6 ps, hold +3.7 ps), eco1 (29 and 30; +31.4, +3.5), eco2
+(29 and 30; +22.6, +3.4) and eco12 (29 and 30; +23.2, +3.5). Its RTL, like
+that of releases 1.1 and 1.0, takes a completion that arrives in its
+entry's allocation cycle as the new request's own, and a credit return at
+zero as taken when a line of its slice or channel issues in its arrival
+cycle; release 1.3 drops both.
 
 ## Release 1.1
 
@@ -338,21 +377,23 @@ It runs `signoff run signoff/hai.toml --only lock,design,bench,coverage,mutants`
 the four-state reset simulation, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies), `signoff run --early` on the placed database, and the
-floorplan and scan check. `env -i PATH=$PATH bash .ci/run` passed on a
-clean clone of commit a095129 (5 passed, 0 failed, 603 s) and of commit
-52c838a, run r17's (633 s, at nice 10 beside that run's placement), with an
-empty HOME, and before that on 6aa209d (727 s)
-and afee5fc (608 s). Later commits change only the run records and the
-documents.
+floorplan and scan check. `env -i PATH=$PATH bash .ci/run` passed, with
+an empty HOME and at nice 10 beside run r18, on clean clones of commit
+3519f16 (5 passed, 0 failed, 780 s), 53523cb (912 s) and 27adaf7 (846 s),
+the last commit that changes code; later commits change only the run
+records and the documents. It passed before on a095129 (603 s) and
+52c838a (633 s).
 
 `make signoff` rebuilds everything from the sources: the base flow stage by
 stage (synthesis, floorplan with the spare islands, placement, clock tree,
 global route, detailed route, final report and GDS), its repair stage, the
 late changes (eco1 on the repaired base, eco2 from the base's spares, eco12
 from eco1's spares), and for each of the four revisions the project's
-checks, the views and both sign-off runs (`--record`, then `--release`),
-in four rounds: the base's sign-off beside eco1's edit and route, eco1's
-beside eco2's, eco2's beside eco12's, and eco12's. A route of the whole
+checks, the views and the record run (`--record`), in four rounds: the
+base's beside eco1's edit and route, eco1's beside eco2's, eco2's beside
+eco12's, and eco12's; then the four release runs (`--release`, target
+`signoff-releases`), which compare each revision's figures with those that
+its record run wrote to runs/signoff.csv. A route of the whole
 block (about 32 GB) and a sign-off run never run side by side: they take
 one lock, and the checks, views, edits and final steps run beside either.
 Each step is keyed by the content of its inputs (`scripts/stage.sh`; an SDC
@@ -363,7 +404,8 @@ end. The steps' keys, times and peak memory go to
 `build/signoff_times.txt`. It is outside CI. Run r14
 (runs/r14_release_build.rst), from an empty build folder at 089b685, made
 Release 1.1 in 4 h 28 min; run r17 (runs/r17_release_build.rst), at
-52c838a, made Release 1.2 in 4 h 31 min.
+52c838a, made Release 1.2 in 4 h 31 min; run r18
+(runs/r18_arrival_build.rst) made Release 1.3 (20:47 to 02:17 for the build and the four record runs, 5 h 30 min with two restarts).
 
 ## Layout of the repository
 
