@@ -429,7 +429,9 @@ Memory and time
 The machine's whole memory in use, sampled every 30 s from 20:43, peaked
 at 34.2 GB at 23:48, during eco1's route beside a CI run at nice 10. The
 build and the four record runs ended at 02:17:45, 5 h 30 min after the
-first start. The release runs (``signoff-releases``) started at 02:17:48.
+first start. The release runs (``signoff-releases``) started at 02:17:48:
+the base's ended at 02:34:22 in SIGNOFF PASS with 29 checks passed (16 min
+34 s, 10.1 GB).
 
 Not done or not clean
 ---------------------
@@ -441,4 +443,5 @@ Not done or not clean
   the revision, so two revisions' checks run side by side overwrite each
   other's flush; a single ``make signoff`` never runs two ``checks`` steps
   at once, but the two overlapping ``make`` runs of this record did.
-- The release runs had not ended when this record was written.
+- The release runs of eco1, eco2 and eco12 had not ended when this record
+  was written.

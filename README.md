@@ -63,7 +63,7 @@ estimates.
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with both changes; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the RTL with both patches (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`; the first record run, before the fill was put back, failed on `frozen` base_layers) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`); release run SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`; the first record run, before the fill was put back, failed on `frozen` base_layers) | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`) |
 
 ## Status
 
@@ -90,7 +90,8 @@ ordering, 70 cells added, 0 moved) and poison reporting on metal and via
 layers only, from the spares, as **eco2** on the base and **eco12** on
 eco1, built by `make signoff` from an empty build folder in run r18: all four
 with SIGNOFF PASS on `--record`, the project's checks passing but for the
-late changes' issue loop margin (below), and their views built; eco2 and
+late changes' issue loop margin (below), and their views built, and the
+release runs as listed under Release 1.3; eco2 and
 eco12 with the base layers, clock tree, pins, outline and ports frozen
 against their starts. signoff/pending lists nothing: the
 planned size of the locked limits (50,000 cells, at most 75,000) holds every
@@ -193,8 +194,9 @@ each database that the first stepping can be cut from: eco2 on the base,
 and eco12 on eco1's final database. All four were built by run r18 (above
 and runs/r18_arrival_build.rst) and signed off, each with SIGNOFF PASS on
 `signoff run ... -j 10 --record`: the base (28 checks passed), eco1 (29),
-eco2 (29) and eco12 (29), with nothing pending. The release runs (`make signoff-releases`, `--release`) started after
-the record runs at 02:17 and had not ended at this commit. On each final
+eco2 (29) and eco12 (29), with nothing pending. The release runs (`make signoff-releases`, `signoff run ... -j 10
+--release`) started after the record runs at 02:17: the base's gave SIGNOFF
+PASS with 29 checks passed, and the others had not ended at this commit. On each final
 database the project's checks pass but for the late changes' issue loop
 margin (above, under Open), and the views were built into `build/views/base`,
 `eco1`, `eco2` and `eco12`, each timing model in a session of its own
@@ -382,7 +384,8 @@ an empty HOME and at nice 10 beside run r18, on clean clones of commit
 3519f16 (5 passed, 0 failed, 780 s), 53523cb (912 s) and 27adaf7 (846 s),
 the last commit that changes code; later commits change only the run
 records and the documents. It passed before on a095129 (603 s) and
-52c838a (633 s).
+52c838a (633 s). It passed again on d434cc3, the commit of r18's record
+(840 s).
 
 `make signoff` rebuilds everything from the sources: the base flow stage by
 stage (synthesis, floorplan with the spare islands, placement, clock tree,
