@@ -431,8 +431,9 @@ at 34.2 GB at 23:48, during eco1's route beside a CI run at nice 10. The
 build and the four record runs ended at 02:17:45, 5 h 30 min after the
 first start. The release runs (``signoff-releases``) started at 02:17:48:
 the base's ended at 02:34:22 in SIGNOFF PASS with 29 checks passed (16 min
-34 s, 10.1 GB), eco1's at 02:49:51 with 30 (15 min 27 s, 11.2 GB) and eco2's at 03:05:05
-with 30 (15 min 13 s, 11.2 GB).
+34 s, 10.1 GB), eco1's at 02:49:51 with 30 (15 min 27 s, 11.2 GB) eco2's at 03:05:05
+with 30 (15 min 13 s, 11.2 GB) and eco12's at 03:21:06 with 30 (16 min 00
+s, 11.5 GB).
 
 Not done or not clean
 ---------------------
@@ -444,4 +445,3 @@ Not done or not clean
   the revision, so two revisions' checks run side by side overwrite each
   other's flush; a single ``make signoff`` never runs two ``checks`` steps
   at once, but the two overlapping ``make`` runs of this record did.
-- eco12's release run had not ended when this record was written.

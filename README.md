@@ -63,7 +63,7 @@ estimates.
 | equivalence, gate simulation | pass | pass, 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with the same change; 24 gate-level runs (sign-off) | pass against the base netlist with both changes; 24 gate-level runs (sign-off) |
 | coverage | 90% of lines and branches | 100% and 100% (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the patched RTL (sign-off) | 100% and 100% of the RTL with both patches (sign-off) |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) | 30 of 30, 20 of 20 (sign-off) |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`); release run SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`; the first record run, before the fill was put back, failed on `frozen` base_layers); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`) |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed (`signoff run signoff/hai.toml -j 10 --record`); release run SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco1.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco2.toml -j 10 --record`; the first record run, before the fill was put back, failed on `frozen` base_layers); release run SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed (`signoff run signoff/hai_eco12.toml -j 10 --record`); release run SIGNOFF PASS, 30 passed |
 
 ## Status
 
@@ -196,8 +196,7 @@ and runs/r18_arrival_build.rst) and signed off, each with SIGNOFF PASS on
 `signoff run ... -j 10 --record`: the base (28 checks passed), eco1 (29),
 eco2 (29) and eco12 (29), with nothing pending. The release runs (`make signoff-releases`, `signoff run ... -j 10
 --release`) started after the record runs at 02:17: the base's gave SIGNOFF
-PASS with 29 checks passed, eco1's and eco2's with 30, and eco12's had not
-ended at this commit. On each final
+PASS with 29 checks passed, and eco1's, eco2's and eco12's each with 30. On each final
 database the project's checks pass but for the late changes' issue loop
 margin (above, under Open), and the views were built into `build/views/base`,
 `eco1`, `eco2` and `eco12`, each timing model in a session of its own
