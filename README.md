@@ -67,6 +67,12 @@ estimates.
 
 ## Status
 
+No revision is signed off. The signoff command gives each of the four
+revisions SIGNOFF PASS, but the project's issue loop check fails on eco1,
+eco2 and eco12 (+38.9, +38.0 and +38.1 ps against 40 ps, under Open), so
+`make signoff` ends with a failing status; signoff/pending lists the three
+misses with their figures and cause.
+
 Closed: specification, interface with every timing rule that the bench
 checks exactly, and review table (R1 to R14, S1 to S4); the Murphi models of
 the messages and of the issue pipeline with the commit register, the
@@ -89,11 +95,11 @@ trial in run r15, runs/r15_spare_trial.rst); the four revisions of
 ordering, 70 cells added, 0 moved) and poison reporting on metal and via
 layers only, from the spares, as **eco2** on the base and **eco12** on
 eco1, built by `make signoff` from an empty build folder in run r18: all four
-with SIGNOFF PASS on `--record`, the project's checks passing but for the
-late changes' issue loop margin (below), and their views built, and the
-release runs as listed under Release 1.3; eco2 and
+with SIGNOFF PASS from the signoff command on `--record`, the project's checks
+passing but for the late changes' issue loop margin (below), and their views
+built, and the release runs as listed under Release 1.3; eco2 and
 eco12 with the base layers, clock tree, pins, outline and ports frozen
-against their starts. signoff/pending lists nothing: the
+against their starts. The
 planned size of the locked limits (50,000 cells, at most 75,000) holds every
 revision (base: 49,165 cells with buffers and ties aside, sign-off `size`).
 
@@ -192,9 +198,10 @@ spare cells, strict ordering as a change with new cells (eco1), and poison
 reporting as a change on metal and via layers only, made from the spares on
 each database that the first stepping can be cut from: eco2 on the base,
 and eco12 on eco1's final database. All four were built by run r18 (above
-and runs/r18_arrival_build.rst) and signed off, each with SIGNOFF PASS on
+and runs/r18_arrival_build.rst), each with SIGNOFF PASS from
 `signoff run ... -j 10 --record`: the base (28 checks passed), eco1 (29),
-eco2 (29) and eco12 (29), with nothing pending. The release runs (`make signoff-releases`, `signoff run ... -j 10
+eco2 (29) and eco12 (29). eco1, eco2 and eco12 fail the project's issue
+loop check, so the release is not signed off (signoff/pending). The release runs (`make signoff-releases`, `signoff run ... -j 10
 --release`) started after the record runs at 02:17: the base's gave SIGNOFF
 PASS with 29 checks passed, and eco1's, eco2's and eco12's each with 30. On each final
 database the project's checks pass but for the late changes' issue loop
