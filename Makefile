@@ -77,7 +77,7 @@ stamp = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 
 BASE_RESULTS = $(FLOW_RESULTS)
 FLOW_TEXT = --text "cores $(FLOW_CORES); dont use $(FLOW_DONT_USE); $(shell openroad -version 2>&1); $(shell yosys -V 2>&1)"
-FLOW_INPUTS = flow/config.mk flow/hai_flow.sdc constraints flow/scripts/layer_rc.tcl
+FLOW_INPUTS = flow/config.mk flow/hai_flow.sdc constraints flow/scripts/layer_rc.tcl flow/scripts/loop_budget.tcl
 stage_results = $(foreach file,$(2),$(BASE_RESULTS)/$(1).$(file))
 
 .PHONY: signoff signoff-flow signoff-repair late-eco1 late-eco2 late-eco12 signoff-base signoff-eco1 signoff-eco2 \
@@ -106,7 +106,7 @@ signoff-flow:
 	$(STAGE) cts --in "$(call stage_results,3_place,odb sdc) $(FLOW_INPUTS) \
 		$(addprefix flow/scripts/,cts_pre.tcl cts_post.tcl clock_sinks.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,4_cts,odb sdc)" -- $(ORFS) do-cts
-	$(STAGE) grt --in "$(call stage_results,4_cts,odb sdc) $(FLOW_INPUTS) flow/scripts/global_route_post.tcl" $(FLOW_TEXT) \
+	$(STAGE) grt --in "$(call stage_results,4_cts,odb sdc) $(FLOW_INPUTS) $(addprefix flow/scripts/,global_route_pre.tcl global_route_post.tcl)" $(FLOW_TEXT) \
 		--out "$(call stage_results,5_1_grt,odb sdc)" -- $(ORFS) do-5_1_grt
 	$(STAGE) route --in "$(call stage_results,5_1_grt,odb sdc) $(FLOW_INPUTS)" $(FLOW_TEXT) \
 		--out "$(call stage_results,5_route,odb sdc)" -- $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -93,7 +93,17 @@ export HOLD_SLACK_MARGIN = 5
 # covers their extraction error.
 export SLEW_MARGIN = 15
 
+# issue loop budget (flow/scripts/loop_budget.tcl)
+# The setup repairs of the tree and the global route, the repair stage's hold
+# step and the threshold-voltage swaps time the issue loop's endpoints with
+# this much more setup uncertainty than the clock's, so that they leave it
+# in the loop: the specification's 40 ps for the strict-ordering change, and
+# 10 ps for the late changes' routes and hold repairs, which moved the loop
+# by up to 3 ps in r18.
+export LOOP_BUDGET = 50
+
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_post.tcl
 
 # final report

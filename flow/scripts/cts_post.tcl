@@ -333,6 +333,9 @@ estimate_parasitics -placement
 # (HB*xp67) along with its weak logic cells, and they are freed for this
 # repair, where one of them replaces a chain of two or three BUFx2.
 unset_dont_use [get_lib_cells HB*]
+source [file join [file dirname [info script]] loop_budget.tcl]
+loop_budget_apply
 repair_timing_helper
+loop_budget_remove
 detailed_placement
 check_placement -verbose

@@ -5,6 +5,8 @@
 # split of placement, and the setup repair after it keeps the new buffers.
 repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+source [file join [file dirname [info script]] loop_budget.tcl]
+loop_budget_remove
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt

@@ -141,7 +141,11 @@ proc changed_insts {block before} {
 # still below zero, and then keep a small margin for the route's changes.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {[llength [changed_insts $block $before]] || [llength $clock_nets] || $worst_hold < 0} {
+  # The hold buffers keep the issue loop's budget as well as setup.
+  source [file join [file dirname [info script]] loop_budget.tcl]
+  loop_budget_apply
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+  loop_budget_remove
 } else {
   puts [format "worst hold %.2f ps with nothing else changed: no hold buffers" $worst_hold]
 }

@@ -159,6 +159,10 @@ if {$lead > 75.0} {
 utl::info FLW 956 [format "Macros' clock lead %.1f ps; %d register clock buffers to the super-low threshold; lead now %.1f ps." \
   $lead $tree_swapped [macro_clock_lead]]
 
+# The hold swaps keep the issue loop's budget as well as setup; the step
+# writes no constraints.
+source [file join [file dirname [info script]] loop_budget.tcl]
+loop_budget_apply
 set worst_hold [sta::worst_slack_cmd min]
 set worst_setup [sta::worst_slack_cmd max]
 puts [format "before: worst hold %.2f ps, worst setup %.2f ps" [expr {$worst_hold * 1e12}] [expr {$worst_setup * 1e12}]]
