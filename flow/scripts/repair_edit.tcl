@@ -77,48 +77,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "scan-out port buffers: $scan_out_buffers"
 
-# slew on the extracted wires
-# Leaf nets of the scan-enable tree, with 40 to 80 flops each, passed at
-# global route and miss the slew limit once extracted. The resizer estimates
-# its own parasitics and does not see these misses, so the drivers of every
-# net with a miss on the extracted wires get the strongest buffer instead.
-set names [dict create]
-foreach inst [$block getInsts] {
-  dict set names [string map {\\ {}} [$inst getName]] $inst
-}
-set report [file join $::env(REPORTS_DIR) repair_slew.rpt]
-sta::redirect_file_begin $report
-report_check_types -max_slew -violators
-sta::redirect_file_end
-set drivers [dict create]
-set channel [open $report]
-while {[gets $channel line] >= 0} {
-  if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
-    continue
-  }
-  if {![dict exists $names $inst_name]} {
-    continue
-  }
-  set net [[[dict get $names $inst_name] findITerm $pin_name] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    dict set drivers [[$driver getInst] getName] [$driver getInst]
-  }
-}
-close $channel
-set upsized 0
-foreach inst [dict values $drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavor]} {
-    puts "slew miss driven by $master ([$inst getName]) is left to the resizer"
-    continue
-  }
-  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
-  incr upsized
-}
-puts "slew drivers upsized: $upsized"
-repair_design -verbose
-
 # new and changed cells
 # Only these are legalized, and their nets are routed again.
 proc changed_insts {block before} {
@@ -134,6 +92,68 @@ proc changed_insts {block before} {
   }
   return $changed
 }
+
+# slew on the extracted wires
+# Leaf nets of the scan-enable tree, with 40 to 80 flops each, passed at
+# global route and miss the slew limit once extracted. The resizer estimates
+# its own parasitics and does not see these misses, so the drivers of every
+# net with a miss on the extracted wires get the strongest buffer instead.
+# A route of the whole block moves extracted slews by up to 20 ps: the net
+# that drives place8674 to place8680 read 306.6 ps on r19's first base route
+# and 324.7 ps after its repair stage's fresh route. So when the stage routes
+# anyway (a cell or clock net changed, or a hold or slew miss is left), the
+# drivers of nets within slew_margin of the limit are upsized too.
+set slew_limit 320
+set slew_margin 20
+set names [dict create]
+foreach inst [$block getInsts] {
+  dict set names [string map {\\ {}} [$inst getName]] $inst
+}
+proc slew_drivers {names report limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_file_begin $report
+  report_check_types -max_slew -violators
+  sta::redirect_file_end
+  set drivers [dict create]
+  set channel [open $report]
+  while {[gets $channel line] >= 0} {
+    if {![regexp {^(\S+)/(\w+)\s.*VIOLATED} $line -> inst_name pin_name]} {
+      continue
+    }
+    if {![dict exists $names $inst_name]} {
+      continue
+    }
+    set net [[[dict get $names $inst_name] findITerm $pin_name] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  close $channel
+  return $drivers
+}
+set drivers [slew_drivers $names [file join $::env(REPORTS_DIR) repair_slew.rpt] $slew_limit]
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {[llength [changed_insts $block $before]] || [llength $clock_nets] || $worst_hold < 0
+    || [dict size $drivers]} {
+  set drivers [slew_drivers $names [file join $::env(REPORTS_DIR) repair_slew_margin.rpt] \
+    [expr {$slew_limit - $slew_margin}]]
+  puts "the stage routes: drivers of nets over [expr {$slew_limit - $slew_margin}] ps are upsized"
+}
+# the library's limit, which is the specification's data slew limit
+set_max_transition $slew_limit [current_design]
+set upsized 0
+foreach inst [dict values $drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx\d+f?_ASAP7_75t_(\w+)$} $master -> flavor]} {
+    puts "slew miss driven by $master ([$inst getName]) is left to the resizer"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
+  incr upsized
+}
+puts "slew drivers upsized: $upsized"
+repair_design -verbose
 
 # hold at the fast corner
 # The threshold-voltage step has mended what swaps can. Hold buffers need a
