@@ -413,8 +413,13 @@ check passed. The worst loop path is the same in every revision,
 ``u_issue.line_q[0]`` to the clock-gate enable of ``u_tracker.g_entry[27]``;
 the base keeps 1.1 ps above the limit, and a late change's route of the
 whole block from the kept wires moves it by 2 to 3 ps. The loss from r17
-(73 ps) comes with the arrival-cycle checks' new flops, which take the
-allocation and the issue fire; the path was not traced further.
+(73 ps) does not come from the arrival-cycle checks' new flops: traced
+afterwards on this run's databases (Run r19: the four revisions with the
+issue loop's budget, section Where r18's loop margin went), the loop reads
+about +250 ps with ideal clocks after placement, and its margin goes to the
+entries' clock gates, which see the clock about 120 ps before the issue
+stage's registers, while the flow's setup repairs, which mend only negative
+slack, left the loop's data path as placed.
 
 The repair stage found work that r13 to r17 did not: one driver of a net
 over the slew limit on the extracted wires (``place8680`` and three more
@@ -440,7 +445,8 @@ Not done or not clean
 
 - The project's issue loop check fails on eco1, eco2 and eco12 (+38.9,
   +38.0 and +38.1 ps against 40 ps), so their ``checks`` steps failed and
-  ``make signoff`` cannot end with status 0 at this RTL and layout.
+  ``make signoff`` cannot end with status 0 at this RTL and layout. The
+  revisions of this run are therefore not signed off.
 - ``make check-scan`` writes its flush to ``build/checks/scan`` whatever
   the revision, so two revisions' checks run side by side overwrite each
   other's flush; a single ``make signoff`` never runs two ``checks`` steps
