@@ -458,3 +458,63 @@ says sign-off. Area is the standard-cell area without taps and fill.
      - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 passed;
        ``frozen`` 5 of 5 against eco1; issue loop check fails (+38.1 ps)
      - 10,144 (sign-off; 63,787 cells)
+   * - r19a
+     - 7d884a9
+     - the four revisions with the issue loop's budget, first start from an
+       empty folder (runs/r19_loop_budget_build.rst); base repaired with 12
+       hold buffers and a fresh route; record run; stopped by hand
+     - +55.9 (sign-off)
+     - 0
+     - -4.9 (sign-off, FF)
+     - 0
+     - SIGNOFF FAIL, 26 passed (hold behind the entries' clock gates, 4
+       pins over the slew limit); issue loop +64.1 ps
+     - not recorded
+   * - r19
+     - 252f50b
+     - the four revisions with the issue loop's budget, third start from an
+       empty folder, run through in one go, 09:23 to 14:19
+       (runs/r19_loop_budget_build.rst); base: route 44 min 49 s at 31.5
+       GB, repair stage with 40 swaps and no route; record and release runs
+     - +25.6 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 28 and 29
+       passed; every project check passes (issue loop +81.3 ps)
+     - 10,137 (sign-off; 63,704 cells)
+   * - r19 eco1
+     - 252f50b
+     - eco1 on r19's base: 70 added, 0 moved; route in one attempt; 11
+       swaps for hold; proved; record and release runs
+     - +25.4 (sign-off)
+     - 0
+     - +4.0 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 and 30
+       passed; issue loop +77.4 ps
+     - 10,142 (sign-off; 63,774 cells)
+   * - r19 eco2
+     - 252f50b
+     - eco2 from r19's base's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt; the base's fill put back;
+       proved, SCAN PASS; changed layers M1 to M7 and V1 to V6
+     - +23.8 (sign-off)
+     - 0
+     - +3.5 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 and 30
+       passed; ``frozen`` 5 of 5; issue loop +79.3 ps
+     - 10,137 (sign-off; 63,704 cells)
+   * - r19 eco12
+     - 252f50b
+     - eco12 from r19's eco1's spares: 65 spare gates, 5 spare flops, 0
+       cells changed; route in one attempt; proved, SCAN PASS; changed
+       layers M1 to M7 and V1 to V6
+     - +24.0 (sign-off)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router markers, DRC deck and LVS clean; SIGNOFF PASS, 29 and 30
+       passed; ``frozen`` 5 of 5 against eco1; issue loop +76.8 ps
+     - 10,142 (sign-off; 63,774 cells)
